@@ -1,0 +1,93 @@
+// 256x48 single-port SRAM
+module sram_256x48 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        mem_en,
+  input  logic        write_en,
+  input  logic [7:0]  addr,
+  input  logic [47:0] wdata,
+  output logic [47:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_mem_en,
+  input  logic        bist_write_en,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_check,
+  input  logic        bist_expect,
+  output logic        bist_error
+);
+
+  logic [47:0] dout;
+  logic        bist_en_q;
+  logic        bist_mem_en_q;
+  logic        bist_write_en_q;
+  logic [7:0]  bist_addr_q;
+  logic        bist_data_q;
+  logic        bist_check_q;
+  logic        bist_check_qq;
+  logic        bist_check_qqq;
+  logic        bist_expect_q;
+  logic        bist_expect_qq;
+  logic        bist_expect_qqq;
+
+  // BIST register stage beside the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q       <= 1'b0;
+      bist_mem_en_q   <= 1'b0;
+      bist_write_en_q <= 1'b0;
+      bist_check_q    <= 1'b0;
+      bist_check_qq   <= 1'b0;
+      bist_check_qqq  <= 1'b0;
+    end else begin
+      bist_en_q       <= bist_en;
+      bist_mem_en_q   <= bist_mem_en;
+      bist_write_en_q <= bist_write_en;
+      bist_check_q    <= bist_check;
+      bist_check_qq   <= bist_check_q;
+      bist_check_qqq  <= bist_check_qq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_q     <= bist_addr;
+    bist_data_q     <= bist_data;
+    bist_expect_q   <= bist_expect;
+    bist_expect_qq  <= bist_expect_q;
+    bist_expect_qqq <= bist_expect_qq;
+  end
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (mem_en),
+    .A_WEN       (write_en),
+    .A_REN       (~write_en),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en_q),
+    .A_BIST_MEN  (bist_mem_en_q),
+    .A_BIST_WEN  (bist_write_en_q),
+    .A_BIST_REN  (~bist_write_en_q),
+    .A_BIST_ADDR (bist_addr_q),
+    .A_BIST_DIN  ({48{bist_data_q}}),
+    .A_BIST_BM   ({48{1'b1}})
+  );
+
+  // Register the read data with nothing in front of the flops
+  always_ff @(posedge clk) begin
+    rdata <= dout;
+  end
+
+  // Compare a BIST read once its data is registered, three cycles after the request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_error <= 1'b0;
+    else
+      bist_error <= bist_check_qqq & (rdata != {48{bist_expect_qqq}});
+  end
+
+endmodule
