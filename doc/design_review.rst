@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements, the plan and the locked limits. Each
+finding below came with a failing case worked through the plan. A second
+reading of the plan against the requirements added findings R1 to R3. The
+table gives the project's fix and the test or run that covers it. A row
+whose test or run does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - high
+     - Four lanes with the link at full rate: 48 ring reads per crossing plus
+       one write per instant on the one-port ring give 50.7 cycles a
+       crossing, 12.67 cycles a point against 12.
+     - The newest four window words of each crossing are kept in registers
+       for the next one (at most 44 reads), and instants wait in a
+       three-word write buffer for free cycles. Goal 12.0.
+     - Bench run ``test=workload``: ``FIGURE cycles_per_point`` against the
+       goal, with ``CROSSINGS_DROPPED`` = 0 in its final status packet.
+   * - 2
+     - high
+     - Full sweeps back to back: the last crossings of a sweep are written
+       about 520 cycles after the sweep edge, while the FFT load already
+       reads that buffer, or they land in the next sweep's buffer.
+     - Each crossing carries its buffer and index, the sweep marker travels
+       in order with the crossings, and the FFT starts on a buffer only
+       after the marker has left the resampler. Queue of 16.
+     - Bench run ``test=workload``, every output word checked against the
+       model.
+   * - 3
+     - medium
+     - Short sweeps back to back overwrite a buffer before detector 3 is
+       loaded, and unwritten addresses read random data in gate simulation.
+     - Addresses at or above a sweep's crossing count read as zero. A sweep
+       that finds both buffers in use is dropped and counted.
+     - Bench run ``test=sweeps`` with ``SWEEPS_DROPPED`` checked.
+   * - 4
+     - medium
+     - ``sweep`` a few ns after the fringe edge that starts a scan: with
+       separate synchronizers the crossing falls into either sweep.
+     - One rule by time: a crossing is in the new sweep if its time is at or
+       after the sweep edge's; both inputs pass identical synchronizers.
+       ``sweep`` changes at least 3 cycles from any ``fringe`` edge.
+     - Bench run ``test=crossings``, sweep edges 3 cycles before and after a
+       fringe edge.
+   * - 5
+     - high
+     - Scan shift with a flush pattern: the reset synchronizer flops are
+       scan flops, and the first 0 that reaches one resets its domain.
+     - In ``test_mode`` each domain reset comes straight from ``rst_n``.
+       Reset crossings are listed per mode.
+     - Scan shift simulation through every chain on the final netlist (not
+       built yet: needs the routed netlist).
+   * - 6
+     - medium
+     - Output link: ``out_clk`` rises on the same edge that launches the data,
+       so hold fails by 0.6 to 0.8 ns, and registers far from the pads cost
+       another 0.5 ns of skew.
+     - Hold multicycle of one ``clk`` cycle on the output registers, which
+       load only when ``out_clk`` falls. The output registers and the divider
+       in one column at the east core edge on one clock branch, and the same
+       pad cell for clock and data.
+     - Bench assertion that the outputs change only when ``out_clk`` falls
+       (every run). Sign-off setup and output hold in ``func`` and ``mbist``
+       at both corners: not run yet (needs the routed layout).
+   * - 7
+     - medium
+     - Scan shift: the divider still runs, so ``out_clk`` exists at 100 ns with
+       no limit entry, and link inputs keep delays on a clock that is gone.
+     - Optional ``out_clk`` entry for ``shift`` at 100 ns; in ``shift`` the
+       link and asynchronous inputs are bounded by set_max_delay.
+     - Sign-off ``sdc`` and ``constrained`` in ``shift``: the early run on the
+       placed database checks them; the full run needs the routed layout.
+   * - 8
+     - medium
+     - BIST started mid-operation, then a kernel reload during the March run:
+       the reload is lost, hot equals cold and the calibrator divides by
+       zero. Sticky pins cannot show the end of a second run.
+     - The datapath drains before the run. Both pins clear at the start and
+       one is set at the end. Writes during a run are ignored and counted.
+       After a run the kernel, twiddles and averages are invalid until
+       reloaded. A zero denominator gives 32767 and is counted.
+     - Bench runs ``test=bist_pass``, ``test=bist_fail``, ``test=bist_mid``;
+       the bench assertion on the pins' transitions.
+   * - 9
+     - medium
+     - SRAM input hold of 0.74 to 1.07 ns at the slow corner: a flop beside a
+       macro misses by about 0.8 ns on about 2,100 pins, which needs about
+       4,000 delay cells.
+     - Area budget for about 4,000 hold cells in front of the pin edges. One
+       pattern flop per macro drives ``A_BIST_DIN``, and the byte mask is tied.
+       Macros may be clocked early within the skew target.
+     - Sign-off hold at both corners with the hold cell count in the run
+       record: not run yet (needs the clock tree).
+   * - 10
+     - medium
+     - Six lanes give a 16,384-cycle sweep against 22,780 cycles of FFT work
+       and need 1.5 ring reads a cycle.
+     - ``LANES`` from 2 to 4, with the reason in the specification.
+     - Cell count and ``LANES`` choice in the trial netlist's run record.
+   * - 11
+     - medium
+     - The cell limit allows 93,000 cells, and the limits carry no goal on
+       clock latency, skew or utilization.
+     - No change to the limits. The project's own scripts measure insertion
+       delay from the pad (3.5 ns), skew (0.6 ns) and utilization (53%).
+     - Utilization: the floorplan check on the placed database. Insertion
+       and skew scripts: not built yet (need the clock tree).
+   * - R1
+     - high
+     - Deglitcher with threshold 300 and samples 0, 0, 1000, 0, 0: the second
+       differences at the middle three samples are +1000, -2000, +1000, so a
+       threshold test alone flags both good neighbours and replaces them by
+       about 500.
+     - A sample is patched only where its absolute second difference exceeds
+       the threshold and both neighbours' values. The rule costs one more
+       instant of look-ahead.
+     - Bench run ``test=deglitch`` with this exact sequence, and spikes above,
+       at and below the threshold.
+   * - R2
+     - high
+     - BIST start after traffic: queued crossings wait for instants that
+       never come once samples stop, so the datapath never drains and the
+       run never starts; if samples continue, a parser that holds the packet
+       blocks them.
+     - On a start the parser keeps reading the link and drops samples, the
+       queued crossings and open sweep are discarded, and only the running
+       transform and its packets are waited for.
+     - Bench run ``test=bist_mid``.
+   * - R3
+     - medium
+     - Instants timestamped after the deglitcher: every configuration word
+       before instant n+1 delays the timestamp of instant n by 4.7 cycles,
+       four kernel phases, so the error depends on later link traffic.
+     - Each instant is timestamped when its tag 0 word leaves the link FIFO,
+       ahead of any stall, and carries its time through the deglitcher.
+     - Bench run ``test=config``, with configuration words between the words
+       of instants while crossings are resampled.
