@@ -318,13 +318,13 @@ module kakamega_ifp_tb;
         expected_skip.push_back(-1);
       end else if (keyword == "opt_begin" && token_count(line) == 1) begin
         if (block_start >= 0 || (expected_last.size() > 0 && !expected_last[$])) begin
-          fail($sformatf("%s:%0d: opt_begin in_token a block or a packet", path, line_number));
+          fail($sformatf("%s:%0d: opt_begin within a block or a packet", path, line_number));
           return;
         end
         block_start = expected_data.size();
       end else if (keyword == "opt_end" && token_count(line) == 1) begin
         if (block_start < 0 || (expected_data.size() > block_start && !expected_last[$])) begin
-          fail($sformatf("%s:%0d: opt_end without opt_begin or in_token a packet", path, line_number));
+          fail($sformatf("%s:%0d: opt_end without opt_begin or within a packet", path, line_number));
           return;
         end
 
