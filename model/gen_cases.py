@@ -77,8 +77,8 @@ def twiddle_words(table):
 # detector data
 
 class Interferogram:
-    def __init__(self, rng, amplitude, tones, noise=0, offset=0):
-        self.rng = rng
+    def __init__(self, seed, amplitude, tones, noise=0, offset=0):
+        self.seed = seed
         self.amplitude = amplitude
         self.tones = tones
         self.noise = noise
@@ -87,7 +87,7 @@ class Interferogram:
     def __call__(self, i):
         value = self.offset + self.amplitude * sum(a * math.cos(2 * math.pi * f * i + phi) for f, a, phi in self.tones)
         if self.noise:
-            value += self.rng.gauss(0, self.noise)
+            value += random.Random(self.seed * 1000003 + i).gauss(0, self.noise)
         return max(-32768, min(32767, round(value)))
 
 
@@ -124,6 +124,8 @@ class Case:
         self.sources = [Constant(0)] * 4
         self.instant = 0
         self.instants = []
+        self.overrides = [{} for _ in range(4)]
+        self.hooks = {}
         self.pins = []
         self.crossing_cycles = []
         self.sweep_cycles = []
@@ -145,7 +147,7 @@ class Case:
 
     # reset and clocks
 
-    def release(self, earliest):
+    def release(self, earliest, move=True):
         # pick the first rise that keeps both domains clear of each other's edges
         for rise in range(earliest, earliest + 200000, 2000):
             self.add(rise, "r %d 1" % rise)
@@ -155,12 +157,19 @@ class Case:
             except model.Ambiguous:
                 self.lines.pop()
                 continue
-            self.edge = (segment.accept - model.IN_FIRST) // model.IN_PERIOD
-            return rise, segment
+            accept = (segment.accept - model.IN_FIRST) // model.IN_PERIOD
+            if move:
+                self.edge = max(self.edge, accept)
+            return rise, accept
         raise RuntimeError("no clean reset release found")
 
     def reset(self, time):
         self.add(time, "r %d 0" % time)
+        # return the pads to 0 while in reset so release shows no edge
+        for name in ("f", "s"):
+            if self.levels[name]:
+                self.levels[name] = 0
+                self.add(time + 20000, "%s %d 0" % (name, time + 20000))
 
     # link words
 
@@ -192,18 +201,45 @@ class Case:
         self.word(4, 0x3000 | inject)
 
     def sample_instant(self):
+        index = self.instant
         self.instants.append(link_edge(self.edge))
         for d in range(4):
-            self.word(d, self.sources[d](self.instant))
+            for action in self.hooks.pop((index, d), []):
+                action()
+            value = self.overrides[d].get(index)
+            self.word(d, self.sources[d](index) if value is None else value)
         self.instant += 1
+
+    def hook(self, index, action, before_tag=0):
+        self.hooks.setdefault((index, before_tag), []).append(action)
+
+    def spike(self, detector, index, values):
+        # replace the samples around an instant by a flat level with the given offsets
+        level = self.sources[detector](index)
+        for k, offset in enumerate(values):
+            self.overrides[detector][index - len(values) // 2 + k] = max(-32768, min(32767, level + offset))
+
+    def literal(self, detector, index, values):
+        for k, value in enumerate(values):
+            self.overrides[detector][index - len(values) // 2 + k] = value
 
     def samples_until(self, cycle):
         while cycle_of(link_edge(self.edge + 3)) < cycle:
             self.sample_instant()
 
+    def samples_until_edge(self, index):
+        while self.edge + 4 <= index:
+            self.sample_instant()
+        self.edge = max(self.edge, index)
+
     def idle_until(self, cycle):
         while cycle_of(link_edge(self.edge)) < cycle:
             self.edge += 1
+
+    def stop_clock(self, name, time, run):
+        period = model.CLK_PERIOD if name == "ck" else model.IN_PERIOD
+        assert time % period < period // 2 and time % 2 == 0
+        self.add(time, "%s %d %d" % (name, time, run))
 
     # pad edges
 
@@ -335,7 +371,7 @@ def calibration():
     constant = Constant(1234)
 
     def view(gains, noise=30):
-        return [Interferogram(rng, gains[d], shapes[d], noise) for d in range(3)] + [constant]
+        return [Interferogram(rng.randrange(1 << 30), gains[d], shapes[d], noise) for d in range(3)] + [constant]
 
     count = 128
     case.sources = view([20000, 16000, 12000])
@@ -361,9 +397,473 @@ def calibration():
                                      "detector 3 has identical hot and cold data"])
 
 
+def run_views(case, plan, first_edge=None, spacing=56, jitter=8, hooks=()):
+    # run each (view, sources, count) of the plan as one sweep and close the last one
+    edge = case.now() + 700 if first_edge is None else first_edge
+    case.write_reg(1, plan[0][0])
+    ends = []
+    for i, (view, sources, count) in enumerate(plan):
+        next_view = plan[i + 1][0] if i + 1 < len(plan) else SCENE
+        if i:
+            edge = next_edge(case, ends[-1] + 10)
+        for index, action in hooks:
+            if index == i:
+                action(case, edge)
+        ends.append(run_view(case, sources, count, edge, next_view, spacing, jitter))
+    close = next_edge(case, ends[-1] + 10)
+    case.sweep_edge(close)
+    case.samples_until(close + 300)
+    return close
+
+
+def finish(case, notes):
+    status = quiet_after(case.probe()) + 200
+    case.idle_until(status)
+    case.read_status()
+    return case.write(case.now() + 400, notes)
+
+
+def smooth_views(case, gains, noise=10, frequencies=((0.02, 0.7), (0.035, 0.3))):
+    shapes = [tone_set(case.rng, frequencies) for _ in range(4)]
+    return [[Interferogram(case.rng.randrange(1 << 30), g[d], shapes[d], noise) for d in range(4)] for g in gains]
+
+
+def deglitch():
+    case = Case("deglitch", 303)
+    thresholds = [300, 1000, 5000, 20000]
+    start_link(case, kernel_taps(), twiddle_table(), [(4 + d, t) for d, t in enumerate(thresholds)])
+    hot, cold, scene = smooth_views(case, [[250, 3000, 6000, 8000], [100, 1000, 2000, 2500], [180, 2000, 4000, 5000]])
+    case.sources = hot
+    notes = ["thresholds 300, 1000, 5000 and 20000, spikes checked through the scene spectra and SPIKES"]
+
+    def hot_spikes(case, edge):
+        base = case.instant + 40
+        case.spike(0, base, [0, 0, 151, 0, 0])
+        case.spike(1, base + 20, [0, 0, -501, 0, 0])
+        case.spike(3, base + 40, [0, 0, 10001, 0, 0])
+
+    def scene_spikes(case, edge):
+        base = case.instant + 30
+        step = 14
+        events = [
+            (0, "literal", [0, 0, 1000, 0, 0]),
+            (0, "spike", [0, 0, 151, 0, 0]),
+            (0, "spike", [0, 0, 150, 0, 0]),
+            (0, "spike", [0, 0, 149, 0, 0]),
+            (0, "spike", [0, 0, -151, 0, 0]),
+            (0, "spike", [0, 0, -150, 0, 0]),
+            (1, "spike", [0, 0, 501, 0, 0]),
+            (1, "spike", [0, 0, 500, 0, 0]),
+            (1, "spike", [0, 0, -499, 0, 0]),
+            (1, "spike", [0, 0, -501, 0, 0]),
+            (1, "spike", [0, 0, 800, 800, 0, 0]),
+            (1, "spike", [0, 0, 1200, 600, 0, 0]),
+            (1, "spike", [0, 0, 1000, -1000, 0, 0]),
+            (3, "spike", [0, 0, 10000, 0, 0]),
+            (3, "spike", [0, 0, -10001, 0, 0]),
+            (2, "spike", [0, 0, 1500, 0, 0]),
+        ]
+        for k, (detector, kind, values) in enumerate(events):
+            index = base + k * step
+            if kind == "literal":
+                case.literal(detector, index, values)
+            else:
+                case.spike(detector, index, values)
+        index = base + len(events) * step
+
+        # threshold of detector 2 written between instants n+1 and n+2, so it applies to n
+        case.spike(2, index, [0, 0, 1500, 0, 0])
+        case.hook(index + 2, lambda: case.write_reg(6, 2000))
+        # written inside instant n+2 before its tag 3 word, so it still applies to n
+        case.spike(2, index + step, [0, 0, -1200, 0, 0])
+        case.hook(index + step + 2, lambda: case.write_reg(6, 5000), before_tag=3)
+        # written just after the tag 3 word of instant n+2, so n keeps the old threshold
+        case.spike(2, index + 2 * step, [0, 0, 1500, 0, 0])
+        case.hook(index + 2 * step + 3, lambda: case.write_reg(6, 2000))
+        case.spike(2, index + 3 * step, [0, 0, 1500, 0, 0])
+
+        # DEGLITCH_EN off for one spike, on again for the next
+        index += 4 * step
+        case.hook(index + 2, lambda: case.write_reg(0, 0))
+        case.spike(0, index, [0, 0, 1000, 0, 0])
+        case.spike(1, index + step, [0, 0, -3000, 0, 0])
+        case.hook(index + step + 3, lambda: case.write_reg(0, 1))
+        case.spike(0, index + 2 * step, [0, 0, 1000, 0, 0])
+        case.spike(3, index + 3 * step, [0, 0, -12000, 0, 0])
+
+    run_views(case, [(HOT, hot, 128), (COLD, cold, 128), (SCENE, scene, 200)],
+              hooks=[(0, hot_spikes), (2, scene_spikes)])
+    return finish(case, notes)
+
+
+def instant_after(case, cycle):
+    # index of an instant that certainly starts after the given cycle, counting a full-rate link
+    return case.instant + max(0, (cycle - case.now())) * 25 // 472 + 1
+
+
+def instant_cycle(case, index):
+    return cycle_of(case.instants[index])
+
+
+def crossings_case():
+    case = Case("crossings", 404)
+    start_link(case, kernel_taps(), twiddle_table(), [(1, HOT)])
+    hot, cold, scene = smooth_views(case, [[8000, 6000, 7000, 5000], [2000, 1500, 1800, 1200], [5000, 4000, 4500, 3000]])
+    case.sources = hot
+    notes = []
+
+    # hot view, closed 3 cycles after its last fringe edge so that crossing stays in it
+    edge = case.now() + 700
+    case.samples_until(edge + 100)
+    case.sweep_edge(edge)
+    case.write_reg(1, COLD)
+    end = case.crossings(edge + 20, 100, 56, 8)
+    last = case.crossing_cycles[-1]
+    case.samples_until(end + 700)
+    edge = max(next_edge(case, last + 3), last + 3)
+    assert edge == last + 3
+    case.sources = cold
+    case.sweep_edge(edge)
+    notes.append(f"sweep edge at cycle {edge}, 3 cycles after the fringe edge at {last}")
+
+    # cold view, closed 3 cycles before the first fringe edge of the scene view
+    case.write_reg(1, SCENE)
+    end = case.crossings(edge + 20, 100, 56, 8)
+    case.samples_until(end + 700)
+    edge = next_edge(case, end + 10)
+    case.samples_until(edge - 200)
+    case.sources = scene
+    case.samples_until(edge + 1400)
+    case.sweep_edge(edge)
+    notes.append(f"sweep edge at cycle {edge}, 3 cycles before the fringe edge at {edge + 3}")
+    cycle = edge + 3
+
+    # scene view with crossings on an instant time (phase 0) and one cycle before the next instant (phase 15)
+    first_instant = next(i for i, t in enumerate(case.instants) if cycle_of(t) > cycle + 60)
+    cycles = [cycle]
+    index = first_instant
+    for k in range(40):
+        t = instant_cycle(case, index)
+        if k % 2 == 0:
+            cycles.append(t)
+        else:
+            cycles.append(instant_cycle(case, index + 1) - 1)
+        index += 3
+        while index + 2 < len(case.instants) and instant_cycle(case, index) < cycles[-1] + 50:
+            index += 1
+        case.samples_until(instant_cycle(case, len(case.instants) - 1) + 200)
+    for c in cycles:
+        case.crossing(c)
+    notes.append("phases 0 and 15 alternate over 40 crossings of the scene view")
+
+    # burst of 20 crossings 4 cycles apart after the queue has drained, 8 of them dropped
+    burst = cycles[-1] + 700
+    case.samples_until(burst + 200)
+    for k in range(20):
+        case.crossing(burst + 4 * k)
+    notes.append(f"burst of 20 crossings from cycle {burst}, 4 cycles apart: 12 queued, 8 dropped")
+    end = case.crossings(burst + 80 + 700, 40, 56, 8)
+    case.samples_until(end + 700)
+    close = next_edge(case, end + 10)
+    case.sweep_edge(close)
+    case.samples_until(close + 300)
+    return finish(case, notes)
+
+
+def sweeps():
+    case = Case("sweeps", 505)
+    start_link(case, kernel_taps(), twiddle_table(), [(1, HOT)])
+    hot, cold, scene = smooth_views(case, [[8000, 6000, 7000, 5000], [2000, 1500, 1800, 1200], [5000, 4000, 4500, 3000]])
+    case.sources = hot
+    notes = []
+
+    # hot view of 560 crossings back to back: indices 512 and above are discarded
+    edge = run_view(case, hot, 560, case.now() + 700, COLD, spacing=48, jitter=0)
+    notes.append("hot view of 560 crossings, 48 cycles apart")
+
+    # cold view of 90 crossings, then a sweep that finds both buffers in use
+    edge = next_edge(case, edge + 10)
+    end = run_view(case, cold, 90, edge, HOT)
+    dropped = end + 10
+    chip = case.probe()
+    assert min(chip.segments[-1].buffers[0][0], chip.segments[-1].buffers[1][0]) > dropped + 100
+    case.sweep_edge(dropped)
+    end = case.crossings(dropped + 20, 30, 56, 8)
+    case.samples_until(end + 700)
+    notes.append(f"sweep edge at cycle {dropped} finds both buffers in use, its 30 crossings are discarded")
+
+    # a hot sweep with no crossing, skipped without touching the averages
+    empty = next_edge(case, end + 10, resync=False)
+    case.sweep_edge(empty)
+    case.samples_until(empty + 200)
+    case.write_reg(1, SCENE)
+    notes.append(f"sweep edge at cycle {empty} opens a hot sweep with no crossing")
+
+    # scene view of 200 crossings: points 200 to 511 read as zero
+    edge = next_edge(case, empty + 400, resync=False)
+    end = run_view(case, scene, 200, edge, SCENE)
+    close = next_edge(case, end + 10, resync=False)
+    case.sweep_edge(close)
+    case.samples_until(close + 300)
+    notes.append("scene view of 200 crossings")
+    return finish(case, notes)
+
+
+def first_words(case, accept):
+    # the word before the first accepted edge must be dropped, the one at it taken
+    case.samples_until_edge(accept - 1)
+    case.word(6, 0x0bad)
+    assert case.edge == accept
+    case.read_status()
+
+
+def traffic(case, cycles, sweep=True, spacing=60):
+    start = case.now()
+    case.samples_until(start + 700)
+    if sweep:
+        case.sweep_edge(start + 600)
+    end = case.crossings(start + 620, max(0, (cycles - 1200) // spacing), spacing, 8)
+    case.samples_until(start + cycles)
+    return end
+
+
+def resets():
+    case = Case("resets", 606)
+    rng = case.rng
+    _, accept = case.release(56000)
+    hot, cold, scene = smooth_views(case, [[8000, 6000, 7000, 5000], [2000, 1500, 1800, 1200], [5000, 4000, 4500, 3000]])
+    case.sources = scene
+    case.load_all(kernel_taps(), twiddle_table())
+    notes = []
+
+    # reset pulse in mid-traffic
+    traffic(case, 3000)
+    case.read_status()
+    end = traffic(case, 2500)
+    case.edge += 2
+    fall = link_edge(case.edge) - 10000
+    case.reset(fall)
+    case.pin_check(cycle_of(fall) + 10)
+    rise, accept = case.release(fall + 300000, move=False)
+    first_words(case, accept)
+    notes.append(f"rst_n pulse at {fall} ps in mid-traffic, first word accepted at {link_edge(accept)} ps")
+    case.pin_check(case.now() + 10)
+
+    # in_clk domain alone in reset: in_clk stopped across the pulse
+    traffic(case, 4000)
+    case.read_status()
+    case.samples_until(case.now() + 300)
+    stop = link_edge(case.edge) - 10000
+    case.stop_clock("ik", stop, 0)
+    fall = stop + 400000
+    case.reset(fall)
+    core = cycle_of(fall + 400000)
+    case.sweep_edge(core + 300)
+    restart = stop + 20000000
+    case.stop_clock("ik", restart, 1)
+    case.edge = (restart - model.IN_FIRST) // model.IN_PERIOD + 1
+    rise, accept = case.release(fall + 300000, move=False)
+    first_words(case, accept)
+    notes.append(f"in_clk stopped from {stop} to {restart} ps across a rst_n pulse, a sweep edge while it is stopped")
+
+    # clk domain alone in reset: clk stopped across the pulse while words keep coming
+    traffic(case, 4000)
+    case.read_status()
+    case.samples_until(case.now() + 300)
+    case.edge += 2
+    stop = link_edge(case.edge) - 20000
+    stop = model.CLK_PERIOD * (stop // model.CLK_PERIOD) + 1000
+    case.stop_clock("ck", stop, 0)
+    for k in range(12):
+        case.word(6, k) if k % 4 == 1 else case.read_status() if k % 4 == 3 else case.sample_instant()
+    fall = stop + 300000
+    case.reset(fall)
+    restart = model.CLK_PERIOD * cycle_of(stop + 3000000) + 1000
+    case.stop_clock("ck", restart, 1)
+    rise, accept = case.release(fall + 300000, move=False)
+    first_words(case, accept)
+    notes.append(f"clk stopped from {stop} to {restart} ps across a rst_n pulse while link words arrive")
+
+    # spectra after the resets
+    case.load_all(kernel_taps(), twiddle_table())
+    case.sources = hot
+    run_views(case, [(HOT, hot, 80), (COLD, cold, 80), (SCENE, scene, 80)])
+    return finish(case, notes)
+
+
+def config():
+    case = Case("config", 707)
+    case.release(56000)
+    taps = kernel_taps()
+    case.word(5, 0x1234)
+    case.load_all(taps, twiddle_table())
+    hot, cold, scene = smooth_views(case, [[8000, 6000, 7000, 5000], [2000, 1500, 1800, 1200], [5000, 4000, 4500, 3000]])
+    case.sources = hot
+    notes = ["a payload word before any header, LINK_ERRORS 11 in all"]
+
+    def hot_words(case, edge):
+        base = instant_after(case, edge) + 15
+        writes = [(0, 1), (2, 4), (3, 100), (4, 0x7000), (5, 0x7100), (6, 0x7200), (7, 0x7300)]
+        for k, (address, value) in enumerate(writes):
+            case.hook(base + 2 * k, lambda a=address, v=value: case.write_reg(a, v), before_tag=k % 4)
+        base += 20
+        case.hook(base, lambda: case.word(6, 0x0006))
+        case.hook(base + 1, lambda: case.word(7, 0x0007))
+        case.hook(base + 2, lambda: case.word(2, 0x0222))
+        case.hook(base + 3, lambda: case.word(1, 0x0111))
+        case.hook(base + 4, lambda: case.word(0, 0x7777), before_tag=1)
+        case.hook(base + 5, lambda: (case.word(4, 0x5000), case.word(5, 0x5555)))
+        case.hook(base + 6, lambda: case.word(4, 0xF0AB))
+        case.hook(base + 7, lambda: case.write_reg(0x08, 1))
+        case.hook(base + 8, lambda: case.write_reg(0xFF, 2))
+        case.hook(base + 9, lambda: (case.write_reg(3, 100), case.word(5, 0x0055)))
+        case.hook(base + 10, lambda: (case.read_status(), case.word(5, 0x0066)))
+
+    def cold_reload(case, edge):
+        # rewrite the same kernel two words per instant while the cold crossings are resampled
+        payload = [w >> (16 * i) & 0xFFFF for w in kernel_words(taps) for i in range(4)]
+        base = instant_after(case, edge) + 15
+        case.hook(base, lambda: case.word(4, 0x2000))
+        for k in range(0, len(payload), 2):
+            case.hook(base + 1 + k // 2, lambda pair=payload[k:k + 2]: [case.word(5, w) for w in pair], before_tag=2)
+
+    edge = case.now() + 700
+    case.write_reg(1, HOT)
+    hot_words(case, edge)
+    end = run_view(case, hot, 100, edge, COLD)
+    edge = next_edge(case, end + 10)
+    cold_reload(case, edge)
+    end = run_view(case, cold, 120, edge, SCENE, spacing=90)
+    notes.append("every register written during the hot view, the kernel rewritten with its own values during the cold view")
+    edge = next_edge(case, end + 10)
+    end = run_view(case, scene, 100, edge, SCENE)
+    close = next_edge(case, end + 10)
+    case.sweep_edge(close)
+    case.samples_until(close + 300)
+
+    # read the status while the packet of detector 0 leaves
+    chip = case.probe()
+    packet = chip.sweeps[2]["detectors"][0]["packet"]
+    target = packet["start"][1] + 12
+    assert target + model.FIFO[1] + 2 * model.MARGIN < packet["start"][0] + model.PACKET_CYCLES, packet["start"]
+    case.idle_until(target - 1)
+    case.read_status()
+    notes.append(f"READ_STATUS at cycle {case.now()}, while the packet of detector 0 leaves")
+    return finish(case, notes)
+
+
+def bist_run(case):
+    chip = case.probe()
+    return chip.segments[-1].bist_runs[-1]
+
+
+def bist_pass():
+    case = Case("bist_pass", 808)
+    case.release(56000)
+    case.pin_check(case.now())
+    case.load_all(kernel_taps(), twiddle_table())
+    case.read_status()
+    notes = []
+
+    # first run on an idle chip, with a second start ignored while it runs
+    case.bist()
+    run = bist_run(case)
+    case.pin_check(int(run["start"][1]) + 100)
+    case.idle_until(int(run["start"][1]) + 200)
+    case.read_status()
+    case.bist()
+    case.idle_until(int(run["end"][1]) + 50)
+    case.pin_check(case.now())
+    case.read_status()
+    notes.append(f"BIST run from cycle {run['start']} to {run['end']}")
+
+    # second run, so the pins are seen to clear at its start
+    case.bist()
+    run = bist_run(case)
+    case.pin_check(int(run["start"][0]) - 30)
+    case.pin_check(int(run["start"][1]) + 100)
+    case.idle_until(int(run["end"][1]) + 50)
+    case.pin_check(case.now())
+    notes.append(f"BIST run from cycle {run['start']} to {run['end']}")
+
+    # reload and take new hot and cold views
+    hot, cold, scene = smooth_views(case, [[8000, 6000, 7000, 5000], [2000, 1500, 1800, 1200], [5000, 4000, 4500, 3000]])
+    case.load_all(kernel_taps(), twiddle_table())
+    case.sources = hot
+    run_views(case, [(HOT, hot, 64), (COLD, cold, 64), (SCENE, scene, 64)])
+    return finish(case, notes)
+
+
+def bist_fail():
+    case = Case("bist_fail", 909)
+    case.release(56000)
+    case.load_all(kernel_taps(), twiddle_table())
+    case.bist(1)
+    run = bist_run(case)
+    case.pin_check(int(run["start"][1]) + 100)
+    case.idle_until(int(run["end"][1]) + 50)
+    case.pin_check(case.now())
+    case.read_status()
+    case.bist(0)
+    run = bist_run(case)
+    case.pin_check(int(run["start"][0]) - 30)
+    case.pin_check(int(run["start"][1]) + 100)
+    case.idle_until(int(run["end"][1]) + 50)
+    case.pin_check(case.now())
+    case.read_status()
+    return case.write(case.now() + 400, ["BIST with INJECT fails, a plain run after it passes"])
+
+
+def bist_mid():
+    case = Case("bist_mid", 1010)
+    case.release(56000)
+    hot, cold, scene = smooth_views(case, [[8000, 6000, 7000, 5000], [2000, 1500, 1800, 1200], [5000, 4000, 4500, 3000]])
+    case.load_all(kernel_taps(), twiddle_table())
+    case.sources = hot
+    notes = []
+    close = run_views(case, [(HOT, hot, 64), (COLD, cold, 64), (SCENE, scene, 96)])
+
+    # keep capturing the next scene sweep while the FFT engine works on the last one
+    chip = case.probe()
+    detectors = chip.sweeps[2]["detectors"]
+    target = (detectors[1]["start"][0] + detectors[1]["start"][1]) // 2
+    end = case.crossings(close + 30, (target - 150 - close - 30) // 56, 56, 8)
+    case.samples_until(target - 3)
+    case.bist()
+    notes.append(f"BIST_START at cycle {case.now()}, while detector 1 of sweep 2 may or may not have started")
+    run = bist_run(case)
+
+    # words and crossings while the run is busy
+    case.crossings(target + 150, 20, 56, 8)
+    case.samples_until(target + 1500)
+    case.write_reg(2, 1)
+    case.word(4, 0x2000)
+    for k in range(4):
+        case.word(5, k)
+    case.bist()
+    assert case.now() + 20 < run["end"][0]
+    case.idle_until(int(run["end"][1]) + 60)
+    case.pin_check(case.now())
+    case.read_status()
+    notes.append("configuration words during the run are ignored and counted")
+
+    # reload, new hot and cold views, resumed scene spectra
+    case.load_all(kernel_taps(), twiddle_table())
+    run_views(case, [(HOT, hot, 64), (COLD, cold, 64), (SCENE, scene, 96)])
+    return finish(case, notes)
+
+
 CASE_LIST = {
     "workload": workload,
     "calibration": calibration,
+    "deglitch": deglitch,
+    "crossings": crossings_case,
+    "sweeps": sweeps,
+    "resets": resets,
+    "config": config,
+    "bist_pass": bist_pass,
+    "bist_fail": bist_fail,
+    "bist_mid": bist_mid,
 }
 
 

@@ -387,6 +387,7 @@ class Segment:
         self.core = core
         self.fall_cycle = chip.cycle(fall) if fall != INF else INF
         self.limit = min(self.fall_cycle, chip.end_cycle)
+        self.clock_stops = [t for t, run in chip.stim.clk_runs if not run]
 
         self.registers = {address: [((-INF, -INF), -1, value)] for address, value in REGISTER_RESET.items()}
         self.events = []
@@ -444,6 +445,8 @@ class Segment:
                 if when[0] > self.limit:
                     continue
                 raise Ambiguous(f"word at {time} is processed across reset or the end")
+            if any(time < stop < chip.clk.edge(when[1] + MARGIN) for stop in self.clock_stops):
+                raise Ambiguous(f"word at {time} is processed across a clk stop")
             if self.bist is not None:
                 end = self.bist["end"]
                 if when[1] + MARGIN < end[0]:
@@ -614,11 +617,13 @@ class Segment:
                     raise Ambiguous(f"sweep marker at cycle {t} may find the queue full")
                 exit_time = (max(entry[0], avail[0] - CROSSING + 1), max(entry[1], avail[1]))
                 queue.append(exit_time)
-                if sweep is not None and not sweep["dropped"]:
-                    sweep["handover"] = delay(latest(exit_time, avail), HANDOVER)
-                    self.schedule(sweep)
-                avail = latest(avail, exit_time)
+                closed = sweep
+                # allocate before the hand-over, since the closed sweep cannot free its buffer before its own edge
                 sweep = self.open_sweep(t, entry)
+                if closed is not None and not closed["dropped"]:
+                    closed["handover"] = delay(latest(exit_time, avail), HANDOVER)
+                    self.schedule(closed)
+                avail = latest(avail, exit_time)
                 continue
             if certain >= QUEUE_DROP:
                 self.count("CROSSINGS_DROPPED", when=entry)

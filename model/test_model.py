@@ -1,0 +1,176 @@
+# Reference model self-test
+
+import os
+import random
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ifp_model as model  # noqa: E402
+import gen_cases  # noqa: E402
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def twiddles():
+    return gen_cases.twiddle_table()
+
+
+def test_transform_matches_numpy():
+    rng = random.Random(1)
+    for amplitude in (300, 3000, 12000):
+        points = [rng.randrange(-amplitude, amplitude) for _ in range(512)]
+        space = model.transform(points, twiddles())
+        got = np.array([complex(re, im) for re, im in space])
+        want = np.fft.fft(np.array(points, dtype=float)) / 4
+        error = np.max(np.abs(got - want))
+        # nine roundings of a half LSB plus the 32767/32768 gain of the rounded twiddles
+        bound = 5 + 9 * np.max(np.abs(want)) / 32768
+        print(f"amplitude {amplitude}: largest error {error:.2f} against FFT/4, bound {bound:.2f}")
+        assert error < bound
+
+
+def test_transform_of_an_impulse():
+    points = [0] * 512
+    points[0] = 1000
+    space = model.transform(points, twiddles())
+    assert all(abs(re - 1000 * 128 // 512) <= 1 and im == 0 for re, im in space)
+
+
+def test_butterfly_rounding_and_saturation():
+    upper, lower = model.butterfly((1000, -1000), (3, 5), (32767, 0))
+    assert upper == ((1000 + 3) >> 1, (-1000 + 5) >> 1)
+    assert lower == ((1000 - 3) >> 1, (-1000 - 5) >> 1)
+    top = (1 << 23) - 1
+    # t = (-top, top + 1) here, so the sums stay inside 24 bits after the shift
+    assert model.butterfly((top, -top - 1), (top, -top - 1), (-32768, 0)) == ((0, 0), (top, -top - 1))
+    # a 45 degree twiddle on full-scale operands overflows and saturates
+    upper, lower = model.butterfly((top, top), (top, top), (23170, -23170))
+    assert upper == (top, top >> 1)
+    assert lower[0] == (top - ((top * 46340 + 16384) >> 15)) >> 1
+    assert model.saturate(1 << 24, 24) == top
+    assert model.saturate(-(1 << 24), 24) == -top - 1
+
+
+def test_deglitch_example():
+    samples = [0, 0, 1000, 0, 0]
+
+    def x(k):
+        return samples[k] if 0 <= k < len(samples) else 0
+    out = [model.deglitch_decision(x, n, 300, 1) for n in range(5)]
+    assert [v for v, _ in out] == [0, 0, 0, 0, 0]
+    assert [s for _, s in out] == [False, False, True, False, False]
+    out = [model.deglitch_decision(x, n, 300, 0) for n in range(5)]
+    assert [v for v, _ in out] == samples
+
+
+def test_deglitch_threshold_is_strict_and_uses_floor():
+    samples = [10, 10, 160, 10, 11]
+
+    def x(k):
+        return samples[k] if 0 <= k < len(samples) else 10
+    assert model.deglitch_decision(x, 2, 300, 1) == (160, False)
+    assert model.deglitch_decision(x, 2, 299, 1) == ((10 + 10) >> 1, True)
+    samples[1] = -11
+    assert model.deglitch_decision(x, 2, 100, 1) == ((-11 + 10) >> 1, True)
+
+
+def test_phase_edges():
+    assert model.phase(100, 100, 119) == 0
+    assert model.phase(118, 100, 119) == 15
+    assert model.phase(109, 100, 119) == 7
+    assert model.phase(104, 100, 116) == 4
+    assert model.phase(104, 100, 120) == 3
+
+
+def test_resample_unity_kernel_and_rounding():
+    taps = gen_cases.kernel_taps()
+    for p in range(16):
+        assert sum(taps[p]) == 32768
+        assert model.resample(taps[p], [-1234] * 48) == -1234
+    window = [random.Random(p).randrange(-30000, 30000) for p in range(48)]
+    acc = int(np.dot(np.array(taps[5], dtype=np.int64), np.array(window, dtype=np.int64)))
+    assert model.resample(taps[5], window) == max(-32768, min(32767, (acc + 16384) >> 15))
+    assert model.resample([32767] * 48, [32767] * 48) == 32767
+
+
+def test_calibration_bin_by_hand():
+    # D = (1000, 500), G = (2000, 1000): num 2.5e6, den 5e6, so 0.5 in Q2.13
+    assert model.calibrate_bin((2000, 500), (3000 << 8, 1000 << 8), (1000 << 8, 0)) == (4096, False)
+    # -3 x 8192 / 9 = -2730.67 truncates toward zero
+    assert model.calibrate_bin((-1, 0), (3 << 8, 0), (0, 0)) == (-2730, False)
+    assert model.calibrate_bin((5, 5), (77, 77), (77, 77)) == (32767, True)
+    assert model.calibrate_bin((100000, 0), (1 << 8, 0), (0, 0)) == (32767, False)
+    assert model.calibrate_bin((-100000, 0), (1 << 8, 0), (0, 0)) == (-32768, False)
+
+
+def test_running_average():
+    assert model.average((5, 5), (3, -2), 3, False) == (768, -512)
+    assert model.average((1000, -1000), (10, 10), 2, True) == (1000 + ((2560 - 1000) >> 2), -1000 + ((2560 + 1000) >> 2))
+    assert model.average((0, 0), (-1, 0), 7, True) == ((-256) >> 7, 0)
+
+
+def test_packet_framing():
+    words = model.spectrum_words(3, 0x1A5, list(range(-64, 64)), 128)
+    assert len(words) == 130
+    assert words[0] == 0x1000 | 3 << 10 | 0xA5
+    assert words[1] == 0xFFC0 and words[128] == 63 and words[129] == 128
+    lines = model.packet_lines(words)
+    assert lines[0] == "p 1ca5 0" and lines[-1] == "p 0080 1"
+    counters = dict(zip(model.COUNTERS, (1, 2, 3, 4, 0x1FFFF, 6)))
+    flags = {name: 0 for name in model.FLAGS}
+    flags.update(kernel=1, hot3=1, cold0=1, busy=1)
+    status = model.status_words(counters, flags)
+    assert status == [0x2000, 1, 2, 3, 4, 0xFFFF, 1 | 1 << 5 | 1 << 6 | 1 << 10, 6]
+
+
+def test_comparison_detects_a_corrupted_word():
+    expected = model.spectrum_words(1, 7, [100] * 128, 0)
+    assert model.compare_words(expected, list(expected)) is None
+    corrupted = list(expected)
+    corrupted[57] ^= 0x0004
+    assert model.compare_words(expected, corrupted) == (57, expected[57], corrupted[57])
+    assert model.compare_words(expected, expected[:-1]) == (129, expected[129], None)
+
+
+def test_model_refuses_a_sweep_edge_near_a_crossing():
+    case = gen_cases.Case("refuse", 1)
+    case.release(56000)
+    case.samples_until(case.now() + 800)
+    case.crossing(case.now() - 300)
+    case.sweep_edge(case.now() - 299)
+    with pytest.raises(model.StimulusError):
+        model.expect(case.text(), arithmetic=False)
+
+
+def test_model_refuses_a_status_racing_a_counter():
+    case = gen_cases.Case("race", 1)
+    case.release(56000)
+    case.samples_until(case.now() + 400)
+    case.sweep_edge(case.now() - 1)
+    case.read_status()
+    with pytest.raises(model.Ambiguous):
+        model.expect(case.text(), arithmetic=False)
+
+
+def test_reset_release_rule():
+    case = gen_cases.Case("release", 1)
+    rise, accept = case.release(56000)
+    chip = model.Chip(model.Stimulus.parse(case.text()))
+    core = chip.clk.edge(chip.clk.nth_edge_after(rise, 2))
+    link = chip.in_clk.edge(chip.in_clk.nth_edge_after(rise, 2))
+    both = max(core, link)
+    third = [t for t in range(20000, 10 ** 7, 40000) if t > both][2]
+    assert model.IN_FIRST + model.IN_PERIOD * accept == third
+
+
+@pytest.mark.parametrize("name", ["calibration"])
+def test_committed_case_is_current(name):
+    # regenerate the expectation from the committed stimulus
+    with open(os.path.join(CASES, name + ".stim")) as f:
+        _, lines = model.expect(f.read())
+    with open(os.path.join(CASES, name + ".exp")) as f:
+        committed = [line.strip() for line in f if line.strip() and not line.startswith("#")]
+    assert model.compare_words(committed, lines) is None
