@@ -270,7 +270,7 @@ class Case:
         self.add(clk_edge(cycle) - 1, "m %d %s" % (clk_edge(cycle) - 1, name))
 
     def pin_check(self, cycle):
-        self.pins.append(clk_edge(cycle) + 2000)
+        self.pins.append(clk_edge(cycle) + 2001)
 
     # output
 

@@ -347,7 +347,7 @@ class Chip:
         pins = [self.pin_state(time) for time in self.pin_requests]
         for segment in self.segments:
             lines += segment.output_lines()
-        for time, (passed, failed) in zip(self.pin_requests, pins):
+        for time, (passed, failed) in sorted(zip(self.pin_requests, pins)):
             lines.append(f"pins {time} {passed} {failed}")
         return lines
 
