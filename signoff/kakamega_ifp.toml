@@ -49,9 +49,10 @@ name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_last/pad", "u_
 reason = "The board loads every output with 10 pF, above the 2.6 pF max_capacitance of the 30 mA pad, whose delay tables reach 30 pF."
 
 # Crossings
+# Synthesis merges the top Gray bit of each FIFO pointer with the top bit of its binary count, which is equal
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_link_rx.write_gray", "u_core.u_link_rx.read_gray"]
+from = ["u_core.u_link_rx.write_gray", "u_core.u_link_rx.write_binary[3]", "u_core.u_link_rx.read_gray", "u_core.u_link_rx.read_binary[3]"]
 reason = "FIFO pointers in Gray code, each bit through its own two-stage synchronizer"
 
 [[crossing]]

@@ -49,7 +49,7 @@ set_output_delay -clock out_clk -min 0.0 $link_outputs
 
 # The output registers load only on the clk edge at which out_clk falls, so data launched with an out_clk rise never exists, and the hold check moves one clk cycle earlier
 set_multicycle_path -hold 1 -start \
-  -from [get_cells {u_core.u_link_tx.out_data_q* u_core.u_link_tx.out_valid_q* u_core.u_link_tx.out_last_q*}] \
+  -from [get_pins {u_core.u_link_tx.out_data*/CLK u_core.u_link_tx.out_valid*/CLK u_core.u_link_tx.out_last*/CLK}] \
   -to $link_outputs
 
 # Asynchronous inputs
