@@ -166,11 +166,76 @@ def test_reset_release_rule():
     assert model.IN_FIRST + model.IN_PERIOD * accept == third
 
 
-@pytest.mark.parametrize("name", ["calibration"])
-def test_committed_case_is_current(name):
-    # regenerate the expectation from the committed stimulus
-    with open(os.path.join(CASES, name + ".stim")) as f:
-        _, lines = model.expect(f.read())
-    with open(os.path.join(CASES, name + ".exp")) as f:
+@pytest.fixture(scope="module")
+def calibration_run():
+    with open(os.path.join(CASES, "calibration.stim")) as f:
+        text = f.read()
+    chip, lines = model.expect(text)
+    return text, chip, lines
+
+
+def test_committed_case_is_current(calibration_run):
+    _, _, lines = calibration_run
+    with open(os.path.join(CASES, "calibration.exp")) as f:
         committed = [line.strip() for line in f if line.strip() and not line.startswith("#")]
     assert model.compare_words(committed, lines) is None
+
+
+def test_crossings_against_an_independent_parse(calibration_run):
+    # rebuild instants, base, phase and resampled points straight from the stimulus lines
+    text, chip, _ = calibration_run
+    instants = []
+    current = None
+    for line in text.splitlines():
+        fields = line.split()
+        if fields[0] != "w":
+            continue
+        cycle = (int(fields[1]) - model.CLK_FIRST) // model.CLK_PERIOD + 1
+        tag, data = int(fields[2]), model.signed(int(fields[3], 16), 16)
+        if tag == 0:
+            current = [cycle, [data, 0, 0, 0]]
+        elif tag in (1, 2, 3) and current:
+            current[1][tag] = data
+            if tag == 3:
+                instants.append(current)
+                current = None
+    times = np.array([t for t, _ in instants])
+    samples = np.array([x for _, x in instants], dtype=np.int64)
+    taps = gen_cases.kernel_taps()
+    checked = 0
+    for sweep in chip.sweeps:
+        for t, base, p, index in sweep["crossings"]:
+            n = int(np.searchsorted(times, t, side="right")) - 1
+            assert n == base
+            assert p == 16 * (t - times[n]) // (times[n + 1] - times[n])
+            window = samples[n - 23:n + 25]
+            want = [max(-32768, min(32767, (int(np.dot(taps[p], window[:, d])) + 16384) >> 15)) for d in range(4)]
+            assert sweep["points"][index] == want
+            checked += 1
+    print(f"{checked} crossings checked")
+    assert checked == 4 * 128
+
+
+def test_calibrated_spectrum_against_floating_point(calibration_run):
+    # follow the same sweeps in floating point and compare the scene packets of detectors 0 to 2
+    _, chip, lines = calibration_run
+    words = [int(line.split()[1], 16) for line in lines if line.startswith("p ")]
+    sweeps = chip.sweeps
+    bins = [(470 + b) % 512 for b in range(128)]
+
+    def spectrum(sweep, d):
+        return np.fft.fft(np.array([p[d] for p in sweep["points"]], dtype=float))[bins] / 4
+
+    for d, shift in zip(range(3), (2, 2, 5)):
+        hot = spectrum(sweeps[0], d)
+        hot += (spectrum(sweeps[2], d) - hot) / 2 ** shift
+        cold = spectrum(sweeps[1], d)
+        gain = hot - cold
+        want = np.real((spectrum(sweeps[3], d) - cold) * np.conj(gain)) / np.abs(gain) ** 2 * 8192
+        got = np.array([model.signed(w, 16) for w in words[130 * d + 1:130 * d + 129]])
+        strong = np.abs(gain) > 1000
+        error = np.abs(np.clip(want, -32768, 32767) - got)
+        print(f"detector {d}: median error {np.median(error):.2f}, largest on strong bins {np.max(error[strong]):.1f}")
+        assert np.median(error) < 3
+        assert np.max(error[strong]) < 64
+    assert words[130 * 3 + 1:130 * 3 + 129] == [32767] * 128 and words[130 * 3 + 129] == 128
