@@ -14,20 +14,21 @@ module deglitch (
   output logic [2:0]  spikes
 );
 
-  // Raw samples x[m-3] to x[m] once instant m has arrived
+  // Raw samples x[m-3], x[m-2], x[m-1] of each detector, shifted as each detector is issued
   logic [15:0] sample_oldest [4];
   logic [15:0] sample_older  [4];
   logic [15:0] sample_old    [4];
-  logic [15:0] sample_new    [4];
 
   // Magnitudes of d[m-3] and d[m-2]
   logic [16:0] curve_old [4];
   logic [16:0] curve_mid [4];
 
+  // Detectors 1 to 3 of instant m and their parameters, held while they wait for the datapath
+  logic [47:0] input_held;
+  logic [47:0] threshold_held;
+  logic        enable_held;
   logic [15:0] time_older;
   logic [15:0] time_old;
-  logic [63:0] threshold_held;
-  logic        enable_held;
 
   // Instants seen since reset or flush, saturating at 3
   logic [1:0]  depth;
@@ -40,16 +41,10 @@ module deglitch (
 
   assign accept = in_valid & ~flush;
 
-  // Take an instant
   always_ff @(posedge clk) begin
     if (accept) begin
-      for (int d = 0; d < 4; d++) begin
-        sample_oldest[d] <= sample_older[d];
-        sample_older[d]  <= sample_old[d];
-        sample_old[d]    <= sample_new[d];
-        sample_new[d]    <= in_data[16*d +: 16];
-      end
-      threshold_held <= threshold;
+      input_held     <= in_data[63:16];
+      threshold_held <= threshold[63:16];
       enable_held    <= deglitch_en;
       out_time       <= time_older;
       time_older     <= time_old;
@@ -57,7 +52,7 @@ module deglitch (
     end
   end
 
-  // Sequence the four detectors through the shared datapath
+  // Issue detector 0 in the arrival cycle and detectors 1 to 3 after it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       depth      <= 2'd0;
@@ -76,7 +71,7 @@ module deglitch (
       depth_held <= depth;
       emit_held  <= depth[1];
       issuing    <= 1'b1;
-      issue_lane <= 2'd0;
+      issue_lane <= 2'd1;
     end else if (issuing) begin
       issuing    <= (issue_lane != 2'd3);
       issue_lane <= issue_lane + 2'd1;
@@ -84,21 +79,49 @@ module deglitch (
   end
 
   // Select the issued detector, reading samples before the first instant as zero
+  logic        lane_issue;
+  logic [1:0]  lane;
+  logic [1:0]  lane_depth;
+  logic [15:0] lane_threshold;
+  logic        lane_enable;
   logic [15:0] lane_oldest;
   logic [15:0] lane_older;
   logic [15:0] lane_old;
   logic [15:0] lane_new;
   logic [16:0] lane_curve_old;
   logic [16:0] lane_curve_mid;
-  logic [15:0] lane_threshold;
 
-  assign lane_oldest    = (depth_held == 2'd3) ? sample_oldest[issue_lane] : 16'd0;
-  assign lane_older     = depth_held[1] ? sample_older[issue_lane] : 16'd0;
-  assign lane_old       = (depth_held != 2'd0) ? sample_old[issue_lane] : 16'd0;
-  assign lane_new       = sample_new[issue_lane];
-  assign lane_curve_old = curve_old[issue_lane];
-  assign lane_curve_mid = curve_mid[issue_lane];
-  assign lane_threshold = threshold_held[16*issue_lane +: 16];
+  assign lane_issue     = accept | issuing;
+  assign lane           = accept ? 2'd0 : issue_lane;
+  assign lane_depth     = accept ? depth : depth_held;
+  logic [15:0] held_threshold;
+  logic [15:0] held_sample;
+
+  always_comb begin
+    case (issue_lane)
+      2'd1:    begin held_threshold = threshold_held[15:0];  held_sample = input_held[15:0];  end
+      2'd2:    begin held_threshold = threshold_held[31:16]; held_sample = input_held[31:16]; end
+      default: begin held_threshold = threshold_held[47:32]; held_sample = input_held[47:32]; end
+    endcase
+  end
+
+  assign lane_threshold = accept ? threshold[15:0] : held_threshold;
+  assign lane_enable    = accept ? deglitch_en : enable_held;
+  assign lane_new       = accept ? in_data[15:0] : held_sample;
+  assign lane_oldest    = (lane_depth == 2'd3) ? sample_oldest[lane] : 16'd0;
+  assign lane_older     = lane_depth[1] ? sample_older[lane] : 16'd0;
+  assign lane_old       = (lane_depth != 2'd0) ? sample_old[lane] : 16'd0;
+  assign lane_curve_old = curve_old[lane];
+  assign lane_curve_mid = curve_mid[lane];
+
+  always_ff @(posedge clk) begin
+    if (lane_issue) begin
+      sample_oldest[lane] <= sample_older[lane];
+      sample_older[lane]  <= sample_old[lane];
+      sample_old[lane]    <= lane_new;
+      curve_old[lane]     <= lane_curve_mid;
+    end
+  end
 
   // Stage 1: second difference d[m-1], neighbour mean and the tests on d[m-2]
   logic signed [17:0] curve_next;
@@ -123,22 +146,21 @@ module deglitch (
       stage_valid <= 1'b0;
       stage_last  <= 1'b0;
     end else begin
-      stage_valid <= issuing & ~flush;
+      stage_valid <= lane_issue & ~flush;
       stage_last  <= issuing & ~flush & (issue_lane == 2'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issuing) begin
-      stage_lane      <= issue_lane;
+    if (lane_issue) begin
+      stage_lane      <= lane;
       stage_curve     <= curve_next;
       stage_patch     <= neighbour_mean;
       stage_pass      <= lane_older;
       stage_mid       <= lane_curve_mid;
-      stage_candidate <= enable_held
+      stage_candidate <= lane_enable
                          & (lane_curve_mid > {1'b0, lane_threshold})
                          & (lane_curve_mid > lane_curve_old);
-      curve_old[issue_lane] <= lane_curve_mid;
     end
   end
 

@@ -1,0 +1,480 @@
+// Fringe timer and crossing queue
+module fringe_timer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        fringe,
+  input  logic        sweep,
+  output logic [15:0] now,
+  input  logic        inst_valid,
+  input  logic [15:0] inst_index,
+  input  logic [15:0] inst_time,
+  input  logic [15:0] ring_count,
+  input  logic [1:0]  view,
+  input  logic        coef_ok,
+  input  logic        flush,
+  input  logic        buf_release_valid,
+  input  logic        buf_release_id,
+  output logic        entry_valid,
+  input  logic        entry_pop,
+  output logic        entry_marker,
+  output logic        entry_buffer,
+  output logic [8:0]  entry_index,
+  output logic [15:0] entry_base,
+  output logic [3:0]  entry_phase,
+  output logic [9:0]  entry_count,
+  output logic [1:0]  entry_view,
+  output logic        entry_coef_ok,
+  output logic [7:0]  entry_seq,
+  output logic        crossing_dropped,
+  output logic        sweep_dropped,
+  output logic        sweep_accepted
+);
+
+  localparam int QUEUE_DEPTH    = 16;
+  localparam int CROSSING_LIMIT = 12;
+  localparam int INSTANT_DEPTH  = 8;
+
+  // Time base
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      now <= 16'd0;
+    else
+      now <= now + 16'd1;
+  end
+
+  // Synchronize the pads
+  logic fringe_sync;
+  logic sweep_sync;
+
+  sync_2ff u_fringe_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fringe),
+    .q     (fringe_sync)
+  );
+
+  sync_2ff u_sweep_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (sweep),
+    .q     (sweep_sync)
+  );
+
+  // Arm edge detection once the synchronizers hold pad samples, so a pad held high through reset is no edge
+  logic [1:0] settle;
+  logic       armed;
+  logic       fringe_seen;
+  logic       sweep_seen;
+
+  assign armed = (settle == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle      <= 2'd0;
+      fringe_seen <= 1'b0;
+      sweep_seen  <= 1'b0;
+    end else begin
+      settle      <= armed ? settle : settle + 2'd1;
+      fringe_seen <= fringe_sync;
+      sweep_seen  <= sweep_sync;
+    end
+  end
+
+  // Stamp both edges of both pads; an edge shows at the synchronizer output one cycle after its time
+  logic        crossing_stamped;
+  logic        marker_stamped;
+  logic [15:0] stamp_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossing_stamped <= 1'b0;
+      marker_stamped   <= 1'b0;
+    end else begin
+      crossing_stamped <= armed & ~flush & (fringe_sync ^ fringe_seen);
+      marker_stamped   <= armed & ~flush & (sweep_sync ^ sweep_seen);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stamp_time <= now - 16'd1;
+  end
+
+  // Queue storage; the data word is reused as an entry moves from stamped to matched
+  //   crossing stamped:  [15:0] time
+  //   crossing matched:  [15:0] base, [24:16] index, [28:25] phase
+  //   marker stamped:    [0] new sweep accepted, [2:1] view, [3] coef_ok, [11:4] sequence
+  //   marker matched:    [9:0] count, [11:10] view, [12] coef_ok, [20:13] sequence
+  logic        queue_marker  [QUEUE_DEPTH];
+  logic        queue_discard [QUEUE_DEPTH];
+  logic        queue_buffer  [QUEUE_DEPTH];
+  logic [28:0] queue_data    [QUEUE_DEPTH];
+
+  logic [4:0]  write_ptr;
+  logic [4:0]  match_ptr;
+  logic [4:0]  read_ptr;
+  logic [4:0]  in_use;
+
+  assign in_use = write_ptr - read_ptr;
+
+  // Allocate a buffer to each new sweep, releases of this cycle included
+  logic [1:0]  busy;
+  logic        open_accepted;
+  logic [7:0]  sequence_number;
+  logic        free0;
+  logic        free1;
+  logic        marker_push;
+  logic        sweep_take;
+  logic        take_buffer;
+  logic        crossing_member;
+  logic [4:0]  crossing_in_use;
+  logic        crossing_fits;
+  logic        crossing_push;
+  logic [3:0]  marker_slot;
+  logic [3:0]  crossing_slot;
+
+  assign free0           = ~busy[0] | (buf_release_valid & ~buf_release_id);
+  assign free1           = ~busy[1] | (buf_release_valid & buf_release_id);
+  assign marker_push     = marker_stamped & ~flush & (in_use != 5'(QUEUE_DEPTH));
+  assign sweep_take      = marker_push & (free0 | free1);
+  assign take_buffer     = ~free0;
+  assign crossing_member = marker_stamped ? sweep_take : open_accepted;
+  assign crossing_in_use = in_use + 5'(marker_push);
+  assign crossing_fits   = crossing_in_use < 5'(CROSSING_LIMIT);
+  assign crossing_push   = crossing_stamped & ~flush & crossing_fits;
+  assign marker_slot     = write_ptr[3:0];
+  assign crossing_slot   = write_ptr[3:0] + 4'(marker_push);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy             <= 2'b00;
+      open_accepted    <= 1'b0;
+      sequence_number  <= 8'd0;
+      sweep_accepted   <= 1'b0;
+      sweep_dropped    <= 1'b0;
+      crossing_dropped <= 1'b0;
+    end else begin
+      if (flush) begin
+        busy          <= 2'b00;
+        open_accepted <= 1'b0;
+      end else begin
+        if (buf_release_valid)
+          busy[buf_release_id] <= 1'b0;
+        if (sweep_take)
+          busy[take_buffer] <= 1'b1;
+        if (marker_stamped)
+          open_accepted <= sweep_take;
+      end
+      sequence_number  <= sequence_number + 8'(sweep_take);
+      sweep_accepted   <= sweep_take;
+      sweep_dropped    <= marker_stamped & ~flush & ~sweep_take;
+      crossing_dropped <= crossing_stamped & ~flush & ~crossing_fits;
+    end
+  end
+
+  // Collect instant times until a crossing needs them
+  logic [15:0] instant_time [INSTANT_DEPTH];
+  logic [2:0]  instant_head;
+  logic [2:0]  instant_tail;
+  logic [3:0]  instant_count;
+  logic        instant_take;
+  logic        instant_ready;
+  logic        instant_accept;
+  logic [15:0] expected_index;
+
+  assign instant_ready  = (instant_count != 4'd0);
+  assign instant_accept = inst_valid & ~flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      instant_head   <= 3'd0;
+      instant_tail   <= 3'd0;
+      instant_count  <= 4'd0;
+      expected_index <= 16'd0;
+    end else if (flush) begin
+      instant_head   <= 3'd0;
+      instant_tail   <= 3'd0;
+      instant_count  <= 4'd0;
+      expected_index <= 16'd0;
+    end else begin
+      if (instant_accept)
+        instant_tail <= instant_tail + 3'd1;
+      if (instant_take)
+        instant_head <= instant_head + 3'd1;
+      instant_count  <= instant_count + 4'(instant_accept) - 4'(instant_take);
+      expected_index <= expected_index + 16'(instant_accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (instant_accept)
+      instant_time[instant_tail] <= inst_time;
+  end
+
+  // Instant pair around the crossing being matched: prev_index is the base candidate
+  logic [15:0] last_time;
+  logic [15:0] prev_time;
+  logic        last_valid;
+  logic [15:0] prev_index;
+  logic        base_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      prev_index <= 16'hFFFE;
+      base_ok    <= 1'b0;
+    end else if (flush) begin
+      last_valid <= 1'b0;
+      prev_index <= 16'hFFFE;
+      base_ok    <= 1'b0;
+    end else if (instant_take) begin
+      last_valid <= 1'b1;
+      prev_index <= prev_index + 16'd1;
+      if (prev_index == 16'd22)
+        base_ok <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (instant_take) begin
+      prev_time <= last_time;
+      last_time <= instant_time[instant_head];
+    end
+  end
+
+  // Match entries in queue order
+  typedef enum logic [1:0] {
+    MATCH_LOAD,
+    MATCH_DECIDE,
+    MATCH_DIVIDE
+  } match_state_t;
+
+  match_state_t match_state;
+  logic        work_marker;
+  logic        work_outside;
+  logic        work_buffer;
+  logic [15:0] work_data;
+
+  logic        sweep_open;
+  logic        sweep_buffer;
+  logic [1:0]  sweep_view;
+  logic        sweep_coef_ok;
+  logic [7:0]  sweep_seq;
+  logic [9:0]  sweep_index;
+
+  logic signed [15:0] since_last;
+  logic [15:0] since_prev;
+  logic [14:0] span;
+  logic        unmatched;
+  logic        needs_newer;
+  logic        has_base;
+  logic        match_close;
+  logic        match_outside;
+  logic        match_crossing;
+  logic        match_start;
+  logic        match_discard;
+  logic        match_finish;
+
+  assign unmatched   = (match_ptr != write_ptr);
+  assign since_last  = work_data - last_time;
+  assign since_prev  = work_data - prev_time;
+  assign span        = 15'(last_time - prev_time);
+  assign needs_newer = ~last_valid | (since_last >= 16'sd0);
+  assign has_base    = base_ok & ~since_prev[15];
+
+  // Crossings outside an accepted sweep were marked at the tail and need no instants
+  assign match_close    = (match_state == MATCH_DECIDE) & work_marker;
+  assign match_outside  = (match_state == MATCH_DECIDE) & ~work_marker & work_outside;
+  assign match_crossing = (match_state == MATCH_DECIDE) & ~work_marker & ~work_outside;
+  assign match_start    = match_crossing & ~needs_newer & has_base & ~sweep_index[9];
+  assign match_discard  = match_crossing & ~needs_newer & ~(has_base & ~sweep_index[9]);
+
+  // A pending crossing pins the pair until it has its base; otherwise instants move through freely
+  assign instant_take = instant_ready & ~flush
+                        & (((match_state == MATCH_LOAD) & ~unmatched)
+                           | (match_crossing & needs_newer));
+
+  // Restoring divider for the phase, one quotient bit a cycle
+  logic [14:0] divide_remainder;
+  logic [14:0] divide_span;
+  logic [2:0]  divide_quotient;
+  logic [1:0]  divide_step;
+  logic [15:0] divide_shifted;
+  logic        divide_fits;
+  logic [14:0] divide_difference;
+
+  assign divide_shifted    = {divide_remainder, 1'b0};
+  assign divide_difference = 15'(divide_shifted - {1'b0, divide_span});
+  assign divide_fits       = divide_shifted >= {1'b0, divide_span};
+  assign match_finish      = (match_state == MATCH_DIVIDE) & (divide_step == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (match_start) begin
+      divide_remainder <= since_prev[14:0];
+      divide_span      <= span;
+    end else if (match_state == MATCH_DIVIDE) begin
+      divide_remainder <= divide_fits ? divide_difference : divide_shifted[14:0];
+      divide_quotient  <= {divide_quotient[1:0], divide_fits};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (match_state == MATCH_LOAD) begin
+      work_marker  <= queue_marker[match_ptr[3:0]];
+      work_outside <= queue_discard[match_ptr[3:0]];
+      work_buffer <= queue_buffer[match_ptr[3:0]];
+      work_data   <= queue_data[match_ptr[3:0]][15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_state   <= MATCH_LOAD;
+      match_ptr     <= 5'd0;
+      divide_step   <= 2'd0;
+      sweep_open    <= 1'b0;
+      sweep_buffer  <= 1'b0;
+      sweep_view    <= 2'd0;
+      sweep_coef_ok <= 1'b0;
+      sweep_seq     <= 8'd0;
+      sweep_index   <= 10'd0;
+    end else if (flush) begin
+      match_state   <= MATCH_LOAD;
+      match_ptr     <= 5'd0;
+      divide_step   <= 2'd0;
+      sweep_open    <= 1'b0;
+      sweep_index   <= 10'd0;
+    end else begin
+      case (match_state)
+        MATCH_LOAD: begin
+          if (unmatched)
+            match_state <= MATCH_DECIDE;
+        end
+        MATCH_DECIDE: begin
+          if (match_close) begin
+            sweep_open    <= work_data[0];
+            sweep_buffer  <= work_buffer;
+            sweep_view    <= work_data[2:1];
+            sweep_coef_ok <= work_data[3];
+            sweep_seq     <= work_data[11:4];
+            sweep_index   <= 10'd0;
+            match_ptr     <= match_ptr + 5'd1;
+            match_state   <= MATCH_LOAD;
+          end else if (match_discard || match_outside) begin
+            match_ptr   <= match_ptr + 5'd1;
+            match_state <= MATCH_LOAD;
+          end else if (match_start) begin
+            sweep_index <= sweep_index + 10'd1;
+            divide_step <= 2'd0;
+            match_state <= MATCH_DIVIDE;
+          end
+        end
+        MATCH_DIVIDE: begin
+          divide_step <= divide_step + 2'd1;
+          if (match_finish) begin
+            match_ptr   <= match_ptr + 5'd1;
+            match_state <= MATCH_LOAD;
+          end
+        end
+        default: match_state <= MATCH_LOAD;
+      endcase
+    end
+  end
+
+  // Write the queue: stamped entries at the tail, results at the match pointer
+  logic [3:0] match_slot;
+
+  assign match_slot = match_ptr[3:0];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (marker_push && marker_slot == 4'(e)) begin
+        queue_marker[e]     <= 1'b1;
+        queue_buffer[e]     <= take_buffer;
+        queue_data[e][11:0] <= {sequence_number, coef_ok, view, sweep_take};
+      end else if (crossing_push && crossing_slot == 4'(e)) begin
+        queue_marker[e]     <= 1'b0;
+        queue_discard[e]    <= ~crossing_member;
+        queue_data[e][15:0] <= stamp_time;
+      end else if (match_slot == 4'(e)) begin
+        if (match_close) begin
+          queue_discard[e]    <= ~sweep_open;
+          queue_buffer[e]     <= sweep_buffer;
+          queue_data[e][20:0] <= {sweep_seq, sweep_coef_ok, sweep_view, sweep_index};
+        end
+        if (match_discard)
+          queue_discard[e] <= 1'b1;
+        if (match_start) begin
+          queue_discard[e]     <= 1'b0;
+          queue_buffer[e]      <= sweep_buffer;
+          queue_data[e][24:0]  <= {sweep_index[8:0], prev_index};
+        end
+        if (match_finish)
+          queue_data[e][28:25] <= {divide_quotient, divide_fits};
+      end
+    end
+  end
+
+  // Present the head once matched and, for a crossing, once instant base + 24 is in the ring
+  logic        head_matched;
+  logic        head_marker;
+  logic        head_discard;
+  logic [28:0] head_data;
+  logic signed [15:0] ring_margin;
+  logic        head_ready;
+  logic        head_skip;
+  logic        pop;
+  logic        head_valid;
+  logic        head_marker_q;
+  logic        head_buffer_q;
+  logic [28:0] head_data_q;
+
+  assign head_matched = (read_ptr != match_ptr);
+  assign head_marker  = queue_marker[read_ptr[3:0]];
+  assign head_discard = queue_discard[read_ptr[3:0]];
+  assign head_data    = queue_data[read_ptr[3:0]];
+  assign ring_margin  = ring_count - head_data[15:0] - 16'd25;
+  assign head_ready   = head_marker | (ring_margin >= 16'sd0);
+  assign head_skip    = head_matched & head_discard;
+  assign pop          = entry_pop & head_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr   <= 5'd0;
+      write_ptr  <= 5'd0;
+      head_valid <= 1'b0;
+    end else if (flush) begin
+      read_ptr   <= 5'd0;
+      write_ptr  <= 5'd0;
+      head_valid <= 1'b0;
+    end else begin
+      read_ptr   <= read_ptr + 5'(pop | head_skip);
+      write_ptr  <= write_ptr + 5'(marker_push) + 5'(crossing_push);
+      head_valid <= head_matched & ~head_discard & head_ready & ~pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_marker_q <= head_marker;
+    head_buffer_q <= queue_buffer[read_ptr[3:0]];
+    head_data_q   <= head_data;
+  end
+
+  assign entry_valid   = head_valid;
+  assign entry_marker  = head_marker_q;
+  assign entry_buffer  = head_buffer_q;
+  assign entry_base    = head_data_q[15:0];
+  assign entry_index   = head_data_q[24:16];
+  assign entry_phase   = head_data_q[28:25];
+  assign entry_count   = head_data_q[9:0];
+  assign entry_view    = head_data_q[11:10];
+  assign entry_coef_ok = head_data_q[12];
+  assign entry_seq     = head_data_q[20:13];
+
+  // Check the instant stream against the ring numbering and the instant buffer bound
+  always_ff @(posedge clk) begin
+    assert (!(instant_accept && inst_index != expected_index)) else $error("fringe_timer: instant index out of sequence");
+    assert (!(instant_accept && !instant_take && instant_count == 4'(INSTANT_DEPTH))) else $error("fringe_timer: instant buffer overflow");
+    assert (in_use <= 5'(QUEUE_DEPTH)) else $error("fringe_timer: queue overflow");
+  end
+
+endmodule
