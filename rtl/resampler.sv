@@ -153,8 +153,8 @@ module resampler #(
       ring_rd_req   <= 1'b0;
       kernel_rd_req <= 1'b0;
     end else begin
-      ring_rd_req   <= issue.load && !reuse_hit && !flush;
-      kernel_rd_req <= issue.kernel && !flush;
+      ring_rd_req   <= issue.load && !reuse_hit;
+      kernel_rd_req <= issue.kernel;
     end
   end
 
@@ -171,9 +171,9 @@ module resampler #(
       for (int i = 0; i < 4; i++)
         steps[i] <= '0;
     end else begin
-      steps[0] <= flush ? '0 : issue;
+      steps[0] <= issue;
       for (int i = 1; i < 4; i++)
-        steps[i] <= flush ? '0 : steps[i-1];
+        steps[i] <= steps[i-1];
     end
   end
 
@@ -213,12 +213,12 @@ module resampler #(
       lane_busy   <= '0;
       write_delay <= '0;
     end else begin
-      lane_valid  <= arrive.valid && !flush;
+      lane_valid  <= arrive.valid;
       lane_pass   <= arrive.pass;
       lane_first  <= arrive.first;
-      lane_last   <= arrive.last && !flush;
+      lane_last   <= arrive.last;
       lane_busy   <= {lane_busy[1:0], lane_valid};
-      write_delay <= flush ? '0 : {write_delay[1:0], lane_valid && lane_last};
+      write_delay <= {write_delay[1:0], lane_valid && lane_last};
     end
   end
 
@@ -256,7 +256,8 @@ module resampler #(
     end
   end
 
-  // Write the point word
+  // Write the point word. A flush lasts the whole BIST run, so the steps issued before it drain
+  // while it is high and only the write itself needs masking.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       ifg_write_en <= 1'b0;
