@@ -11,32 +11,43 @@ module butterfly (
   output logic [47:0] bottom
 );
 
-  logic signed [23:0] x [4];
-  logic signed [23:0] y [4];
-
-  // Pair the multiplier operands
+  // Pair and register the multiplier operands
   // The calibrator drives b and w with its D and G terms, so the last two
   // multipliers square G instead of forming the cross products.
-  always_comb begin
-    x[0] = b[23:0];
-    y[0] = w[23:0];
-    x[1] = b[47:24];
-    y[1] = w[47:24];
-    x[2] = calibrate ? w[23:0] : b[23:0];
-    y[2] = calibrate ? w[23:0] : w[47:24];
-    x[3] = calibrate ? w[47:24] : b[47:24];
-    y[3] = calibrate ? w[47:24] : w[23:0];
+  logic signed [23:0] x [4];
+  logic signed [23:0] y [4];
+  logic               calibrate_q1;
+  logic               calibrate_q2;
+  logic               calibrate_q3;
+  logic [47:0]        a_q1;
+  logic [47:0]        a_q2;
+  logic [47:0]        a_q3;
+  logic [47:0]        a_q4;
+
+  always_ff @(posedge clk) begin
+    x[0]         <= b[23:0];
+    y[0]         <= w[23:0];
+    x[1]         <= b[47:24];
+    y[1]         <= w[47:24];
+    x[2]         <= calibrate ? w[23:0] : b[23:0];
+    y[2]         <= calibrate ? w[23:0] : w[47:24];
+    x[3]         <= calibrate ? w[47:24] : b[47:24];
+    y[3]         <= calibrate ? w[47:24] : w[23:0];
+    calibrate_q1 <= calibrate;
+    calibrate_q2 <= calibrate_q1;
+    calibrate_q3 <= calibrate_q2;
+    a_q1         <= a;
+    a_q2         <= a_q1;
+    a_q3         <= a_q2;
+    a_q4         <= a_q3;
   end
 
-  // Multiply in three stages: 12x12 partial products, middle sum, final sum
+  // Multiply: 12x12 partial products, then one three-operand sum
   logic signed [23:0] high_high [4];
   logic signed [24:0] high_low  [4];
   logic signed [24:0] low_high  [4];
   logic        [23:0] low_low   [4];
-  logic signed [23:0] high_high_q [4];
-  logic        [23:0] low_low_q   [4];
-  logic signed [25:0] middle      [4];
-  logic signed [47:0] product     [4];
+  logic signed [47:0] product   [4];
 
   for (genvar m = 0; m < 4; m++) begin : g_multiplier
     logic signed [11:0] x_high;
@@ -54,49 +65,26 @@ module butterfly (
       high_low[m]  <= x_high * y_low;
       low_high[m]  <= x_low * y_high;
       low_low[m]   <= x[m][11:0] * y[m][11:0];
-
-      high_high_q[m] <= high_high[m];
-      low_low_q[m]   <= low_low[m];
-      middle[m]      <= 26'(high_low[m]) + 26'(low_high[m]);
-
-      product[m] <= $signed({high_high_q[m], low_low_q[m]}) + (48'(middle[m]) <<< 12);
+      product[m]   <= $signed({high_high[m], low_low[m]}) + (48'(high_low[m]) <<< 12) +
+                      (48'(low_high[m]) <<< 12);
     end
   end
 
-  // Delay the mode and the upper operand to the sum and output stages
-  logic        calibrate_q1;
-  logic        calibrate_q2;
-  logic        calibrate_q3;
-  logic [47:0] a_q1;
-  logic [47:0] a_q2;
-  logic [47:0] a_q3;
-  logic [47:0] a_q4;
-
-  always_ff @(posedge clk) begin
-    calibrate_q1 <= calibrate;
-    calibrate_q2 <= calibrate_q1;
-    calibrate_q3 <= calibrate_q2;
-    a_q1 <= a;
-    a_q2 <= a_q1;
-    a_q3 <= a_q2;
-    a_q4 <= a_q3;
-  end
-
   // Sum the products, with the twiddle rounding constant in butterfly mode
+  // The subtraction is folded into one adder as p0 + ~p1 + 1.
   logic signed [48:0] product_ext [4];
+  logic signed [48:0] second;
   logic signed [48:0] rounding;
 
   always_comb begin
     for (int m = 0; m < 4; m++)
       product_ext[m] = 49'(product[m]);
+    second   = calibrate_q3 ? product_ext[1] : ~product_ext[1];
     rounding = calibrate_q3 ? 49'sd0 : 49'sd16384;
   end
 
   always_ff @(posedge clk) begin
-    if (calibrate_q3)
-      sum_real <= product_ext[0] + product_ext[1];
-    else
-      sum_real <= product_ext[0] - product_ext[1] + rounding;
+    sum_real <= product_ext[0] + second + (rounding | 49'(!calibrate_q3));
     sum_imag <= product_ext[2] + product_ext[3] + rounding;
   end
 

@@ -54,7 +54,9 @@ module fft_engine (
   output logic        idle
 );
 
-  localparam int TWIDDLE_DEPTH = 4;
+  // Stages 7 and 8 use a twiddle word every four cycles, and a burst of 12
+  // kernel reads with a held write behind it blocks the port for 13 cycles.
+  localparam int TWIDDLE_DEPTH = 6;
 
   // Gate the datapath clock while the engine and calibrator are idle
   logic datapath_enable;
@@ -437,22 +439,22 @@ module fft_engine (
 
   // Twiddle words waiting for their butterflies
   logic [63:0] twiddle_word [TWIDDLE_DEPTH];
-  logic [1:0]  twiddle_write;
-  logic [1:0]  twiddle_read;
+  logic [2:0]  twiddle_write;
+  logic [2:0]  twiddle_read;
   logic [2:0]  twiddle_count;
 
   assign twiddle_ready = twiddle_count != 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      twiddle_write <= 2'd0;
-      twiddle_read  <= 2'd0;
+      twiddle_write <= 3'd0;
+      twiddle_read  <= 3'd0;
       twiddle_count <= 3'd0;
     end else begin
       if (fetch_return[3])
-        twiddle_write <= twiddle_write + 2'd1;
+        twiddle_write <= twiddle_write == 3'(TWIDDLE_DEPTH - 1) ? 3'd0 : twiddle_write + 3'd1;
       if (twiddle_pop)
-        twiddle_read <= twiddle_read + 2'd1;
+        twiddle_read <= twiddle_read == 3'(TWIDDLE_DEPTH - 1) ? 3'd0 : twiddle_read + 3'd1;
       twiddle_count <= twiddle_count + 3'(fetch_return[3]) - 3'(twiddle_pop);
     end
   end
