@@ -201,8 +201,8 @@ module resampler #(
   logic       lane_pass;
   logic       lane_first;
   logic       lane_last;
-  logic [2:0] lane_busy;
-  logic [2:0] write_delay;
+  logic [3:0] lane_busy;
+  logic [3:0] write_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,8 +217,8 @@ module resampler #(
       lane_pass   <= arrive.pass;
       lane_first  <= arrive.first;
       lane_last   <= arrive.last;
-      lane_busy   <= {lane_busy[1:0], lane_valid};
-      write_delay <= {write_delay[1:0], lane_valid && lane_last};
+      lane_busy   <= {lane_busy[2:0], lane_valid};
+      write_delay <= {write_delay[2:0], lane_valid && lane_last};
     end
   end
 
@@ -227,7 +227,7 @@ module resampler #(
 
   clock_gate u_lane_clock_gate (
     .clk         (clk),
-    .enable      (lane_valid || lane_busy != 3'b000),
+    .enable      (lane_valid || lane_busy != 4'b0000),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -262,7 +262,7 @@ module resampler #(
     if (!rst_n)
       ifg_write_en <= 1'b0;
     else
-      ifg_write_en <= write_delay[2] && !flush;
+      ifg_write_en <= write_delay[3] && !flush;
   end
 
   always_ff @(posedge clk) begin
