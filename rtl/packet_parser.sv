@@ -45,7 +45,6 @@ module packet_parser (
   logic [8:0]    packet_addr;
   logic [1:0]    group_word;
   logic [47:0]   group_data;
-  logic          halted;
 
   logic is_sample;
   logic is_header;
@@ -60,19 +59,16 @@ module packet_parser (
   assign is_unused  = word_valid & (word_tag[2:1] == 2'b11);
   assign opcode     = word_data[15:12];
 
-  // Busy rises two cycles after the start word, before the next link word
-  assign halted = bist_busy;
+  assign group_complete = is_payload & ~bist_busy & (payload_mode == PayloadCoef) & (group_word == 2'd3);
 
-  assign group_complete = is_payload & ~halted & (payload_mode == PayloadCoef) & (group_word == 2'd3);
-
-  // Sample instant assembly
+  // Open and close the instant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       instant_open <= 1'b0;
       inst_valid   <= 1'b0;
     end else begin
       inst_valid <= 1'b0;
-      if (halted) begin
+      if (bist_busy) begin
         instant_open <= 1'b0;
       end else if (is_sample && word_tag[1:0] == 2'd0) begin
         instant_open <= 1'b1;
@@ -83,8 +79,9 @@ module packet_parser (
     end
   end
 
+  // Capture samples, and the time stamp with the tag 0 word
   always_ff @(posedge clk) begin
-    if (is_sample && !halted) begin
+    if (is_sample && !bist_busy) begin
       if (word_tag[1:0] == 2'd0) begin
         sample[0] <= word_data;
         sample[1] <= 16'd0;
@@ -99,7 +96,8 @@ module packet_parser (
 
   assign inst_data = {sample[3], sample[2], sample[1], sample[0]};
 
-  // Packet decode
+  // Decode packets. Busy rises two cycles after a BIST_START word, before
+  // the next link word can arrive.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       payload_mode   <= PayloadNone;
@@ -122,14 +120,14 @@ module packet_parser (
         link_error <= 1'b1;
       end
 
-      if (is_sample && !halted && !instant_open && word_tag[1:0] != 2'd0) begin
+      if (is_sample && !bist_busy && !instant_open && word_tag[1:0] != 2'd0) begin
         link_error <= 1'b1;
       end
 
       if (is_header) begin
         group_word   <= 2'd0;
         payload_mode <= PayloadNone;
-        if (halted) begin
+        if (bist_busy) begin
           if (opcode == OpReadStatus) begin
             status_request <= 1'b1;
           end else begin
@@ -161,7 +159,7 @@ module packet_parser (
       end
 
       if (is_payload) begin
-        if (halted) begin
+        if (bist_busy) begin
           config_ignored <= 1'b1;
         end else begin
           case (payload_mode)
@@ -193,7 +191,7 @@ module packet_parser (
   // Coefficient group assembly. A register payload word lands in the low
   // word of the group, which then serves as reg_data.
   always_ff @(posedge clk) begin
-    if (is_payload && !halted) begin
+    if (is_payload && !bist_busy) begin
       if (payload_mode == PayloadRegister) begin
         group_data[15:0] <= word_data;
       end else if (payload_mode == PayloadCoef) begin
