@@ -102,8 +102,8 @@ module fringe_timer (
   // Queue storage; the data word is reused as an entry moves from stamped to matched
   //   crossing stamped:  [15:0] time
   //   crossing matched:  [15:0] base, [24:16] index, [28:25] phase
-  //   marker stamped:    [0] new sweep accepted, [2:1] view, [3] coef_ok, [11:4] sequence
-  //   marker matched:    [9:0] count, [11:10] view, [12] coef_ok, [20:13] sequence
+  //   marker stamped:    [0] new sweep accepted
+  //   marker matched:    [9:0] count
   logic        queue_marker  [QUEUE_DEPTH];
   logic        queue_discard [QUEUE_DEPTH];
   logic        queue_buffer  [QUEUE_DEPTH];
@@ -114,12 +114,13 @@ module fringe_timer (
   logic [4:0]  read_ptr;
   logic [4:0]  in_use;
 
-  assign in_use = write_ptr - read_ptr;
-
   // Allocate a buffer to each new sweep, releases of this cycle included
   logic [1:0]  busy;
   logic        open_accepted;
   logic [7:0]  sequence_number;
+  logic [1:0]  buffer_view    [2];
+  logic        buffer_coef_ok [2];
+  logic [7:0]  buffer_seq     [2];
   logic        free0;
   logic        free1;
   logic        marker_push;
@@ -168,6 +169,15 @@ module fringe_timer (
       sweep_accepted   <= sweep_take;
       sweep_dropped    <= marker_stamped & ~flush & ~sweep_take;
       crossing_dropped <= crossing_stamped & ~flush & ~crossing_fits;
+    end
+  end
+
+  // A buffer holds one sweep from its edge until the release, so the sweep's attributes can live with the buffer
+  always_ff @(posedge clk) begin
+    if (sweep_take) begin
+      buffer_view[take_buffer]    <= view;
+      buffer_coef_ok[take_buffer] <= coef_ok;
+      buffer_seq[take_buffer]     <= sequence_number;
     end
   end
 
@@ -256,9 +266,6 @@ module fringe_timer (
 
   logic        sweep_open;
   logic        sweep_buffer;
-  logic [1:0]  sweep_view;
-  logic        sweep_coef_ok;
-  logic [7:0]  sweep_seq;
   logic [9:0]  sweep_index;
 
   logic signed [15:0] since_last;
@@ -333,9 +340,6 @@ module fringe_timer (
       divide_step   <= 2'd0;
       sweep_open    <= 1'b0;
       sweep_buffer  <= 1'b0;
-      sweep_view    <= 2'd0;
-      sweep_coef_ok <= 1'b0;
-      sweep_seq     <= 8'd0;
       sweep_index   <= 10'd0;
     end else if (flush) begin
       match_state   <= MATCH_LOAD;
@@ -353,9 +357,6 @@ module fringe_timer (
           if (match_close) begin
             sweep_open    <= work_data[0];
             sweep_buffer  <= work_buffer;
-            sweep_view    <= work_data[2:1];
-            sweep_coef_ok <= work_data[3];
-            sweep_seq     <= work_data[11:4];
             sweep_index   <= 10'd0;
             match_ptr     <= match_ptr + 5'd1;
             match_state   <= MATCH_LOAD;
@@ -388,18 +389,18 @@ module fringe_timer (
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       if (marker_push && marker_slot == 4'(e)) begin
-        queue_marker[e]     <= 1'b1;
-        queue_buffer[e]     <= take_buffer;
-        queue_data[e][11:0] <= {sequence_number, coef_ok, view, sweep_take};
+        queue_marker[e]  <= 1'b1;
+        queue_buffer[e]  <= take_buffer;
+        queue_data[e][0] <= sweep_take;
       end else if (crossing_push && crossing_slot == 4'(e)) begin
         queue_marker[e]     <= 1'b0;
         queue_discard[e]    <= ~crossing_member;
         queue_data[e][15:0] <= stamp_time;
       end else if (match_slot == 4'(e)) begin
         if (match_close) begin
-          queue_discard[e]    <= ~sweep_open;
-          queue_buffer[e]     <= sweep_buffer;
-          queue_data[e][20:0] <= {sweep_seq, sweep_coef_ok, sweep_view, sweep_index};
+          queue_discard[e]   <= ~sweep_open;
+          queue_buffer[e]    <= sweep_buffer;
+          queue_data[e][9:0] <= sweep_index;
         end
         if (match_discard)
           queue_discard[e] <= 1'b1;
@@ -441,14 +442,17 @@ module fringe_timer (
     if (!rst_n) begin
       read_ptr   <= 5'd0;
       write_ptr  <= 5'd0;
+      in_use     <= 5'd0;
       head_valid <= 1'b0;
     end else if (flush) begin
       read_ptr   <= 5'd0;
       write_ptr  <= 5'd0;
+      in_use     <= 5'd0;
       head_valid <= 1'b0;
     end else begin
       read_ptr   <= read_ptr + 5'(pop | head_skip);
       write_ptr  <= write_ptr + 5'(marker_push) + 5'(crossing_push);
+      in_use     <= in_use + 5'(marker_push) + 5'(crossing_push) - 5'(pop | head_skip);
       head_valid <= head_matched & ~head_discard & head_ready & ~pop;
     end
   end
@@ -466,15 +470,15 @@ module fringe_timer (
   assign entry_index   = head_data_q[24:16];
   assign entry_phase   = head_data_q[28:25];
   assign entry_count   = head_data_q[9:0];
-  assign entry_view    = head_data_q[11:10];
-  assign entry_coef_ok = head_data_q[12];
-  assign entry_seq     = head_data_q[20:13];
+  assign entry_view    = buffer_view[head_buffer_q];
+  assign entry_coef_ok = buffer_coef_ok[head_buffer_q];
+  assign entry_seq     = buffer_seq[head_buffer_q];
 
   // Check the instant stream against the ring numbering and the instant buffer bound
   always_ff @(posedge clk) begin
     assert (!(instant_accept && inst_index != expected_index)) else $error("fringe_timer: instant index out of sequence");
     assert (!(instant_accept && !instant_take && instant_count == 4'(INSTANT_DEPTH))) else $error("fringe_timer: instant buffer overflow");
-    assert (in_use <= 5'(QUEUE_DEPTH)) else $error("fringe_timer: queue overflow");
+    assert (in_use == write_ptr - read_ptr) else $error("fringe_timer: queue occupancy out of step with the pointers");
   end
 
 endmodule
