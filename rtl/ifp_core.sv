@@ -321,6 +321,7 @@ module ifp_core #(
   logic        coef_write_en;
   logic [8:0]  coef_addr;
   logic [63:0] coef_wdata;
+  logic [63:0] coef_rdata;
 
   coef_port u_coef_port (
     .clk             (clk),
