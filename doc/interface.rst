@@ -161,7 +161,7 @@ These are read in the status packet. Counters are 16 bits, saturate at
      - sweeps that found both interferogram buffers in use, or whose marker
        found the queue full
    * - ``CROSSINGS_DROPPED``
-     - crossings that found 12 or more queue entries in use
+     - crossings that found 14 or more queue entries in use
    * - ``CONFIG_IGNORED``
      - configuration headers and payload words received while BIST is busy,
        other than ``READ_STATUS``

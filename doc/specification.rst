@@ -292,11 +292,14 @@ Crossing queue
 ~~~~~~~~~~~~~~
 
 Crossings and sweep markers wait in one queue of 16 entries, in time order.
-A crossing that finds 12 or more entries in use is dropped and counted in
+A crossing that finds 14 or more entries in use is dropped and counted in
 ``CROSSINGS_DROPPED``; it takes no index. A sweep marker is accepted while any
-entry is free. The queue leaves room for markers, so a marker is lost only
-if four or more sweep edges fall within the time the queue needs to drain;
-such a sweep is then counted as dropped.
+entry is free. At the full rate a crossing waits about 490 cycles for
+instant n+24 to reach the ring (24 instants of 18.88 cycles and the
+deglitcher's two instants), so 10 to 11 crossings are queued in steady state;
+the limit of 14 leaves three crossings of margin and two entries for
+markers. A marker is lost only if three or more sweep edges fall within the
+time the queue needs to drain; such a sweep is then counted as dropped.
 
 Sweep numbering and buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,7 +31,7 @@ module fringe_timer (
 );
 
   localparam int QUEUE_DEPTH    = 16;
-  localparam int CROSSING_LIMIT = 12;
+  localparam int CROSSING_LIMIT = 14;
   localparam int INSTANT_DEPTH  = 8;
 
   // Time base
@@ -348,7 +348,7 @@ module fringe_timer (
       sweep_open    <= 1'b0;
       sweep_index   <= 10'd0;
     end else begin
-      case (match_state)
+      unique case (match_state)
         MATCH_LOAD: begin
           if (unmatched)
             match_state <= MATCH_DECIDE;
@@ -376,7 +376,6 @@ module fringe_timer (
             match_state <= MATCH_LOAD;
           end
         end
-        default: match_state <= MATCH_LOAD;
       endcase
     end
   end
