@@ -583,8 +583,10 @@ module kakamega_ifp_tb;
     out_clk_settled = out_clk;
   end
 
+  // Restart the release count here too, because clk may be stopped for the whole reset
   always @(negedge rst_n) begin
     reset_edge_seen = 0;
+    edges_since_release = 0;
     bist_start_seen = 0;
   end
 
