@@ -101,8 +101,14 @@ stage = "layout"
 reason = "scan flops replace the flops and are stitched into four chains in the layout flow; the RTL ties scan_out low"
 
 # Power
+# Feed the grid only where the supply pads meet it: each point is the middle of a pad's strap where
+# it overlaps the pad cell, read from the placed database. Move them with the pad ring.
 [power]
 workload = "test=workload"
+# u_pad_vdd_east_0, u_pad_vdd_east_1, u_pad_vdd_north, u_pad_vdd_west_0, u_pad_vdd_west_1
+sources.VDD = [["TopMetal2", 2159.000, 377.000], ["TopMetal2", 2159.000, 2608.000], ["TopMetal2", 1228.000, 2803.000], ["TopMetal2", 301.000, 370.000], ["TopMetal2", 301.000, 2260.000]]
+# u_pad_vss_east_0, u_pad_vss_east_1, u_pad_vss_north, u_pad_vss_west_0, u_pad_vss_west_1
+sources.VSS = [["TopMetal2", 2149.500, 466.000], ["TopMetal2", 2149.500, 2705.000], ["TopMetal1", 1473.000, 2793.500], ["TopMetal2", 310.500, 460.000], ["TopMetal2", 310.500, 2350.000]]
 
 # Board drivers
 [[timing.port]]
