@@ -265,7 +265,13 @@ Sample ring
 run and writes instant i at address i mod 512 of ``u_ring`` (detector d in
 bits 16d+15 to 16d). The resampler's reads have priority on the ring's one
 port, and instants wait in a write buffer of three words for free cycles.
-Instant i is readable once it has been written.
+Instant i is readable once it has been written. The resampler never reads
+for more than 48 cycles in a row: after a crossing that ends with more than
+four reads in a row (its window shares no words with the one before, or its
+base moved by more than four instants) it leaves four cycles free. At most
+three instants arrive in 48 cycles, so the buffer never overflows. At the
+full crossing rate the base moves by two or three instants a crossing, and
+the pause never occurs.
 
 Crossings and sweeps
 --------------------

@@ -79,12 +79,19 @@ module resampler #(
   logic pop_crossing;
   logic pop_marker;
 
+  // Free ring cycles after a long run of reads
+  logic       tail_long;
+  logic [1:0] gap;
+
   assign pass_last = (DETECTORS == 1) || pass;
   assign last_step = active && word == 6'd47 && pass_last;
   assign reuse_hit = reuse_on && word >= reuse_low && word <= reuse_low + 6'd3;
 
-  // Take a crossing on the last step of the one before, a marker whenever its register is free
-  assign pop_crossing = entry_valid && !entry_marker && (!active || last_step) && !flush;
+  // Take a crossing on the last step of the one before, a marker whenever its register is free.
+  // A crossing that ends with more than four reads in a row (no reuse, or a base step above four)
+  // is followed by four cycles without reads, so that the ring's write buffer of three words drains:
+  // no run of reads is then longer than 48 cycles, in which at most three instants arrive.
+  assign pop_crossing = entry_valid && !entry_marker && gap == 2'd0 && (!active || (last_step && !tail_long)) && !flush;
   assign pop_marker   = entry_valid && entry_marker && !marker_held && !flush;
   assign entry_pop    = pop_crossing || pop_marker;
 
@@ -99,6 +106,7 @@ module resampler #(
       pass           <= 1'b0;
       previous_valid <= 1'b0;
       reuse_on       <= 1'b0;
+      tail_long      <= 1'b0;
     end else if (flush) begin
       active         <= 1'b0;
       previous_valid <= 1'b0;
@@ -108,6 +116,7 @@ module resampler #(
       pass           <= 1'b0;
       previous_valid <= 1'b1;
       reuse_on       <= previous_valid && base_step <= 16'd44;
+      tail_long      <= !(previous_valid && base_step <= 16'd4);
     end else if (active) begin
       if (last_step)
         active <= 1'b0;
@@ -115,6 +124,17 @@ module resampler #(
       if (pass_last)
         word <= word + 6'd1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      gap <= 2'd0;
+    else if (flush)
+      gap <= 2'd0;
+    else if (last_step && tail_long)
+      gap <= 2'd3;
+    else if (gap != 2'd0)
+      gap <= gap - 2'd1;
   end
 
   // Window and kernel row addresses
