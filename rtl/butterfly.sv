@@ -42,31 +42,54 @@ module butterfly (
     a_q4         <= a_q3;
   end
 
-  // Multiply: 12x12 partial products, then one three-operand sum
-  logic signed [23:0] high_high [4];
-  logic signed [24:0] high_low  [4];
-  logic signed [24:0] low_high  [4];
-  logic        [23:0] low_low   [4];
+  // Multiply with radix-4 Booth rows, summed in two halves of six rows
+  // Each row is kept unsigned by inverting its sign bit, and the constant
+  // below takes back the 2^25 that this adds to each row. Both halves are
+  // exact in 36 bits, so they are summed modulo 2^36 and sign-extended.
+  localparam logic [35:0] ROW_OFFSET = 36'h556000000;
+
+  logic signed [35:0] half_low  [4];
+  logic signed [35:0] half_high [4];
   logic signed [47:0] product   [4];
 
-  for (genvar m = 0; m < 4; m++) begin : g_multiplier
-    logic signed [11:0] x_high;
-    logic signed [11:0] y_high;
-    logic signed [12:0] x_low;
-    logic signed [12:0] y_low;
+  function automatic logic [25:0] booth_row(input logic [23:0] multiplicand, input logic [2:0] digit);
+    logic [25:0] value;
+    case (digit)
+      3'b001, 3'b010: value = {{2{multiplicand[23]}}, multiplicand};
+      3'b101, 3'b110: value = ~{{2{multiplicand[23]}}, multiplicand};
+      3'b011:         value = {multiplicand[23], multiplicand, 1'b0};
+      3'b100:         value = ~{multiplicand[23], multiplicand, 1'b0};
+      default:        value = 26'd0;
+    endcase
+    return {~value[25], value[24:0]};
+  endfunction
 
-    assign x_high = x[m][23:12];
-    assign y_high = y[m][23:12];
-    assign x_low  = {1'b0, x[m][11:0]};
-    assign y_low  = {1'b0, y[m][11:0]};
+  for (genvar m = 0; m < 4; m++) begin : g_multiplier
+    logic [24:0] y_ext;
+    logic [25:0] row [12];
+    logic [11:0] negate;
+    logic [35:0] sum_low;
+    logic [35:0] sum_high;
+
+    assign y_ext = {y[m], 1'b0};
+
+    always_comb begin
+      for (int r = 0; r < 12; r++) begin
+        row[r]    = booth_row(x[m], y_ext[2*r +: 3]);
+        negate[r] = y_ext[2*r + 2] && !(y_ext[2*r +: 3] == 3'b111);
+      end
+      sum_low  = ROW_OFFSET;
+      sum_high = ROW_OFFSET;
+      for (int r = 0; r < 6; r++) begin
+        sum_low  = sum_low + (36'(row[r]) << (2 * r)) + (36'(negate[r]) << (2 * r));
+        sum_high = sum_high + (36'(row[r + 6]) << (2 * r)) + (36'(negate[r + 6]) << (2 * r));
+      end
+    end
 
     always_ff @(posedge clk) begin
-      high_high[m] <= x_high * y_high;
-      high_low[m]  <= x_high * y_low;
-      low_high[m]  <= x_low * y_high;
-      low_low[m]   <= x[m][11:0] * y[m][11:0];
-      product[m]   <= $signed({high_high[m], low_low[m]}) + (48'(high_low[m]) <<< 12) +
-                      (48'(low_high[m]) <<< 12);
+      half_low[m]  <= sum_low;
+      half_high[m] <= sum_high;
+      product[m]   <= 48'(half_low[m]) + (48'(half_high[m]) <<< 12);
     end
   end
 
