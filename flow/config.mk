@@ -12,6 +12,7 @@ export FLOORPLAN_DIR ?= $(PD_DIR)/floorplan/$(FLOW_VARIANT)
 # Sources
 export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE           ?= $(FLOW_DIR)/sdc/kakamega_ifp.sdc
+export FLOW_SDC            = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND  = slang
 
 # SRAM views from the kit, slow and fast beside the cells and pads. The platform's older copy of
@@ -47,6 +48,7 @@ export MACRO_PLACE_HALO    = 10 10
 # Scan: replace flops before the power grid, stitch once cells have a location
 export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/output_column.tcl
 
 # Routing layers: signals up to TopMetal1, TopMetal2 carries power only
 export MIN_ROUTING_LAYER = Metal2

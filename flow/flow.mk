@@ -22,9 +22,9 @@ SYNTH_INPUTS     = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(VERILOG_FILES)) 
 FLOORPLAN_INPUTS = $(wildcard $(PROJECT_DIR)/flow/floorplan/*.py) $(PROJECT_DIR)/flow/make_tracks.tcl \
   $(PROJECT_DIR)/flow/fastroute.tcl $(PROJECT_DIR)/flow/tapcell.tcl $(PROJECT_DIR)/flow/pdn.tcl \
   $(PROJECT_DIR)/flow/scan_replace.tcl $(PROJECT_DIR)/flow/pad_straps.tcl
-PLACE_INPUTS     = $(PROJECT_DIR)/flow/scan_stitch.tcl
+PLACE_INPUTS     = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/output_column.tcl $(PROJECT_DIR)/flow/report_timing.tcl
 
-.PHONY: synth floorplan place check FORCE
+.PHONY: synth floorplan place timing check FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -59,8 +59,14 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 
 $(STAMPS)/place.done: $(STAMPS)/place.hash
 	$(ORFS) do-place
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk timing
 	cp $< $@
+
+# Report setup at the slow corner and hold at the fast one, one corner a session
+timing:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl TIMING_CORNER=slow RUN_LOG_NAME_STEM=3_timing_slow
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl TIMING_CORNER=fast RUN_LOG_NAME_STEM=3_timing_fast
 
 check: $(STAMPS)/place.done
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
-	  --odb $(RESULTS)/3_place.odb --config $(PROJECT_DIR)/flow/config.mk --floorplan $(FLOORPLAN)
+	  --odb $(RESULTS)/3_place.odb --config $(PROJECT_DIR)/flow/config.mk

@@ -52,10 +52,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     [lsort -integer -increasing -index 2 [lrange $strip 0 [expr { $half - 1 }]]] \
     [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
 
-  # End no chain on a synchronizer's first stage: swap it with the nearest flop before it
+  # End no chain on a synchronizer's first stage, nor on an output link register whose pad
+  # timing has no room for the scan_out load: swap it with the nearest flop before it
   set last [expr { [llength $order] - 1 }]
   for { set index $last } { $index >= 0 } { incr index -1 } {
-    if { ![regexp {[./]stage1(\$|\[|$)} [[lindex $order $index 0] getName]] } {
+    set name [[lindex $order $index 0] getName]
+    if { ![regexp {[./]stage1(\$|\\?\[|$)} $name] && ![regexp {u_link_tx[./]out_} $name] } {
       break
     }
   }

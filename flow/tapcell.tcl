@@ -18,3 +18,4 @@ foreach inst [$block getInsts] {
     [expr { [$box xMax] + $halo_x_dbu }] [expr { [$box yMax] + $halo_y_dbu }]]
   puts "tapcell: keep-out around [$inst getName]"
 }
+

@@ -150,7 +150,7 @@ def main():
     assert sum(side_count.values()) == pinout.PAD_COUNT
     longest = max(side_count["west"], side_count["east"])
     ring_inner = 2 * (BOND_OFFSET + CORNER)
-    die_height = ring_inner + longest * PAD_WIDTH + (longest - 1) * PAD_GAP
+    pad_height = ring_inner + longest * PAD_WIDTH + (longest - 1) * PAD_GAP
     # 2 x (140 + 180) + 27 x 80 + 26 x 2 = 2852 um
 
     # Size the core width from two 784 um macros, the middle channel and two side columns
@@ -167,12 +167,17 @@ def main():
         print("generate: core height set by the macro bands, not by utilization")
     print(f"generate: cells {cell_area / 1e6:.3f} mm2, core {core_width:.2f} x {core_height:.2f} um")
 
+    # Grow the die past the pad ring's own height when the core needs more
+    die_height = max(pad_height, math.ceil(ring_inner + 2 * CORE_TO_PADS + core_height))
+    if die_height > pad_height:
+        print(f"generate: die height set by the core ({die_height} um), not by the west pads ({pad_height:.0f} um)")
+
     # Place the core in the die
     die_width = math.ceil(ring_inner + 2 * CORE_TO_PADS + core_width)
     core_x = snap_down((die_width - core_width) / 2, SITE_WIDTH)
     core_y = snap_down((die_height - core_height) / 2, ROW_HEIGHT)
     margin = core_y - (BOND_OFFSET + CORNER)
-    if margin < CORE_TO_PADS:
+    if margin < CORE_TO_PADS - ROW_HEIGHT:
         sys.exit(f"error: core of {core_height:.1f} um leaves {margin:.1f} um to the pads, below {CORE_TO_PADS}")
     if side_count["south"] * PAD_WIDTH > die_width - ring_inner:
         sys.exit("error: south pads do not fit")

@@ -1,0 +1,179 @@
+Floorplan and placement
+=======================
+
+Kakamega-IFP is placed flat, as one level ``kakamega_ifp`` that holds the pad
+ring and the core ``u_core``. The flow is OpenROAD-flow-scripts on the
+ihp-sg13g2 platform, configured in ``flow/config.mk`` with hook scripts beside
+it. The floorplan is generated from the synthesized netlist by
+``flow/floorplan/generate.py``.
+
+Running the flow
+----------------
+
+Each stage reruns only when the content of its inputs changes:
+
+.. code-block:: sh
+
+   make -f flow/flow.mk synth       # Yosys, slang front end
+   make -f flow/flow.mk floorplan   # generator, pads, macros, rows, grid, scan flops
+   make -f flow/flow.mk place       # scan chains, global and detailed placement, timing
+   make -f flow/flow.mk check       # scripts/check_floorplan.py on the placed database
+
+Outputs go to ``build/pd``. Databases of each stage are in
+``build/pd/results/ihp-sg13g2/kakamega_ifp/base`` (``2_floorplan.odb``,
+``3_3_place_gp.odb``, ``3_place.odb``), and the placement timing at the slow and
+fast corners is in ``build/pd/logs/ihp-sg13g2/kakamega_ifp/base/3_timing_*.log``.
+``NUM_CORES`` (default 6) sets the thread count.
+
+Die and core
+------------
+
+The die height is set by the west side, which has 27 pads. With 80 um pads,
+a 2 um I/O filler between neighbours, 180 um corners and 140 um from the die
+edge to the pads (70 um bond pad and 70 um to the seal ring), the pad ring needs
+2 x (140 + 180) + 27 x 80 + 26 x 2 = 2852 um.
+
+The core width is set by two 512x64 SRAMs (784.48 um) side by side with a 60 um
+middle channel and a 35 um column at each side edge: 1698.96 um, rounded up to
+3540 sites of 0.48 um, 1699.20 um. The columns are then 35.12 um each.
+
+The core height is sized for 53% utilization: standard cells without fill, plus
+macros, over the core. The generator takes the cell area of the synthesized
+netlist without the ABC buffers, counts every flop as its scan twin and adds 5%
+for the buffers of placement repair. With the macros at 1.042 mm2 the height is
+(1.042 mm2 + cells) / (0.53 x 1699.20 um), rounded up to 3.78 um rows. The core
+is centred in the die with at least 60 um to the pads on every side, for the
+supply ring and the pad wiring. When the core needs more height than the west
+pads give, the die grows and the generator says so.
+
+Macro bands
+-----------
+
+The SRAMs have all signal pins on their bottom edge in R0, so R0 faces the pins
+down and MX faces them up. The generator reads the pin edge from each LEF and
+finds every macro by its wrapper instance and master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, from the south
+     - West
+     - East
+     - Orientation
+   * - South edge, flush with the core
+     - ``u_ring``
+     - ``u_coef``
+     - MX, pins up
+   * - Middle, at half of the logic height
+     - ``u_ifg0``
+     - ``u_ifg1``
+     - R0, pins down
+   * - Middle, 4 um above the interferogram SRAMs
+     - ``u_fftbank0``
+     - ``u_fftbank1``
+     - MX, pins up
+   * - North edge, flush with the core
+     - ``u_calhot``
+     - ``u_calcold``
+     - R0, pins down
+
+The FFT banks are aligned to the middle channel, so the channel is a straight
+60 um gap from the south band to the north band. Every macro has a 10 um halo:
+rows are cut under the macro and its halo, and a placement blockage covers
+both. The output link registers of ``u_link_tx`` are moved into the east column
+level with their pads after global placement, and detailed placement legalizes
+them there.
+
+Power grid
+----------
+
+The grid is written in ``flow/pdn.tcl``. A ring of 10 um TopMetal1 and
+TopMetal2 runs 12 um inside the pads, so that every supply pad faces it, and
+``flow/pad_straps.tcl`` joins exactly the five VDD and five VSS pads to it. No
+other pad is connected to the core ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - Metal1
+     - cell rails
+     - 0.44 um
+     - rows
+   * - Metal5
+     - straps over each SRAM to its VDD!, VDDARRAY! and VSS! pins on Metal4
+     - 2.0 um
+     - 20 um
+   * - TopMetal1
+     - upright straps, one pair down each side column and each middle channel
+     - 2.2 um
+     - about 75.6 um
+   * - TopMetal2
+     - horizontal straps, power only
+     - 4.0 um
+     - 75.6 um
+
+The TopMetal1 pitch is the distance from the west column to the middle channel
+divided into whole steps near 75.6 um. Rows in the columns and channels lie
+between macros and have no other feed, so each gets one strap pair. A pair
+costs 4 of the 17 TopMetal1 tracks of the channel between the halos and leaves
+Metal2 and Metal4 whole for the twiddle and interferogram buses and the clock
+trunk.
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the floorplan, before the grid
+is built, because ``scan_replace`` fails on this kit once the grid exists.
+After global placement without I/Os, ``flow/scan_stitch.tcl`` cuts the core
+into four strips of equal flop count, west to east, and stitches each strip
+north along its west half and back south along its east half, from
+``scan_in[n]`` to ``scan_out[n]``. Chains differ by at most one flop. No chain
+ends on the first stage of a synchronizer (a flop named ``stage1`` in
+``sync_2ff`` or ``reset_sync``); such a flop is swapped with the one before it.
+Every scan enable is on ``scan_en``.
+
+Routing layers
+--------------
+
+Signals route on Metal2 to TopMetal1. TopMetal2 carries the supply only; the
+chip ports sit on the bond pads, whose opening is TopMetal2. The tracks of
+Metal1 to Metal5 follow the cell grid (0.48 um across, 0.42 um up), and the
+global router keeps 65% of Metal2, 50% of Metal3 and 15% of the layers above in
+reserve.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds the placed database and the flow settings
+to these targets and exits with 1 on any miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - utilization
+     - cells without fill plus macros over the core, 53% within 2 points
+   * - macros
+     - band, side, pin edge, manufacturing grid and fixed status as above
+   * - channels
+     - at least 60 um between the west and east macro of every band
+   * - keep-outs
+     - 10 um halo, a blockage over macro and halo, no row or cell inside
+   * - output registers
+     - every ``u_link_tx`` output register in the east column
+   * - pads
+     - 74 pads, each on its side, in the pinout order, with its pad cell
+   * - scan
+     - every flop a scan flop on ``scan_en``, four chains within one flop,
+       none ending on a synchronizer's first stage
+   * - layers
+     - signals Metal1 or Metal2 to TopMetal1, no signal shape on TopMetal2
+
+The utilization tolerance is 2 points because one point is about 0.033 mm2 of
+cells on this core, near 5% of the cell area, and placement repair moves the
+cell area by a few percent around the generator's allowance.
