@@ -336,8 +336,8 @@ module kakamega_ifp_tb;
       end else if (keyword == "pins") begin
         count = $sscanf(line, "%s %d %d %d", keyword, time_ps, pass_level, fail_level);
         if (count != 4 || token_count(line) != 4 || pass_level < 0 || pass_level > 1 || fail_level < 0 || fail_level > 1 ||
-            (pins_time.size() > 0 && time_ps < pins_time[$])) begin
-          fail($sformatf("%s:%0d: bad pins line: %s", path, line_number, line));
+            (pins_time.size() > 0 && time_ps < pins_time[$]) || time_ps > end_ps) begin
+          fail($sformatf("%s:%0d: bad pins line or one after the end: %s", path, line_number, line));
           return;
         end
         pins_time.push_back(time_ps);
@@ -684,8 +684,7 @@ module kakamega_ifp_tb;
       wait (0);
     if (!has_end(candidates))
       fail($sformatf("missing words: %0d received, %s", words_received, describe_candidates(candidates)));
-    if (pins_checked != pins_time.size())
-      fail($sformatf("%0d pin checks lie after the end time", pins_time.size() - pins_checked));
+    wait (pins_checked == pins_time.size());
     if (packet_words != 0)
       fail($sformatf("packet %0d unfinished after %0d words", packets_received, packet_words));
     if (figure_wanted && !done)
