@@ -204,7 +204,8 @@ module deglitch (
 
   // Instants are at least 18 cycles apart, so one never arrives during the issue of the last
   always_ff @(posedge clk) begin
-    assert (!(accept && issuing)) else $error("deglitch: instant arrived while the datapath was busy");
+    if (rst_n)
+      assert (!(accept && issuing)) else $error("deglitch: instant arrived while the datapath was busy");
   end
 
 endmodule

@@ -475,10 +475,12 @@ module fringe_timer (
 
   // Check the instant stream against the ring numbering and the instant buffer bound
   always_ff @(posedge clk) begin
-    assert (!(instant_accept && inst_index != expected_index)) else $error("fringe_timer: instant index out of sequence");
-    assert (!(instant_accept && !instant_take && instant_count == 4'(INSTANT_DEPTH))) else $error("fringe_timer: instant buffer overflow");
-    assert (in_use == write_ptr - read_ptr) else $error("fringe_timer: queue occupancy out of step with the pointers");
-    assert (!(buf_release_valid && !busy[buf_release_id] && !flush)) else $error("fringe_timer: release of a buffer that holds no sweep");
+    if (rst_n) begin
+      assert (!(instant_accept && inst_index != expected_index)) else $error("fringe_timer: instant index out of sequence");
+      assert (!(instant_accept && !instant_take && instant_count == 4'(INSTANT_DEPTH))) else $error("fringe_timer: instant buffer overflow");
+      assert (in_use == write_ptr - read_ptr) else $error("fringe_timer: queue occupancy out of step with the pointers");
+      assert (!(buf_release_valid && !busy[buf_release_id] && !flush)) else $error("fringe_timer: release of a buffer that holds no sweep");
+    end
   end
 
 endmodule

@@ -228,7 +228,7 @@ module packet_parser (
   end
 
   // The next group needs four link words, far longer than the grant takes
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(group_complete && coef_write_req && !coef_write_gnt))
     else $error("coefficient holding register overrun");
 

@@ -334,7 +334,8 @@ module resampler #(
 
   // Check the crossing bookkeeping
   always_ff @(posedge clk) begin
-    assert (!(pop_crossing && !ifg_write_en && outstanding == 2'd2)) else $error("resampler: more than two crossings in flight");
+    if (rst_n)
+      assert (!(pop_crossing && !ifg_write_en && outstanding == 2'd2)) else $error("resampler: more than two crossings in flight");
   end
 
 endmodule

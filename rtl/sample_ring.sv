@@ -116,7 +116,8 @@ module sample_ring (
 
   // The resampler leaves enough free cycles that the buffer never overflows
   always_ff @(posedge clk) begin
-    assert (!(push && !pop && buffer_count == 2'(BUFFER_DEPTH))) else $error("sample_ring: write buffer overflow");
+    if (rst_n)
+      assert (!(push && !pop && buffer_count == 2'(BUFFER_DEPTH))) else $error("sample_ring: write buffer overflow");
   end
 
 endmodule
