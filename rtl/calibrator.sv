@@ -42,8 +42,9 @@ module calibrator (
   localparam int UNITS = 6;
   localparam int FIFO_DEPTH = 8;
   // Bins issued and not yet sent may fill every divider unit and the result
-  // FIFO, less one entry so that a unit is always emptied before its reload.
-  localparam int CREDIT = UNITS + FIFO_DEPTH - 1;
+  // FIFO but no more, so that a unit has always passed its result on before
+  // it is loaded again.
+  localparam int CREDIT = UNITS + FIFO_DEPTH;
 
   // Parameters of the detector in work
   logic       running;
@@ -494,5 +495,13 @@ module calibrator (
 
   assign idle = !running && track_valid == '0 && !update_valid && scene_valid == '0 &&
                 !magnitude_valid && !units_busy && fifo_count == 4'd0 && send_state == SEND_IDLE;
+
+  // Check the credit rule
+  logic unit_holds_result;
+
+  assign unit_holds_result = steps[load_unit] != 5'd0 || (done[load_unit] && !(take && take_unit == load_unit));
+
+  assert property (@(posedge clk) !(magnitude_valid && unit_holds_result))
+    else $error("calibrator: divider unit reloaded before its result was taken");
 
 endmodule
