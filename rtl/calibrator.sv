@@ -501,7 +501,7 @@ module calibrator (
 
   assign unit_holds_result = steps[load_unit] != 5'd0 || (done[load_unit] && !(take && take_unit == load_unit));
 
-  assert property (@(posedge clk) !(magnitude_valid && unit_holds_result))
+  assert property (@(posedge clk) disable iff (!rst_n) !(magnitude_valid && unit_holds_result))
     else $error("calibrator: divider unit reloaded before its result was taken");
 
 endmodule
