@@ -501,7 +501,9 @@ module calibrator (
 
   assign unit_holds_result = steps[load_unit] != 5'd0 || (done[load_unit] && !(take && take_unit == load_unit));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(magnitude_valid && unit_holds_result))
-    else $error("calibrator: divider unit reloaded before its result was taken");
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(magnitude_valid && unit_holds_result))
+        else $error("calibrator: divider unit reloaded before its result was taken");
 
 endmodule

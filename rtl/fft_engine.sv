@@ -620,15 +620,15 @@ module fft_engine (
         pending_hazard = 1'b1;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue && pending_hazard))
-    else $error("butterfly read of an address awaiting write-back");
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_back && issue))
-    else $error("butterfly read and write-back in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_load && (write_back || issue)))
-    else $error("load write during a stage");
-  assert property (@(posedge clk) disable iff (!rst_n) !(calibrator_read && (write_load || write_back || issue)))
-    else $error("calibrator read during a load or stage");
-  assert property (@(posedge clk) disable iff (!rst_n) !(fetch_return[3] && twiddle_count == 3'(TWIDDLE_DEPTH)))
-    else $error("twiddle queue overflow");
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(issue && pending_hazard)) else $error("butterfly read of an address awaiting write-back");
+      assert (!(write_back && issue)) else $error("butterfly read and write-back in one cycle");
+      assert (!(write_load && (write_back || issue))) else $error("load write during a stage");
+      assert (!(calibrator_read && (write_load || write_back || issue)))
+        else $error("calibrator read during a load or stage");
+      assert (!(fetch_return[3] && twiddle_count == 3'(TWIDDLE_DEPTH))) else $error("twiddle queue overflow");
+    end
+  end
 
 endmodule
