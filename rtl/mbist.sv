@@ -20,8 +20,8 @@ module mbist (
   input  logic [7:0] bist_error
 );
 
-  // Cycles to wait after busy rises, so the flush has reached the idle flags
-  localparam logic [2:0] SettleCycles = 3'd2;
+  // Cycles to wait after busy rises, so the flush has reached the idle flags through the units' own flush registers
+  localparam logic [2:0] SettleCycles = 3'd6;
   // Cycles with bist_en high before the first operation
   localparam logic [2:0] SetupCycles  = 3'd2;
   // Cycles after the last operation; its compare returns after five
