@@ -16,5 +16,10 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay max -format full_clock_expanded -digits 3
+foreach group {clk out_clk in_clk asynchronous} {
+  puts "group $group"
+  report_checks -path_delay max -path_group $group -format full_clock_expanded -digits 3
+}
 report_checks -path_delay min -digits 3

@@ -1,0 +1,5 @@
+run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,die_area_um2,note
+f01_floorplan_height,76c5396,synth,,,,,,,generator stopped: core at 53% taller than the pad ring allows
+f02_scan_constraints,76c5396+,floorplan (2_1),,,,,,,STA-0562 on the floorplan SDC after scan_replace
+f03_first_placement,462e9f7,place (3_5),-13.653,-3365.729,-0.298,0.77% tiles (placer estimate),not routed,7525140,die 2460 x 3059 um; core 1699.20 x 2298.24 um; clk group WNS -5.093 ns
+f04_check_fails,462e9f7,check,,,,,,,check_floorplan fails on a wrong u_ring orientation and on a wrong top layer
