@@ -222,6 +222,16 @@ hold repair covers shift as well as operation. The file stands alone
 because the flow copies it into its results folder and reads its
 ``-period`` for synthesis.
 
+Two more exceptions apply to the flow alone. The link inputs are cut from
+``clk``, because they reach registers on ``clk`` only while ``test_mode``
+selects ``clk`` for the link, and shift ignores them there. Before the tree
+is built, ``out_clk`` gets a source latency of 6 ns, the delay of its
+divider and its pad into 10 pF at the slow corner. Without it the ideal
+``out_clk`` leaves out the pad that the data also passes, and placement
+repair chases a 5.7 ns miss on the output link that the built tree does
+not have. Once ``::clock_tree_built`` is set, the latency is propagated
+instead.
+
 Sign-off configuration
 ----------------------
 

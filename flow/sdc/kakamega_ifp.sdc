@@ -15,6 +15,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+} else {
+  # Until the tree is built, give out_clk the delay of its divider and pad (about 6 ns at the slow corner into 10 pF), which the data through the same pad type also sees
+  set_clock_latency -source 6.0 [get_clocks out_clk]
 }
 
 # Board drivers and loads
@@ -31,6 +34,9 @@ set_timing_derate -late 1.05 -net_delay
 set link_inputs [get_ports {in_data* in_tag* in_valid}]
 set_input_delay -clock in_clk -max 18.0 $link_inputs
 set_input_delay -clock in_clk -min 2.0 $link_inputs
+
+# The link inputs reach registers on clk only while test_mode selects clk for the link, and shift ignores them there
+set_false_path -from $link_inputs -to [get_clocks clk]
 
 # Link FIFO crossings
 # With test_mode left free the link registers carry both clocks, and every path between in_clk and clk is held to one core period with no hold check, as in operation
