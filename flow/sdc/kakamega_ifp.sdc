@@ -14,6 +14,8 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  # Drop the estimate below when this file is read again after the tree is built
+  unset_clock_latency -source [get_clocks out_clk]
   set_propagated_clock [all_clocks]
 } else {
   # Until the tree is built, give out_clk the delay of its divider and pad (about 6 ns at the slow corner into 10 pF), which the data through the same pad type also sees
