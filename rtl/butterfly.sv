@@ -11,28 +11,47 @@ module butterfly (
   output logic [47:0] bottom
 );
 
-  // Pair and register the multiplier operands
+  // Pair the multiplier operands
   // The calibrator drives b and w with its D and G terms, so the last two
   // multipliers square G instead of forming the cross products.
-  logic signed [23:0] x [4];
-  logic signed [23:0] y [4];
-  logic               calibrate_q1;
-  logic               calibrate_q2;
-  logic               calibrate_q3;
-  logic [47:0]        a_q1;
-  logic [47:0]        a_q2;
-  logic [47:0]        a_q3;
-  logic [47:0]        a_q4;
+  logic [23:0] x_next [4];
+  logic [23:0] y_next [4];
+
+  always_comb begin
+    x_next[0] = b[23:0];
+    y_next[0] = w[23:0];
+    x_next[1] = b[47:24];
+    y_next[1] = w[47:24];
+    x_next[2] = calibrate ? w[23:0] : b[23:0];
+    y_next[2] = calibrate ? w[23:0] : w[47:24];
+    x_next[3] = calibrate ? w[47:24] : b[47:24];
+    y_next[3] = calibrate ? w[47:24] : w[23:0];
+  end
+
+  // Register the multiplicands and the radix-4 Booth digits of the multipliers
+  logic [23:0] x      [4];
+  logic [11:0] single [4];
+  logic [11:0] double [4];
+  logic [11:0] negate [4];
+  logic        calibrate_q1;
+  logic        calibrate_q2;
+  logic        calibrate_q3;
+  logic [47:0] a_q1;
+  logic [47:0] a_q2;
+  logic [47:0] a_q3;
+  logic [47:0] a_q4;
 
   always_ff @(posedge clk) begin
-    x[0]         <= b[23:0];
-    y[0]         <= w[23:0];
-    x[1]         <= b[47:24];
-    y[1]         <= w[47:24];
-    x[2]         <= calibrate ? w[23:0] : b[23:0];
-    y[2]         <= calibrate ? w[23:0] : w[47:24];
-    x[3]         <= calibrate ? w[47:24] : b[47:24];
-    y[3]         <= calibrate ? w[47:24] : w[23:0];
+    for (int m = 0; m < 4; m++) begin
+      x[m] <= x_next[m];
+      for (int r = 0; r < 12; r++) begin
+        logic [2:0] digit;
+        digit = r == 0 ? {y_next[m][1:0], 1'b0} : y_next[m][2*r-1 +: 3];
+        single[m][r] <= digit[1] ^ digit[0];
+        double[m][r] <= digit == 3'b011 || digit == 3'b100;
+        negate[m][r] <= digit[2] && digit != 3'b111;
+      end
+    end
     calibrate_q1 <= calibrate;
     calibrate_q2 <= calibrate_q1;
     calibrate_q3 <= calibrate_q2;
@@ -42,54 +61,40 @@ module butterfly (
     a_q4         <= a_q3;
   end
 
-  // Multiply with radix-4 Booth rows, summed in two halves of six rows
+  // Sum the Booth rows in three registered groups of four, then add the groups
   // Each row is kept unsigned by inverting its sign bit, and the constant
-  // below takes back the 2^25 that this adds to each row. Both halves are
-  // exact in 36 bits, so they are summed modulo 2^36 and sign-extended.
-  localparam logic [35:0] ROW_OFFSET = 36'h556000000;
+  // below takes back the 2^25 that this adds to each row. A group is exact
+  // in 32 bits, so it is summed modulo 2^32 and sign-extended.
+  localparam logic [31:0] ROW_OFFSET = 32'h56000000;
 
-  logic signed [35:0] half_low  [4];
-  logic signed [35:0] half_high [4];
-  logic signed [47:0] product   [4];
-
-  function automatic logic [25:0] booth_row(input logic [23:0] multiplicand, input logic [2:0] digit);
-    logic [25:0] value;
-    case (digit)
-      3'b001, 3'b010: value = {{2{multiplicand[23]}}, multiplicand};
-      3'b101, 3'b110: value = ~{{2{multiplicand[23]}}, multiplicand};
-      3'b011:         value = {multiplicand[23], multiplicand, 1'b0};
-      3'b100:         value = ~{multiplicand[23], multiplicand, 1'b0};
-      default:        value = 26'd0;
-    endcase
-    return {~value[25], value[24:0]};
-  endfunction
+  logic signed [31:0] group   [4][3];
+  logic signed [47:0] product [4];
 
   for (genvar m = 0; m < 4; m++) begin : g_multiplier
-    logic [24:0] y_ext;
+    logic [25:0] extended;
     logic [25:0] row [12];
-    logic [11:0] negate;
-    logic [35:0] sum_low;
-    logic [35:0] sum_high;
+    logic [31:0] sum [3];
 
-    assign y_ext = {y[m], 1'b0};
+    assign extended = {{2{x[m][23]}}, x[m]};
 
     always_comb begin
       for (int r = 0; r < 12; r++) begin
-        row[r]    = booth_row(x[m], y_ext[2*r +: 3]);
-        negate[r] = y_ext[2*r + 2] && !(y_ext[2*r +: 3] == 3'b111);
+        logic [25:0] magnitude;
+        magnitude = single[m][r] ? extended : double[m][r] ? {extended[24:0], 1'b0} : 26'd0;
+        magnitude = negate[m][r] ? ~magnitude : magnitude;
+        row[r]    = {~magnitude[25], magnitude[24:0]};
       end
-      sum_low  = ROW_OFFSET;
-      sum_high = ROW_OFFSET;
-      for (int r = 0; r < 6; r++) begin
-        sum_low  = sum_low + (36'(row[r]) << (2 * r)) + (36'(negate[r]) << (2 * r));
-        sum_high = sum_high + (36'(row[r + 6]) << (2 * r)) + (36'(negate[r + 6]) << (2 * r));
+      for (int g = 0; g < 3; g++) begin
+        sum[g] = ROW_OFFSET;
+        for (int r = 0; r < 4; r++)
+          sum[g] = sum[g] + (32'(row[4*g + r]) << (2 * r)) + (32'(negate[m][4*g + r]) << (2 * r));
       end
     end
 
     always_ff @(posedge clk) begin
-      half_low[m]  <= sum_low;
-      half_high[m] <= sum_high;
-      product[m]   <= 48'(half_low[m]) + (48'(half_high[m]) <<< 12);
+      for (int g = 0; g < 3; g++)
+        group[m][g] <= sum[g];
+      product[m] <= 48'(group[m][0]) + (48'(group[m][1]) <<< 8) + (48'(group[m][2]) <<< 16);
     end
   end
 
