@@ -66,16 +66,16 @@ set async_inputs [get_ports {fringe sweep rst_n}]
 set_input_delay -clock clk 0.0 $async_inputs
 
 # fringe and sweep enter through two-stage synchronizers and rst_n through the reset synchronizers, so each is held to one core period with no hold check
-set_max_delay 8.474 -ignore_clock_latency -from [get_ports {fringe sweep rst_n}]
+set_max_delay 8.474 -ignore_clock_latency -from $async_inputs
 # No hold check on the asynchronous inputs
-set_false_path -hold -from [get_ports {fringe sweep rst_n}]
+set_false_path -hold -from $async_inputs
 
 # Memory test result
 set bist_outputs [get_ports {bist_pass bist_fail}]
 set_output_delay -clock clk 0.0 $bist_outputs
 
 # bist_pass and bist_fail are static levels that change only at the start and the end of a run, so they get a bound in place of an output delay
-set_max_delay 8.474 -ignore_clock_latency -to [get_ports {bist_pass bist_fail}]
+set_max_delay 8.474 -ignore_clock_latency -to $bist_outputs
 
 # Scan ports
 set_output_delay -clock clk -max 7.0 [get_ports scan_out*]
