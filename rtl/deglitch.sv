@@ -39,7 +39,17 @@ module deglitch (
   logic [1:0]  issue_lane;
   logic        accept;
 
-  assign accept = in_valid & ~flush;
+  // Register the flush at the input; the BIST holds it for thousands of cycles, so a cycle of delay is harmless
+  logic        flush_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      flush_q <= 1'b0;
+    else
+      flush_q <= flush;
+  end
+
+  assign accept = in_valid & ~flush_q;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -60,7 +70,7 @@ module deglitch (
       emit_held  <= 1'b0;
       issuing    <= 1'b0;
       issue_lane <= 2'd0;
-    end else if (flush) begin
+    end else if (flush_q) begin
       depth      <= 2'd0;
       depth_held <= 2'd0;
       emit_held  <= 1'b0;
@@ -78,24 +88,17 @@ module deglitch (
     end
   end
 
-  // Select the issued detector, reading samples before the first instant as zero
+  // Select the issued detector, reading samples before the first instant as zero.
+  // An arrival always finds the datapath idle, so the selects are taken from the issue flops and not from in_valid.
   logic        lane_issue;
   logic [1:0]  lane;
   logic [1:0]  lane_depth;
-  logic [15:0] lane_threshold;
-  logic        lane_enable;
-  logic [15:0] lane_oldest;
-  logic [15:0] lane_older;
-  logic [15:0] lane_old;
-  logic [15:0] lane_new;
-  logic [16:0] lane_curve_old;
-  logic [16:0] lane_curve_mid;
-
-  assign lane_issue     = accept | issuing;
-  assign lane           = accept ? 2'd0 : issue_lane;
-  assign lane_depth     = accept ? depth : depth_held;
   logic [15:0] held_threshold;
   logic [15:0] held_sample;
+
+  assign lane_issue = accept | issuing;
+  assign lane       = issuing ? issue_lane : 2'd0;
+  assign lane_depth = issuing ? depth_held : depth;
 
   always_comb begin
     case (issue_lane)
@@ -105,21 +108,48 @@ module deglitch (
     endcase
   end
 
-  assign lane_threshold = accept ? threshold[15:0] : held_threshold;
-  assign lane_enable    = accept ? deglitch_en : enable_held;
-  assign lane_new       = accept ? in_data[15:0] : held_sample;
-  assign lane_oldest    = (lane_depth == 2'd3) ? sample_oldest[lane] : 16'd0;
-  assign lane_older     = lane_depth[1] ? sample_older[lane] : 16'd0;
-  assign lane_old       = (lane_depth != 2'd0) ? sample_old[lane] : 16'd0;
-  assign lane_curve_old = curve_old[lane];
-  assign lane_curve_mid = curve_mid[lane];
+  // Stage 0: register the operands of the issued detector
+  logic        select_valid;
+  logic        select_last;
+  logic [1:0]  select_lane;
+  logic [15:0] select_threshold;
+  logic        select_enable;
+  logic [15:0] select_oldest;
+  logic [15:0] select_older;
+  logic [15:0] select_old;
+  logic [15:0] select_new;
+  logic [16:0] select_curve_old;
+  logic [16:0] select_curve_mid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_last  <= 1'b0;
+    end else begin
+      select_valid <= lane_issue & ~flush_q;
+      select_last  <= issuing & ~flush_q & (issue_lane == 2'd3) & emit_held;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (lane_issue) begin
-      sample_oldest[lane] <= sample_older[lane];
-      sample_older[lane]  <= sample_old[lane];
-      sample_old[lane]    <= lane_new;
-      curve_old[lane]     <= lane_curve_mid;
+    select_lane      <= lane;
+    select_threshold <= issuing ? held_threshold : threshold[15:0];
+    select_enable    <= issuing ? enable_held : deglitch_en;
+    select_oldest    <= (lane_depth == 2'd3) ? sample_oldest[lane] : 16'd0;
+    select_older     <= lane_depth[1] ? sample_older[lane] : 16'd0;
+    select_old       <= (lane_depth != 2'd0) ? sample_old[lane] : 16'd0;
+    select_new       <= issuing ? held_sample : in_data[15:0];
+    select_curve_old <= curve_old[lane];
+    select_curve_mid <= curve_mid[lane];
+  end
+
+  // Shift the history of the selected detector; its next issue is at least four cycles away
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      sample_oldest[select_lane] <= sample_older[select_lane];
+      sample_older[select_lane]  <= sample_old[select_lane];
+      sample_old[select_lane]    <= select_new;
+      curve_old[select_lane]     <= select_curve_mid;
     end
   end
 
@@ -128,8 +158,8 @@ module deglitch (
   logic signed [16:0] neighbour_sum;
   logic        [15:0] neighbour_mean;
 
-  assign curve_next     = 18'(signed'(lane_older)) - (18'(signed'(lane_old)) <<< 1) + 18'(signed'(lane_new));
-  assign neighbour_sum  = 17'(signed'(lane_oldest)) + 17'(signed'(lane_old));
+  assign curve_next     = 18'(signed'(select_older)) - (18'(signed'(select_old)) <<< 1) + 18'(signed'(select_new));
+  assign neighbour_sum  = 17'(signed'(select_oldest)) + 17'(signed'(select_old));
   assign neighbour_mean = 16'(neighbour_sum >>> 1);
 
   logic               stage_valid;
@@ -139,6 +169,7 @@ module deglitch (
   logic [15:0]        stage_patch;
   logic [15:0]        stage_pass;
   logic [16:0]        stage_mid;
+  logic signed [17:0] stage_mid_less;
   logic               stage_candidate;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,35 +177,52 @@ module deglitch (
       stage_valid <= 1'b0;
       stage_last  <= 1'b0;
     end else begin
-      stage_valid <= lane_issue & ~flush;
-      stage_last  <= issuing & ~flush & (issue_lane == 2'd3);
+      stage_valid <= select_valid & ~flush_q;
+      stage_last  <= select_last & ~flush_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lane_issue) begin
-      stage_lane      <= lane;
-      stage_curve     <= curve_next;
-      stage_patch     <= neighbour_mean;
-      stage_pass      <= lane_older;
-      stage_mid       <= lane_curve_mid;
-      stage_candidate <= lane_enable
-                         & (lane_curve_mid > {1'b0, lane_threshold})
-                         & (lane_curve_mid > lane_curve_old);
-    end
+    stage_lane      <= select_lane;
+    stage_curve     <= curve_next;
+    stage_patch     <= neighbour_mean;
+    stage_pass      <= select_older;
+    stage_mid       <= select_curve_mid;
+    stage_mid_less  <= signed'({1'b0, select_curve_mid}) - 18'sd1;
+    stage_candidate <= select_enable
+                       & (select_curve_mid > {1'b0, select_threshold})
+                       & (select_curve_mid > select_curve_old);
   end
 
-  // Stage 2: compare abs(d[m-2]) with abs(d[m-1]) without waiting for the magnitude
-  logic [16:0]        curve_magnitude;
-  logic signed [17:0] mid_minus;
-  logic signed [17:0] mid_plus;
-  logic               beats_next;
-  logic               spike;
+  // Stage 2: abs(d[m-2]) > abs(d[m-1]) holds when both mid - d - 1 and (mid - 1) + d are non-negative.
+  // Only the sign of each sum is needed, so each is taken from a parallel-prefix carry rather than a ripple adder.
+  function automatic logic carry_out(input logic [17:0] x, input logic [17:0] y);
+    logic [17:0] generate_bits;
+    logic [17:0] propagate_bits;
+    generate_bits  = x & y;
+    propagate_bits = x | y;
+    for (int span = 1; span < 18; span *= 2) begin
+      for (int i = 17; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    return generate_bits[17];
+  endfunction
+
+  function automatic logic sum_negative(input logic [18:0] x, input logic [18:0] y);
+    return x[18] ^ y[18] ^ carry_out(x[17:0], y[17:0]);
+  endfunction
+
+  logic [16:0] curve_magnitude;
+  logic [18:0] curve_wide;
+  logic        beats_next;
+  logic        spike;
 
   assign curve_magnitude = stage_curve[17] ? 17'(-stage_curve) : stage_curve[16:0];
-  assign mid_minus       = signed'({1'b0, stage_mid}) - stage_curve;
-  assign mid_plus        = signed'({1'b0, stage_mid}) + stage_curve;
-  assign beats_next      = stage_curve[17] ? (mid_plus > 18'sd0) : (mid_minus > 18'sd0);
+  assign curve_wide      = 19'(stage_curve);
+  assign beats_next      = ~sum_negative({2'b00, stage_mid}, ~curve_wide)
+                           & ~sum_negative(19'(stage_mid_less), curve_wide);
   assign spike           = stage_candidate & beats_next;
 
   logic [2:0] spike_lanes;
@@ -197,8 +245,8 @@ module deglitch (
       out_valid <= 1'b0;
       spikes    <= 3'd0;
     end else begin
-      out_valid <= stage_last & emit_held & ~flush;
-      spikes    <= (stage_last & emit_held & ~flush) ? spike_total : 3'd0;
+      out_valid <= stage_last & ~flush_q;
+      spikes    <= (stage_last & ~flush_q) ? spike_total : 3'd0;
     end
   end
 
