@@ -34,11 +34,22 @@ module sample_ring (
   logic        push;
   logic        pop;
   logic [63:0] write_data;
+  logic [15:0] ring_count_next;
+
+  // Register the flush at the input; the BIST holds it for thousands of cycles, so a cycle of delay is harmless
+  logic        flush_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      flush_q <= 1'b0;
+    else
+      flush_q <= flush;
+  end
 
   // Reads take the port first; an instant goes straight to the port when nothing waits
-  assign accept       = in_valid & ~flush;
+  assign accept       = in_valid & ~flush_q;
   assign buffer_empty = (buffer_count == 2'd0);
-  assign write_now    = ~rd_req & ~flush & (~buffer_empty | accept);
+  assign write_now    = ~rd_req & ~flush_q & (~buffer_empty | accept);
   assign pop          = write_now & ~buffer_empty;
   assign push         = accept & ~(write_now & buffer_empty);
   assign write_data   = buffer_empty ? in_data : buffer[buffer_head];
@@ -52,12 +63,13 @@ module sample_ring (
     if (!rst_n) begin
       inst_valid   <= 1'b0;
       accept_count <= 16'd0;
-    end else if (flush) begin
+    end else if (flush_q) begin
       inst_valid   <= 1'b0;
       accept_count <= 16'd0;
     end else begin
-      inst_valid   <= accept;
-      accept_count <= accept_count + 16'(accept);
+      inst_valid <= accept;
+      if (accept)
+        accept_count <= accept_count + 16'd1;
     end
   end
 
@@ -74,7 +86,7 @@ module sample_ring (
       buffer_head  <= 2'd0;
       buffer_tail  <= 2'd0;
       buffer_count <= 2'd0;
-    end else if (flush) begin
+    end else if (flush_q) begin
       buffer_head  <= 2'd0;
       buffer_tail  <= 2'd0;
       buffer_count <= 2'd0;
@@ -92,7 +104,9 @@ module sample_ring (
       buffer[buffer_tail] <= in_data;
   end
 
-  // Drive the SRAM port from flops
+  // Drive the SRAM port from flops, with the count's increment formed ahead of the late write decision
+  assign ring_count_next = ring_count + 16'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_mem_en   <= 1'b0;
@@ -101,7 +115,10 @@ module sample_ring (
     end else begin
       ring_mem_en   <= rd_req | write_now;
       ring_write_en <= write_now;
-      ring_count    <= flush ? 16'd0 : ring_count + 16'(write_now);
+      if (flush_q)
+        ring_count <= 16'd0;
+      else if (write_now)
+        ring_count <= ring_count_next;
     end
   end
 
