@@ -230,7 +230,12 @@ module deglitch (
   always_ff @(posedge clk) begin
     if (stage_valid) begin
       curve_mid[stage_lane]         <= curve_magnitude;
-      out_data[16*stage_lane +: 16] <= spike ? stage_patch : stage_pass;
+      case (stage_lane)
+        2'd0:    out_data[15:0]  <= spike ? stage_patch : stage_pass;
+        2'd1:    out_data[31:16] <= spike ? stage_patch : stage_pass;
+        2'd2:    out_data[47:32] <= spike ? stage_patch : stage_pass;
+        default: out_data[63:48] <= spike ? stage_patch : stage_pass;
+      endcase
       spike_lanes                   <= {spike, spike_lanes[2:1]};
     end
   end
