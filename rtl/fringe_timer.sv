@@ -42,6 +42,33 @@ module fringe_timer (
       now <= now + 16'd1;
   end
 
+  // Register the flush at the input; the BIST holds it for thousands of cycles, so a cycle of delay is harmless.
+  // The edge stamps and the count pulses still use flush itself, so exactly the same edges are taken and counted.
+  logic flush_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      flush_q <= 1'b0;
+    else
+      flush_q <= flush;
+  end
+
+  // Sign of x + y + carry_in in 16 bits, from a parallel-prefix carry instead of a ripple adder
+  function automatic logic sum_negative(input logic [15:0] x, input logic [15:0] y, input logic carry_in);
+    logic [14:0] generate_bits;
+    logic [14:0] propagate_bits;
+    generate_bits     = x[14:0] & y[14:0];
+    propagate_bits    = x[14:0] | y[14:0];
+    generate_bits[0]  = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 15; span *= 2) begin
+      for (int i = 14; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    return x[15] ^ y[15] ^ generate_bits[14];
+  endfunction
+
   // Synchronize the pads
   logic fringe_sync;
   logic sweep_sync;
@@ -125,6 +152,7 @@ module fringe_timer (
   logic        free1;
   logic        marker_push;
   logic        sweep_take;
+  logic        sweep_counted;
   logic        take_buffer;
   logic        crossing_member;
   logic [4:0]  crossing_in_use;
@@ -135,13 +163,14 @@ module fringe_timer (
 
   assign free0           = ~busy[0] | (buf_release_valid & ~buf_release_id);
   assign free1           = ~busy[1] | (buf_release_valid & buf_release_id);
-  assign marker_push     = marker_stamped & ~flush & (in_use != 5'(QUEUE_DEPTH));
+  assign marker_push     = marker_stamped & ~flush_q & (in_use != 5'(QUEUE_DEPTH));
   assign sweep_take      = marker_push & (free0 | free1);
+  assign sweep_counted   = sweep_take & ~flush;
   assign take_buffer     = ~free0;
   assign crossing_member = marker_stamped ? sweep_take : open_accepted;
   assign crossing_in_use = in_use + 5'(marker_push);
   assign crossing_fits   = crossing_in_use < 5'(CROSSING_LIMIT);
-  assign crossing_push   = crossing_stamped & ~flush & crossing_fits;
+  assign crossing_push   = crossing_stamped & ~flush_q & crossing_fits;
   assign marker_slot     = write_ptr[3:0];
   assign crossing_slot   = write_ptr[3:0] + 4'(marker_push);
 
@@ -154,7 +183,7 @@ module fringe_timer (
       sweep_dropped    <= 1'b0;
       crossing_dropped <= 1'b0;
     end else begin
-      if (flush) begin
+      if (flush_q) begin
         busy          <= 2'b00;
         open_accepted <= 1'b0;
       end else begin
@@ -165,8 +194,8 @@ module fringe_timer (
         if (marker_stamped)
           open_accepted <= sweep_take;
       end
-      sequence_number  <= sequence_number + 8'(sweep_take);
-      sweep_accepted   <= sweep_take;
+      sequence_number  <= sequence_number + 8'(sweep_counted);
+      sweep_accepted   <= sweep_counted;
       sweep_dropped    <= marker_stamped & ~flush & ~sweep_take;
       crossing_dropped <= crossing_stamped & ~flush & ~crossing_fits;
     end
@@ -192,7 +221,7 @@ module fringe_timer (
   logic [15:0] expected_index;
 
   assign instant_ready  = (instant_count != 4'd0);
-  assign instant_accept = inst_valid & ~flush;
+  assign instant_accept = inst_valid & ~flush_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,7 +229,7 @@ module fringe_timer (
       instant_tail   <= 3'd0;
       instant_count  <= 4'd0;
       expected_index <= 16'd0;
-    end else if (flush) begin
+    end else if (flush_q) begin
       instant_head   <= 3'd0;
       instant_tail   <= 3'd0;
       instant_count  <= 4'd0;
@@ -232,7 +261,7 @@ module fringe_timer (
       last_valid <= 1'b0;
       prev_index <= 16'hFFFE;
       base_ok    <= 1'b0;
-    end else if (flush) begin
+    end else if (flush_q) begin
       last_valid <= 1'b0;
       prev_index <= 16'hFFFE;
       base_ok    <= 1'b0;
@@ -268,8 +297,7 @@ module fringe_timer (
   logic        sweep_buffer;
   logic [9:0]  sweep_index;
 
-  logic signed [15:0] since_last;
-  logic [15:0] since_prev;
+  logic [14:0] since_prev;
   logic [14:0] span;
   logic        unmatched;
   logic        needs_newer;
@@ -282,11 +310,10 @@ module fringe_timer (
   logic        match_finish;
 
   assign unmatched   = (match_ptr != write_ptr);
-  assign since_last  = work_data - last_time;
-  assign since_prev  = work_data - prev_time;
+  assign since_prev  = 15'(work_data - prev_time);
   assign span        = 15'(last_time - prev_time);
-  assign needs_newer = ~last_valid | (since_last >= 16'sd0);
-  assign has_base    = base_ok & ~since_prev[15];
+  assign needs_newer = ~last_valid | ~sum_negative(work_data, ~last_time, 1'b1);
+  assign has_base    = base_ok & ~sum_negative(work_data, ~prev_time, 1'b1);
 
   // Crossings outside an accepted sweep were marked at the tail and need no instants
   assign match_close    = (match_state == MATCH_DECIDE) & work_marker;
@@ -296,7 +323,7 @@ module fringe_timer (
   assign match_discard  = match_crossing & ~needs_newer & ~(has_base & ~sweep_index[9]);
 
   // A pending crossing pins the pair until it has its base; otherwise instants move through freely
-  assign instant_take = instant_ready & ~flush
+  assign instant_take = instant_ready & ~flush_q
                         & (((match_state == MATCH_LOAD) & ~unmatched)
                            | (match_crossing & needs_newer));
 
@@ -316,7 +343,7 @@ module fringe_timer (
 
   always_ff @(posedge clk) begin
     if (match_start) begin
-      divide_remainder <= since_prev[14:0];
+      divide_remainder <= since_prev;
       divide_span      <= span;
     end else if (match_state == MATCH_DIVIDE) begin
       divide_remainder <= divide_fits ? divide_difference : divide_shifted[14:0];
@@ -341,7 +368,7 @@ module fringe_timer (
       sweep_open    <= 1'b0;
       sweep_buffer  <= 1'b0;
       sweep_index   <= 10'd0;
-    end else if (flush) begin
+    end else if (flush_q) begin
       match_state   <= MATCH_LOAD;
       match_ptr     <= 5'd0;
       divide_step   <= 2'd0;
@@ -380,10 +407,19 @@ module fringe_timer (
     end
   end
 
-  // Write the queue: stamped entries at the tail, results at the match pointer
+  // Write the queue: stamped entries at the tail, results at the match pointer.
+  // A crossing's time is read only when it is loaded, so the slot under the match pointer is rewritten in every
+  // decide cycle and the last write, in the cycle that leaves the decision, is the one that counts. The enables
+  // then come from the state flops and not from the late comparisons.
   logic [3:0] match_slot;
+  logic       match_deciding;
+  logic       match_in_sweep;
+  logic       match_discard_bit;
 
-  assign match_slot = match_ptr[3:0];
+  assign match_slot        = match_ptr[3:0];
+  assign match_deciding    = (match_state == MATCH_DECIDE);
+  assign match_in_sweep    = match_deciding & (work_marker | ~work_outside);
+  assign match_discard_bit = work_marker ? ~sweep_open : ~(has_base & ~sweep_index[9]);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
@@ -396,17 +432,12 @@ module fringe_timer (
         queue_discard[e]    <= ~crossing_member;
         queue_data[e][15:0] <= stamp_time;
       end else if (match_slot == 4'(e)) begin
-        if (match_close) begin
-          queue_discard[e]   <= ~sweep_open;
+        if (match_in_sweep) begin
+          queue_discard[e]   <= match_discard_bit;
           queue_buffer[e]    <= sweep_buffer;
-          queue_data[e][9:0] <= sweep_index;
-        end
-        if (match_discard)
-          queue_discard[e] <= 1'b1;
-        if (match_start) begin
-          queue_discard[e]     <= 1'b0;
-          queue_buffer[e]      <= sweep_buffer;
-          queue_data[e][24:0]  <= {sweep_index[8:0], prev_index};
+          queue_data[e][9:0] <= work_marker ? sweep_index : prev_index[9:0];
+          if (!work_marker)
+            queue_data[e][24:10] <= {sweep_index[8:0], prev_index[15:10]};
         end
         if (match_finish)
           queue_data[e][28:25] <= {divide_quotient, divide_fits};
@@ -419,7 +450,8 @@ module fringe_timer (
   logic        head_marker;
   logic        head_discard;
   logic [28:0] head_data;
-  logic signed [15:0] ring_margin;
+  logic [15:0] margin_sum;
+  logic [14:0] margin_carry;
   logic        head_ready;
   logic        head_skip;
   logic        pop;
@@ -432,10 +464,23 @@ module fringe_timer (
   assign head_marker  = queue_marker[read_ptr[3:0]];
   assign head_discard = queue_discard[read_ptr[3:0]];
   assign head_data    = queue_data[read_ptr[3:0]];
-  assign ring_margin  = ring_count - head_data[15:0] - 16'd25;
-  assign head_ready   = head_marker | (ring_margin >= 16'sd0);
+  // ring_count - base - 25 = ring_count + ~base - 24, reduced to two terms by one carry-save level
+  assign margin_sum   = ring_count ^ ~head_data[15:0] ^ 16'hFFE8;
+  assign margin_carry = 15'((ring_count & ~head_data[15:0]) | ((ring_count | ~head_data[15:0]) & 16'hFFE8));
+  assign head_ready   = head_marker | ~sum_negative(margin_sum, {margin_carry, 1'b0}, 1'b0);
   assign head_skip    = head_matched & head_discard;
   assign pop          = entry_pop & head_valid;
+
+  // Form both pointer and occupancy results ahead of the late pop from the resampler
+  logic        advance;
+  logic [4:0]  read_ptr_next;
+  logic [4:0]  in_use_pushed;
+  logic [4:0]  in_use_popped;
+
+  assign advance       = pop | head_skip;
+  assign read_ptr_next = read_ptr + 5'd1;
+  assign in_use_pushed = in_use + 5'(marker_push) + 5'(crossing_push);
+  assign in_use_popped = in_use_pushed - 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -443,15 +488,15 @@ module fringe_timer (
       write_ptr  <= 5'd0;
       in_use     <= 5'd0;
       head_valid <= 1'b0;
-    end else if (flush) begin
+    end else if (flush_q) begin
       read_ptr   <= 5'd0;
       write_ptr  <= 5'd0;
       in_use     <= 5'd0;
       head_valid <= 1'b0;
     end else begin
-      read_ptr   <= read_ptr + 5'(pop | head_skip);
+      read_ptr   <= advance ? read_ptr_next : read_ptr;
       write_ptr  <= write_ptr + 5'(marker_push) + 5'(crossing_push);
-      in_use     <= in_use + 5'(marker_push) + 5'(crossing_push) - 5'(pop | head_skip);
+      in_use     <= advance ? in_use_popped : in_use_pushed;
       head_valid <= head_matched & ~head_discard & head_ready & ~pop;
     end
   end
@@ -479,7 +524,7 @@ module fringe_timer (
       assert (!(instant_accept && inst_index != expected_index)) else $error("fringe_timer: instant index out of sequence");
       assert (!(instant_accept && !instant_take && instant_count == 4'(INSTANT_DEPTH))) else $error("fringe_timer: instant buffer overflow");
       assert (in_use == write_ptr - read_ptr) else $error("fringe_timer: queue occupancy out of step with the pointers");
-      assert (!(buf_release_valid && !busy[buf_release_id] && !flush)) else $error("fringe_timer: release of a buffer that holds no sweep");
+      assert (!(buf_release_valid && !busy[buf_release_id] && !flush && !flush_q)) else $error("fringe_timer: release of a buffer that holds no sweep");
     end
   end
 
