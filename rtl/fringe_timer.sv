@@ -155,11 +155,12 @@ module fringe_timer (
   logic        sweep_counted;
   logic        take_buffer;
   logic        crossing_member;
-  logic [4:0]  crossing_in_use;
   logic        crossing_fits;
   logic        crossing_push;
-  logic [3:0]  marker_slot;
-  logic [3:0]  crossing_slot;
+  logic [15:0] tail_slots;
+  logic [15:0] after_tail_slots;
+  logic [15:0] marker_writes;
+  logic [15:0] crossing_writes;
 
   assign free0           = ~busy[0] | (buf_release_valid & ~buf_release_id);
   assign free1           = ~busy[1] | (buf_release_valid & buf_release_id);
@@ -168,11 +169,14 @@ module fringe_timer (
   assign sweep_counted   = sweep_take & ~flush;
   assign take_buffer     = ~free0;
   assign crossing_member = marker_stamped ? sweep_take : open_accepted;
-  assign crossing_in_use = in_use + 5'(marker_push);
-  assign crossing_fits   = crossing_in_use < 5'(CROSSING_LIMIT);
+  assign crossing_fits   = marker_push ? (in_use < 5'(CROSSING_LIMIT - 1)) : (in_use < 5'(CROSSING_LIMIT));
   assign crossing_push   = crossing_stamped & ~flush_q & crossing_fits;
-  assign marker_slot     = write_ptr[3:0];
-  assign crossing_slot   = write_ptr[3:0] + 4'(marker_push);
+
+  // Decode the tail slots from the pointer alone; a crossing stamped with a marker goes one slot further
+  assign tail_slots       = 16'd1 << write_ptr[3:0];
+  assign after_tail_slots = {tail_slots[14:0], tail_slots[15]};
+  assign marker_writes    = {16{marker_push}} & tail_slots;
+  assign crossing_writes  = {16{crossing_push}} & (marker_push ? after_tail_slots : tail_slots);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -423,11 +427,11 @@ module fringe_timer (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (marker_push && marker_slot == 4'(e)) begin
+      if (marker_writes[e]) begin
         queue_marker[e]  <= 1'b1;
         queue_buffer[e]  <= take_buffer;
         queue_data[e][0] <= sweep_take;
-      end else if (crossing_push && crossing_slot == 4'(e)) begin
+      end else if (crossing_writes[e]) begin
         queue_marker[e]     <= 1'b0;
         queue_discard[e]    <= ~crossing_member;
         queue_data[e][15:0] <= stamp_time;
