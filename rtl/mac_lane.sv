@@ -22,8 +22,10 @@ module mac_lane #(
   logic [3:0]                   sum_low_top [DETECTORS];
   logic [HIGH_WIDTH-1:0]        product_high;
   logic                         carry;
-  logic                         first_1, first_2, first_3;
-  logic                         last_1, last_2, last_3, last_4;
+  logic signed [15:0]           sample_q;
+  logic signed [15:0]           tap_q;
+  logic                         first_1, first_2, first_3, first_4;
+  logic                         last_1, last_2, last_3, last_4, last_5;
 
   // Control along the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -31,25 +33,36 @@ module mac_lane #(
       first_1 <= 1'b0;
       first_2 <= 1'b0;
       first_3 <= 1'b0;
+      first_4 <= 1'b0;
       last_1  <= 1'b0;
       last_2  <= 1'b0;
       last_3  <= 1'b0;
       last_4  <= 1'b0;
+      last_5  <= 1'b0;
     end else begin
       first_1 <= first;
       first_2 <= first_1;
       first_3 <= first_2;
+      first_4 <= first_3;
       last_1  <= last;
       last_2  <= last_1;
       last_3  <= last_2;
       last_4  <= last_3;
+      last_5  <= last_4;
     end
+  end
+
+  // Register the operands in the lane, so that the shared tap register of the resampler
+  // drives one flop per lane and not the partial products of every lane
+  always_ff @(posedge clk) begin
+    sample_q <= sample;
+    tap_q    <= tap;
   end
 
   // Multiply in two halves of the tap
   always_ff @(posedge clk) begin
-    partial_low  <= $signed(sample) * $signed({1'b0, tap[7:0]});
-    partial_high <= $signed(sample) * $signed(tap[15:8]);
+    partial_low  <= sample_q * $signed({1'b0, tap_q[7:0]});
+    partial_high <= sample_q * $signed(tap_q[15:8]);
   end
 
   // Add the halves
@@ -60,7 +73,7 @@ module mac_lane #(
   // Accumulate the low half; the sum starts at the rounding constant, so the result needs only a shift
   logic [LOW_WIDTH:0] low_next;
 
-  assign low_next = {1'b0, first_2 ? LOW_WIDTH'(1 << 14) : sum_low[DETECTORS-1]} + {1'b0, product[LOW_WIDTH-1:0]};
+  assign low_next = {1'b0, first_3 ? LOW_WIDTH'(1 << 14) : sum_low[DETECTORS-1]} + {1'b0, product[LOW_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
     sum_low[0]   <= low_next[LOW_WIDTH-1:0];
@@ -73,7 +86,7 @@ module mac_lane #(
   // Accumulate the high half one cycle later with the carry of the low half.
   // With two detectors both halves rotate, so each product meets its own sum.
   always_ff @(posedge clk) begin
-    sum_high[0] <= (first_3 ? '0 : sum_high[DETECTORS-1]) + product_high + HIGH_WIDTH'(carry);
+    sum_high[0] <= (first_4 ? '0 : sum_high[DETECTORS-1]) + product_high + HIGH_WIDTH'(carry);
     for (int i = 1; i < DETECTORS; i++)
       sum_high[i] <= sum_high[i-1];
     for (int i = 0; i < DETECTORS; i++)
@@ -89,7 +102,7 @@ module mac_lane #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (last_4)
+    if (last_5)
       for (int i = 0; i < DETECTORS; i++)
         point[16*i +: 16] <= saturate(sum_high[DETECTORS-1-i], sum_low_top[DETECTORS-1-i]);
   end

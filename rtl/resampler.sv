@@ -83,6 +83,17 @@ module resampler #(
   logic       tail_long;
   logic [1:0] gap;
 
+  // Register the flush once for the unit, because its source drives every unit of the chip.
+  // The cycle of delay is harmless, as the flush lasts the whole BIST run.
+  logic flush_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      flush_q <= 1'b0;
+    else
+      flush_q <= flush;
+  end
+
   assign pass_last = (DETECTORS == 1) || pass;
   assign last_step = active && word == 6'd47 && pass_last;
   assign reuse_hit = reuse_on && word >= reuse_low && word <= reuse_low + 6'd3;
@@ -91,8 +102,8 @@ module resampler #(
   // A crossing that ends with more than four reads in a row (no reuse, or a base step above four)
   // is followed by four cycles without reads, so that the ring's write buffer of three words drains:
   // no run of reads is then longer than 48 cycles, in which at most three instants arrive.
-  assign pop_crossing = entry_valid && !entry_marker && gap == 2'd0 && (!active || (last_step && !tail_long)) && !flush;
-  assign pop_marker   = entry_valid && entry_marker && !marker_held && !flush;
+  assign pop_crossing = entry_valid && !entry_marker && gap == 2'd0 && (!active || (last_step && !tail_long)) && !flush_q;
+  assign pop_marker   = entry_valid && entry_marker && !marker_held && !flush_q;
   assign entry_pop    = pop_crossing || pop_marker;
 
   // Overlap with the previous window
@@ -107,7 +118,7 @@ module resampler #(
       previous_valid <= 1'b0;
       reuse_on       <= 1'b0;
       tail_long      <= 1'b0;
-    end else if (flush) begin
+    end else if (flush_q) begin
       active         <= 1'b0;
       previous_valid <= 1'b0;
     end else if (pop_crossing) begin
@@ -129,7 +140,7 @@ module resampler #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       gap <= 2'd0;
-    else if (flush)
+    else if (flush_q)
       gap <= 2'd0;
     else if (last_step && tail_long)
       gap <= 2'd3;
@@ -153,15 +164,18 @@ module resampler #(
     end
   end
 
-  // Issue the reads
+  // Issue the reads. A crossing taken in the first cycle of a flush issues none.
+  logic  running;
   step_t issue;
 
+  assign running = active && !flush_q;
+
   always_comb begin
-    issue.valid  = active;
-    issue.load   = active && !pass;
-    issue.kernel = active && !pass && word[1:0] == 2'd0;
+    issue.valid  = running;
+    issue.load   = running && !pass;
+    issue.kernel = running && !pass && word[1:0] == 2'd0;
     issue.reuse  = reuse_hit;
-    issue.keep   = active && !pass && word >= 6'd44;
+    issue.keep   = running && !pass && word >= 6'd44;
     issue.slot   = window_addr[1:0];
     issue.pass   = pass;
     issue.first  = word == 6'd0;
@@ -221,8 +235,8 @@ module resampler #(
   logic       lane_pass;
   logic       lane_first;
   logic       lane_last;
-  logic [3:0] lane_busy;
-  logic [3:0] write_delay;
+  logic [4:0] lane_busy;
+  logic [4:0] write_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,23 +251,28 @@ module resampler #(
       lane_pass   <= arrive.pass;
       lane_first  <= arrive.first;
       lane_last   <= arrive.last;
-      lane_busy   <= {lane_busy[2:0], lane_valid};
-      write_delay <= {write_delay[2:0], lane_valid && lane_last};
+      lane_busy   <= {lane_busy[3:0], lane_valid};
+      write_delay <= {write_delay[3:0], lane_valid && lane_last};
     end
   end
 
-  // Run the lane clock from the first operand until the last result is taken
-  logic lane_clk;
+  // Run the lane clocks from the first operand until the last result is taken
+  logic lane_enable;
 
-  clock_gate u_lane_clock_gate (
-    .clk         (clk),
-    .enable      (lane_valid || lane_busy != 4'b0000),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clk)
-  );
+  assign lane_enable = lane_valid || lane_busy != 5'b00000;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic        lane_clk;
     logic [15:0] sample;
+
+    // Give every lane its own gate. On one shared clock, synthesis merges the lanes'
+    // identical operand and control flops into one copy that drives all four lanes.
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (lane_enable),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
 
     assign sample = (DETECTORS > 1 && lane_pass) ? window_word[(16*(lane+LANES)) % 64 +: 16] : window_word[16*lane +: 16];
 
@@ -277,12 +296,13 @@ module resampler #(
   end
 
   // Write the point word. A flush lasts the whole BIST run, so the steps issued before it drain
-  // while it is high and only the write itself needs masking.
+  // while it is high and only the write itself needs masking. The mask takes the flush
+  // unregistered so that no write leaves after its first cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       ifg_write_en <= 1'b0;
     else
-      ifg_write_en <= write_delay[3] && !flush;
+      ifg_write_en <= write_delay[4] && !flush;
   end
 
   always_ff @(posedge clk) begin
@@ -296,7 +316,7 @@ module resampler #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       outstanding <= '0;
-    else if (flush)
+    else if (flush_q)
       outstanding <= '0;
     else
       outstanding <= outstanding + 2'(pop_crossing) - 2'(ifg_write_en);
@@ -307,7 +327,7 @@ module resampler #(
     if (!rst_n) begin
       marker_held <= 1'b0;
       marker_wait <= '0;
-    end else if (flush) begin
+    end else if (flush_q) begin
       marker_held <= 1'b0;
     end else if (pop_marker) begin
       marker_held <= 1'b1;
@@ -330,7 +350,7 @@ module resampler #(
     end
   end
 
-  assign sweep_valid = marker_held && marker_wait == 2'd0;
+  assign sweep_valid = marker_held && marker_wait == 2'd0 && !flush_q;
 
   // Check the crossing bookkeeping
   always_ff @(posedge clk) begin
