@@ -52,7 +52,10 @@ module cfg_regs (
         AddrView:      view        <= reg_data[1:0];
         AddrAvgShift:  avg_shift   <= reg_data[2:0];
         AddrBandStart: band_start  <= reg_data[8:0];
-        8'h04, 8'h05, 8'h06, 8'h07: threshold[16*reg_addr[1:0] +: 16] <= reg_data;
+        8'h04:         threshold[15:0]  <= reg_data;
+        8'h05:         threshold[31:16] <= reg_data;
+        8'h06:         threshold[47:32] <= reg_data;
+        8'h07:         threshold[63:48] <= reg_data;
         default: begin
         end
       endcase
