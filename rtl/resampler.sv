@@ -101,7 +101,8 @@ module resampler #(
   // Take a crossing on the last step of the one before, a marker whenever its register is free.
   // A crossing that ends with more than four reads in a row (no reuse, or a base step above four)
   // is followed by four cycles without reads, so that the ring's write buffer of three words drains:
-  // no run of reads is then longer than 48 cycles, in which at most three instants arrive.
+  // no run of reads is then longer than 48 cycles, in which at most three instants arrive. With two
+  // lanes a window word is read every other cycle, so the port is never held and no pause is needed.
   assign pop_crossing = entry_valid && !entry_marker && gap == 2'd0 && (!active || (last_step && !tail_long)) && !flush_q;
   assign pop_marker   = entry_valid && entry_marker && !marker_held && !flush_q;
   assign entry_pop    = pop_crossing || pop_marker;
@@ -127,7 +128,7 @@ module resampler #(
       pass           <= 1'b0;
       previous_valid <= 1'b1;
       reuse_on       <= previous_valid && base_step <= 16'd44;
-      tail_long      <= !(previous_valid && base_step <= 16'd4);
+      tail_long      <= (DETECTORS == 1) && !(previous_valid && base_step <= 16'd4);
     end else if (active) begin
       if (last_step)
         active <= 1'b0;
