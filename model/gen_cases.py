@@ -860,6 +860,23 @@ def bist_mid():
     return finish(case, notes)
 
 
+def testmode():
+    # In test mode the domain resets come straight from rst_n, so the core leaves reset at once
+    case = Case("testmode", 808)
+    case.add(0, "t 0 1")
+    case.add(56000, "r 56000 1")
+    case.pin_check(1000)
+    fall = clk_edge(3000) + 1001
+    fall += fall % 2
+    case.reset(fall)
+    case.add(fall + 40000, "t %d 0" % (fall + 40000))
+    case.release(fall + 300000)
+    notes = ["test_mode held at 1 through the first reset release and 3,000 idle cycles, then normal operation"]
+    case.idle_until(case.now() + 200)
+    case.read_status()
+    return case.write(case.now() + 600, notes)
+
+
 CASE_LIST = {
     "workload": workload,
     "calibration": calibration,
@@ -871,6 +888,7 @@ CASE_LIST = {
     "bist_pass": bist_pass,
     "bist_fail": bist_fail,
     "bist_mid": bist_mid,
+    "testmode": testmode,
 }
 
 

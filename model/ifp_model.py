@@ -202,6 +202,7 @@ class Stimulus:
         self.clk_runs = []
         self.in_runs = []
         self.markers = []
+        self.test_modes = []
         self.end = None
 
     @classmethod
@@ -232,13 +233,33 @@ class Stimulus:
                 stim.clk_runs.append((int(fields[1]), int(fields[2])))
             elif kind == "ik":
                 stim.in_runs.append((int(fields[1]), int(fields[2])))
+            elif kind == "t":
+                stim.test_modes.append((int(fields[1]), int(fields[2])))
             elif kind == "m":
                 stim.markers.append((int(fields[1]), fields[2]))
             elif kind == "end":
                 stim.end = int(fields[1])
             else:
                 raise StimulusError(f"line {number}: unknown line {line!r}")
+        stim.check_test_mode()
         return stim
+
+    def test_mode_at(self, time):
+        level = 0
+        for when, value in sorted(self.test_modes):
+            if when <= time:
+                level = value
+        return level
+
+    def check_test_mode(self):
+        # Only an idle chip is modelled in test mode: it must take no word and see no pad edge then
+        for when, value in self.test_modes:
+            if value and not any(t <= when and v == 0 for t, v in self.resets):
+                raise StimulusError(f"test_mode rises at {when} ps outside reset")
+        events = [w[0] for w in self.words] + self.fringe + self.sweep
+        for time in events:
+            if self.test_mode_at(time):
+                raise StimulusError(f"an event at {time} ps falls in test mode, which the model leaves out")
 
 
 class Grid:

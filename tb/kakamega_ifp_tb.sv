@@ -227,7 +227,7 @@ module kakamega_ifp_tb;
         word_time.push_back(time_ps);
         word_tag.push_back(3'(tag));
         word_data.push_back(16'(data));
-      end else if (keyword == "r" || keyword == "f" || keyword == "s" || keyword == "ck" || keyword == "ik") begin
+      end else if (keyword == "r" || keyword == "f" || keyword == "s" || keyword == "ck" || keyword == "ik" || keyword == "t") begin
         count = $sscanf(line, "%s %d %d", keyword, time_ps, value);
         if (count != 3 || token_count(line) != 3 || (value != 0 && value != 1)) begin
           fail($sformatf("%s:%0d: bad event: %s", path, line_number, line));
@@ -502,9 +502,10 @@ module kakamega_ifp_tb;
       if (index + 1 < word_time.size() && word_time[index + 1] == word_time[index] + in_clk_period_ps)
         continue;
       wait_until(word_time[index] + in_clk_half_ps);
+      // Put noise on the link between words, which the chip must ignore while in_valid is low
       in_valid = 0;
-      in_tag = 0;
-      in_data = 0;
+      in_tag = 3'($urandom);
+      in_data = 16'($urandom);
     end
   endtask
 
@@ -519,6 +520,10 @@ module kakamega_ifp_tb;
         end
         "f": fringe = event_value[index][0];
         "s": sweep = event_value[index][0];
+        "t": begin
+          test_mode = event_value[index][0];
+          note($sformatf("test_mode %0d", event_value[index]));
+        end
         "ck": begin
           if (clk_generator)
             fail("clk run flag changed while the clk generator is high");
