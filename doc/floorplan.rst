@@ -44,7 +44,8 @@ for the buffers of placement repair. With the macros at 1.042 mm2 the height is
 (1.042 mm2 + cells) / (0.53 x 1699.20 um), rounded up to 3.78 um rows. The core
 is centred in the die with at least 60 um to the pads on every side, for the
 supply ring and the pad wiring. When the core needs more height than the west
-pads give, the die grows and the generator says so.
+pads give, the die grows and the generator says so. The netlist of the first
+placement needed a core of 2298.24 um and a die of 2460 x 3059 um.
 
 Macro bands
 -----------
@@ -80,9 +81,9 @@ finds every macro by its wrapper instance and master.
 The FFT banks are aligned to the middle channel, so the channel is a straight
 60 um gap from the south band to the north band. Every macro has a 10 um halo:
 rows are cut under the macro and its halo, and a placement blockage covers
-both. The output link registers of ``u_link_tx`` are moved into the east column
-level with their pads after global placement, and detailed placement legalizes
-them there.
+both. After global placement the 19 output link registers of ``u_link_tx`` are
+put on rows of their own in the east column, level with their pads, and held
+FIRM, so that detailed placement moves the other cells around them.
 
 Power grid
 ----------

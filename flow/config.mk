@@ -48,7 +48,6 @@ export MACRO_PLACE_HALO    = 10 10
 # Scan: replace flops before the power grid, stitch once cells have a location
 export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/output_column.tcl
 
 # Routing layers: signals up to TopMetal1, TopMetal2 carries power only
 export MIN_ROUTING_LAYER = Metal2
@@ -61,3 +60,4 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
 export SETUP_SLACK_MARGIN     = 0.0
 export HOLD_SLACK_MARGIN      = 0.05
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/output_column.tcl

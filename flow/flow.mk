@@ -4,7 +4,6 @@ PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PD_DIR      ?= $(PROJECT_DIR)/build/pd
 FLOW_VARIANT ?= base
 NUM_CORES   ?= 6
-PYTHON      ?= python3
 
 # VERILOG_FILES and SDC_FILE given on the command line reach the flow through MAKEFLAGS
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -1,8 +1,9 @@
 # Output link registers in the east column
 
 # Move each output register into the east column level with its pad, since the output budget
-# leaves about 0.75 ns after derates and has no room for wire across the core. Detailed
-# placement then legalizes them there. A fence region made global placement diverge (GPL-0304).
+# leaves about 0.75 ns after derates and has no room for wire across the core. Each goes on a
+# row of its own and is held FIRM, so that detailed placement moves the other cells around it.
+# A fence region made global placement diverge (GPL-0304).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set column_west [$core xMin]
@@ -11,7 +12,11 @@ foreach inst [$block getInsts] {
     set column_west [expr { max($column_west, [[$inst getBBox] xMax] + [[$inst getHalo] xMax]) }]
   }
 }
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 set column_x [expr { ($column_west + [$core xMax]) / 2 }]
+set taken {}
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -29,8 +34,21 @@ foreach inst [$block getInsts] {
       set pad_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     }
   }
-  set y [expr { min(max($pad_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
-  $inst setLocation [expr { $column_x - [[$inst getMaster] getWidth] / 2 }] $y
+  set row [expr { (min(max($pad_y, [$core yMin]), [$core yMax] - $row_height) - [$core yMin]) / $row_height }]
+  while { $row in $taken } {
+    incr row
+  }
+  lappend taken $row
+  set x [expr { [$core xMin] + ($column_x - [[$inst getMaster] getWidth] / 2 - [$core xMin]) / $site_width * $site_width }]
+  set y [expr { [$core yMin] + $row * $row_height }]
+  foreach candidate [$block getRows] {
+    if { [[$candidate getBBox] yMin] == $y } {
+      $inst setOrient [$candidate getOrient]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
   incr moved
 }
 puts "output_column: $moved output registers moved into the east column"

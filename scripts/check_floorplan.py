@@ -1,9 +1,4 @@
-"""Floorplan and scan check of a placed Kakamega-IFP database.
-
-Run under `openroad -python`:
-    openroad -python -exit scripts/check_floorplan.py --odb 3_place.odb --config flow/config.mk
-It prints one line per check and exits with 1 when any check fails or cannot run.
-"""
+"""Kakamega-IFP floorplan and scan check."""
 
 import argparse
 import os

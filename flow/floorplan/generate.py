@@ -1,9 +1,4 @@
-"""Floorplan generator for Kakamega-IFP.
-
-Run under `openroad -python` on the synthesized database. It writes the die and
-core sizes (floorplan.mk), the pad ring (pads.tcl) and the macro placement
-(macros.tcl) into the output folder. The generated files say so in their first line.
-"""
+"""Kakamega-IFP floorplan generator."""
 
 import argparse
 import math
