@@ -39,10 +39,11 @@ module deglitch (
   logic [1:0]  issue_lane;
   logic        accept;
 
-  // Register the flush at the input; the BIST holds it for thousands of cycles, so a cycle of delay is harmless
+  // Register the flush at the input; the BIST holds it for thousands of cycles, so a cycle of delay is harmless.
+  // The register is kept, because synthesis would otherwise merge it with the copies in the other units.
   logic        flush_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       flush_q <= 1'b0;
     else
