@@ -44,9 +44,10 @@ module fringe_timer (
 
   // Register the flush at the input; the BIST holds it for thousands of cycles, so a cycle of delay is harmless.
   // The edge stamps and the count pulses still use flush itself, so exactly the same edges are taken and counted.
+  // The register is kept, because synthesis would otherwise merge it with the copies in the other units.
   logic flush_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       flush_q <= 1'b0;
     else
@@ -139,6 +140,7 @@ module fringe_timer (
   logic [4:0]  write_ptr;
   logic [4:0]  match_ptr;
   logic [4:0]  read_ptr;
+  logic [15:0] read_select;
   logic [4:0]  in_use;
 
   // Allocate a buffer to each new sweep, releases of this cycle included
@@ -164,13 +166,14 @@ module fringe_timer (
 
   assign free0           = ~busy[0] | (buf_release_valid & ~buf_release_id);
   assign free1           = ~busy[1] | (buf_release_valid & buf_release_id);
-  assign marker_push     = marker_stamped & ~flush_q & (in_use != 5'(QUEUE_DEPTH));
+  // A stamp and flush_q are set from the same flush sample, so no stamp arrives while flush_q is high
+  assign marker_push     = marker_stamped & (in_use != 5'(QUEUE_DEPTH));
   assign sweep_take      = marker_push & (free0 | free1);
   assign sweep_counted   = sweep_take & ~flush;
   assign take_buffer     = ~free0;
   assign crossing_member = marker_stamped ? sweep_take : open_accepted;
   assign crossing_fits   = marker_push ? (in_use < 5'(CROSSING_LIMIT - 1)) : (in_use < 5'(CROSSING_LIMIT));
-  assign crossing_push   = crossing_stamped & ~flush_q & crossing_fits;
+  assign crossing_push   = crossing_stamped & crossing_fits;
 
   // Decode the tail slots from the pointer alone; a crossing stamped with a marker goes one slot further
   assign tail_slots       = 16'd1 << write_ptr[3:0];
@@ -453,6 +456,7 @@ module fringe_timer (
   logic        head_matched;
   logic        head_marker;
   logic        head_discard;
+  logic        head_buffer;
   logic [28:0] head_data;
   logic [15:0] margin_sum;
   logic [14:0] margin_carry;
@@ -464,10 +468,21 @@ module fringe_timer (
   logic        head_buffer_q;
   logic [28:0] head_data_q;
 
+  // Read the head through a one-hot copy of the read pointer, so no decoder sits between the pointer and the queue
+  always_comb begin
+    head_marker  = 1'b0;
+    head_discard = 1'b0;
+    head_buffer  = 1'b0;
+    head_data    = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      head_marker  |= read_select[e] & queue_marker[e];
+      head_discard |= read_select[e] & queue_discard[e];
+      head_buffer  |= read_select[e] & queue_buffer[e];
+      head_data    |= {29{read_select[e]}} & queue_data[e];
+    end
+  end
+
   assign head_matched = (read_ptr != match_ptr);
-  assign head_marker  = queue_marker[read_ptr[3:0]];
-  assign head_discard = queue_discard[read_ptr[3:0]];
-  assign head_data    = queue_data[read_ptr[3:0]];
   // ring_count - base - 25 = ring_count + ~base - 24, reduced to two terms by one carry-save level
   assign margin_sum   = ring_count ^ ~head_data[15:0] ^ 16'hFFE8;
   assign margin_carry = 15'((ring_count & ~head_data[15:0]) | ((ring_count | ~head_data[15:0]) & 16'hFFE8));
@@ -488,17 +503,21 @@ module fringe_timer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ptr   <= 5'd0;
-      write_ptr  <= 5'd0;
-      in_use     <= 5'd0;
-      head_valid <= 1'b0;
+      read_ptr    <= 5'd0;
+      read_select <= 16'd1;
+      write_ptr   <= 5'd0;
+      in_use      <= 5'd0;
+      head_valid  <= 1'b0;
     end else if (flush_q) begin
-      read_ptr   <= 5'd0;
-      write_ptr  <= 5'd0;
-      in_use     <= 5'd0;
-      head_valid <= 1'b0;
+      read_ptr    <= 5'd0;
+      read_select <= 16'd1;
+      write_ptr   <= 5'd0;
+      in_use      <= 5'd0;
+      head_valid  <= 1'b0;
     end else begin
       read_ptr   <= advance ? read_ptr_next : read_ptr;
+      if (advance)
+        read_select <= {read_select[14:0], read_select[15]};
       write_ptr  <= write_ptr + 5'(marker_push) + 5'(crossing_push);
       in_use     <= advance ? in_use_popped : in_use_pushed;
       head_valid <= head_matched & ~head_discard & head_ready & ~pop;
@@ -507,7 +526,7 @@ module fringe_timer (
 
   always_ff @(posedge clk) begin
     head_marker_q <= head_marker;
-    head_buffer_q <= queue_buffer[read_ptr[3:0]];
+    head_buffer_q <= head_buffer;
     head_data_q   <= head_data;
   end
 
@@ -528,6 +547,7 @@ module fringe_timer (
       assert (!(instant_accept && inst_index != expected_index)) else $error("fringe_timer: instant index out of sequence");
       assert (!(instant_accept && !instant_take && instant_count == 4'(INSTANT_DEPTH))) else $error("fringe_timer: instant buffer overflow");
       assert (in_use == write_ptr - read_ptr) else $error("fringe_timer: queue occupancy out of step with the pointers");
+      assert (read_select == 16'd1 << read_ptr[3:0]) else $error("fringe_timer: one-hot read select out of step with the read pointer");
       assert (!(buf_release_valid && !busy[buf_release_id] && !flush && !flush_q)) else $error("fringe_timer: release of a buffer that holds no sweep");
     end
   end
