@@ -613,6 +613,26 @@ def sweeps():
     case.sweep_edge(close)
     case.samples_until(close + 300)
     notes.append("scene view of 200 crossings")
+
+    # a second drop, after buffer 1 was the last buffer released while buffer 0 still holds a sweep
+    zero = next_edge(case, quiet_after(case.probe()) + 100, resync=False)
+    case.sweep_edge(zero)
+    case.samples_until(zero + 300)
+    first = next_edge(case, zero + 400, resync=False)
+    end = run_view(case, scene, 60, first, SCENE)
+    second = end + 100
+    run_view(case, scene, 60, second, SCENE)
+    run_view(case, scene, 60, second + 20000, SCENE)
+    run_view(case, scene, 60, second + 43000, SCENE)
+    late = second + 52000
+    end = run_view(case, scene, 30, late, SCENE)
+    chip = case.probe()
+    taken = [s["buffer"] for s in chip.sweeps if not s["dropped"] and s["t"] >= first]
+    assert taken == [0, 1, 0, 1], taken
+    taken_sweeps = [s for s in chip.sweeps if not s["dropped"] and s["t"] >= first]
+    assert taken_sweeps[1]["free"][1] < late < taken_sweeps[2]["free"][0], ([s["free"] for s in taken_sweeps], late)
+    notes.append(f"an empty sweep at cycle {zero}, then scene sweeps at cycles {first} and {second}, {second + 20000} and {second + 43000} take buffers 0, 1, 0, 1; "
+                 f"the sweep edge at cycle {late} comes after buffer 1 was released and before buffer 0 is, and is dropped")
     return finish(case, notes)
 
 
