@@ -1,0 +1,33 @@
+# Kakamega-IFP build
+
+SIGNOFF_CONFIG = signoff/kakamega_ifp.toml
+JOBS          ?= 8
+PYTHON        ?= python3
+
+include flow/flow.mk
+
+.PHONY: cases cases-check model-test test mutants early ci
+
+# Regenerate the testbench cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Hold the committed cases to their generator
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# RTL against the testbench, as sign-off runs it
+test:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only mutants,coverage --out build/signoff/mutants
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+ci: model-test cases-check test mutants place check early

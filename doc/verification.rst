@@ -1,0 +1,199 @@
+Verification
+============
+
+The RTL is checked against a bit-exact reference model of the whole chain,
+from the pin events of the input link to the words of the output link. The
+model (``model/ifp_model.py``) is written from the specification, and its
+generator (``model/gen_cases.py``) writes each test case as a stimulus file
+and an expected-output file in ``tests/cases/``. The self-checking testbench
+(``tb/kakamega_ifp_tb.sv``) drives the chip top ``kakamega_ifp`` with its pad
+cells from a case's stimulus and checks every output word against the
+expectation. Neither the model nor the testbench was written from the RTL.
+
+Running the tests
+-----------------
+
+``make test`` runs the bench as sign-off runs it::
+
+   signoff run signoff/kakamega_ifp.toml --only lock,design,bench
+
+``make mutants`` runs mutants and coverage, ``make model-test`` the model's
+own tests, and ``make cases-check`` holds the committed cases to their
+generator. Regenerate the cases with ``make cases`` after a change to the
+model.
+
+Case files
+----------
+
+Every time in a case is an integer number of picoseconds. ``clk`` has a
+period of 8474 ps with rising edges at 4237 + 8474 k, and ``in_clk`` a period
+of 40000 ps with rising edges at 20000 + 40000 j. Every pad event lies on an
+even picosecond, so it never coincides with a ``clk`` edge and the time base
+of the specification is exact in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus line
+     - Meaning
+   * - ``clk P Q F``
+     - first line: the two clock periods and the first ``in_clk`` edge
+   * - ``r T L``
+     - ``rst_n`` goes to L at time T
+   * - ``w T TAG DATA``
+     - a link word captured at the ``in_clk`` edge at T
+   * - ``f T L``, ``s T L``
+     - ``fringe`` or ``sweep`` goes to L
+   * - ``t T L``
+     - ``test_mode`` goes to L
+   * - ``ck T RUN``, ``ik T RUN``
+     - ``clk`` or ``in_clk`` stops (0) or runs (1), changed only while low
+   * - ``m T NAME``
+     - a marker for the bench (``measure_start``, ``measure_end``)
+   * - ``end T``
+     - last line
+
+The expected-output file lists each word as ``p DATA LAST``, ``pins T PASS
+FAIL`` checks of the BIST pins, and ``opt_begin`` and ``opt_end`` around
+packets of which any whole prefix may appear (the packets that leave between
+a ``BIST_START`` and the run depend on where the FFT engine was).
+
+Between link words the bench drives random tags and data with ``in_valid``
+low, so a capture that ignores ``in_valid`` fails.
+
+Where the specification leaves a latency free, the model carries it as a
+range of cycles, and the generator refuses any case whose outcome changes
+within that range, so every expectation holds whatever the RTL's exact
+pipeline timing.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - The sustained workload and power virus: all four detectors at the
+       full link rate, crossings 48 cycles apart over full 512-crossing
+       sweeps, hot, cold and two scene sweeps back to back, every output word
+       checked; prints ``FIGURE cycles_per_point`` and ends with a status
+       packet showing no dropped crossing or sweep.
+   * - ``test=calibration``
+     - Hot, cold and scene views word for word, a second hot view (running
+       average), two ``AVG_SHIFT`` values, a band that wraps past bin 511, and
+       a detector whose hot and cold data are equal (saturated bins and the
+       trailer count).
+   * - ``test=deglitch``
+     - Spikes above, at and below each detector's threshold, both signs, the
+       sequence 0, 0, 1000, 0, 0 at threshold 300, adjacent spikes, the enable
+       and thresholds written in mid-stream, and the ``SPIKES`` counter.
+   * - ``test=crossings``
+     - Crossings at an instant's own time and one cycle before the next
+       instant (phases 0 and 15), a burst too fast for the queue
+       (``CROSSINGS_DROPPED``), and sweep edges exactly 3 cycles before and
+       after a fringe edge.
+   * - ``test=sweeps``
+     - Sweeps of 560, 90, 200 and 60 crossings, an empty sweep, zero fill
+       above the crossing count, and two sweeps that find both buffers in use
+       (``SWEEPS_DROPPED``), one of them after buffer 1 was the last one
+       released.
+   * - ``test=resets``
+     - A reset pulse in mid-traffic; the ``in_clk`` domain alone in reset
+       (``in_clk`` stopped across the pulse); the ``clk`` domain alone in reset
+       (``clk`` stopped while link words arrive); after each, the words at the
+       last dropped and first accepted ``in_clk`` edges, then spectra.
+   * - ``test=config``
+     - Every register written while sweeps run, configuration words between
+       the words of instants while crossings are resampled, the kernel
+       rewritten with the same values during resampling, tags 6 and 7, stray
+       words, an unknown opcode and address, and a status request while a
+       spectrum packet leaves.
+   * - ``test=bist_pass``
+     - A BIST run on an idle chip with the pins checked before, during and
+       after, a second start ignored, then reload and spectra.
+   * - ``test=bist_fail``
+     - A run with ``INJECT`` that must fail, then a clean run that passes.
+   * - ``test=bist_mid``
+     - A start during a scene sweep's transform, configuration words during
+       the run (``CONFIG_IGNORED``), then reload, new hot and cold views and
+       resumed spectra word for word.
+   * - ``test=testmode``
+     - ``test_mode`` held through a reset release, where each domain reset
+       comes straight from ``rst_n``, then normal operation.
+
+In every run the bench also asserts that ``out_data``, ``out_valid`` and
+``out_last`` change only at ``clk`` edges at which ``out_clk`` falls (the
+proof behind the output hold multicycle), that ``out_clk`` toggles on every
+edge out of reset, and that ``bist_pass`` and ``bist_fail`` change only when
+a run starts (both go low) or ends (exactly one rises).
+
+Results
+-------
+
+The figures below come from ``signoff run --only lock,design,bench`` and
+``--only mutants,coverage`` on the RTL at commit ``84f05c9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, 11 runs
+     - all pass, 19 s together; ``cycles_per_point`` 12.0 against the goal of
+       12.0
+   * - Line coverage
+     - 99.4% (90% required)
+   * - Branch coverage
+     - 98.5% (90% required)
+   * - Mutants, all modules
+     - 26 of 30 caught, 86.7% (85% required)
+   * - Mutants, control logic
+     - 17 of 20 caught, 85% (70% required)
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Each survivor is listed with the reason no run catches it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``fft_engine``: the idle test in the promotion of a pending sweep
+       stuck at 1
+     - A sweep would be promoted while the engine is not idle only if the
+       current sweep were already retired; no run reaches that state. Not
+       answered yet.
+   * - ``deglitch``: ``stage_valid`` without reset
+     - The flop is loaded from reset-cleared logic on every edge, so it is
+       cleared one cycle into any reset with a running clock. No run can
+       show it.
+   * - ``u_fftbank0``: one BIST address bit inverted
+     - The March test on a fault-free memory model passes under any address
+       permutation. Only a memory model with a fault would show it.
+   * - ``reset_sync``: the test-mode reset of the read-pointer synchronizer
+       stuck in reset
+     - It shows only with link traffic in test mode, which the model does not
+       cover. Not answered yet.
+   * - ``fringe`` synchronizer output inverted
+     - Both edges of ``fringe`` are crossings and a pad that is high at reset
+       is no edge, so the inverted level changes nothing.
+   * - ``resampler``: the step pipeline without reset
+     - The pipeline is cleared within four cycles of any reset with a
+       running clock.
+   * - ``cfg_regs``: saturation of ``LINK_ERRORS`` stuck off
+     - It needs 65,535 link errors, beyond the run time of the bench.
+
+Review cases
+------------
+
+Each finding of the design review names its test or run in the design
+review table. The cases found by the second reading of the plan are covered
+as follows: the deglitcher's neighbour rule by ``test=deglitch``, the BIST
+drain by ``test=bist_mid``, and the timestamp taken as the tag 0 word leaves
+the link FIFO by ``test=config`` (778 configuration words fall between the
+words of an instant while crossings are resampled, and each would move the
+phase of a crossing by four if the timestamp were taken later).
