@@ -4,3 +4,4 @@ f02_scan_constraints,76c5396+,floorplan (2_1),,,,,,,STA-0562 on the floorplan SD
 f03_first_placement,462e9f7,place (3_5),-13.653,-3365.729,-0.298,0.77% tiles (placer estimate),not routed,7525140,die 2460 x 3059 um; core 1699.20 x 2298.24 um; clk group WNS -5.093 ns
 f04_check_fails,462e9f7,check,,,,,,,check_floorplan fails on a wrong u_ring orientation and on a wrong top layer
 f05_output_column,28b23e3,place (3_5),-5.746,-1588.385,-0.296,0.87% tiles (placer estimate),not routed,7525140,clk group WNS -5.746 ns; output link +0.264 ns; check_floorplan passes
+r01_cell_count,84f05c9,synth,,,,,,,55742 cells without buffers ties pads and macros (planned 31000); LANES kept at 4
