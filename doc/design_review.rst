@@ -107,7 +107,9 @@ whose test or run does not exist yet says so.
      - Six lanes give a 16,384-cycle sweep against 22,780 cycles of FFT work
        and need 1.5 ring reads a cycle.
      - ``LANES`` from 2 to 4, with the reason in the specification.
-     - Cell count and ``LANES`` choice in the trial netlist's run record.
+     - Cell count and ``LANES`` choice in the run record ``r01_cell_count``:
+       55,742 cells at the first synthesis, ``LANES`` kept at 4 for the
+       throughput goal.
    * - 11
      - medium
      - The cell limit allows 93,000 cells, and the limits carry no goal on
@@ -146,3 +148,17 @@ whose test or run does not exist yet says so.
        ahead of any stall, and carries its time through the deglitcher.
      - Bench run ``test=config``, with configuration words between the words
        of instants while crossings are resampled.
+
+Changes since the review
+------------------------
+
+Two figures of the plan moved with the first synthesis, and these changes
+have not yet had a review of their own:
+
+* The logic came out at 55,742 cells (buffers, ties, pads and macros set
+  aside) against the planned 31,000, mainly the four 24 x 24 multipliers
+  that the calibrator shares with the butterfly, the pipelined scene divider
+  and the pipeline registers for 118 MHz at the slow corner.
+* At 53% utilization that logic needs a core 2,298 um tall, so the die is
+  3,059 um tall instead of the 2,852 um that the west pads set, and the
+  pad sides carry I/O fillers for the difference.

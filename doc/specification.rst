@@ -569,3 +569,12 @@ must drop no crossing and no sweep. The figure ``cycles_per_point`` is the
 number of cycles from the first to the last crossing of the measured
 sweeps, over the number of points resampled in between (four per crossing);
 the goal is 12.0.
+
+Size
+----
+
+The first synthesis gave 55,742 cells with buffers, ties, pads and macros
+set aside, against the 31,000 planned, with ``LANES`` = 4. Two lanes would
+save about 3,700 cells but give 24 cycles a point, so ``LANES`` stays at 4,
+the value for which the throughput goal is stated. The count and its causes
+are in the run record of the first synthesis.
