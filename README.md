@@ -11,6 +11,12 @@ memory BIST.
 
 ![Placed chip](runs/layout_place.png)
 
+The placed chip (run f05, drawn by `scripts/layout_picture.py`): pad ring
+dark, SRAMs grey, flops coloured by unit (butterfly red, calibrator orange,
+FFT sequencer olive, resampler blue, fringe timer purple, deglitcher green,
+sample ring cyan, output link pink, input link brown) and other cells light
+grey.
+
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the constraints in
 `doc/constraints.rst` and the design review in `doc/design_review.rst`.
