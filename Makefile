@@ -6,7 +6,7 @@ PYTHON        ?= python3
 
 include flow/flow.mk
 
-.PHONY: cases cases-check model-test test mutants early ci
+.PHONY: cases cases-check model-test test mutants guard early ci
 
 # Regenerate the testbench cases from the reference model
 cases:
@@ -26,8 +26,12 @@ test:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only mutants,coverage --out build/signoff/mutants
 
+# Legal macros and connected supplies on the placed database
+guard: place
+	openroad -python -exit scripts/check_placed.py --odb $(RESULTS)/3_place.odb
+
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-ci: model-test cases-check test mutants place check early
+ci: model-test cases-check test mutants place guard check early
