@@ -1,0 +1,25 @@
+# Own checks beside sign-off
+
+OWN_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+OWN_VARIANT ?= base
+OWN_RESULTS ?= $(OWN_ROOT)/build/pd/results/ihp-sg13g2/kakamega_ifp/$(OWN_VARIANT)
+OWN_OUT     ?= $(OWN_ROOT)/build/own_checks
+OWN_THREADS ?= 3
+
+# The final database by default; CLOCK_ODB may name 4_cts.odb or 5_route.odb before it exists
+FINAL_ODB   ?= $(OWN_RESULTS)/6_final.odb
+CLOCK_ODB   ?= $(FINAL_ODB)
+SIGNOFF_OUT ?= $(OWN_ROOT)/build/signoff/full
+
+.PHONY: own-checks scan-shift reset-x
+
+own-checks: scan-shift reset-x
+
+# Shift through the four chains of the final netlist
+scan-shift:
+	openroad -python -exit $(OWN_ROOT)/scripts/scan_shift.py --odb $(FINAL_ODB) \
+	  --out $(OWN_OUT)/scan_shift --threads $(OWN_THREADS)
+
+# Control outputs known after reset, RTL in four states
+reset-x:
+	python3 $(OWN_ROOT)/scripts/reset_x.py --out $(OWN_OUT)/reset_x
