@@ -11,9 +11,9 @@ FINAL_ODB   ?= $(OWN_RESULTS)/6_final.odb
 CLOCK_ODB   ?= $(FINAL_ODB)
 SIGNOFF_OUT ?= $(OWN_ROOT)/build/signoff/full
 
-.PHONY: own-checks scan-shift reset-x
+.PHONY: own-checks scan-shift reset-x utilization
 
-own-checks: scan-shift reset-x
+own-checks: scan-shift reset-x utilization
 
 # Shift through the four chains of the final netlist
 scan-shift:
@@ -23,3 +23,7 @@ scan-shift:
 # Control outputs known after reset, RTL in four states
 reset-x:
 	python3 $(OWN_ROOT)/scripts/reset_x.py --out $(OWN_OUT)/reset_x
+
+# Cells without fill, and macros, over the core
+utilization:
+	openroad -python -exit $(OWN_ROOT)/scripts/utilization.py --odb $(FINAL_ODB)
