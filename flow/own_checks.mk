@@ -11,9 +11,9 @@ FINAL_ODB   ?= $(OWN_RESULTS)/6_final.odb
 CLOCK_ODB   ?= $(FINAL_ODB)
 SIGNOFF_OUT ?= $(OWN_ROOT)/build/signoff/full
 
-.PHONY: own-checks scan-shift reset-x utilization
+.PHONY: own-checks scan-shift reset-x clock-tree utilization
 
-own-checks: scan-shift reset-x utilization
+own-checks: scan-shift reset-x clock-tree utilization
 
 # Shift through the four chains of the final netlist
 scan-shift:
@@ -27,3 +27,8 @@ reset-x:
 # Cells without fill, and macros, over the core
 utilization:
 	openroad -python -exit $(OWN_ROOT)/scripts/utilization.py --odb $(FINAL_ODB)
+
+# Insertion delay from the clk pad and skew at the slow corner, on the sign-off extraction when there is one
+clock-tree:
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  openroad -exit -no_init -threads $(OWN_THREADS) $(OWN_ROOT)/scripts/clock_tree.tcl
