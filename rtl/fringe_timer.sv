@@ -142,6 +142,9 @@ module fringe_timer (
   logic [4:0]  read_ptr;
   logic [15:0] read_select;
   logic [4:0]  in_use;
+  logic        queue_full;
+  logic        below_limit;
+  logic        below_limit_less_one;
 
   // Allocate a buffer to each new sweep, releases of this cycle included
   logic [1:0]  busy;
@@ -167,12 +170,12 @@ module fringe_timer (
   assign free0           = ~busy[0] | (buf_release_valid & ~buf_release_id);
   assign free1           = ~busy[1] | (buf_release_valid & buf_release_id);
   // A stamp and flush_q are set from the same flush sample, so no stamp arrives while flush_q is high
-  assign marker_push     = marker_stamped & (in_use != 5'(QUEUE_DEPTH));
+  assign marker_push     = marker_stamped & ~queue_full;
   assign sweep_take      = marker_push & (free0 | free1);
   assign sweep_counted   = sweep_take & ~flush;
   assign take_buffer     = ~free0;
   assign crossing_member = marker_stamped ? sweep_take : open_accepted;
-  assign crossing_fits   = marker_push ? (in_use < 5'(CROSSING_LIMIT - 1)) : (in_use < 5'(CROSSING_LIMIT));
+  assign crossing_fits   = marker_push ? below_limit_less_one : below_limit;
   assign crossing_push   = crossing_stamped & crossing_fits;
 
   // Decode the tail slots from the pointer alone; a crossing stamped with a marker goes one slot further
@@ -501,6 +504,27 @@ module fringe_timer (
   assign in_use_pushed = in_use + 5'(marker_push) + 5'(crossing_push);
   assign in_use_popped = in_use_pushed - 5'd1;
 
+  // Hold the occupancy tests of the push decisions in flops, so the entry enables start from flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_full           <= 1'b0;
+      below_limit          <= 1'b1;
+      below_limit_less_one <= 1'b1;
+    end else if (flush_q) begin
+      queue_full           <= 1'b0;
+      below_limit          <= 1'b1;
+      below_limit_less_one <= 1'b1;
+    end else if (advance) begin
+      queue_full           <= (in_use_popped == 5'(QUEUE_DEPTH));
+      below_limit          <= (in_use_popped < 5'(CROSSING_LIMIT));
+      below_limit_less_one <= (in_use_popped < 5'(CROSSING_LIMIT - 1));
+    end else begin
+      queue_full           <= (in_use_pushed == 5'(QUEUE_DEPTH));
+      below_limit          <= (in_use_pushed < 5'(CROSSING_LIMIT));
+      below_limit_less_one <= (in_use_pushed < 5'(CROSSING_LIMIT - 1));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_ptr    <= 5'd0;
@@ -547,6 +571,9 @@ module fringe_timer (
       assert (!(instant_accept && inst_index != expected_index)) else $error("fringe_timer: instant index out of sequence");
       assert (!(instant_accept && !instant_take && instant_count == 4'(INSTANT_DEPTH))) else $error("fringe_timer: instant buffer overflow");
       assert (in_use == write_ptr - read_ptr) else $error("fringe_timer: queue occupancy out of step with the pointers");
+      assert (queue_full == (in_use == 5'(QUEUE_DEPTH)) && below_limit == (in_use < 5'(CROSSING_LIMIT))
+              && below_limit_less_one == (in_use < 5'(CROSSING_LIMIT - 1)))
+        else $error("fringe_timer: occupancy flags out of step with the occupancy");
       assert (read_select == 16'd1 << read_ptr[3:0]) else $error("fringe_timer: one-hot read select out of step with the read pointer");
       assert (!(buf_release_valid && !busy[buf_release_id] && !flush && !flush_q)) else $error("fringe_timer: release of a buffer that holds no sweep");
     end
