@@ -11,9 +11,9 @@ FINAL_ODB   ?= $(OWN_RESULTS)/6_final.odb
 CLOCK_ODB   ?= $(FINAL_ODB)
 SIGNOFF_OUT ?= $(OWN_ROOT)/build/signoff/full
 
-.PHONY: own-checks scan-shift reset-x clock-tree utilization
+.PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock
 
-own-checks: scan-shift reset-x clock-tree utilization
+own-checks: scan-shift reset-x clock-tree utilization ir-clock
 
 # Shift through the four chains of the final netlist
 scan-shift:
@@ -32,3 +32,8 @@ utilization:
 clock-tree:
 	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  openroad -exit -no_init -threads $(OWN_THREADS) $(OWN_ROOT)/scripts/clock_tree.tcl
+
+# Static drop at the clock cells and fringe timestamp flops, from the sign-off IR run; the maps go to runs/
+ir-clock:
+	openroad -python -exit $(OWN_ROOT)/scripts/ir_clock.py --odb $(FINAL_ODB) --ir $(SIGNOFF_OUT)/ir \
+	  --maps $(OWN_ROOT)/runs
