@@ -146,6 +146,20 @@ project's tree, and its figures only show that the scripts read a real tree.
        netlist from three random starts and from all ones
      - the final netlist does not exist yet
 
+A later placement of the changed RTL (8,513 flops) was checked too: its chains
+of 2129, 2128, 2128 and 2128 flops shift exactly, and its utilization is
+54.75% on a core of 1699.20 x 2305.80 um.
+
+On the trial tree the three clock gates are clocked at about 2.2 ns, deep in
+the register tree, and the gated branches below them add another 1.75 ns. The
+FFT datapath gate alone drives 2,807 registers, and these are the latest pins.
+
+.. code-block:: text
+
+   u_core.u_fft_engine.u_datapath_gate.u_cell CLK 2.188401 GCLK 2.464929
+   u_core.u_mbist.u_clock_gate.u_cell CLK 2.253406 GCLK 2.553858
+   u_core.u_resampler.u_lane_clock_gate.u_cell CLK 2.170904 GCLK 2.452704
+
 The trial tree adds 2,426 clock cells (0.094 mm2), which moves utilization
 from 54.76% to 57.15%. The hold cells that the budget holds will come on top,
 so the final database is likely to miss 55% unless the core grows.
