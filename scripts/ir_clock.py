@@ -226,8 +226,8 @@ def main():
             dbu = block.getDbUnitsPerMicron()
             marks = [((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / dbu,
                       (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / dbu) for inst in clocks.values()]
-            draw_map(Path(args.maps) / f"ir_{re.sub(r'[^\w.!-]', '_', name)}.png", block, points, drop_of,
-                     max(rail, limit), marks)
+            picture = Path(args.maps) / ("ir_" + re.sub(r"[^\w.!-]", "_", name) + ".png")
+            draw_map(picture, block, points, drop_of, max(rail, limit), marks)
 
     worst = max(figures.values())
     verdict = "FAIL" if misses else "PASS"
