@@ -11,6 +11,9 @@ FINAL_ODB   ?= $(OWN_RESULTS)/6_final.odb
 CLOCK_ODB   ?= $(FINAL_ODB)
 SIGNOFF_OUT ?= $(OWN_ROOT)/build/signoff/full
 
+# The sign-off extraction belongs to the final database, so an earlier one gets estimated parasitics
+CLOCK_SPEF  ?= $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
+
 .PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock
 
 own-checks: scan-shift reset-x clock-tree utilization ir-clock
@@ -30,7 +33,7 @@ utilization:
 
 # Insertion delay from the clk pad and skew at the slow corner, on the sign-off extraction when there is one
 clock-tree:
-	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) \
 	  openroad -exit -no_init -threads $(OWN_THREADS) $(OWN_ROOT)/scripts/clock_tree.tcl
 
 # Static drop at the clock cells and fringe timestamp flops, from the sign-off IR run; the maps go to runs/
