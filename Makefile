@@ -5,6 +5,7 @@ JOBS          ?= 8
 PYTHON        ?= python3
 
 include flow/flow.mk
+include flow/own_checks.mk
 
 .PHONY: cases cases-check model-test test mutants guard early ci
 
