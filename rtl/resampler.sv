@@ -87,7 +87,8 @@ module resampler #(
   // The cycle of delay is harmless, as the flush lasts the whole BIST run.
   logic flush_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Keep the unit's own copy: synthesis would merge the equal flush registers of all units
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       flush_q <= 1'b0;
     else
