@@ -61,3 +61,12 @@ export PLACE_DENSITY          = 0.55
 export SETUP_SLACK_MARGIN     = 0.0
 export HOLD_SLACK_MARGIN      = 0.05
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/output_column.tcl
+
+# Setup repair after detailed placement, with a margin for the tree and the routes
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_SETUP_MARGIN    = 0.15
+export PLACE_REPAIR_TNS      = 20
+
+# Clock tree, routing and finishing, in files of their own so that a change there reruns only those stages
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -1,9 +1,9 @@
 # Physical flow targets
 
-PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PD_DIR      ?= $(PROJECT_DIR)/build/pd
 FLOW_VARIANT ?= base
-NUM_CORES   ?= 6
+NUM_CORES   ?= 8
 
 # VERILOG_FILES and SDC_FILE given on the command line reach the flow through MAKEFLAGS
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -14,6 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS   = $(PD_DIR)/results/ihp-sg13g2/kakamega_ifp/$(FLOW_VARIANT)
 STAMPS    = $(PD_DIR)/stamps/$(FLOW_VARIANT)
 FLOORPLAN = $(PD_DIR)/floorplan/$(FLOW_VARIANT)
+-include $(FLOORPLAN)/floorplan.mk
 
 # Inputs of each stage, hashed so that a stage reruns when content changes, not dates
 SYNTH_INPUTS     = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(VERILOG_FILES)) $(PROJECT_DIR)/flow/config.mk \
@@ -21,13 +22,23 @@ SYNTH_INPUTS     = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(VERILOG_FILES)) 
 FLOORPLAN_INPUTS = $(wildcard $(PROJECT_DIR)/flow/floorplan/*.py) $(PROJECT_DIR)/flow/make_tracks.tcl \
   $(PROJECT_DIR)/flow/fastroute.tcl $(PROJECT_DIR)/flow/tapcell.tcl $(PROJECT_DIR)/flow/pdn.tcl \
   $(PROJECT_DIR)/flow/scan_replace.tcl $(PROJECT_DIR)/flow/pad_straps.tcl
-PLACE_INPUTS     = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/output_column.tcl $(PROJECT_DIR)/flow/report_timing.tcl
+PLACE_INPUTS     = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/output_column.tcl $(PROJECT_DIR)/flow/report_timing.tcl \
+  $(PROJECT_DIR)/flow/place_repair.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl
+CTS_INPUTS       = $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl
+ROUTE_INPUTS     = $(PROJECT_DIR)/flow/route.mk
+FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
+GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk
+VIEWS_DIR        = $(PD_DIR)/views
 
-.PHONY: synth floorplan place timing check FORCE
+.PHONY: synth floorplan place cts route final gds views timing check FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+gds: $(STAMPS)/gds.done
 
 # Rewrite a hash only when it differs, so that its date moves with its content
 define content_hash
@@ -46,6 +57,18 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.done FORCE
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.done FORCE
 	$(call content_hash,$(STAMPS)/floorplan.done $(PLACE_INPUTS))
 
+$(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
+	$(call content_hash,$(STAMPS)/place.done $(CTS_INPUTS))
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
+	$(call content_hash,$(STAMPS)/cts.done $(ROUTE_INPUTS))
+
+$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
+	$(call content_hash,$(STAMPS)/route.done $(FINAL_INPUTS))
+
+$(STAMPS)/gds.hash: $(STAMPS)/final.done FORCE
+	$(call content_hash,$(STAMPS)/final.done $(GDS_INPUTS))
+
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $< $@
@@ -61,10 +84,49 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk timing
 	cp $< $@
 
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+	cp $< $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	$(ORFS) do-route
+	cp $< $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash
+	$(ORFS) do-final
+	cp $< $@
+
+# Stream the database, then add the seal ring and the metal fill in the top cell. Activ and poly fill
+# is left out, because on this die it runs for hours.
+SEAL_RING = $(RESULTS)/6_final_seal.gds
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+$(STAMPS)/gds.done: $(STAMPS)/gds.hash
+	$(ORFS) do-gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_final.gds -rd output=$(SEAL_RING) \
+	  -rd width=$(word 3,$(DIE_AREA)) -rd height=$(word 4,$(DIE_AREA))
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS)/6_final.gds -rd no_activ $(SEAL_RING)
+	rm $(SEAL_RING)
+	cp $< $@
+
+# Write the hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+views: $(STAMPS)/gds.done
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/kakamega_ifp.gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/kakamega_ifp.v
+	cp $(RESULTS)/6_final.sdc $(VIEWS_DIR)/kakamega_ifp.sdc
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/kakamega_ifp.spef
+	for corner in slow typ fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+
 # Report setup at the slow corner and hold at the fast one, one corner a session
 timing:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl TIMING_CORNER=slow RUN_LOG_NAME_STEM=3_timing_slow
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_timing.tcl TIMING_CORNER=fast RUN_LOG_NAME_STEM=3_timing_fast
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_units.tcl TIMING_CORNER=slow TIMING_STAGE=3_place \
+	  RUN_LOG_NAME_STEM=3_timing_units
 
 check: $(STAMPS)/place.done
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \

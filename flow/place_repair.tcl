@@ -1,0 +1,26 @@
+# Setup repair after detailed placement
+
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+
+# Repair setup with a margin for the tree and the routes
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(PLACE_REPAIR_TNS) \
+  -max_utilization 70 -verbose
+
+# Take out the chains that repair left and size the paths again without buffering
+if { [remove_rebuffer_chains] > 0 } {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(PLACE_REPAIR_TNS) \
+    -skip_buffering -max_utilization 70 -verbose
+}
+
+# Legalize again
+detailed_placement
+optimize_mirroring
+utl::info FLW 12 "Placement violations [check_placement -verbose]."
+
+# Report the result at both corners
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3

@@ -1,0 +1,36 @@
+# Timing repair after the clock tree
+
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+
+# Read the constraints again with the tree built, so that port budgets follow the clock arrivals
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+
+# Report the tree before repair
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair setup without the chains left by placement
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing_helper -setup
+if { [remove_rebuffer_chains] > 0 } {
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_buffering
+}
+
+# Repair hold with HOLD_SLACK_MARGIN at both corners
+set hold_before [llength [get_cells -quiet hold*]]
+repair_timing_helper -hold
+set hold_cells [llength [get_cells -quiet hold*]]
+puts "post_cts: [expr { $hold_cells - $hold_before }] hold cells added, $hold_cells in all"
+
+# Legalize and report
+detailed_placement
+utl::info FLW 12 "Placement violations [check_placement -verbose]."
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_skew

@@ -1,0 +1,20 @@
+# Routing and finishing settings
+
+# Global route
+# Skip the repair at global route, which reads setup about 0.6 ns worse than the routed result and is slow at this size
+export SKIP_INCREMENTAL_REPAIR      = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill cells
+# Decap cells break the Metal1 spacing rule M1.b next to some cells, so rows are filled with plain fill cells only
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final
+# Metal fill is added to the GDS inside the seal ring, not to the database
+export USE_FILL = 0
+# Static drop is judged at sign-off from the supply pads, so the flow's own analysis is skipped
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
