@@ -133,7 +133,7 @@ Results
 -------
 
 The figures below come from ``signoff run --only lock,design,bench`` and
-``--only mutants,coverage`` on the RTL at commit ``84f05c9``.
+``--only mutants,coverage`` on the RTL at commit ``70321b7``.
 
 .. list-table::
    :header-rows: 1
