@@ -10,20 +10,33 @@ it. The floorplan is generated from the synthesized netlist by
 Running the flow
 ----------------
 
-Each stage reruns only when the content of its inputs changes:
+Each stage reruns only when the content of its inputs changes, and every later
+stage follows it:
 
 .. code-block:: sh
 
    make -f flow/flow.mk synth       # Yosys, slang front end
    make -f flow/flow.mk floorplan   # generator, pads, macros, rows, grid, scan flops
-   make -f flow/flow.mk place       # scan chains, global and detailed placement, timing
+   make -f flow/flow.mk place       # scan chains, placement, setup repair, timing
    make -f flow/flow.mk check       # scripts/check_floorplan.py on the placed database
+   make -f flow/flow.mk cts         # clock tree, constraints read again, setup and hold repair
+   make -f flow/flow.mk route       # global route, antenna repair, detailed route, fill cells
+   make -f flow/flow.mk final       # final database, netlist, SPEF
+   make -f flow/flow.mk gds         # GDS with seal ring and metal fill
+   make -f flow/flow.mk views       # hand-off views
 
 Outputs go to ``build/pd``. Databases of each stage are in
 ``build/pd/results/ihp-sg13g2/kakamega_ifp/base`` (``2_floorplan.odb``,
-``3_3_place_gp.odb``, ``3_place.odb``), and the placement timing at the slow and
-fast corners is in ``build/pd/logs/ihp-sg13g2/kakamega_ifp/base/3_timing_*.log``.
-``NUM_CORES`` (default 6) sets the thread count.
+``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb`` and
+``6_final.gds``), and the placement timing at the slow and fast corners and by
+unit is in ``build/pd/logs/ihp-sg13g2/kakamega_ifp/base/3_timing_*.log``.
+``NUM_CORES`` (default 8) sets the thread count, and the seed is fixed.
+
+The hand-off views are written to ``build/pd/views``: the GDS, the netlist,
+the SPEF and SDC of the final database, an abstract LEF, and a Liberty timing
+model for each of the slow, typical and fast corners. Each model is written in
+a session that loads only its own corner, because with several corners loaded
+the fast model takes the slow clock-to-output times.
 
 Die and core
 ------------
@@ -45,7 +58,9 @@ for the buffers of placement repair. With the macros at 1.042 mm2 the height is
 is centred in the die with at least 60 um to the pads on every side, for the
 supply ring and the pad wiring. When the core needs more height than the west
 pads give, the die grows and the generator says so. The netlist of the first
-placement needed a core of 2298.24 um and a die of 2460 x 3059 um.
+placement needed a core of 2298.24 um and a die of 2460 x 3059 um, and the
+netlist with registered flush and reset fan-out a core of 2305.80 um and a die
+of 2460 x 3066 um.
 
 Macro bands
 -----------
@@ -145,6 +160,45 @@ chip ports sit on the bond pads, whose opening is TopMetal2. The tracks of
 Metal1 to Metal5 follow the cell grid (0.48 um across, 0.42 um up), and the
 global router keeps 65% of Metal2, 50% of Metal3 and 15% of the layers above in
 reserve.
+
+Placement repair
+----------------
+
+After detailed placement ``flow/place_repair.tcl`` repairs setup with a
+0.15 ns margin over the worst 20% of the failing endpoints. Repair can string
+dozens of ``rebuffer`` cells on one path and then fail there, so every chain of
+rebuffer cells is removed afterwards and the paths are sized again without
+buffering. ``flow/report_units.tcl`` then lists the worst setup path of each
+unit at the slow corner.
+
+Clock tree
+----------
+
+The tree starts at the ``clk`` pad. The kit's fanout limit of 8 holds at every
+level: register clusters have at most 8 sinks within 60 um, macro clusters at
+most 8 clock pins, and the trunk has a buffer every 100 um. These settings are
+in ``flow/cts.mk``. Because port budgets count from the clock arrival,
+``flow/post_cts.tcl`` sets ``::clock_tree_built`` and sources the flow SDC
+again, which propagates the clocks and drops the ``out_clk`` latency estimate.
+It then repairs setup, removes rebuffer chains, repairs hold with a 0.05 ns
+margin at the slow and fast corners, and legalizes.
+
+The repair session holds both corners, and there the forwarded ``out_clk``
+mixes them. You should judge the link ports with ``flow/report_links.tcl``,
+which loads one corner alone and also prints the clock arrival at the divider
+and at each output register.
+
+Routing and GDS
+---------------
+
+Global routing keeps the layer reserves above, repairs antennas and skips the
+flow's timing repair, which at this size is slow and reads setup about 0.6 ns
+worse than the routed result. Detailed routing repairs antennas again. Rows are
+then filled with ``sg13g2_fill_*`` cells only, because decap cells break the
+Metal1 spacing rule M1.b. The GDS is streamed from the final database, and the
+kit's ``sealring.py`` and ``filler.py`` add the seal ring and the metal fill in
+the top cell. Activ and poly fill is left out, because on this die it runs for
+hours. The settings are in ``flow/route.mk``.
 
 Floorplan check
 ---------------
