@@ -881,17 +881,29 @@ def bist_mid():
 
 
 def testmode():
-    # In test mode the domain resets come straight from rst_n, so the core leaves reset at once
+    # In test mode the domain resets come straight from rst_n, so the core leaves reset at once,
+    # and clk clocks the link, so each word is captured at every clk edge of its valid window
     case = Case("testmode", 808)
     case.add(0, "t 0 1")
     case.add(56000, "r 56000 1")
     case.pin_check(1000)
-    fall = clk_edge(3000) + 1001
+    case.edge = (link_edge(0) + clk_edge(1500) - model.IN_FIRST) // model.IN_PERIOD
+    for k in range(16):
+        case.word(7, 0x0700 + k)
+    case.edge += 20
+    for k in range(4):
+        case.word(6, 0x0600 + k)
+        case.edge += 3
+    leave = link_edge(case.edge + 20) + 2000
+    case.add(leave, "t %d 0" % leave)
+    case.edge += 40
+    case.read_status()
+    fall = clk_edge(cycle_of(link_edge(case.edge)) + 1500) + 1001
     fall += fall % 2
     case.reset(fall)
-    case.add(fall + 40000, "t %d 0" % (fall + 40000))
     case.release(fall + 300000)
-    notes = ["test_mode held at 1 through the first reset release and 3,000 idle cycles, then normal operation"]
+    notes = ["test_mode held at 1 through the first reset release; 20 words with unused tags captured by clk in test mode, "
+             "16 of them back to back; test_mode falls without a reset and a status request counts them; then a reset and normal operation"]
     case.idle_until(case.now() + 200)
     case.read_status()
     return case.write(case.now() + 600, notes)

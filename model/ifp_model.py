@@ -252,11 +252,12 @@ class Stimulus:
         return level
 
     def check_test_mode(self):
-        # Only an idle chip is modelled in test mode: it must take no word and see no pad edge then
+        # Test mode is modelled only for words with unused tags, which the core clock captures
+        # at every edge of their valid window, and for no pad edge
         for when, value in self.test_modes:
             if value and not any(t <= when and v == 0 for t, v in self.resets):
                 raise StimulusError(f"test_mode rises at {when} ps outside reset")
-        events = [w[0] for w in self.words] + self.fringe + self.sweep
+        events = [w[0] for w in self.words if w[1] not in (6, 7)] + self.fringe + self.sweep
         for time in events:
             if self.test_mode_at(time):
                 raise StimulusError(f"an event at {time} ps falls in test mode, which the model leaves out")
@@ -460,6 +461,9 @@ class Segment:
             if not chip.in_clk.running(w[0]) or (w[0] - IN_FIRST) % IN_PERIOD:
                 raise StimulusError(f"word at {w[0]} is not on a running in_clk edge")
         for link, (time, tag, data) in enumerate(words):
+            if chip.stim.test_mode_at(time):
+                self.test_mode_word(link, time)
+                continue
             captured = chip.cycle(time)
             when = delay(point(captured), FIFO)
             if when[1] + MARGIN >= self.limit:
@@ -479,6 +483,19 @@ class Segment:
                     raise Ambiguous(f"word at {time} arrives as the BIST run ends at {end}")
             self.word(link, time, captured, when, tag, data)
         self.close_epoch(None)
+
+    def test_mode_word(self, link, time):
+        # In test mode clk captures the link, so a word counts once for every clk edge of its valid window
+        clk = self.chip.clk
+        if self.chip.stim.test_mode_at(time - IN_PERIOD // 2) != 1 or self.chip.stim.test_mode_at(time + IN_PERIOD // 2) != 1:
+            raise Ambiguous(f"test_mode changes within the valid window of the word at {time}")
+        k = clk.next_edge(time - IN_PERIOD // 2)
+        while k is not None and clk.edge(k) < time + IN_PERIOD // 2:
+            when = delay(point(k), FIFO)
+            if when[1] + MARGIN >= self.limit:
+                raise Ambiguous(f"word at {time} is processed across reset or the end")
+            self.count("LINK_ERRORS", link=link, when=when)
+            k = clk.next_edge(clk.edge(k))
 
     def busy_word(self, link, when, tag, data):
         if tag == 4 and data >> 12 == OP_READ_STATUS:
