@@ -123,6 +123,9 @@ Bench runs
      - ``test_mode`` held through a reset release, where each domain reset
        comes straight from ``rst_n``, then normal operation.
 
+The test-mode reset of the link's read-pointer synchronizer is caught by
+``test=testmode``, whose link words are captured by ``clk`` in test mode.
+
 In every run the bench also asserts that ``out_data``, ``out_valid`` and
 ``out_last`` change only at ``clk`` edges at which ``out_clk`` falls (the
 proof behind the output hold multicycle), that ``out_clk`` toggles on every
@@ -133,7 +136,7 @@ Results
 -------
 
 The figures below come from ``signoff run --only lock,design,bench`` and
-``--only mutants,coverage`` on the RTL at commit ``70321b7``.
+``--only mutants,coverage`` on the RTL at commit ``113791a``.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +167,9 @@ Each survivor is listed with the reason no run catches it yet.
      - Why it survives
    * - ``fft_engine``: the idle test in the promotion of a pending sweep
        stuck at 1
-     - A sweep would be promoted while the engine is not idle only if the
-       current sweep were already retired; no run reaches that state. Not
-       answered yet.
+     - The engine clears its current sweep only in the edge at which it
+       returns to idle, so outside idle a current sweep is always held and
+       the term is redundant.
    * - ``deglitch``: ``stage_valid`` without reset
      - The flop is loaded from reset-cleared logic on every edge, so it is
        cleared one cycle into any reset with a running clock. No run can
@@ -174,10 +177,10 @@ Each survivor is listed with the reason no run catches it yet.
    * - ``u_fftbank0``: one BIST address bit inverted
      - The March test on a fault-free memory model passes under any address
        permutation. Only a memory model with a fault would show it.
-   * - ``reset_sync``: the test-mode reset of the read-pointer synchronizer
-       stuck in reset
-     - It shows only with link traffic in test mode, which the model does not
-       cover. Not answered yet.
+   * - ``calibrator``: the running term of ``idle`` stuck at 1
+     - The calibrator runs only while the FFT engine is in its calibrate
+       state, where the engine reads no idle flag and keeps its clock on, so
+       the flag's value while running is never used.
    * - ``fringe`` synchronizer output inverted
      - Both edges of ``fringe`` are crossings and a pad that is high at reset
        is no edge, so the inverted level changes nothing.

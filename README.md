@@ -34,10 +34,10 @@ Figures name the run that gave them; runs are recorded in `runs/`.
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
-| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | bench `test=workload`, commit 70321b7 |
-| Bench | every run passes | 11 of 11 | `make test`, commit 70321b7 |
-| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | `make mutants`, commit 70321b7 |
-| Mutants all / control | 85% / 70% | 86.7% / 85% (7 survivors listed in `doc/verification.rst`) | `make mutants`, commit 70321b7 |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | bench `test=workload`, commit 113791a |
+| Bench | every run passes | 11 of 11 | `make test`, commit 113791a |
+| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | `make mutants`, commit 113791a |
+| Mutants all / control | 85% / 70% | 86.7% / 85% (7 survivors, each explained in `doc/verification.rst`) | `make mutants`, commit 113791a |
 | Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 55,742 with `LANES` = 4 | `runs/r01_cell_count.rst` |
 | Core utilization | 53% | 54.8% at placement | `runs/f05_output_column.rst` |
 | Setup at placement, slow corner, clk | within about 5% of 8.474 ns | -5.75 ns before the RTL path fixes, no repair | `runs/f05_output_column.rst` |
