@@ -24,3 +24,6 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+
+# Join the supply pins of the buffers and ties added since the grid was built
+global_connect
