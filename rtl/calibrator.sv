@@ -327,20 +327,11 @@ module calibrator (
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     logic        load;
-    logic [48:0] dividend;
-    logic [24:0] trial_low;
-    logic [24:0] trial_high;
-    logic [24:0] trial_high_borrow;
     logic [48:0] trial;
 
-    // The trial difference stays within 49 bits because the remainder is below the divisor.
-    // Subtract in two halves, the upper one for both borrows, so that no carry runs through all 49 bits.
-    assign load              = magnitude_valid && load_unit == 3'(u);
-    assign dividend          = {remainder[u], quotient[u][15]};
-    assign trial_low         = {1'b0, dividend[23:0]} - {1'b0, unit_divisor[u][23:0]};
-    assign trial_high        = dividend[48:24] - {1'b0, unit_divisor[u][47:24]};
-    assign trial_high_borrow = dividend[48:24] + ~{1'b0, unit_divisor[u][47:24]};
-    assign trial             = {trial_low[24] ? trial_high_borrow : trial_high, trial_low[23:0]};
+    // The trial difference stays within 49 bits because the remainder is below the divisor
+    assign load  = magnitude_valid && load_unit == 3'(u);
+    assign trial = {remainder[u], quotient[u][15]} - {1'b0, unit_divisor[u]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
