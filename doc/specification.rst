@@ -573,6 +573,8 @@ the goal is 12.0.
 Size
 ----
 
+The RTL is frozen at commit ``88db3ef``.
+
 The first synthesis gave 55,742 cells with buffers, ties, pads and macros
 set aside, against the 31,000 planned, with ``LANES`` = 4. Two lanes would
 save about 3,700 cells but give 24 cycles a point, so ``LANES`` stays at 4,

@@ -135,8 +135,12 @@ a run starts (both go low) or ends (exactly one rises).
 Results
 -------
 
+The RTL is frozen at commit ``88db3ef``. From there on CI runs coverage and
+mutants on every landing, and an RTL change needs a reason from a report, a
+review or a failing test.
+
 The figures below come from ``signoff run --only lock,design,bench`` and
-``--only mutants,coverage`` on the RTL at commit ``113791a``.
+``--only mutants,coverage`` on the RTL at commit ``88db3ef``, the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +155,7 @@ The figures below come from ``signoff run --only lock,design,bench`` and
    * - Branch coverage
      - 98.5% (90% required)
    * - Mutants, all modules
-     - 26 of 30 caught, 86.7% (85% required)
+     - 27 of 30 caught, 90% (85% required)
    * - Mutants, control logic
      - 17 of 20 caught, 85% (70% required)
 
@@ -177,10 +181,6 @@ Each survivor is listed with the reason no run catches it yet.
    * - ``u_fftbank0``: one BIST address bit inverted
      - The March test on a fault-free memory model passes under any address
        permutation. Only a memory model with a fault would show it.
-   * - ``calibrator``: the running term of ``idle`` stuck at 1
-     - The calibrator runs only while the FFT engine is in its calibrate
-       state, where the engine reads no idle flag and keeps its clock on, so
-       the flag's value while running is never used.
    * - ``fringe`` synchronizer output inverted
      - Both edges of ``fringe`` are crossings and a pad that is high at reset
        is no edge, so the inverted level changes nothing.

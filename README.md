@@ -23,6 +23,10 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
+**RTL freeze: commit `88db3ef`.** From there on CI runs coverage and mutants
+on every landing, and an RTL change needs a reason from a report, a review or
+a failing test.
+
 This is the trial netlist: the whole RTL at full size, its bench, the
 constraints by mode and the flow through detailed placement. The chip is
 **not signed off**: clock tree, routing, GDS and the full sign-off run have not
@@ -34,10 +38,10 @@ Figures name the run that gave them; runs are recorded in `runs/`.
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
-| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | bench `test=workload`, commit 113791a |
-| Bench | every run passes | 11 of 11 | `make test`, commit 113791a |
-| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | `make mutants`, commit 113791a |
-| Mutants all / control | 85% / 70% | 86.7% / 85% (7 survivors, each explained in `doc/verification.rst`) | `make mutants`, commit 113791a |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | bench `test=workload`, commit 88db3ef |
+| Bench | every run passes | 11 of 11 | `make test`, commit 88db3ef |
+| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | `make mutants`, commit 88db3ef |
+| Mutants all / control | 85% / 70% | 90% / 85% (6 survivors, each explained in `doc/verification.rst`) | `make mutants`, commit 88db3ef |
 | Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 55,742 with `LANES` = 4 | `runs/r01_cell_count.rst` |
 | Core utilization | 53% | 54.8% at placement | `runs/f05_output_column.rst` |
 | Setup at placement, slow corner, clk | within about 5% of 8.474 ns | -5.75 ns before the RTL path fixes, no repair | `runs/f05_output_column.rst` |
