@@ -30,7 +30,7 @@ FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
 GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk
 VIEWS_DIR        = $(PD_DIR)/views
 
-.PHONY: synth floorplan place cts route final gds views timing check FORCE
+.PHONY: synth floorplan place cts route final gds views image timing check FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -120,6 +120,12 @@ views: $(STAMPS)/gds.done
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
 	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
+
+# Draw the final layout for the run records
+image: $(STAMPS)/final.done
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_WIDTH=400 \
+	  IMAGE_FILE=$(PROJECT_DIR)/runs/kakamega_ifp_layout.png \
+	  openroad -threads 1 -no_splash -exit $(PROJECT_DIR)/flow/layout_image.tcl
 
 # Report setup at the slow corner and hold at the fast one, one corner a session
 timing:

@@ -5,5 +5,5 @@ f03_first_placement,462e9f7,place (3_5),-13.653,-3365.729,-0.298,0.77% tiles (pl
 f04_check_fails,462e9f7,check,,,,,,,check_floorplan fails on a wrong u_ring orientation and on a wrong top layer
 f05_output_column,28b23e3,place (3_5),-5.746,-1588.385,-0.296,0.87% tiles (placer estimate),not routed,7525140,clk group WNS -5.746 ns; output link +0.264 ns; check_floorplan passes
 r01_cell_count,84f05c9,synth,,,,,,,55742 cells without buffers ties pads and macros (planned 31000); LANES kept at 4
-f06_place_repair,702a272,place (3_5),-0.881,-22.044,-0.710,0.0% (global route after f07),not routed,7524360,setup repair after detailed placement; first try -1.107 ns on a 46-cell rebuffer chain; clk group left: calibrator divider
-f07_clock_tree,5db1724,cts (4_1),-1.054,-77.140,0.051,,not routed,7524360,slow corner alone after the tree; registers at 4.15 ns and SRAMs at 1.84 ns; 225 hold cells; output link +2.169 ns at one corner
+f06_place_repair,702a272,place (3_5),-0.881,-22.044,-0.710,,not routed,7542360,setup repair after detailed placement; first try -1.107 ns on a 46-cell rebuffer chain; clk group left: calibrator divider
+f07_clock_tree,5db1724,cts (4_1),-1.054,-77.140,0.051,,not routed,7542360,slow corner alone after the tree; registers at 4.15 ns and SRAMs at 1.84 ns; 225 hold cells; output link +2.169 ns at one corner
