@@ -7,7 +7,7 @@ PYTHON        ?= python3
 include flow/flow.mk
 include flow/own_checks.mk
 
-.PHONY: cases cases-check model-test test mutants guard early ci
+.PHONY: cases cases-check model-test test mutants guard early ci signoff
 
 # Regenerate the testbench cases from the reference model
 cases:
@@ -36,3 +36,10 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 ci: model-test cases-check test mutants place guard check early
+
+# The whole sign-off on the final database, then the project's own checks; both always run
+signoff: gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
