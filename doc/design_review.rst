@@ -59,8 +59,9 @@ whose test or run does not exist yet says so.
        scan flops, and the first 0 that reaches one resets its domain.
      - In ``test_mode`` each domain reset comes straight from ``rst_n``.
        Reset crossings are listed per mode.
-     - Scan shift simulation through every chain on the final netlist (not
-       built yet: needs the routed netlist).
+     - ``scripts/scan_shift.py`` (``make scan-shift``): passes on the placed
+       databases, chains 2129 and 2128 flops long; not yet run on the final
+       netlist.
    * - 6
      - medium
      - Output link: ``out_clk`` rises on the same edge that launches the data,
@@ -71,16 +72,18 @@ whose test or run does not exist yet says so.
        in one column at the east core edge on one clock branch, and the same
        pad cell for clock and data.
      - Bench assertion that the outputs change only when ``out_clk`` falls
-       (every run). Sign-off setup and output hold in ``func`` and ``mbist``
-       at both corners: not run yet (needs the routed layout).
+       (every run). First whole sign-off run: output hold passes in ``func``
+       and ``mbist`` at every corner; the link's setup is +1.99 ns at the
+       slow corner in run f08.
    * - 7
      - medium
      - Scan shift: the divider still runs, so ``out_clk`` exists at 100 ns with
        no limit entry, and link inputs keep delays on a clock that is gone.
      - Optional ``out_clk`` entry for ``shift`` at 100 ns; in ``shift`` the
        link and asynchronous inputs are bounded by set_max_delay.
-     - Sign-off ``sdc`` and ``constrained`` in ``shift``: the early run on the
-       placed database checks them; the full run needs the routed layout.
+     - Sign-off ``sdc`` and ``constrained``: pass in every mode, ``shift``
+       included, in the early run on the placed database and in the first
+       whole sign-off run.
    * - 8
      - medium
      - BIST started mid-operation, then a kernel reload during the March run:
@@ -100,8 +103,10 @@ whose test or run does not exist yet says so.
      - Area budget for about 4,000 hold cells in front of the pin edges. One
        pattern flop per macro drives ``A_BIST_DIN``, and the byte mask is tied.
        Macros may be clocked early within the skew target.
-     - Sign-off hold at both corners with the hold cell count in the run
-       record: not run yet (needs the clock tree).
+     - Run f07: 225 hold cells, because the tree clocks the SRAMs 2.3 ns
+       before the registers. First whole sign-off run: hold misses by at most
+       0.025 ns at the fast corner (a BIST pattern register beside
+       ``u_ring``), open.
    * - 10
      - medium
      - Six lanes give a 16,384-cycle sweep against 22,780 cycles of FFT work
@@ -116,8 +121,10 @@ whose test or run does not exist yet says so.
        clock latency, skew or utilization.
      - No change to the limits. The project's own scripts measure insertion
        delay from the pad (3.5 ns), skew (0.6 ns) and utilization (53%).
-     - Utilization: the floorplan check on the placed database. Insertion
-       and skew scripts: not built yet (need the clock tree).
+     - ``scripts/utilization.py``: 54.7% placed, 57.3% final, against 53
+       within two points (open). ``scripts/clock_tree.tcl``: on run f07's tree
+       the registers are clocked at about 4.15 ns, above 3.5 ns, and the
+       skew is far above 0.6 ns (open).
    * - R1
      - high
      - Deglitcher with threshold 300 and samples 0, 0, 1000, 0, 0: the second
