@@ -122,9 +122,9 @@ whose test or run does not exist yet says so.
      - No change to the limits. The project's own scripts measure insertion
        delay from the pad (3.5 ns), skew (0.6 ns) and utilization (53%).
      - ``scripts/utilization.py``: 54.7% placed, 57.3% final, against 53
-       within two points (open). ``scripts/clock_tree.tcl``: on run f07's tree
-       the registers are clocked at about 4.15 ns, above 3.5 ns, and the
-       skew is far above 0.6 ns (open).
+       within two points (open). ``scripts/clock_tree.tcl``: 4.21 ns of
+       insertion and 2.39 ns of skew on a trial tree of the placed database
+       (open); run f07's tree clocks the registers at about 4.15 ns.
    * - R1
      - high
      - Deglitcher with threshold 300 and samples 0, 0, 1000, 0, 0: the second
