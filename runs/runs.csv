@@ -7,3 +7,5 @@ f05_output_column,28b23e3,place (3_5),-5.746,-1588.385,-0.296,0.87% tiles (place
 r01_cell_count,84f05c9,synth,,,,,,,55742 cells without buffers ties pads and macros (planned 31000); LANES kept at 4
 f06_place_repair,702a272,place (3_5),-0.881,-22.044,-0.710,,not routed,7542360,setup repair after detailed placement; first try -1.107 ns on a 46-cell rebuffer chain; clk group left: calibrator divider
 f07_clock_tree,5db1724,cts (4_1),-1.054,-77.140,0.051,,not routed,7542360,slow corner alone after the tree; registers at 4.15 ns and SRAMs at 1.84 ns; 225 hold cells; output link +2.169 ns at one corner
+f08_first_gds,5db1724,gds (6_final),-0.568,,+0.051 (flow after the tree),0 (global route),0 (router),7542360,RTL 702a272; routed with no router or antenna violation; 203 antenna diodes; utilization 57.3%; output link +1.985 ns slow
+r02_ci_placement,f55576b,place (3_5),0.002,0.000,-0.296,,not routed,7562040,CI on a clean clone at the RTL freeze; die 2460 x 3074 um; utilization 54.7%; hold repaired after the tree
