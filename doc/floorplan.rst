@@ -108,6 +108,15 @@ TopMetal2 runs 12 um inside the pads, so that every supply pad faces it, and
 ``flow/pad_straps.tcl`` joins exactly the five VDD and five VSS pads to it. No
 other pad is connected to the core ring.
 
+The static drop is held to 2% per rail at 1.25 times the power-virus power,
+and to 1.5% at every clock buffer and every fringe timestamp flop. The tighter
+limit comes from the timing: a supply drop at a clock buffer slows it and
+turns into arrival uncertainty of the clock, as described in "A simulation
+methodology for establishing IR-drop-induced clock jitter for high precision
+timing ASICs" (section 2, Flow description), and here the fringe timestamps
+inherit that uncertainty. The worst spot is expected at the clock root in the
+southwest corner, since the south side has no supply pads.
+
 .. list-table::
    :header-rows: 1
 
