@@ -111,11 +111,13 @@ other pad is connected to the core ring.
 The static drop is held to 2% per rail at 1.25 times the power-virus power,
 and to 1.5% at every clock buffer and every fringe timestamp flop. The tighter
 limit comes from the timing: a supply drop at a clock buffer slows it and
-turns into arrival uncertainty of the clock, as described in "A simulation
-methodology for establishing IR-drop-induced clock jitter for high precision
-timing ASICs" (section 2, Flow description), and here the fringe timestamps
-inherit that uncertainty. The worst spot is expected at the clock root in the
-southwest corner, since the south side has no supply pads.
+turns into arrival uncertainty of the clock, as "A simulation methodology for
+establishing IR-drop-induced clock jitter for high precision timing ASICs"
+describes in its section 1 (Introduction); its section 3 (Altiroc case study)
+shows the clock cells far from the supply pads taking the largest drop. Here
+the fringe timestamps inherit that uncertainty, and the worst spot is expected
+at the clock root in the southwest corner, since the south side has no supply
+pads.
 
 .. list-table::
    :header-rows: 1
