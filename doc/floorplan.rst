@@ -106,7 +106,9 @@ Power grid
 The grid is written in ``flow/pdn.tcl``. A ring of 10 um TopMetal1 and
 TopMetal2 runs 12 um inside the pads, so that every supply pad faces it, and
 ``flow/pad_straps.tcl`` joins exactly the five VDD and five VSS pads to it. No
-other pad is connected to the core ring.
+other pad is connected to the core ring. Each strap keeps the layer's spacing
+from the other net's straps, because a strap that only abuts a stripe of the
+other net is a short.
 
 The static drop is held to 2% per rail at 1.25 times the power-virus power,
 and to 1.5% at every clock buffer and every fringe timestamp flop. The tighter
@@ -166,8 +168,9 @@ Every scan enable is on ``scan_en``.
 Routing layers
 --------------
 
-Signals route on Metal2 to TopMetal1. TopMetal2 carries the supply only; the
-chip ports sit on the bond pads, whose opening is TopMetal2. The tracks of
+Signals route on Metal2 to TopMetal1. TopMetal2 carries the supply only.
+The bond pads place each chip port on TopMetal2, so ``flow/pad_ports.tcl``
+moves every signal port to the TopMetal1 square of the same bond pad. The tracks of
 Metal1 to Metal5 follow the cell grid (0.48 um across, 0.42 um up), and the
 global router keeps 65% of Metal2, 50% of Metal3 and 15% of the layers above in
 reserve.
@@ -178,7 +181,8 @@ Placement repair
 After detailed placement ``flow/place_repair.tcl`` repairs setup with a
 0.15 ns margin over the worst 20% of the failing endpoints. Repair can string
 dozens of ``rebuffer`` cells on one path and then fail there, so every chain of
-rebuffer cells is removed afterwards and the paths are sized again without
+rebuffer cells is removed afterwards. Slew and fanout are then repaired on
+the nets that lost their buffers, and the paths are sized again without
 buffering. ``flow/report_units.tcl`` then lists the worst setup path of each
 unit at the slow corner.
 
@@ -191,8 +195,12 @@ most 8 clock pins, and the trunk has a buffer every 100 um. These settings are
 in ``flow/cts.mk``. Because port budgets count from the clock arrival,
 ``flow/post_cts.tcl`` sets ``::clock_tree_built`` and sources the flow SDC
 again, which propagates the clocks and drops the ``out_clk`` latency estimate.
-It then repairs setup, removes rebuffer chains, repairs hold with a 0.05 ns
-margin at the slow and fast corners, and legalizes.
+It then repairs slew, capacitance and setup, removes rebuffer chains, repairs
+hold with a 0.15 ns margin at the slow and fast corners, and legalizes. The
+hold margin covers the shift paths into scan inputs, which lost up to 0.1 ns
+between the tree and the routed database. Slew and capacitance are repaired
+to 20% and 40% below their limits, because the routed load on the SRAM
+outputs came out up to half above the placement estimate.
 
 The repair session holds both corners, and there the forwarded ``out_clk``
 mixes them. You should judge the link ports with ``flow/report_links.tcl``,

@@ -42,7 +42,7 @@ export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/pad_straps.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/post_pdn.tcl
 export MACRO_PLACE_HALO    = 10 10
 
 # Scan: replace flops before the power grid, stitch once cells have a location
@@ -59,7 +59,11 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
 export SETUP_SLACK_MARGIN     = 0.0
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.15
+# Routed loads exceed the placement estimate by up to half on the SRAM outputs, so repair_design
+# works to a margin below the limits
+export CAP_MARGIN             = 40
+export SLEW_MARGIN            = 20
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/output_column.tcl
 
 # Setup repair after detailed placement, with a margin for the tree and the routes

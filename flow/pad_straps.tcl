@@ -69,9 +69,15 @@ proc overlap { a b } {
   return [list [expr { max($ax1, $bx1) }] [expr { max($ay1, $by1) }] [expr { min($ax2, $bx2) }] [expr { min($ay2, $by2) }]]
 }
 
-# Check that a rectangle on a layer touches no wire of another supply net
+# Check that a rectangle on a layer keeps the layer's spacing from every wire of another supply net.
+# A strap that only abuts the other net's stripe is a short, so edges that touch count as a clash.
 proc clear_of { block net layer rect } {
+  set space [[[[ord::get_db] getTech] findLayer $layer] getSpacing]
   lassign $rect x1 y1 x2 y2
+  set x1 [expr { $x1 - $space }]
+  set y1 [expr { $y1 - $space }]
+  set x2 [expr { $x2 + $space }]
+  set y2 [expr { $y2 + $space }]
   foreach other {VDD VSS} {
     if { $other == $net } {
       continue

@@ -7,9 +7,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(PLACE_REPAIR_TNS) \
   -max_utilization 70 -verbose
 
-# Take out the chains that repair left and size the paths again without buffering
+# Take out the chains that repair left, buffer the nets again for slew and fanout, and size the paths
+# again without buffering
 if { [remove_rebuffer_chains] > 0 } {
   estimate_parasitics -placement
+  repair_design_helper
   repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(PLACE_REPAIR_TNS) \
     -skip_buffering -max_utilization 70 -verbose
 }
