@@ -98,14 +98,15 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 	cp $< $@
 
 # Stream the database, then add the seal ring and the metal fill in the top cell. Activ and poly fill
-# is left out, because on this die it runs for hours.
+# is left out, because on this die it runs for hours. The seal ring cell takes its width along y and
+# its height along x, so the die's height is given as the width.
 SEAL_RING = $(RESULTS)/6_final_seal.gds
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 $(STAMPS)/gds.done: $(STAMPS)/gds.hash
 	$(ORFS) do-gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_final.gds -rd output=$(SEAL_RING) \
-	  -rd width=$(word 3,$(DIE_AREA)) -rd height=$(word 4,$(DIE_AREA))
+	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA))
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS)/6_final.gds -rd no_activ $(SEAL_RING)
 	rm $(SEAL_RING)
 	cp $< $@

@@ -11,12 +11,15 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair setup without the chains left by placement
+# Repair setup without the chains left by placement. Removing a chain can leave a long net with
+# no buffer, so slew and fanout are repaired after each removal.
 remove_rebuffer_chains
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper -setup
 if { [remove_rebuffer_chains] > 0 } {
   estimate_parasitics -placement
+  repair_design_helper
   repair_timing_helper -setup -skip_buffering
 }
 

@@ -1,8 +1,9 @@
 # Routing and finishing settings
 
 # Global route
-# Skip the repair at global route, which reads setup about 0.6 ns worse than the routed result and is slow at this size
-export SKIP_INCREMENTAL_REPAIR      = 1
+# Repair slew and timing on the global routes. A net that placement estimated short can detour
+# around the middle macro stack: one nor3_1 reached 4.6 ns of slew and cost 3.2 ns of setup.
+export SKIP_INCREMENTAL_REPAIR      = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
