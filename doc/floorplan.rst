@@ -210,13 +210,15 @@ and at each output register.
 Routing and GDS
 ---------------
 
-Global routing keeps the layer reserves above, repairs antennas and skips the
-flow's timing repair, which at this size is slow and reads setup about 0.6 ns
-worse than the routed result. Detailed routing repairs antennas again. Rows are
+Global routing keeps the layer reserves above, repairs slew, capacitance and
+timing on the global routes, and repairs antennas. A net that placement
+estimates short can detour round the middle macro stack once routed, and only
+the repair at global route sees it. Detailed routing repairs antennas again. Rows are
 then filled with ``sg13g2_fill_*`` cells only, because decap cells break the
 Metal1 spacing rule M1.b. The GDS is streamed from the final database, and the
 kit's ``sealring.py`` and ``filler.py`` add the seal ring and the metal fill in
-the top cell. Activ and poly fill is left out, because on this die it runs for
+the top cell. The seal ring cell takes its width along y, so the die's
+height is given as its width. Activ and poly fill is left out, because on this die it runs for
 hours. The settings are in ``flow/route.mk``.
 
 Floorplan check

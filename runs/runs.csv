@@ -9,3 +9,4 @@ f06_place_repair,702a272,place (3_5),-0.881,-22.044,-0.710,,not routed,7542360,s
 f07_clock_tree,5db1724,cts (4_1),-1.054,-77.140,0.051,,not routed,7542360,slow corner alone after the tree; registers at 4.15 ns and SRAMs at 1.84 ns; 225 hold cells; output link +2.169 ns at one corner
 f08_first_gds,5db1724,gds (6_final),-0.568,,+0.051 (flow after the tree),0 (global route),0 (router),7542360,RTL 702a272; routed with no router or antenna violation; 203 antenna diodes; utilization 57.3%; output link +1.985 ns slow
 r02_ci_placement,f55576b,place (3_5),0.002,0.000,-0.296,,not routed,7562040,CI on a clean clone at the RTL freeze; die 2460 x 3074 um; utilization 54.7%; hold repaired after the tree
+f09_frozen_rtl,abb55d0,final (6_report),-3.230,-89.430,+0.150 (flow after the tree),0 (global route),0 (router),7562040,RTL 88db3ef; placed setup +0.010 ns; 897 hold cells; one nor3_1 net detoured round the east macro stack (4.6 ns slew); GDS stopped for the seal ring fix
