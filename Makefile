@@ -37,9 +37,11 @@ early: place
 
 ci: model-test cases-check test mutants place guard check early
 
-# The whole sign-off on the final database, then the project's own checks; both always run
+# The IR feed points held to the final database, the whole sign-off on it, then the project's own
+# checks; all three always run
 signoff: gds views
 	status=0; \
+	openroad -python -exit scripts/power_sources.py --odb $(RESULTS)/6_final.odb --check $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
