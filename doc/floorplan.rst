@@ -21,6 +21,7 @@ stage follows it:
    make -f flow/flow.mk check       # scripts/check_floorplan.py on the placed database
    make -f flow/flow.mk cts         # clock tree, constraints read again, setup and hold repair
    make -f flow/flow.mk route       # global route, antenna repair, detailed route, fill cells
+   make -f flow/flow.mk eco         # setup ECO by cell sizing on the routed wires
    make -f flow/flow.mk final       # final database, netlist, SPEF
    make -f flow/flow.mk gds         # GDS with seal ring and metal fill
    make -f flow/flow.mk views       # hand-off views
@@ -152,6 +153,13 @@ costs 4 of the 17 TopMetal1 tracks of the channel between the halos and leaves
 Metal2 and Metal4 whole for the twiddle and interferogram buses and the clock
 trunk.
 
+Sign-off feeds the grid for its IR run only at the supply pads. Each feed point
+is the middle of a pad's strap where it overlaps the pad cell.
+``scripts/power_sources.py --write`` writes these points into
+``signoff/kakamega_ifp.toml`` from a database, and ``make signoff`` first runs
+it with ``--check`` on the final database, so that a moved pad or strap fails
+there instead of leaving the IR run without a feed.
+
 Scan
 ----
 
@@ -210,16 +218,34 @@ and at each output register.
 Routing and GDS
 ---------------
 
-Global routing keeps the layer reserves above, repairs slew, capacitance and
-timing on the global routes, and repairs antennas. A net that placement
-estimates short can detour round the middle macro stack once routed, and only
-the repair at global route sees it. Detailed routing repairs antennas again. Rows are
-then filled with ``sg13g2_fill_*`` cells only, because decap cells break the
+Global routing keeps the layer reserves above and repairs antennas, but does
+not repair timing. With repair at global route, run f10 added 586 buffers and
+resized 571 cells there, and the detailed router was still left with 105
+shorts and spacing faults after 20 iterations, all over the east macro stack
+on Metal4, which the SRAM abstract leaves about half open between its upright
+supply pins. A region adjustment that took Metal4 over the SRAMs away from
+global routing changed nothing in the routes. A net that placement estimates
+short can still detour round the middle macro stack once routed, so the ECO
+stage repairs slew and capacitance on the routed wires before it sizes cells.
+Detailed routing repairs antennas again. Rows are then filled with ``sg13g2_fill_*`` cells only, because decap cells break the
 Metal1 spacing rule M1.b. The GDS is streamed from the final database, and the
 kit's ``sealring.py`` and ``filler.py`` add the seal ring and the metal fill in
 the top cell. The seal ring cell takes its width along y, so the die's
-height is given as its width. Activ and poly fill is left out, because on this die it runs for
-hours. The settings are in ``flow/route.mk``.
+height is given as its width. Activ and poly fill is left out, because on
+this die it runs for hours. The settings are in ``flow/route.mk``.
+
+ECO
+---
+
+``flow/eco.tcl`` takes the router's database, extracts it with the platform's
+rules and repairs setup at the slow corner by sizing cells alone, to a margin of
+0.05 ns (``ECO_SETUP_MARGIN``). It loads the slow corner alone, because with
+both corners loaded the forwarded ``out_clk`` mixes their latencies and shows
+link output misses of about 3 ns that sign-off does not see. Every other cell
+is locked while the resized cells are legalized, the nets on the resized cells
+are routed again, and the rows are filled. The result replaces
+``5_route.odb``, so the final stage and the GDS follow it. Where no cell is
+resized, only the fill cells are put back.
 
 Floorplan check
 ---------------

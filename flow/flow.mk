@@ -27,17 +27,19 @@ PLACE_INPUTS     = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/outpu
   $(PROJECT_DIR)/flow/place_repair.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl
 CTS_INPUTS       = $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl
 ROUTE_INPUTS     = $(PROJECT_DIR)/flow/route.mk
+ECO_INPUTS       = $(PROJECT_DIR)/flow/eco.tcl
 FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
 GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk
 VIEWS_DIR        = $(PD_DIR)/views
 
-.PHONY: synth floorplan place cts route final gds views image timing check FORCE
+.PHONY: synth floorplan place cts route eco final gds views image timing check FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/gds.done
 
@@ -64,8 +66,11 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
 	$(call content_hash,$(STAMPS)/cts.done $(ROUTE_INPUTS))
 
-$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
-	$(call content_hash,$(STAMPS)/route.done $(FINAL_INPUTS))
+$(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
+	$(call content_hash,$(STAMPS)/route.done $(ECO_INPUTS))
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
+	$(call content_hash,$(STAMPS)/eco.done $(FINAL_INPUTS))
 
 $(STAMPS)/gds.hash: $(STAMPS)/final.done FORCE
 	$(call content_hash,$(STAMPS)/final.done $(GDS_INPUTS))
@@ -91,6 +96,13 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(ORFS) do-route
+	cp $< $@
+
+# Size cells on the paths that still miss setup at the slow corner, on the routed wires, and route
+# their nets again; 5_route.odb is rewritten from the router's 5_3_fillcell.odb
+ECO_SETUP_MARGIN ?= 0.05
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash

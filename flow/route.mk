@@ -1,9 +1,10 @@
 # Routing and finishing settings
 
 # Global route
-# Repair slew and timing on the global routes. A net that placement estimated short can detour
-# around the middle macro stack: one nor3_1 reached 4.6 ns of slew and cost 3.2 ns of setup.
-export SKIP_INCREMENTAL_REPAIR      = 0
+# Skip repair at global route. With it (586 buffers, 571 resized cells) the detailed router of run
+# f10 kept 105 faults over the east macro stack after 20 iterations, where run f09 without it routed
+# clean. The routed database gets its repair in the ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route

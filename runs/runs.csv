@@ -10,3 +10,4 @@ f07_clock_tree,5db1724,cts (4_1),-1.054,-77.140,0.051,,not routed,7542360,slow c
 f08_first_gds,5db1724,gds (6_final),-0.568,,+0.051 (flow after the tree),0 (global route),0 (router),7542360,RTL 702a272; routed with no router or antenna violation; 203 antenna diodes; utilization 57.3%; output link +1.985 ns slow
 r02_ci_placement,f55576b,place (3_5),0.002,0.000,-0.296,,not routed,7562040,CI on a clean clone at the RTL freeze; die 2460 x 3074 um; utilization 54.7%; hold repaired after the tree
 f09_frozen_rtl,abb55d0,final (6_report),-3.230,-89.430,+0.150 (flow after the tree),0 (global route),0 (router),7562040,RTL 88db3ef; placed setup +0.010 ns; 897 hold cells; one nor3_1 net detoured round the east macro stack (4.6 ns slew); GDS stopped for the seal ring fix
+f10_route_repair,5dfdbd8,route (5_2 stopped),-0.636 (global routes),-112.416 (global routes),+0.150 (flow after the tree),0 (global route),105 (router after 20 iterations),7562040,repair at global route added 586 buffers and resized 571 cells; detailed route stuck over the east macro stack; stopped
