@@ -231,8 +231,17 @@ Detailed routing repairs antennas again. Rows are then filled with ``sg13g2_fill
 Metal1 spacing rule M1.b. The GDS is streamed from the final database, and the
 kit's ``sealring.py`` and ``filler.py`` add the seal ring and the metal fill in
 the top cell. The seal ring cell takes its width along y, so the die's
-height is given as its width. Activ and poly fill is left out, because on
-this die it runs for hours. The settings are in ``flow/route.mk``.
+height is given as its width. The kit's Activ and poly fill is left out,
+because on this die it runs for hours. ``flow/fill.py`` adds them instead, as
+arrays of a 4.6 x 4.8 um fill cell (a 3.4 um Activ square under a 3.8 x 2.4 um
+poly bar) inside the seal ring and outside every cell outline, kept 1.1 um from
+drawn device layers and 11.2 um from the pad openings. It then tops up Metal1
+with 2 um and 1 um squares, because the kit's script leaves the rows of fill
+cells without Metal1 and one 800 um window of the core below the 25% that
+MFil.h asks for. On a GDS of the chip's placed database (no signal wires) it
+took 3.7 minutes and brought Activ from 31.8% to 37.9%, poly from 12.8% to
+17.7% and the short Metal1 window above 25%, with the kit's density deck clean.
+The settings are in ``flow/route.mk``.
 
 ECO
 ---

@@ -29,7 +29,7 @@ CTS_INPUTS       = $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/flow/post_cts.tcl $
 ROUTE_INPUTS     = $(PROJECT_DIR)/flow/route.mk
 ECO_INPUTS       = $(PROJECT_DIR)/flow/eco.tcl
 FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
-GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk
+GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk $(PROJECT_DIR)/flow/fill.py
 VIEWS_DIR        = $(PD_DIR)/views
 
 .PHONY: synth floorplan place cts route eco final gds views image timing check FORCE
@@ -98,29 +98,34 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(ORFS) do-route
 	cp $< $@
 
-# Size cells on the paths that still miss setup at the slow corner, on the routed wires, and route
-# their nets again; 5_route.odb is rewritten from the router's 5_3_fillcell.odb
+# Repair slew, setup by sizing, and hold on the routed wires, and route the changed nets again;
+# 5_route.odb is rewritten from the router's 5_3_fillcell.odb
 ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.1
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
 	$(ORFS) do-final
 	cp $< $@
 
-# Stream the database, then add the seal ring and the metal fill in the top cell. Activ and poly fill
-# is left out, because on this die it runs for hours. The seal ring cell takes its width along y and
-# its height along x, so the die's height is given as the width.
+# Stream the database, then add the seal ring, the kit's metal fill and the project's Activ, poly and
+# Metal1 fill in the top cell. The kit's Activ and poly fill is left out, because on this die it runs
+# for hours. The seal ring cell takes its width along y and its height along x, so the die's height is
+# given as the width.
 SEAL_RING = $(RESULTS)/6_final_seal.gds
+METAL_FILL = $(RESULTS)/6_final_metal.gds
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 $(STAMPS)/gds.done: $(STAMPS)/gds.hash
 	$(ORFS) do-gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_final.gds -rd output=$(SEAL_RING) \
 	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA))
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS)/6_final.gds -rd no_activ $(SEAL_RING)
-	rm $(SEAL_RING)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(METAL_FILL) -rd no_activ $(SEAL_RING)
+	$(KIT_KLAYOUT) -r $(PROJECT_DIR)/flow/fill.py -rd input=$(METAL_FILL) -rd output=$(RESULTS)/6_final.gds
+	rm $(SEAL_RING) $(METAL_FILL)
 	cp $< $@
 
 # Write the hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
