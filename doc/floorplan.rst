@@ -21,7 +21,6 @@ stage follows it:
    make -f flow/flow.mk check       # scripts/check_floorplan.py on the placed database
    make -f flow/flow.mk cts         # clock tree, constraints read again, setup and hold repair
    make -f flow/flow.mk route       # global route, antenna repair, detailed route, fill cells
-   make -f flow/flow.mk eco         # setup ECO by cell sizing on the routed wires
    make -f flow/flow.mk final       # final database, netlist, SPEF
    make -f flow/flow.mk gds         # GDS with seal ring and metal fill
    make -f flow/flow.mk views       # hand-off views
@@ -225,8 +224,8 @@ shorts and spacing faults after 20 iterations, all over the east macro stack
 on Metal4, which the SRAM abstract leaves about half open between its upright
 supply pins. A region adjustment that took Metal4 over the SRAMs away from
 global routing changed nothing in the routes. A net that placement estimates
-short can still detour round the middle macro stack once routed, so the ECO
-stage repairs slew and capacitance on the routed wires before it sizes cells.
+short can still detour round the middle macro stack once routed, and only a
+repair on the routed wires can find it.
 Detailed routing repairs antennas again. Rows are then filled with ``sg13g2_fill_*`` cells only, because decap cells break the
 Metal1 spacing rule M1.b. The GDS is streamed from the final database, and the
 kit's ``sealring.py`` and ``filler.py`` add the seal ring and the metal fill in
@@ -246,15 +245,17 @@ The settings are in ``flow/route.mk``.
 ECO
 ---
 
-``flow/eco.tcl`` takes the router's database, extracts it with the platform's
-rules and repairs setup at the slow corner by sizing cells alone, to a margin of
-0.05 ns (``ECO_SETUP_MARGIN``). It loads the slow corner alone, because with
-both corners loaded the forwarded ``out_clk`` mixes their latencies and shows
-link output misses of about 3 ns that sign-off does not see. Every other cell
-is locked while the resized cells are legalized, the nets on the resized cells
-are routed again, and the rows are filled. The result replaces
-``5_route.odb``, so the final stage and the GDS follow it. Where no cell is
-resized, only the fill cells are put back.
+``flow/eco.tcl`` (``make -f flow/flow.mk eco``) is meant to repair the routed
+database: it extracts it with the platform's rules, repairs slew, sizes cells
+on paths that miss setup at the slow corner by more than 0.05 ns
+(``ECO_SETUP_MARGIN``), repairs hold to 0.1 ns at both corners
+(``ECO_HOLD_MARGIN``), legalizes the new and resized cells with every other
+cell locked, and routes their nets again. It is not in the chain to the GDS
+yet, because its routing does not work. In run f11 it added 245 hold buffers
+and 8 slew buffers, but the router first stopped on wires it could not read
+back at the pad and SRAM pins (DRT-1010, non-orthogonal wire), and once those
+2,488 nets were routed again as well it started from 462,106 faults and was
+stopped. Until it works, hold misses after routing stay open.
 
 Floorplan check
 ---------------

@@ -81,10 +81,11 @@ foreach inst $changed {
   }
 }
 
-# Route the pad nets again too. The router cannot read back its own wires to the pads' core-side
-# pins (DRT-1010, non-orthogonal wire) and stops.
+# Route the nets of the pads and SRAMs again too. The router cannot read back its own wires to
+# their pins (DRT-1010, non-orthogonal wire) and stops.
 foreach inst [$block getInsts] {
-  if { ![string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && ![string match sg13g2_IOPad* [$master getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -69,8 +69,8 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call content_hash,$(STAMPS)/route.done $(ECO_INPUTS))
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
-	$(call content_hash,$(STAMPS)/eco.done $(FINAL_INPUTS))
+$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
+	$(call content_hash,$(STAMPS)/route.done $(FINAL_INPUTS))
 
 $(STAMPS)/gds.hash: $(STAMPS)/final.done FORCE
 	$(call content_hash,$(STAMPS)/final.done $(GDS_INPUTS))
@@ -99,7 +99,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	cp $< $@
 
 # Repair slew, setup by sizing, and hold on the routed wires, and route the changed nets again;
-# 5_route.odb is rewritten from the router's 5_3_fillcell.odb
+# 5_route.odb is rewritten from the router's 5_3_fillcell.odb. The stage is not in the chain to the
+# GDS yet: its detailed route on the rerouted nets started with 462,106 faults in run f11.
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.1
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash

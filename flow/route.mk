@@ -3,7 +3,7 @@
 # Global route
 # Skip repair at global route. With it (586 buffers, 571 resized cells) the detailed router of run
 # f10 kept 105 faults over the east macro stack after 20 iterations, where run f09 without it routed
-# clean. The routed database gets its repair in the ECO stage instead.
+# clean.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
