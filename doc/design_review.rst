@@ -59,9 +59,9 @@ whose test or run does not exist yet says so.
        scan flops, and the first 0 that reaches one resets its domain.
      - In ``test_mode`` each domain reset comes straight from ``rst_n``.
        Reset crossings are listed per mode.
-     - ``scripts/scan_shift.py`` (``make scan-shift``): passes on the placed
-       databases, chains 2129 and 2128 flops long; not yet run on the final
-       netlist.
+     - ``scripts/scan_shift.py`` (``make scan-shift``): passes on the final
+       netlist of run f11, four chains of 2130, 2129, 2129 and 2129 flops
+       shifting zeros, ones and random data.
    * - 6
      - medium
      - Output link: ``out_clk`` rises on the same edge that launches the data,
@@ -72,9 +72,10 @@ whose test or run does not exist yet says so.
        in one column at the east core edge on one clock branch, and the same
        pad cell for clock and data.
      - Bench assertion that the outputs change only when ``out_clk`` falls
-       (every run). First whole sign-off run: output hold passes in ``func``
-       and ``mbist`` at every corner; the link's setup is +1.99 ns at the
-       slow corner in run f08.
+       (every run). Sign-off of run f11: setup and output hold of the link
+       outputs pass in ``func`` and ``mbist`` at the slow, typical and fast
+       corners (the setup and hold misses of that run are all inside the
+       core).
    * - 7
      - medium
      - Scan shift: the divider still runs, so ``out_clk`` exists at 100 ns with
@@ -82,8 +83,8 @@ whose test or run does not exist yet says so.
      - Optional ``out_clk`` entry for ``shift`` at 100 ns; in ``shift`` the
        link and asynchronous inputs are bounded by set_max_delay.
      - Sign-off ``sdc`` and ``constrained``: pass in every mode, ``shift``
-       included, in the early run on the placed database and in the first
-       whole sign-off run.
+       included, in the early run on the placed database and in the sign-off
+       of run f11.
    * - 8
      - medium
      - BIST started mid-operation, then a kernel reload during the March run:
@@ -103,10 +104,11 @@ whose test or run does not exist yet says so.
      - Area budget for about 4,000 hold cells in front of the pin edges. One
        pattern flop per macro drives ``A_BIST_DIN``, and the byte mask is tied.
        Macros may be clocked early within the skew target.
-     - Run f07: 225 hold cells, because the tree clocks the SRAMs 2.3 ns
-       before the registers. First whole sign-off run: hold misses by at most
-       0.025 ns at the fast corner (a BIST pattern register beside
-       ``u_ring``), open.
+     - Run f11: 897 hold cells after the tree, because the tree clocks the
+       SRAMs about 2 ns before the registers. Sign-off of run f11: no hold miss
+       at an SRAM input; hold misses by up to 0.059 ns at the fast corner on
+       18 register endpoints, and by 0.040 ns at the typical corner from
+       ``u_fftbank1`` read registers into the butterfly, open.
    * - 10
      - medium
      - Six lanes give a 16,384-cycle sweep against 22,780 cycles of FFT work
@@ -121,10 +123,11 @@ whose test or run does not exist yet says so.
        clock latency, skew or utilization.
      - No change to the limits. The project's own scripts measure insertion
        delay from the pad (3.5 ns), skew (0.6 ns) and utilization (53%).
-     - ``scripts/utilization.py``: 54.7% placed, 57.3% final, against 53
-       within two points (open). ``scripts/clock_tree.tcl``: 4.21 ns of
-       insertion and 2.39 ns of skew on a trial tree of the placed database
-       (open); run f07's tree clocks the registers at about 4.15 ns.
+     - ``scripts/utilization.py``: 54.7% placed, 57.72% final in run f11,
+       against 53 within two points (open). ``scripts/clock_tree.tcl`` on run
+       f11's sign-off extraction: 4.149 ns of insertion and 2.680 ns of skew
+       (open); the trials of ``runs/r03_clock_tree_trials.rst`` reach 3.81 ns
+       at best.
    * - R1
      - high
      - Deglitcher with threshold 300 and samples 0, 0, 1000, 0, 0: the second
