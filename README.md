@@ -11,7 +11,7 @@ memory BIST.
 
 ![Routed chip](runs/kakamega_ifp_layout.png)
 
-The routed chip of run f08. `runs/layout_place.png` shows the placement of
+The routed chip of run f11. `runs/layout_place.png` shows the placement of
 run f05 with the flops coloured by unit, drawn by `scripts/layout_picture.py`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
@@ -25,12 +25,12 @@ the design review in `doc/design_review.rst`.
 on every landing, and an RTL change needs a reason from a report, a review or
 a failing test.
 
-The whole RTL passes its bench at full size, and the flow takes the chip
-through placement (run in CI), clock tree, routing, fill, seal ring and GDS.
-The chip is **not signed off**. The first whole sign-off run (database of run
-f08, RTL of commit 702a272, which differs from the freeze only by the
-resampler's own flush register) was still running when these figures were
-taken; the table gives what it had reported, and every miss stands in
+**The chip is not signed off.** The flow takes the frozen RTL through
+placement (run in CI), scan, clock tree, routing, fill, seal ring and GDS, and
+the sign-off command and the project's own scripts have run on the result
+(run f11, built by the flow as of commit be058ba; `runs/f11_signoff.rst`).
+That sign-off ran in two parts on the same files, the decks once the GDS was
+written, where `make signoff` runs it as one. Every miss stands in
 `signoff/pending`.
 
 Closed:
@@ -38,31 +38,35 @@ Closed:
   guides in `doc/`;
 - a bit-exact reference model, generated cases and a self-checking bench of 11
   runs, with coverage and mutants above their bars;
-- the RTL of every unit, pipelined for 118 MHz, with placed timing met at the
-  slow corner (run r02);
-- the pad ring, generated floorplan, power grid, scan chains, clock tree,
-  routing with no router or antenna violation, and the GDS (run f08);
-- sign-off checks that the first whole run passed: lock, design, bench, size,
-  coverage, mutants, placement, structure, antenna, grid, equiv, macros,
-  parasitics, corners, constrained, exceptions, sdc, power, and gatesim (every
-  bench run on the final netlist, the three BIST runs among them).
+- the RTL of every unit, with placed timing met at the slow corner (+0.010 ns,
+  runs f10 and f11);
+- sign-off checks that pass on run f11: lock, design, bench, coverage, mutants,
+  gatesim (every bench run on the final netlist, the three BIST runs among
+  them), size, equiv, rtl, structure, crossings, placement, macros, grid,
+  routing (no router fault, open or short), antenna, power (119.1 mW at the
+  workload), ir (1.21% worst rail), corners, parasitics, sdc, constrained and
+  exceptions;
+- the project's scan shift simulation through the four chains of the final
+  netlist and the four-state reset simulation.
 
-Open:
-- setup after routing at the slow corner: -0.57 ns in the flow and -0.94 ns in
-  sign-off, on the calibrator's divider step;
-- the clock tree: registers clocked at about 4.15 ns and SRAMs at 1.84 ns, so
-  the insertion (3.5 ns) and skew (0.6 ns) targets are missed, and nine clock
-  pins see up to 298 ps of slew against 150 ps;
-- slew at the SRAMs' BIST address pins, because synthesis merged the BIST
-  register stage of the eight macros into one, and the load on some SRAM
-  outputs;
-- small hold misses in `shift` and at the fast corner;
-- one VDD to VSS short on TopMetal2 beside a supply pad, and the 56 chip ports
-  on the bond pads' TopMetal2, which the top-layer limit counts;
-- the static IR run, whose feed points must be read again from the routed
-  grid, and the DRC and LVS results of the first run;
-- the cell count, 55,742 against the planned 31,000, and the die, 3,059 um tall
-  against the 2,852 um that the west pads set.
+Open (details and figures in `signoff/pending`):
+- setup at the slow corner, -4.22 ns on 437 endpoints, led by one net that
+  detours round the east macro stack; hold at the fast corner, -0.059 ns on 18
+  endpoints. The ECO stage (`flow/eco.tcl`) that should repair both on the
+  routed database stops in its detailed route and is not in the chain yet;
+- the clock tree: insertion 4.15 ns and skew 2.68 ns against 3.5 ns and
+  0.6 ns, and clock-pin slew up to 484 ps against 150 ps on 11 pins;
+- slew and capacitance on a few nets, and slew at the SRAM BIST address pins
+  at the fast corner;
+- drop at 11 clock buffers 1.514% at 1.25 times the workload's power, against
+  1.5%;
+- utilization 57.72% against 53% within 2 points, and the cell count, 55,873
+  logic cells against the planned 31,000;
+- DRC: the deck had not finished at landing, and its finished parts show
+  TopVia2 and TopMetal2 spacing faults at the supply pad straps and metal
+  coverage short in 40 windows;
+- the sign-off record (`runs/signoff.csv`), kept once a run has no layout
+  fault.
 
 ## Targets and results
 
@@ -70,21 +74,25 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
-| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | bench `test=workload`, commit 88db3ef |
-| Bench | every run passes | 11 of 11 | `make test`, commit 88db3ef |
-| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | `make mutants`, commit 88db3ef |
-| Mutants all / control | 85% / 70% | 90% / 85% (6 survivors, each explained in `doc/verification.rst`) | `make mutants`, commit 88db3ef |
-| Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 55,742 with `LANES` = 4 | r01, commit 84f05c9 |
-| Setup at placement, slow corner | within about 5% of 8.474 ns | +0.002 ns (met) | r02, commit f55576b |
-| Core utilization | 53% | 54.7% placed, 57.3% final | r02, f08 |
-| Scan | four chains within one flop | 2130, 2129, 2129, 2129 flops | r02 (`make check`) |
-| Setup after routing, slow corner | met | -0.57 ns in the flow, -0.94 ns in sign-off | f08, first sign-off run |
-| Hold after routing | met | -0.025 ns at the fast corner, -0.10 ns in `shift` | first sign-off run |
-| Output link setup / hold, slow corner | met | +1.99 ns / +5.76 ns | f08 |
-| Clock insertion / skew from the pad | 3.5 ns / 0.6 ns | registers at about 4.15 ns, SRAMs at 1.84 ns | f07 |
-| Router violations / antennas | 0 / 0 | 0 / 0 | f08 |
-| Static IR drop per rail / at clock buffers | 2% / 1.5% at 1.25 times the virus power | not measured: feed points lie off the routed grid | first sign-off run |
-| DRC, LVS | clean | not finished in the first sign-off run | |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | bench `test=workload`, commit 88db3ef; again in f11's sign-off |
+| Bench | every run passes | 11 of 11, on RTL and on the final netlist | f11 sign-off (`bench`, `gatesim`) |
+| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | f11 sign-off |
+| Mutants all / control | 85% / 70% | 90% / 85% (survivors explained in `doc/verification.rst`) | f11 sign-off |
+| Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 55,873 logic cells with `LANES` = 4 | f11 sign-off (`size`) |
+| Setup at placement, slow corner | within about 5% of 8.474 ns | +0.010 ns (met) | f10, f11 |
+| Setup after routing, slow / typical / fast | met | -4.22 ns (437 endpoints) / +1.16 ns / +1.49 ns | f11 sign-off |
+| Hold after routing, fast / typical / slow | met | -0.059 ns (18) / -0.040 ns (8) / +0.015 ns | f11 sign-off |
+| Scan | four chains within one flop, shifting | 2130, 2129, 2129, 2129 flops, all shift | f11 (`make scan-shift`) |
+| Control outputs after reset | known | 9 known over 407 cycles | f11 (`make reset-x`) |
+| Core utilization | 53% | 57.72% final | f11 (`make utilization`) |
+| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 4.149 ns / 2.680 ns | f11 (`make clock-tree`), trials in r03 |
+| Clock-pin slew, typical | 150 ps | 484 ps on 11 pins | f11 sign-off (`clocks`) |
+| Router violations / antennas | 0 / 0 | 0 / 0 | f11 sign-off |
+| Static IR drop per rail at 1.25 times the power | 2% | 1.51% (VDD), 1.37% (VSS) | f11 sign-off `ir` and `make ir-clock` |
+| IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.514% (11 buffers over) / 1.484% | f11 (`make ir-clock`) |
+| Power at the workload | | 119.1 mW | f11 sign-off (`power`) |
+| LVS | clean | clean (every pin and port on its net, no open, short or device fault) | f11 sign-off (`lvs`) |
+| DRC | clean | not finished at landing; in the finished parts: 31 TopVia2 and TopMetal2 markers at the supply pad straps, 40 short metal-fill windows, 1 M2.j, fill and front-end rules clean | f11 sign-off (`drc`), `signoff/pending` |
 
 ## Using it
 
@@ -104,6 +112,7 @@ required. `.ci/run` installs the Python packages the reference model uses.
 | `make check` | holds the placed database and flow settings to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts route final gds views` | the rest of the flow, the GDS and the hand-off views |
+| `make eco` | the ECO stage on the routed database, on its own; its routing does not work yet (`doc/floorplan.rst`) |
 | `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks |
 | `make ci` | what CI runs (`.ci/run`) |
