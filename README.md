@@ -62,9 +62,9 @@ Open (details and figures in `signoff/pending`):
   1.5%;
 - utilization 57.72% against 53% within 2 points, and the cell count, 55,873
   logic cells against the planned 31,000;
-- DRC: the deck had not finished at landing, and its finished parts show
-  TopVia2 and TopMetal2 spacing faults at the supply pad straps and metal
-  coverage short in 40 windows;
+- DRC: the deck had not finished when these figures were taken, and its
+  finished parts show TopVia2 and TopMetal2 spacing faults at the supply pad
+  straps and metal coverage short in 40 windows;
 - the sign-off record (`runs/signoff.csv`), kept once a run has no layout
   fault.
 
@@ -92,7 +92,7 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 | IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.514% (11 buffers over) / 1.484% | f11 (`make ir-clock`) |
 | Power at the workload | | 119.1 mW | f11 sign-off (`power`) |
 | LVS | clean | clean (every pin and port on its net, no open, short or device fault) | f11 sign-off (`lvs`) |
-| DRC | clean | not finished at landing; in the finished parts: 31 TopVia2 and TopMetal2 markers at the supply pad straps, 40 short metal-fill windows, 1 M2.j, fill and front-end rules clean | f11 sign-off (`drc`), `signoff/pending` |
+| DRC | clean | not finished when these figures were taken; in its finished parts: 31 TopVia2 and TopMetal2 markers at the supply pad straps, 40 short metal-fill windows, 1 M2.j, fill and front-end rules clean | f11 sign-off (`drc`), `signoff/pending` |
 
 ## Using it
 
