@@ -115,14 +115,14 @@ Open, by class:
 LVS passed every item (``build/signoff/full_decks``): every pin and port is on
 its net, with no open, short or device fault. It failed only on its stale row
 in ``signoff/pending``, which is removed. The DRC deck had not finished when
-this record was written: three of its six extra-rule parts were still running
-after 70 minutes. Its finished parts gave:
+this record was written: one of its six extra-rule parts was still running
+after 65 minutes. Its finished parts gave:
 
 .. code-block:: text
 
    back.lyrdb     TV2.b 23, TV2.a 6, TM2.b 2 (and Pad.fR markers, which the command notes and does not count)
    density.lyrdb  M2Fil.h 12, M3Fil.h 11, M5Fil.h 9, M4Fil.h 8, M2.j 1
-   front.lyrdb, wells.lyrdb, extra1, extra2, extra4: no marker
+   front.lyrdb, wells.lyrdb, extra1 to extra5: no marker
 
 The Activ and poly fill of ``flow/fill.py`` passes its rules. The TopVia2 and
 TopMetal2 markers lie at the supply pad straps, and the metal windows show
