@@ -32,13 +32,55 @@ proc ring_segment { block net side } {
   return [list [$best xMin] [$best yMin] [$best xMax] [$best yMax]]
 }
 
-# Fill a rectangle with TopVia2 cuts at a 2.5 um pitch
+# The boxes of the supply nets' TopVia2 vias, stock or generated, that come near a rectangle
+proc topvia2_boxes { block rect margin } {
+  lassign $rect x1 y1 x2 y2
+  set boxes {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] || [$box xMin] >= $x2 + $margin || [$box xMax] <= $x1 - $margin
+             || [$box yMin] >= $y2 + $margin || [$box yMax] <= $y1 - $margin } {
+          continue
+        }
+        set via [$box getTechVia]
+        if { $via == "NULL" } {
+          set via [$box getBlockVia]
+        }
+        if { [[$via getTopLayer] getName] == "TopMetal2" } {
+          lappend boxes [box_rect $box]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Fill a rectangle with TopVia2 cuts at a 2.5 um pitch. A cut whose TopVia2 space (TV2.b, 1.06 um)
+# reaches into another TopVia2 via is left out: the grid's own vias at the ring and stripe
+# crossings lie under some straps.
 proc via_array { swire via rect micron } {
+  set block [ord::get_db_block]
   lassign $rect x1 y1 x2 y2
   set pitch [expr { round(2.5 * $micron) }]
+  set reach [expr { round((0.45 + 1.06) * $micron) }]
+  set others [topvia2_boxes $block $rect $reach]
   set count 0
+  set skipped 0
   for { set x [expr { $x1 + $micron + $pitch / 2 }] } { $x <= $x2 - $micron - $pitch / 2 } { incr x $pitch } {
     for { set y [expr { $y1 + $micron + $pitch / 2 }] } { $y <= $y2 - $micron - $pitch / 2 } { incr y $pitch } {
+      set clash 0
+      foreach other $others {
+        lassign $other ox1 oy1 ox2 oy2
+        if { $x + $reach > $ox1 && $x - $reach < $ox2 && $y + $reach > $oy1 && $y - $reach < $oy2 } {
+          set clash 1
+          break
+        }
+      }
+      if { $clash } {
+        incr skipped
+        continue
+      }
       odb::dbSBox_create $swire $via $x $y STRIPE
       incr count
     }
@@ -46,6 +88,39 @@ proc via_array { swire via rect micron } {
   if { $count == 0 } {
     error "pad_straps: no room for a via in $rect"
   }
+  if { $skipped > 0 } {
+    puts "pad_straps: $skipped TopVia2 cuts left out beside the grid's vias in $rect"
+  }
+}
+
+# Stretch a strap on a layer to meet a wire of its own net that lies closer than the layer's space
+# without touching it (TM2.b), such as a stripe of the grid that ends beside the pad
+proc meet_own_wires { block net layer rect } {
+  set space [[[[ord::get_db] getTech] findLayer $layer] getSpacing]
+  lassign $rect x1 y1 x2 y2
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] != $layer } {
+        continue
+      }
+      lassign [box_rect $box] bx1 by1 bx2 by2
+      set overlap_x [expr { $bx1 < $x2 && $bx2 > $x1 }]
+      set overlap_y [expr { $by1 < $y2 && $by2 > $y1 }]
+      if { $overlap_x && $by1 > $y2 && $by1 - $y2 < $space } {
+        set y2 $by1
+      } elseif { $overlap_x && $by2 < $y1 && $y1 - $by2 < $space } {
+        set y1 $by2
+      } elseif { $overlap_y && $bx1 > $x2 && $bx1 - $x2 < $space } {
+        set x2 $bx1
+      } elseif { $overlap_y && $bx2 < $x1 && $x1 - $bx2 < $space } {
+        set x1 $bx2
+      }
+    }
+  }
+  if { [list $x1 $y1 $x2 $y2] != $rect } {
+    puts "pad_straps: $net strap on $layer stretched from $rect to meet its own wire"
+  }
+  return [list $x1 $y1 $x2 $y2]
 }
 
 # Turn a span across the side (along) and a depth from the pad's core edge into a rectangle
@@ -95,6 +170,8 @@ proc clear_of { block net layer rect } {
 }
 
 proc add_box { swire layer rect } {
+  set block [ord::get_db_block]
+  set rect [meet_own_wires $block [[$swire getNet] getName] [$layer getName] $rect]
   odb::dbSBox_create $swire $layer {*}$rect STRIPE
 }
 
