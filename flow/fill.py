@@ -1,5 +1,6 @@
-# Activ, GatPoly and Metal1 fill
+# Activ, GatPoly and Metal1 to Metal5 fill
 
+import multiprocessing
 import sys
 import time
 
@@ -34,23 +35,25 @@ SPACINGS = [
 SEAL_SPACE = 4.9                   # Seal.b
 FILL_DATATYPE = 22
 
-# Metal1 top-up squares: size, pitch and origins in um, larger squares first. The kit's script
-# leaves the rows of fill cells without Metal1, which keeps some 800 um windows of the core below
-# MFil.h (25%). Each pass avoids the squares of the passes before it by MFil.b.
-TOPUP_LAYER = 8
+# Metal top-up squares and bars, larger first. The kit's script leaves the rows of fill cells
+# without Metal1 and too little Metal2 to Metal5 over the logic, which keeps some 800 um windows of
+# the core below MxFil.h (25%) and Metal2 below M2.j (35% over the chip). Each pass avoids the
+# shapes of the passes before it by MxFil.b. The rules are the same on
+# Metal1 to Metal5: width 1 to 5 um (MxFil.a1, a2), 0.42 um to fill (b) and to metal (c), 1 um to
+# TRANS (d).
+TOPUP_LAYERS = [("Metal1", 8, "x"), ("Metal2", 10, "y"), ("Metal3", 30, "x"), ("Metal4", 50, "y"),
+                ("Metal5", 67, "x")]
+# Each pass: length along the layer's routing direction, width across it, the pitches along and
+# across, and the origins (along, across). The 1 x 3 um bars fit the slots between parallel wires.
 TOPUP_PASSES = [
-    (2.0, 2.42, [(0.0, 0.0), (0.0, 1.21), (0.6, 0.6), (1.8, 1.8)]),
-    (1.0, 1.42, [(0.0, 0.0), (0.71, 0.71)]),
+    (2.0, 2.0, 2.42, 2.42, [(0.0, 0.0), (1.21, 0.0), (0.6, 0.6), (1.8, 1.8)]),
+    (3.0, 1.0, 3.42, 1.42, [(0.0, 0.0), (1.71, 0.71)]),
+    (1.0, 1.0, 1.42, 1.42, [(0.0, 0.0), (0.71, 0.71)]),
 ]
-TOPUP_BLOCKS = [
-    ("metal", TOPUP_LAYER, 0, 0.42),              # MFil.c
-    ("filler", TOPUP_LAYER, FILL_DATATYPE, 0.42),  # MFil.b
-    ("trans", 26, 0, 1.0),                        # MFil.d
-    ("nofill", TOPUP_LAYER, 23, 0.0),
-    ("slit", TOPUP_LAYER, 24, 0.0),
-    ("nometal", 160, 0, 0.0),
-]
-THREADS = 4
+FILL_SPACE = 0.42                  # MxFil.b, MxFil.c
+TRANS_SPACE = 1.0                  # MxFil.d
+THREADS = 8
+TILE = 100.0                       # um, the side of a top-up tile
 
 
 def fail(message):
@@ -169,49 +172,119 @@ if placed == 0:
 print(f"fill.py: Activ:filler {mm2(placed * activ_box.area()):.3f} mm2, "
       f"GatPoly:filler {mm2(placed * poly_box.area()):.3f} mm2", flush=True)
 
-# Find the free Metal1 area in tiles
-tiles = db.TilingProcessor()
-tiles.dbu = layout.dbu
-tiles.threads = THREADS
-tiles.tile_size(200, 200)
-tiles.tile_border(2, 2)
-tiles.input("inside", inside)
-terms = []
-for name, layer, datatype, space in TOPUP_BLOCKS:
-    index = layout.find_layer(layer, datatype)
-    if index is not None:
-        tiles.input(name, layout, top.cell_index(), index)
-        terms.append(f"{name}.sized({um(space)})" if space else name)
-free = db.Region()
-tiles.output("free", free)
-tiles.queue("_output(free, inside - (" + " + ".join(terms) + "))")
-tiles.execute("Metal1 top-up")
-free.merge()
-report(f"{mm2(free):.3f} mm2 free on Metal1")
 
-# Place the Metal1 squares, one fill cell for each pass
-squares = db.Region()
-available = free
-topup_layer = layout.layer(TOPUP_LAYER, FILL_DATATYPE)
-for size, pitch, origins in TOPUP_PASSES:
-    square = db.Box(0, 0, um(size), um(size))
-    square_cell = layout.create_cell(f"Metal1_topup_{size:.0f}um")
-    square_cell.shapes(topup_layer).insert(square)
-    for shift_x, shift_y in origins:
-        pass_cell = layout.create_cell(f"Metal1_topup_{size:.0f}um_pass")
-        pass_cell.fill_region(available, square_cell.cell_index(), square, db.Vector(um(pitch), 0),
-                              db.Vector(0, um(pitch)), db.Point(um(shift_x), um(shift_y)), None,
-                              db.Vector(0, 0), None)
-        placed_squares = db.Region()
-        placed_squares.insert(pass_cell.begin_shapes_rec(topup_layer))
-        if placed_squares.is_empty():
-            layout.delete_cell(pass_cell.cell_index())
-            continue
-        top.insert(db.CellInstArray(pass_cell.cell_index(), db.Trans()))
-        squares += placed_squares
-        available -= placed_squares.sized(um(0.42))
-    report(f"{squares.count()} Metal1 squares after the {size:.0f} um passes")
-print(f"fill.py: Metal1:filler added {mm2(squares):.3f} mm2", flush=True)
+
+def top_up(name, layer, direction):
+    """Fill the free area of one metal layer with squares and bars, in a fill cell of its own"""
+    blocks = [
+        ("metal", layer, 0, FILL_SPACE),
+        ("filler", layer, FILL_DATATYPE, FILL_SPACE),
+        ("trans", 26, 0, TRANS_SPACE),
+        ("nofill", layer, 23, 0.0),
+        ("slit", layer, 24, 0.0),
+        ("nometal", 160, 0, 0.0),
+    ]
+    tiles = db.TilingProcessor()
+    tiles.dbu = layout.dbu
+    tiles.threads = THREADS
+    tiles.tile_size(TILE, TILE)
+    tiles.tile_border(2, 2)
+    tiles.input("inside", inside)
+    terms = []
+    for block, block_layer, datatype, space in blocks:
+        index = layout.find_layer(block_layer, datatype)
+        if index is not None:
+            tiles.input(block, layout, top.cell_index(), index)
+            terms.append(f"{block}.sized({um(space)})" if space else block)
+    if not terms:
+        fail(f"no {name} shapes in the layout")
+    receiver = TileCollector()
+    tiles.output("free", receiver)
+    tiles.queue("_output(free, inside - (" + " + ".join(terms) + "))")
+    tiles.execute(f"{name} top-up")
+    report(f"{mm2(sum(region.area() for _, region in receiver.tiles)):.3f} mm2 free on {name} "
+           f"in {len(receiver.tiles)} tiles")
+
+    # Place the shapes tile by tile in worker processes, which read the free area by fork. A
+    # shape lies wholly inside its tile shrunk by half the fill space, so shapes of two tiles
+    # keep the fill space too.
+    global free_tiles, topup_direction
+    free_tiles = receiver.tiles
+    topup_direction = direction
+    with multiprocessing.get_context("fork").Pool(THREADS) as pool:
+        results = pool.map(tile_squares, range(len(free_tiles)), chunksize=8)
+    fill_cell = layout.create_cell(f"{name}_topup")
+    shapes = fill_cell.shapes(layout.layer(layer, FILL_DATATYPE))
+    area = 0
+    for result in results:
+        for x1, y1, x2, y2 in result:
+            shapes.insert(db.Box(x1, y1, x2, y2))
+            area += (x2 - x1) * (y2 - y1)
+    top.insert(db.CellInstArray(fill_cell.cell_index(), db.Trans()))
+    count = sum(len(result) for result in results)
+    report(f"{count} {name} fill shapes")
+    print(f"fill.py: {name}:filler added {mm2(area):.3f} mm2", flush=True)
+
+
+class TileCollector(db.TileOutputReceiver):
+    """Keep the free area of each tile, clipped to the tile"""
+
+    def __init__(self):
+        self.tiles = []
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        if not isinstance(obj, db.Region):
+            fail(f"tile ({ix}, {iy}) returned a {type(obj).__name__}, not a region")
+        region = obj & db.Region(tile)
+        if not region.is_empty():
+            self.tiles.append((tile, region))
+
+
+grids = {}
+
+
+def tile_grid(width, height, step_x, step_y):
+    """Rectangles at one pitch from the origin, over a tile and one pitch more"""
+    key = (width, height, step_x, step_y)
+    if key not in grids:
+        grid = db.Region()
+        for ix in range(um(TILE) // step_x + 2):
+            for iy in range(um(TILE) // step_y + 2):
+                grid.insert(db.Box(ix * step_x, iy * step_y, ix * step_x + width, iy * step_y + height))
+        grids[key] = grid
+    return grids[key]
+
+
+def tile_squares(index):
+    """The rectangles of one tile: each pass and origin on the die's grid, away from those before"""
+    tile, region = free_tiles[index]
+    half_space = um(FILL_SPACE / 2)
+    tile = db.Box(tile.left + half_space, tile.bottom + half_space, tile.right - half_space,
+                  tile.top - half_space)
+    available = region & db.Region(tile)
+    placed = []
+    for along, across, pitch_along, pitch_across, origins in TOPUP_PASSES:
+        if topup_direction == "x":
+            width, height, step_x, step_y = um(along), um(across), um(pitch_along), um(pitch_across)
+        else:
+            width, height, step_x, step_y = um(across), um(along), um(pitch_across), um(pitch_along)
+        for origin_along, origin_across in origins:
+            if available.is_empty():
+                return placed
+            ox, oy = (um(origin_along), um(origin_across)) if topup_direction == "x" else \
+                (um(origin_across), um(origin_along))
+            grid = tile_grid(width, height, step_x, step_y).moved(
+                ox + (tile.left - ox) // step_x * step_x, oy + (tile.bottom - oy) // step_y * step_y)
+            squares = grid.inside(available)
+            if squares.is_empty():
+                continue
+            placed.extend((b.left, b.bottom, b.right, b.top) for b in (p.bbox() for p in squares.each()))
+            available -= squares.sized(um(FILL_SPACE))
+    return placed
+
+
+for name, layer, direction in TOPUP_LAYERS:
+    top_up(name, layer, direction)
 
 # Write the layout
 options = db.SaveLayoutOptions()
