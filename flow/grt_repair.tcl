@@ -1,0 +1,35 @@
+# Repair slew, capacitance and fanout on the global routes, without setup or hold repair
+#
+# Placement estimates each net as a straight tree. Global routing takes some nets of the FFT
+# engine's address logic round the east macro stack, where a one-drive gate then meets up to
+# 271 fF (5.2 ns of slew in run f11). repair_design resizes or buffers those drivers alone; the
+# full repair at global route (setup and hold too) changed over a thousand cells in run f10 and
+# left the detailed router with faults over the same stack.
+
+# The flow has just estimated the parasitics from the global routes; the order below is the one that
+# the flow's own repair at global route follows
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+# The global routes are close to the final wires, so the margins are below the ones at placement
+repair_design -verbose -cap_margin $::env(GRT_CAP_MARGIN) -slew_margin $::env(GRT_SLEW_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    incr added
+  } elseif { [dict get $before $name] ne [[$inst getMaster] getName] } {
+    incr resized
+  }
+}
+puts "grt_repair: $added cells added, $resized resized"
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -violators
