@@ -38,10 +38,10 @@ early: place
 ci: model-test cases-check test mutants place guard check early
 
 # The IR feed points held to the final database, the whole sign-off on it, then the project's own
-# checks; all three always run
+# checks; all three always run. RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: gds views
 	status=0; \
 	openroad -python -exit scripts/power_sources.py --odb $(RESULTS)/6_final.odb --check $(SIGNOFF_CONFIG) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
