@@ -108,7 +108,11 @@ TopMetal2 runs 12 um inside the pads, so that every supply pad faces it, and
 ``flow/pad_straps.tcl`` joins exactly the five VDD and five VSS pads to it. No
 other pad is connected to the core ring. Each strap keeps the layer's spacing
 from the other net's straps, because a strap that only abuts a stripe of the
-other net is a short.
+other net is a short. Where a strap overlaps the grid's own vias at a ring and
+stripe crossing, its TopVia2 cuts within 1.06 um (TV2.b) of them are left out,
+and a strap that would end closer than the TopMetal2 space to a stripe of its
+own net is stretched to meet it (TM2.b). Run f11, built before these two
+rules, had 31 such markers at four straps.
 
 The static drop is held to 2% per rail at 1.25 times the power-virus power,
 and to 1.5% at every clock buffer and every fringe timestamp flop. The tighter
@@ -217,15 +221,22 @@ and at each output register.
 Routing and GDS
 ---------------
 
-Global routing keeps the layer reserves above and repairs antennas, but does
-not repair timing. With repair at global route, run f10 added 586 buffers and
+Global routing keeps the layer reserves above and repairs antennas, and then
+``flow/grt_repair.tcl`` repairs slew and capacitance alone on the global
+routes, to margins of 20% on capacitance and 10% on slew (``GRT_CAP_MARGIN``,
+``GRT_SLEW_MARGIN``). It does not repair setup or hold. In run f11 a nor3_1
+in the FFT engine's address logic met 271 fF once its net detoured round the
+east macro stack, and the path through it missed setup by 4.22 ns at
+sign-off. On run f11's tree database this repair added 16 buffers and resized
+7 cells, and the worst path at the global-route estimate went from -2.095 ns
+to -1.284 ns. With full repair at global route, run f10 added 586 buffers and
 resized 571 cells there, and the detailed router was still left with 105
 shorts and spacing faults after 20 iterations, all over the east macro stack
 on Metal4, which the SRAM abstract leaves about half open between its upright
 supply pins. A region adjustment that took Metal4 over the SRAMs away from
 global routing changed nothing in the routes. A net that placement estimates
-short can still detour round the middle macro stack once routed, and only a
-repair on the routed wires can find it.
+short can still detour round a macro stack once routed; the slew repair above
+finds its driver, but setup on such a path needs a repair on the routed wires.
 Detailed routing repairs antennas again. Rows are then filled with ``sg13g2_fill_*`` cells only, because decap cells break the
 Metal1 spacing rule M1.b. The GDS is streamed from the final database, and the
 kit's ``sealring.py`` and ``filler.py`` add the seal ring and the metal fill in
@@ -235,11 +246,17 @@ because on this die it runs for hours. ``flow/fill.py`` adds them instead, as
 arrays of a 4.6 x 4.8 um fill cell (a 3.4 um Activ square under a 3.8 x 2.4 um
 poly bar) inside the seal ring and outside every cell outline, kept 1.1 um from
 drawn device layers and 11.2 um from the pad openings. It then tops up Metal1
-with 2 um and 1 um squares, because the kit's script leaves the rows of fill
-cells without Metal1 and one 800 um window of the core below the 25% that
-MFil.h asks for. On a GDS of the chip's placed database (no signal wires) it
-took 3.7 minutes and brought Activ from 31.8% to 37.9%, poly from 12.8% to
-17.7% and the short Metal1 window above 25%, with the kit's density deck clean.
+to Metal5 with 2 um squares, 1 x 3 um bars along the layer's routing
+direction and 1 um squares, placed in 100 um tiles by eight worker processes,
+because the kit's script leaves the rows of fill cells without Metal1 and
+too little metal over the logic on the other layers: in run f11 Metal2 came to
+34.9% over the chip against the 35% of M2.j, and 40 windows of 800 um on
+Metal2 to Metal5 stayed below the 25% that MxFil.h asks for (the worst at
+14.5% on Metal2). On run f11's GDS the Metal2 top-up alone took 4 minutes and
+brought Metal2 to 40.3% over the chip and its worst window to 25.5%. The
+Activ and poly fill, with the earlier top-up of Metal1 alone, took 3.7 minutes
+on a GDS of the chip's placed database (no signal wires) and brought Activ
+from 31.8% to 37.9% and poly from 12.8% to 17.7%.
 The settings are in ``flow/route.mk``.
 
 ECO
