@@ -128,3 +128,21 @@ The Activ and poly fill of ``flow/fill.py`` passes its rules. The TopVia2 and
 TopMetal2 markers lie at the supply pad straps, and the metal windows show
 that the kit's metal fill leaves some 800 um windows short on Metal2 to
 Metal5 once the signal wires are in.
+
+The deck was then run whole on the same GDS, extra rules included, by
+``signoff run signoff/kakamega_ifp.toml --only drc`` (6,867 s on one thread a
+part; the first extra-rule part alone took about 1 h 45 min). Its result:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 11 items passed, 6867 s
+         fail rule/M2.j: 1      fail rule/M2Fil.h: 12   fail rule/M3Fil.h: 11
+         fail rule/M4Fil.h: 8   fail rule/M5Fil.h: 9    fail rule/TM2.b: 2
+         fail rule/TV2.a: 3     fail rule/TV2.b: 21
+         note: not counted: 967 markers inside black boxes, where a bond pad meets its I/O cell
+
+Every extra-rule part is clean; the figures above count markers as the
+command merges them (TV2.a 3 and TV2.b 21 where the deck's own report lists 6
+and 23). The strap and metal-fill markers led to the changes of
+``flow/pad_straps.tcl`` and ``flow/fill.py`` that ``doc/floorplan.rst``
+describes.
