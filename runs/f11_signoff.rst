@@ -130,8 +130,8 @@ that the kit's metal fill leaves some 800 um windows short on Metal2 to
 Metal5 once the signal wires are in.
 
 The deck was then run whole on the same GDS, extra rules included, by
-``signoff run signoff/kakamega_ifp.toml --only drc`` (6,867 s on one thread a
-part; the first extra-rule part alone took about 1 h 45 min). Its result:
+``signoff run signoff/kakamega_ifp.toml --only drc -j 6`` (6,867 s; each extra-rule
+part runs on one thread, and the first alone took 1 h 44 min). Its result:
 
 .. code-block:: text
 
