@@ -6,8 +6,13 @@
 # full repair at global route (setup and hold too) changed over a thousand cells in run f10 and
 # left the detailed router with faults over the same stack.
 
-# The flow has just estimated the parasitics from the global routes; the order below is the one that
-# the flow's own repair at global route follows
+# It runs at the start of the detailed-route step, on the database that global routing wrote. Run
+# as the global-route step's last hook, repair_design stopped with EST-0104 (inconsistent
+# parasitics state) after that step's reports. The order below is the one that the flow's own
+# repair at global route follows.
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {

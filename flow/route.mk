@@ -6,8 +6,9 @@
 # clean.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# Instead, repair slew and capacitance alone on the global routes, to these margins in percent
-export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_repair.tcl
+# Instead, repair slew and capacitance alone on the global routes, to these margins in percent,
+# before detailed routing
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/grt_repair.tcl
 export GRT_CAP_MARGIN               = 20
 export GRT_SLEW_MARGIN              = 10
 
