@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+# The global router follows the nets that the repairs change from here on, and routes them again
+global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -verbose
@@ -65,7 +67,6 @@ foreach inst $locked {
 check_placement -verbose
 
 # Route the nets of the new and resized cells again
-global_route -start_incremental
 set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
