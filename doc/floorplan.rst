@@ -273,9 +273,9 @@ and 8 slew buffers, but the router first stopped on wires it could not read
 back at the pad and SRAM pins (DRT-1010, non-orthogonal wire), and once those
 2,488 nets were routed again as well it started from 462,106 faults and was
 stopped. The incremental global route now starts before the repairs, so that
-it follows every net they change. On the routed database of a route-stage
-trial with the slew repair of ``flow/grt_repair.tcl`` (the routing of run
-f12, on four threads) the stage added or resized 246 cells and routed 2,485
+it follows every net they change. On the routed database of a trial that
+routed run f11's tree database with the slew repair of
+``flow/grt_repair.tcl`` (four threads, no router fault) the stage added or resized 246 cells and routed 2,485
 nets again, and the router's first pass still ended with 465,347 faults:
 shorts on Metal2 to Metal5 (about 254,000) and minimum-area faults on Metal2
 and Metal3 (about 179,000), as if the wires that stay were read back without
