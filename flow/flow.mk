@@ -14,7 +14,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS   = $(PD_DIR)/results/ihp-sg13g2/kakamega_ifp/$(FLOW_VARIANT)
 STAMPS    = $(PD_DIR)/stamps/$(FLOW_VARIANT)
 FLOORPLAN = $(PD_DIR)/floorplan/$(FLOW_VARIANT)
--include $(FLOORPLAN)/floorplan.mk
 
 # Inputs of each stage, hashed so that a stage reruns when content changes, not dates
 SYNTH_INPUTS     = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(VERILOG_FILES)) $(PROJECT_DIR)/flow/config.mk \
@@ -115,15 +114,18 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 # Stream the database, then add the seal ring, the kit's metal fill and the project's Activ, poly and
 # Metal1 fill in the top cell. The kit's Activ and poly fill is left out, because on this die it runs
 # for hours. The seal ring cell takes its width along y and its height along x, so the die's height is
-# given as the width.
+# given as the width. The die is read from the floorplan's settings when the stage runs, since in a
+# clean build they are written after make has read its files.
 SEAL_RING = $(RESULTS)/6_final_seal.gds
 METAL_FILL = $(RESULTS)/6_final_metal.gds
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 $(STAMPS)/gds.done: $(STAMPS)/gds.hash
 	$(ORFS) do-gds
+	set -- $$(sed -n 's/^export DIE_AREA *= *//p' $(FLOORPLAN)/floorplan.mk); \
+	test $$# -eq 4 || { echo "no DIE_AREA in $(FLOORPLAN)/floorplan.mk"; exit 1; }; \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS)/6_final.gds -rd output=$(SEAL_RING) \
-	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA))
+	  -rd width=$$4 -rd height=$$3
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(METAL_FILL) -rd no_activ $(SEAL_RING)
 	$(KIT_KLAYOUT) -r $(PROJECT_DIR)/flow/fill.py -rd input=$(METAL_FILL) -rd output=$(RESULTS)/6_final.gds
 	rm $(SEAL_RING) $(METAL_FILL)
