@@ -60,7 +60,7 @@ whose test or run does not exist yet says so.
      - In ``test_mode`` each domain reset comes straight from ``rst_n``.
        Reset crossings are listed per mode.
      - ``scripts/scan_shift.py`` (``make scan-shift``): passes on the final
-       netlist of run f11, four chains of 2130, 2129, 2129 and 2129 flops
+       netlist of run f12, four chains of 2130, 2129, 2129 and 2129 flops
        shifting zeros, ones and random data.
    * - 6
      - medium
@@ -72,7 +72,7 @@ whose test or run does not exist yet says so.
        in one column at the east core edge on one clock branch, and the same
        pad cell for clock and data.
      - Bench assertion that the outputs change only when ``out_clk`` falls
-       (every run). Sign-off of run f11: setup and output hold of the link
+       (every run). Sign-off of run f12: setup and output hold of the link
        outputs pass in ``func`` and ``mbist`` at the slow, typical and fast
        corners (the setup and hold misses of that run are all inside the
        core).
@@ -84,7 +84,7 @@ whose test or run does not exist yet says so.
        link and asynchronous inputs are bounded by set_max_delay.
      - Sign-off ``sdc`` and ``constrained``: pass in every mode, ``shift``
        included, in the early run on the placed database and in the sign-off
-       of run f11.
+       of run f12.
    * - 8
      - medium
      - BIST started mid-operation, then a kernel reload during the March run:
@@ -104,11 +104,12 @@ whose test or run does not exist yet says so.
      - Area budget for about 4,000 hold cells in front of the pin edges. One
        pattern flop per macro drives ``A_BIST_DIN``, and the byte mask is tied.
        Macros may be clocked early within the skew target.
-     - Run f11: 897 hold cells after the tree, because the tree clocks the
-       SRAMs about 2 ns before the registers. Sign-off of run f11: no hold miss
-       at an SRAM input; hold misses by up to 0.059 ns at the fast corner on
-       18 register endpoints, and by 0.040 ns at the typical corner from
-       ``u_fftbank1`` read registers into the butterfly, open.
+     - Run f12: 897 hold cells after the tree, because the tree clocks the
+       SRAMs about 2 ns before the registers. Sign-off of run f12: no hold miss
+       at an SRAM input; hold misses by up to 0.066 ns at the fast corner on
+       7 register endpoints (three ``twiddle_word`` and one calibrator scan
+       input, three butterfly input registers), open; the typical corner
+       passes.
    * - 10
      - medium
      - Six lanes give a 16,384-cycle sweep against 22,780 cycles of FFT work
@@ -123,9 +124,9 @@ whose test or run does not exist yet says so.
        clock latency, skew or utilization.
      - No change to the limits. The project's own scripts measure insertion
        delay from the pad (3.5 ns), skew (0.6 ns) and utilization (53%).
-     - ``scripts/utilization.py``: 54.7% placed, 57.72% final in run f11,
+     - ``scripts/utilization.py``: 54.7% placed, 57.73% final in run f12,
        against 53 within two points (open). ``scripts/clock_tree.tcl`` on run
-       f11's sign-off extraction: 4.149 ns of insertion and 2.680 ns of skew
+       f12's sign-off extraction: 4.082 ns of insertion and 2.638 ns of skew
        (open); the trials of ``runs/r03_clock_tree_trials.rst`` reach 3.81 ns
        at best.
    * - R1
