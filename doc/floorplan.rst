@@ -224,12 +224,21 @@ Routing and GDS
 Global routing keeps the layer reserves above and repairs antennas, and then
 ``flow/grt_repair.tcl`` repairs slew and capacitance alone on the global
 routes, to margins of 20% on capacitance and 10% on slew (``GRT_CAP_MARGIN``,
-``GRT_SLEW_MARGIN``). It does not repair setup or hold. In run f11 a nor3_1
+``GRT_SLEW_MARGIN``), and then hold at both corners to 0.08 ns
+(``GRT_HOLD_MARGIN``); it does not repair setup. It runs at the start of the
+detailed-route step, since as the last hook of global routing it stopped with
+EST-0104 (inconsistent parasitics state). In run f11 a nor3_1
 in the FFT engine's address logic met 271 fF once its net detoured round the
 east macro stack, and the path through it missed setup by 4.22 ns at
 sign-off. On run f11's tree database this repair added 16 buffers and resized
 7 cells, and the worst path at the global-route estimate went from -2.095 ns
-to -1.284 ns. With full repair at global route, run f10 added 586 buffers and
+to -1.284 ns; run f12, built with the slew repair alone, met setup at -1.70 ns
+after routing (-4.22 ns in run f11) and missed hold at the fast corner by up
+to 0.066 ns on 7 endpoints. The hold repair came after run f12: in a trial on
+the same tree database it added 168 hold buffers, the router still reached no
+fault, and sign-off's timing on that trial found hold met at the fast
+(+0.015 ns), typical (+0.131 ns) and slow (+0.255 ns) corners, with setup at
+-1.567 ns on 434 endpoints. With full repair at global route, run f10 added 586 buffers and
 resized 571 cells there, and the detailed router was still left with 105
 shorts and spacing faults after 20 iterations, all over the east macro stack
 on Metal4, which the SRAM abstract leaves about half open between its upright

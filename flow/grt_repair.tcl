@@ -1,10 +1,16 @@
-# Repair slew, capacitance and fanout on the global routes, without setup or hold repair
+# Repair slew, capacitance and fanout, then hold, on the global routes, without setup repair
 #
 # Placement estimates each net as a straight tree. Global routing takes some nets of the FFT
 # engine's address logic round the east macro stack, where a one-drive gate then meets up to
 # 271 fF (5.2 ns of slew in run f11). repair_design resizes or buffers those drivers alone; the
 # full repair at global route (setup and hold too) changed over a thousand cells in run f10 and
 # left the detailed router with faults over the same stack.
+#
+# Hold is then repaired at both corners to a margin (GRT_HOLD_MARGIN): the routed clock wires delay
+# the core tree more than the estimate at the tree did, and run f12 missed hold after routing by up
+# to 0.066 ns at the fast corner on 7 endpoints. In a trial on the same tree database this step
+# added 168 hold buffers, the router still reached no fault, and sign-off found hold met at the
+# fast (+0.015 ns), typical and slow corners.
 
 # It runs at the start of the detailed-route step, on the database that global routing wrote. Run
 # as the global-route step's last hook, repair_design stopped with EST-0104 (inconsistent
@@ -38,3 +44,23 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_check_types -max_slew -max_capacitance -violators
+
+# Hold, on the parasitics of the repaired routes
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
+set hold_added 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before_hold [$inst getName]] } {
+    incr hold_added
+  }
+}
+puts "grt_repair: $hold_added hold cells added"
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 3

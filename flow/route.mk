@@ -6,11 +6,12 @@
 # clean.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# Instead, repair slew and capacitance alone on the global routes, to these margins in percent,
-# before detailed routing
+# Instead, repair slew and capacitance on the global routes, to these margins in percent, and then
+# hold to a margin in ns, before detailed routing
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/grt_repair.tcl
 export GRT_CAP_MARGIN               = 20
 export GRT_SLEW_MARGIN              = 10
+export GRT_HOLD_MARGIN              = 0.08
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

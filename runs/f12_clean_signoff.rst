@@ -139,7 +139,22 @@ hold at the fast corner on 7 scan inputs, slew on 13 pins and capacitance on
 A trial after this run
 ----------------------
 
-With hold repair (0.08 ns margin, both corners loaded) added to the slew
-repair at the start of detailed routing, on run f11's tree database, 168 hold
-buffers went in and the detailed router still reached no fault; that trial's
-sign-off timing had not been run when this record was written.
+Hold repair (0.08 ns margin, both corners loaded) was added after the slew
+repair at the start of detailed routing, on the same tree database (run f11's,
+which run f12 reproduced: 897 hold cells, placed setup +0.010 ns). It added 168
+hold buffers, the detailed router reached no fault, and
+``signoff run --only slack,electrical`` on that trial's final database
+(``build/signoff/hold_trial``) found:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C  fail -1.5667 ns; 434 of 18187 endpoints miss, by 146.5 ns in all
+   hold/func/slow_1p08V_125C   pass 0.25538 ns
+   hold/func/typ_1p20V_25C     pass 0.13095 ns
+   hold/func/fast_1p32V_m40C   pass 0.015081 ns
+   slew/func/slow_1p08V_125C   fail 13 pins over; worst u_fftbank0 A_BIST_ADDR[5] 0.6626 ns (at most 0.5952)
+
+The flow takes this hold repair from the commit after this record on
+(``flow/grt_repair.tcl``, ``GRT_HOLD_MARGIN``), so ``make signoff`` at that
+commit builds a chip that differs from run f12's in its hold buffers; no whole
+sign-off has run on it yet.

@@ -70,7 +70,11 @@ Open (details and figures in `signoff/pending`):
   logic cells against the planned 31,000;
 - DRC's extra rules on this GDS, which `make signoff` leaves out;
 - the ECO stage and the single clean `make signoff` from a fresh clone of the
-  final commit (run f12 needed a second call in the same clone, above).
+  final commit (run f12 needed a second call in the same clone, above). Since
+  run f12 the flow also repairs hold at the start of detailed routing; in a
+  trial on the same tree database that met hold at every corner (fast
+  +0.015 ns) with 168 more buffers and no router fault, but no whole sign-off
+  has run on a chip built with it (`runs/f12_clean_signoff.rst`).
 
 ## Targets and results
 
