@@ -6,11 +6,14 @@
 # clean.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# Instead, repair slew and capacitance on the global routes, to these margins in percent, and then
-# hold to a margin in ns, before detailed routing
+# Instead, repair slew and capacitance on the global routes, to these margins in percent, then
+# setup and hold, to margins in ns, before detailed routing
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/grt_repair.tcl
 export GRT_CAP_MARGIN               = 20
 export GRT_SLEW_MARGIN              = 10
+# The global routes read about 0.4 ns worse than sign-off's extraction at the slow corner (-2.10 ns
+# against -1.70 ns on run f12's database), so a setup margin of 0.3 ns aims at no miss after routing
+export GRT_SETUP_MARGIN             = 0.3
 export GRT_HOLD_MARGIN              = 0.08
 
 # Detailed route
