@@ -60,7 +60,7 @@ whose test or run does not exist yet says so.
      - In ``test_mode`` each domain reset comes straight from ``rst_n``.
        Reset crossings are listed per mode.
      - ``scripts/scan_shift.py`` (``make scan-shift``): passes on the final
-       netlist of run f12, four chains of 2130, 2129, 2129 and 2129 flops
+       netlist of run f14, four chains of 2130, 2129, 2129 and 2129 flops
        shifting zeros, ones and random data.
    * - 6
      - medium
@@ -72,10 +72,9 @@ whose test or run does not exist yet says so.
        in one column at the east core edge on one clock branch, and the same
        pad cell for clock and data.
      - Bench assertion that the outputs change only when ``out_clk`` falls
-       (every run). Sign-off of run f12: setup and output hold of the link
+       (every run). Sign-off of run f14: setup and output hold of the link
        outputs pass in ``func`` and ``mbist`` at the slow, typical and fast
-       corners (the setup and hold misses of that run are all inside the
-       core).
+       corners (the setup misses of that run are all inside the core).
    * - 7
      - medium
      - Scan shift: the divider still runs, so ``out_clk`` exists at 100 ns with
@@ -84,7 +83,7 @@ whose test or run does not exist yet says so.
        link and asynchronous inputs are bounded by set_max_delay.
      - Sign-off ``sdc`` and ``constrained``: pass in every mode, ``shift``
        included, in the early run on the placed database and in the sign-off
-       of run f12.
+       of run f14.
    * - 8
      - medium
      - BIST started mid-operation, then a kernel reload during the March run:
@@ -104,12 +103,10 @@ whose test or run does not exist yet says so.
      - Area budget for about 4,000 hold cells in front of the pin edges. One
        pattern flop per macro drives ``A_BIST_DIN``, and the byte mask is tied.
        Macros may be clocked early within the skew target.
-     - Run f12: 897 hold cells after the tree, because the tree clocks the
-       SRAMs about 2 ns before the registers. Sign-off of run f12: no hold miss
-       at an SRAM input; hold misses by up to 0.066 ns at the fast corner on
-       7 register endpoints (three ``twiddle_word`` and one calibrator scan
-       input, three butterfly input registers), open; the typical corner
-       passes.
+     - Run f14: 897 hold cells after the tree, because the tree clocks the
+       SRAMs about 2 ns before the registers, and 173 more in the hold repair
+       on the global routes. Sign-off of run f14: hold met at every corner in
+       every mode, SRAM inputs included (worst +0.014 ns).
    * - 10
      - medium
      - Six lanes give a 16,384-cycle sweep against 22,780 cycles of FFT work
@@ -124,9 +121,9 @@ whose test or run does not exist yet says so.
        clock latency, skew or utilization.
      - No change to the limits. The project's own scripts measure insertion
        delay from the pad (3.5 ns), skew (0.6 ns) and utilization (53%).
-     - ``scripts/utilization.py``: 54.7% placed, 57.73% final in run f12,
+     - ``scripts/utilization.py``: 54.7% placed, 58.19% final in run f14,
        against 53 within two points (open). ``scripts/clock_tree.tcl`` on run
-       f12's sign-off extraction: 4.082 ns of insertion and 2.638 ns of skew
+       f14's sign-off extraction: 4.075 ns of insertion and 2.628 ns of skew
        (open); the trials of ``runs/r03_clock_tree_trials.rst`` reach 3.81 ns
        at best.
    * - R1

@@ -222,30 +222,46 @@ Routing and GDS
 ---------------
 
 Global routing keeps the layer reserves above and repairs antennas, and then
-``flow/grt_repair.tcl`` repairs slew and capacitance alone on the global
-routes, to margins of 20% on capacitance and 10% on slew (``GRT_CAP_MARGIN``,
-``GRT_SLEW_MARGIN``), and then hold at both corners to 0.08 ns
-(``GRT_HOLD_MARGIN``); it does not repair setup. It runs at the start of the
-detailed-route step, since as the last hook of global routing it stopped with
-EST-0104 (inconsistent parasitics state). In run f11 a nor3_1
-in the FFT engine's address logic met 271 fF once its net detoured round the
-east macro stack, and the path through it missed setup by 4.22 ns at
-sign-off. On run f11's tree database this repair added 16 buffers and resized
-7 cells, and the worst path at the global-route estimate went from -2.095 ns
-to -1.284 ns; run f12, built with the slew repair alone, met setup at -1.70 ns
-after routing (-4.22 ns in run f11) and missed hold at the fast corner by up
-to 0.066 ns on 7 endpoints. The hold repair came after run f12: in a trial on
-the same tree database it added 168 hold buffers, the router still reached no
-fault, and sign-off's timing on that trial found hold met at the fast
-(+0.015 ns), typical (+0.131 ns) and slow (+0.255 ns) corners, with setup at
--1.567 ns on 434 endpoints. With full repair at global route, run f10 added 586 buffers and
-resized 571 cells there, and the detailed router was still left with 105
-shorts and spacing faults after 20 iterations, all over the east macro stack
-on Metal4, which the SRAM abstract leaves about half open between its upright
-supply pins. A region adjustment that took Metal4 over the SRAMs away from
-global routing changed nothing in the routes. A net that placement estimates
-short can still detour round a macro stack once routed; the slew repair above
-finds its driver, but setup on such a path needs a repair on the routed wires.
+``flow/grt_repair.tcl`` repairs the global routes at the start of the
+detailed-route step, in three steps: slew and capacitance, to margins of 20%
+on capacitance and 10% on slew (``GRT_CAP_MARGIN``, ``GRT_SLEW_MARGIN``);
+setup at the slow corner to 0.3 ns (``GRT_SETUP_MARGIN``); and hold at both
+corners to 0.08 ns (``GRT_HOLD_MARGIN``). As the last hook of global routing
+the first step stopped with EST-0104 (inconsistent parasitics state). The
+setup step leaves the link outputs out, since with both corners in one
+session the forwarded ``out_clk`` shows a miss of about 3 ns there that
+sign-off, one corner at a time, does not see; it also clones no gates.
+
+The reason for each step: in run f11 a nor3_1 in the FFT engine's address
+logic met 271 fF once its net detoured round the east macro stack, and the
+path through it missed setup by 4.22 ns at sign-off. On run f11's tree
+database the slew step added 16 buffers and resized 7 cells, and run f12,
+built with it alone, met setup at -1.70 ns after routing on 450 endpoints and
+missed hold at the fast corner by up to 0.066 ns on 7 endpoints. Placement
+estimates the FFT engine's control nets at about half their routed load, so
+the repair after the tree stops with single-drive gates on them (the worst
+path of run f12 had a nand2_1 on 208 fF and 1.75 ns of slew). In run f14,
+on the same global routes, the setup step added 1,128 buffers and resized 816
+cells, the hold step added 173 hold buffers, the detailed router reached no
+fault, and sign-off read setup -0.72 ns on 120 endpoints (-1.70 ns on 450 in
+run f12) and hold met at every corner. With the flow's own full repair at global route, run f10
+added 586 buffers and resized 571 cells there, and the detailed router was
+still left with 105 shorts and spacing faults after 20 iterations, all over
+the east macro stack on Metal4, which the SRAM abstract leaves about half open
+between its upright supply pins; a region adjustment that took Metal4 over the
+SRAMs away from global routing changed nothing in the routes.
+
+The estimates on the global routes use the platform's table of wire
+resistance and capacitance per layer, which gives Metal5 0.086 fF/um and
+TopMetal1 nothing. Fitted to sign-off's extraction of run f14's layout
+(``scripts/rc_fit.py``, about 17,000 nets; ``runs/f14_clean_signoff.rst``), the slow corner has 0.156, 0.176,
+0.151, 0.170 and 0.138 fF/um on Metal2 to TopMetal1, so a long net on Metal5 or
+TopMetal1 reads at about half its load or less. The worst path left in run
+f14 is of that kind: from the calibrator's ``send_state`` to the output
+FIFO, a nand3_1 drives a net of 780 um, 323 um of it on Metal5, which the
+global-route estimate read as 109 fF and sign-off extracted as 188 fF (2.3 ns
+through the gate). The flow does not correct the table yet.
+
 Detailed routing repairs antennas again. Rows are then filled with ``sg13g2_fill_*`` cells only, because decap cells break the
 Metal1 spacing rule M1.b. The GDS is streamed from the final database, and the
 kit's ``sealring.py`` and ``filler.py`` add the seal ring and the metal fill in

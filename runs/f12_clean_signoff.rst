@@ -97,8 +97,8 @@ Own scripts
    utilization: FAIL, 57.73% against 53% +- 2 points
    ir_clock: PASS, worst drop at a clock cell or timestamp flop 1.193% (1.491% at 1.25 times, limit 1.5%), 0 cells over
 
-The IR maps are ``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` and the layout
-picture ``runs/kakamega_ifp_layout.png``, all from this run.
+The IR maps ``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` and the layout
+picture ``runs/kakamega_ifp_layout.png`` were from this run until run f14 replaced them (``runs/f14_clean_signoff.rst``).
 
 Before and after
 ----------------

@@ -11,7 +11,7 @@ memory BIST.
 
 ![Routed chip](runs/kakamega_ifp_layout.png)
 
-The routed chip of run f12. `runs/layout_place.png` shows the placement of
+The routed chip of run f14. `runs/layout_place.png` shows the placement of
 run f05 with the flops coloured by unit, drawn by `scripts/layout_picture.py`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
@@ -25,17 +25,18 @@ the design review in `doc/design_review.rst`.
 on every landing, and an RTL change needs a reason from a report, a review or
 a failing test.
 
-**The chip is not signed off.** `make signoff` ran in a clean clone of this
-repository (run f12; `runs/f12_clean_signoff.rst`): it built the frozen RTL
-through scan, clock tree, routing, fill, seal ring and GDS, ran the whole
-sign-off on the result in the three modes at the three corners, and ran the
-own scripts. The clone was made at commit 7a824a0, where the GDS stage stopped
-on an empty die size; commit f18a8dd fixed that, and `make signoff` ran again
-in the same clone, which redid the GDS stage alone (every earlier stage's
-inputs were unchanged, as their content hashes show). Every miss stands in
-`signoff/pending`. The deck's extra rules are left out of `make signoff`, as
-the command leaves them out at release for a design of this size; on run
-f11's GDS they ran whole and were clean.
+**The chip is not signed off.** One `make signoff` in a fresh clone of this
+repository at commit 29fbd06, with an empty home folder (run f14;
+`runs/f14_clean_signoff.rst`), built the frozen RTL through scan, clock
+tree, routing, fill, seal ring and GDS, ran the whole sign-off on the result
+in the three modes at the three corners, and ran the own scripts, in 192
+minutes. Sign-off's verdict is `SIGNOFF OPEN` (25 passed; open: slack,
+clocks, electrical), and every item that fails stands in `signoff/pending`
+with run f14's figures. `make` ends with status 1 because two own scripts
+fail (clock insertion and skew, utilization), both listed there too. The
+deck's extra rules are left out of `make signoff`, as the command leaves them
+out at release for a design of this size; on run f11's GDS they ran whole and
+were clean.
 
 Closed:
 - the specification, interface, design review, verification and floorplan
@@ -43,38 +44,38 @@ Closed:
 - a bit-exact reference model, generated cases and a self-checking bench of 11
   runs, with coverage and mutants above their bars;
 - the RTL of every unit, with placed timing met at the slow corner (+0.010 ns,
-  runs f10 to f12);
-- sign-off checks that pass on run f12: design, bench, coverage, mutants,
+  runs f10 to f14);
+- sign-off checks that pass on run f14: design, bench, coverage, mutants,
   gatesim (every bench run on the final netlist, the three BIST runs among
   them), size, equiv, rtl, structure, crossings, placement, macros, grid,
-  routing (no router fault, open or short), antenna, power (119.1 mW at the
-  workload), ir (1.19% worst rail), lvs, corners, parasitics, sdc,
-  constrained and exceptions, and drc in its main and density rules (no marker);
+  routing (no router fault, open or short), antenna, power (119.4 mW at the
+  workload), ir (1.195% worst rail), lvs, corners, parasitics, sdc,
+  constrained, exceptions, goals, and drc in its main and density rules (no
+  marker);
+- hold after routing: met at every corner in every mode (worst +0.014 ns,
+  run f14), with the hold repair on the global routes;
 - the project's scan shift simulation through the four chains of the final
-  netlist, the four-state reset simulation, and the drop at every clock cell
-  and fringe timestamp flop (1.491% at 1.25 times the power, against 1.5%,
-  from feed points that two stretched straps have since moved by under 1 um;
-  `runs/f12_clean_signoff.rst`);
-- the sign-off record: run f12's figures in `runs/signoff.csv`.
+  netlist, the four-state reset simulation, the check of the IR feed points
+  against the database, and the drop at every clock cell and fringe timestamp
+  flop (1.494% at 1.25 times the power, against 1.5%; run f14);
+- the sign-off record: run f14's figures in `runs/signoff.csv`.
 
 Open (details and figures in `signoff/pending`):
-- setup at the slow corner, -1.70 ns on 450 endpoints, on the FFT engine's
-  paths to the SRAM address registers; hold at the fast corner, -0.066 ns on 7
-  endpoints. The ECO stage (`flow/eco.tcl`) that should repair both on the
-  routed database stops in its detailed route and is not in the chain;
-- the clock tree: insertion 4.08 ns and skew 2.64 ns against 3.5 ns
-  and 0.6 ns, and clock-pin slew up to 477 ps against 150 ps on 11 pins;
-- slew on 13 pins at the slow corner (the worst at an SRAM BIST address pin)
-  and capacitance on two;
-- utilization 57.73% against 53% within 2 points, and the cell count, 55,873
+- setup at the slow corner, -0.72 ns on 120 endpoints (25.5 ns in all), on
+  the calibrator's paths to the output FIFO and the fringe timer's queue. The
+  flow's wire estimate on the global routes reads Metal5 at half its
+  extracted capacitance and TopMetal1 at none, so the repairs there miss such
+  nets; a trial with fitted values is recorded in `runs/f14_clean_signoff.rst`
+  and is not in the flow. The ECO stage (`flow/eco.tcl`) that should repair
+  the rest on the routed database stops in its detailed route and is not in
+  the chain;
+- slew on 4 pins at the slow corner (the worst at an SRAM BIST address pin,
+  which is over at every corner) and capacitance on two (three in shift);
+- the clock tree: insertion 4.075 ns and skew 2.628 ns against 3.5 ns and
+  0.6 ns, and clock-pin slew up to 496 ps against 150 ps on 11 pins;
+- utilization 58.19% against 53% within 2 points, and the cell count, 55,873
   logic cells against the planned 31,000;
-- DRC's extra rules on this GDS, which `make signoff` leaves out;
-- the ECO stage and the single clean `make signoff` from a fresh clone of the
-  final commit (run f12 needed a second call in the same clone, above). Since
-  run f12 the flow also repairs hold at the start of detailed routing; in a
-  trial on the same tree database that met hold at every corner (fast
-  +0.015 ns) with 168 more buffers and no router fault, but no whole sign-off
-  has run on a chip built with it (`runs/f12_clean_signoff.rst`).
+- DRC's extra rules on this GDS, which `make signoff` leaves out.
 
 ## Targets and results
 
@@ -82,25 +83,25 @@ Each figure names the run that gave it; runs are recorded in `runs/`.
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
-| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | bench `test=workload`, commit 88db3ef; again in f12's sign-off |
-| Bench | every run passes | 11 of 11, on RTL and on the final netlist | f12 sign-off (`bench`, `gatesim`) |
-| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | f12 sign-off |
-| Mutants all / control | 85% / 70% | 90% / 85% (survivors explained in `doc/verification.rst`) | f12 sign-off |
-| Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 55,873 logic cells with `LANES` = 4 | f12 sign-off (`size`) |
-| Setup at placement, slow corner | within about 5% of 8.474 ns | +0.010 ns (met) | f10 to f12 |
-| Setup after routing, slow | met | -1.70 ns (450 endpoints, 152.5 ns in all) | f12 sign-off |
-| Hold after routing, fast / typical | met | -0.066 ns (7 endpoints) / met | f12 sign-off |
-| Scan | four chains within one flop, shifting | 2130, 2129, 2129, 2129 flops, all shift | f12 (`make scan-shift`) |
-| Control outputs after reset | known | 9 known over 407 cycles | f12 (`make reset-x`) |
-| Core utilization | 53% | 57.73% final | f12 (`make utilization`) |
-| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 4.082 ns / 2.638 ns | f12 (`make clock-tree`), trials in r03 |
-| Clock-pin slew, typical | 150 ps | 477 ps on 11 pins | f12 sign-off (`clocks`) |
-| Router violations / antennas | 0 / 0 | 0 / 0 | f12 sign-off |
-| Static IR drop per rail at 1.25 times the power | 2% | 1.49% (VDD), 1.32% (VSS) | f12 sign-off `ir` and `make ir-clock` |
-| IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.491% / 1.464% (none over) | f12 (`make ir-clock`) |
-| Power at the workload | | 119.1 mW | f12 sign-off (`power`) |
-| LVS | clean | clean (every pin and port on its net, no open, short or device fault) | f12 sign-off (`lvs`) |
-| DRC | clean | no marker in the main and density rules; extra rules not run on this GDS (clean on run f11's) | f12 sign-off (`drc`); f11 in `runs/f11_signoff.rst` |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | bench `test=workload`, commit 88db3ef; again in f14's sign-off |
+| Bench | every run passes | 11 of 11, on RTL and on the final netlist | f14 sign-off (`bench`, `gatesim`) |
+| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | f14 sign-off |
+| Mutants all / control | 85% / 70% | 90% / 85% (survivors explained in `doc/verification.rst`) | f14 sign-off |
+| Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 55,873 logic cells with `LANES` = 4 | f14 sign-off (`size`) |
+| Setup at placement, slow corner | within about 5% of 8.474 ns | +0.010 ns (met) | f10 to f14 |
+| Setup after routing, slow | met | -0.72 ns (120 endpoints, 25.5 ns in all) | f14 sign-off |
+| Hold after routing, fast / typical | met | met / met (worst +0.014 ns) | f14 sign-off |
+| Scan | four chains within one flop, shifting | 2130, 2129, 2129, 2129 flops, all shift | f14 (`make scan-shift`) |
+| Control outputs after reset | known | 9 known over 407 cycles | f14 (`make reset-x`) |
+| Core utilization | 53% | 58.19% final | f14 (`make utilization`) |
+| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 4.075 ns / 2.628 ns | f14 (`make clock-tree`), trials in r03 |
+| Clock-pin slew, typical | 150 ps | 496 ps on 11 pins | f14 sign-off (`clocks`) |
+| Router violations / antennas | 0 / 0 | 0 / 0 | f14 sign-off |
+| Static IR drop per rail at 1.25 times the power | 2% | 1.494% (VDD), 1.328% (VSS) | f14 sign-off `ir` and `make ir-clock` |
+| IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.494% / 1.467% (none over) | f14 (`make ir-clock`) |
+| Power at the workload | | 119.4 mW | f14 sign-off (`power`) |
+| LVS | clean | clean (every pin and port on its net, no open, short or device fault) | f14 sign-off (`lvs`) |
+| DRC | clean | no marker in the main and density rules; extra rules not run on this GDS (clean on run f11's) | f14 sign-off (`drc`); f11 in `runs/f11_signoff.rst` |
 
 ## Using it
 
