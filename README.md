@@ -64,8 +64,9 @@ Open (details and figures in `signoff/pending`):
 - setup at the slow corner, -0.72 ns on 120 endpoints (25.5 ns in all), on
   the calibrator's paths to the output FIFO and the fringe timer's queue. The
   flow's wire estimate on the global routes reads Metal5 at half its
-  extracted capacitance and TopMetal1 at none, so the repairs there miss such
-  nets; a trial with fitted values is recorded in `runs/f14_clean_signoff.rst`
+  extracted capacitance and TopMetal1 at none, so the repairs there can miss
+  such nets (the worst path's net reads 109 fF there and 188 fF at sign-off);
+  a trial with fitted values is recorded in `runs/f14_clean_signoff.rst`
   and is not in the flow. The ECO stage (`flow/eco.tcl`) that should repair
   the rest on the routed database stops in its detailed route and is not in
   the chain;
