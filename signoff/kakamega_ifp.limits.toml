@@ -104,3 +104,10 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_cycles_per_point"
 max = 12.0
+
+# die outline at the specification's 53% core utilization, set at RTL freeze: the frozen design's
+# standard cells (1.2450 mm2, fill aside) and SRAMs (1.0423 mm2) over 0.53 give a 4.3157 mm2 core,
+# 1699.2 um wide and 2539.8 um tall, inside 380.4 um of pad ring and spacing on every side
+[[goal]]
+figure = "die_area_um2"
+max = 8120000
