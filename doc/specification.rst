@@ -523,8 +523,14 @@ clock through their BIST ports:
 
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
-over addresses 0 to 511, with all-zero and all-one words. The 256-word FFT
-banks take part only at addresses 0 to 255. The run takes 10 x 512 = 5,120
+over addresses 0 to 511, in two passes. In the first pass a 0 or 1 of the
+March elements is written as an all-zero or all-one word. In the second pass
+the even-numbered data bits take the element's value and the odd-numbered
+bits its inverse, so a 0 is written as 0xAAAA_AAAA_AAAA_AAAA (the low 48 bits
+of it on a 48-bit SRAM) and a 1 as 0x5555_5555_5555_5555. Every pair of
+neighbouring bits then holds opposite values, and a short between two
+adjacent bit lines of an SRAM reads back as an error. The 256-word FFT banks
+take part only at addresses 0 to 255. The run takes 2 x 10 x 512 = 10,240
 operation cycles plus a few cycles of pipeline.
 
 When the packet is executed the datapath stops taking new work:
@@ -552,7 +558,7 @@ since reset. ``bist_pass`` and ``bist_fail`` change only at the start and at
 the end of a run.
 
 With ``INJECT`` set, the expected value of every read of ``u_ring`` in the
-first read element is inverted, so a healthy chip must report a failure.
+first read element of the first pass is inverted, so a healthy chip must report a failure.
 This lets you test the fail path on the board.
 
 Which packets leave between a ``BIST_START`` and the run depends on where
