@@ -17,8 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan controls
 # test_mode = 1 selects clk at the link clock mux, so every scan flop shifts on clk, and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# scan_en = 1 selects the scan input of every flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that shift (scan_en = 1) and capture (scan_en = 0) are both timed at the
+# shift clock. In capture the link_rx flops run on clk, and their paths into the core are
+# same-clock paths that no other mode times for hold.
 
 # in_clk is held by the tester and reaches only the input of the link clock mux that test_mode = 1 deselects
 set_case_analysis 0 [get_ports in_clk]
