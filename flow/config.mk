@@ -26,6 +26,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$
 export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
 export CORNERS              = slow fast
 
+# Wire parasitics per layer and corner, fitted to sign-off's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Synthesis
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1

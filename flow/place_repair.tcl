@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
+# Use the fitted wire table again, since the detailed placement step reads the platform's
+source $::env(LAYER_PARASITICS_FILE)
+
 # Repair setup with a margin for the tree and the routes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(PLACE_REPAIR_TNS) \

@@ -7,7 +7,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 set stage $::env(TIMING_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {

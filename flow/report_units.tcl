@@ -7,7 +7,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 set stage $::env(TIMING_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(RESULTS_DIR)/$stage.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {

@@ -35,7 +35,7 @@ if {$spef ne "" && [file readable $spef]} {
   read_spef $spef
   puts "clock_tree: parasitics from $spef"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $root/flow/layer_rc.tcl
   estimate_parasitics -placement
   puts "clock_tree: no sign-off SPEF, parasitics estimated from placement"
 }
