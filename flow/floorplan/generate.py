@@ -22,14 +22,16 @@ PAD_GAP = 2.0        # an I/O filler between every pair of pads on the longest s
 # Core
 TARGET_UTILIZATION = 0.53
 SIDE_COLUMN = 35.0      # input capture column (west) and output register column (east)
-MIDDLE_CHANNEL = 60.0   # between the west and east macro columns, in every band
+MIDDLE_CHANNEL = 60.0   # least gap between the west and east macro columns, in every band
 BACK_GAP = 4.0          # between u_ifgN and u_fftbankN, which stand back to back
 CORE_TO_PADS = 60.0     # core edge to the pads' inner edge, east and west: ring and pad wiring
 RESAMPLER_SHARE = 0.5   # share of the logic height below the middle macro band
 HALO = 10.0
 
-# Placement adds repair buffers to the netlist that synthesis gives
-PLACEMENT_GROWTH = 1.05
+# Cell area of the routed chip over that of the synthesized netlist with scan flops: placement
+# repair, the clock tree, hold cells and the repairs on the global routes (run f14: 0.989 mm2 at
+# synthesis, 1.245 mm2 routed)
+FINAL_GROWTH = 1.26
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -148,19 +150,21 @@ def main():
     pad_height = ring_inner + longest * PAD_WIDTH + (longest - 1) * PAD_GAP
     # 2 x (140 + 180) + 27 x 80 + 26 x 2 = 2852 um
 
-    # Size the core width from two 784 um macros, the middle channel and two side columns
-    core_width = snap_up(2 * SIDE_COLUMN + 2 * wide_width + MIDDLE_CHANNEL, SITE_WIDTH)
-    column = (core_width - 2 * wide_width - MIDDLE_CHANNEL) / 2
-    # 2 x 35 + 2 x 784.48 + 60 = 1698.96, rounded up to 3540 sites = 1699.20 um
-
-    # Size the core height for the target utilization
-    cell_area = standard_cell_area(db, block, dbu) * PLACEMENT_GROWTH
-    core_height = snap_up((macro_area + cell_area) / (TARGET_UTILIZATION * core_width), ROW_HEIGHT)
+    # Fill the height that the west pads give, so the die is no taller than its pad ring
+    core_height = snap_down(pad_height - ring_inner - 2 * CORE_TO_PADS, ROW_HEIGHT)
     macro_stack = 2 * wide_height + wide_height + BACK_GAP + bank_height
     if core_height < macro_stack + 4 * HALO + 2 * 20 * ROW_HEIGHT:
         core_height = snap_up(macro_stack + 4 * HALO + 2 * 20 * ROW_HEIGHT, ROW_HEIGHT)
-        print("generate: core height set by the macro bands, not by utilization")
-    print(f"generate: cells {cell_area / 1e6:.3f} mm2, core {core_width:.2f} x {core_height:.2f} um")
+        print("generate: core height set by the macro bands, not by the pad ring")
+
+    # Size the core width for the target utilization of the routed chip
+    cell_area = standard_cell_area(db, block, dbu) * FINAL_GROWTH
+    core_width = snap_up((macro_area + cell_area) / (TARGET_UTILIZATION * core_height), SITE_WIDTH)
+    core_width = max(core_width, snap_up(2 * SIDE_COLUMN + 2 * wide_width + MIDDLE_CHANNEL, SITE_WIDTH))
+    column = SIDE_COLUMN
+    channel = core_width - 2 * wide_width - 2 * column
+    print(f"generate: cells {cell_area / 1e6:.3f} mm2 routed, core {core_width:.2f} x {core_height:.2f} um, "
+          f"middle channel {channel:.2f} um")
 
     # Grow the die past the pad ring's own height when the core needs more
     die_height = max(pad_height, math.ceil(ring_inner + 2 * CORE_TO_PADS + core_height))
@@ -182,7 +186,7 @@ def main():
     logic_height = core_height - macro_stack
     middle_y = snap_up(wide_height + RESAMPLER_SHARE * logic_height, ROW_HEIGHT)
     west_x = column
-    east_x = column + wide_width + MIDDLE_CHANNEL
+    east_x = column + wide_width + channel
     band_y = {
         "south": 0.0,
         "middle": middle_y,
