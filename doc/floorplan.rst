@@ -46,21 +46,29 @@ a 2 um I/O filler between neighbours, 180 um corners and 140 um from the die
 edge to the pads (70 um bond pad and 70 um to the seal ring), the pad ring needs
 2 x (140 + 180) + 27 x 80 + 26 x 2 = 2852 um.
 
-The core width is set by two 512x64 SRAMs (784.48 um) side by side with a 60 um
-middle channel and a 35 um column at each side edge: 1698.96 um, rounded up to
-3540 sites of 0.48 um, 1699.20 um. The columns are then 35.12 um each.
+The die is no taller than that. The core fills the height the west pads
+leave, 2852 - 2 x (140 + 180 + 60) = 2092 um, rounded down to 553 rows of
+3.78 um (2090.34 um), with 60 um on every side for the supply ring and the pad
+wiring. Its width is then sized for 53% utilization of the routed chip:
+standard cells without fill, plus macros, over the core. The generator takes
+the cell area of the synthesized netlist without the ABC buffers, counts every
+flop as its scan twin, and multiplies it by 1.26, the growth that placement
+repair, the clock tree, hold cells and the repairs on the global routes gave
+in run f14 (0.989 mm2 at synthesis, 1.245 mm2 routed). With the macros at
+1.042 mm2, the frozen netlist needs a core of (1.042 + 1.246) / (0.53 x 2090.34)
+= 2065.92 um (4304 sites) and a die of 2826 x 2852 um, 8.06 mm2, inside the
+specification's outline of 8.12 mm2.
 
-The core height is sized for 53% utilization: standard cells without fill, plus
-macros, over the core. The generator takes the cell area of the synthesized
-netlist without the ABC buffers, counts every flop as its scan twin and adds 5%
-for the buffers of placement repair. With the macros at 1.042 mm2 the height is
-(1.042 mm2 + cells) / (0.53 x 1699.20 um), rounded up to 3.78 um rows. The core
-is centred in the die with at least 60 um to the pads on every side, for the
-supply ring and the pad wiring. When the core needs more height than the west
-pads give, the die grows and the generator says so. The netlist of the first
-placement needed a core of 2298.24 um and a die of 2460 x 3059 um, and the
-netlist with registered flush and reset fan-out a core of 2305.80 um and a die
-of 2460 x 3066 um.
+A core this wide is also nearly square. Its middle is about 1,030 um from the
+west and east supply pads and from the clock pad's corner, where a core of the
+macros' own width (1699 um) and the same area would be 2540 um tall, put the
+middle 1,270 um from the north and south edges, and need a die of 2460 x 3300
+um (8.12 mm2), with no room for any growth of the netlist.
+
+The core width beyond the two 512x64 SRAMs (784.48 um each) and the 35 um side
+columns goes to the middle channel, which is 426.96 um wide for the frozen
+netlist. The channel holds logic between the bands, the clock trunk and the
+buses that cross from the west macro column to the east one.
 
 Macro bands
 -----------
@@ -94,7 +102,7 @@ finds every macro by its wrapper instance and master.
      - R0, pins down
 
 The FFT banks are aligned to the middle channel, so the channel is a straight
-60 um gap from the south band to the north band. Every macro has a 10 um halo:
+gap from the south band to the north band. Every macro has a 10 um halo:
 rows are cut under the macro and its halo, and a placement blockage covers
 both. After global placement the 19 output link registers of ``u_link_tx`` are
 put on rows of their own in the east column, level with their pads, and held
@@ -146,7 +154,7 @@ pads.
      - about 75.6 um
    * - TopMetal2
      - horizontal straps, power only
-     - 4.0 um
+     - 10.0 um
      - 75.6 um
 
 The TopMetal1 pitch is the distance from the west column to the middle channel
@@ -200,18 +208,39 @@ unit at the slow corner.
 Clock tree
 ----------
 
-The tree starts at the ``clk`` pad. The kit's fanout limit of 8 holds at every
-level: register clusters have at most 8 sinks within 60 um, macro clusters at
-most 8 clock pins, and the trunk has a buffer every 100 um. These settings are
-in ``flow/cts.mk``. Because port budgets count from the clock arrival,
-``flow/post_cts.tcl`` sets ``::clock_tree_built`` and sources the flow SDC
-again, which propagates the clocks and drops the ``out_clk`` latency estimate.
-It then repairs slew, capacitance and setup, removes rebuffer chains, repairs
-hold with a 0.15 ns margin at the slow and fast corners, and legalizes. The
-hold margin covers the shift paths into scan inputs, which lost up to 0.1 ns
-between the tree and the routed database. Slew and capacitance are repaired
-to 20% and 40% below their limits, because the routed load on the SRAM
-outputs came out up to half above the placement estimate.
+The ``clk`` pad is the westmost pad of the south side, so the clock enters at
+the southwest corner of the core. Run f14's tree, built by the tree builder
+with a buffer every 100 um, reached 4.075 ns of insertion and 2.628 ns of skew
+against the specification's 3.5 ns and 0.6 ns, for three reasons that
+``runs/r03_clock_tree_trials.rst`` shows: the FFT engine's datapath clock gate
+hung 1.4 ns from the pad with 13 to 14 levels below it, the SRAMs were clocked
+about 2 ns before the registers on a macro tree of their own, and the ungated
+registers alone spread over 0.8 ns on about 17 levels of buffers.
+
+The tree is therefore built in two parts. A trunk of large buffers runs from
+the pad to the middle of the core on the upper layers, where it splits into
+taps at equal delay, one group per band. Below the taps the tree builder
+clusters the registers (at most 8 sinks within 60 um, the kit's fanout limit
+of 8 at every level), each clock gate is driven from a tap near its registers
+so that none carries a deep subtree, and the SRAM clock pins hang on the
+register tree at the level whose arrival matches the registers', not on a
+macro tree of their own. The trunk is written in a script of its own ahead of
+the tree builder (``PRE_CTS_TCL``), from the positions of the core, the pad
+and the sinks.
+
+The longest branch is budgeted at the slow corner as about 0.55 ns in the pad
+and its input buffer, about 1,000 um of trunk to the middle at about 0.12 ns
+a 250 um stage, 0.4 ns across the taps and 0.8 ns of local tree and gate, about
+2.7 ns against the 3.5 ns target.
+
+``flow/post_cts.tcl`` then sets ``::clock_tree_built`` and sources the flow
+SDC again, because port budgets count from the clock arrival, which
+propagates the clocks and drops the ``out_clk`` latency estimate. It repairs
+slew, capacitance and setup, removes rebuffer chains, repairs hold with a
+0.15 ns margin at the slow and fast corners, and legalizes. Slew and
+capacitance are repaired to 20% and 40% below their limits, because the
+routed load on the SRAM outputs came out up to half above the placement
+estimate.
 
 The repair session holds both corners, and there the forwarded ``out_clk``
 mixes them. You should judge the link ports with ``flow/report_links.tcl``,

@@ -83,7 +83,9 @@ add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings
 add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins
 add_pdn_stripe -grid {core} -layer {TopMetal1} -width $strap_width -spacing $strap_spacing \
   -pitch $pitch -offset $offset -extend_to_core_ring
-add_pdn_stripe -grid {core} -layer {TopMetal2} -width {4.0} -spacing {4.0} \
+# TopMetal2 carries power only, so its straps are wide: they bring the west and east pads' current
+# to the middle of the core, where the drop is largest, and cost no signal track
+add_pdn_stripe -grid {core} -layer {TopMetal2} -width {10.0} -spacing {4.0} \
   -pitch {75.6} -offset {20.0} -extend_to_core_ring
 add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
