@@ -14,9 +14,9 @@ SIGNOFF_OUT ?= $(OWN_ROOT)/build/signoff/full
 # The sign-off extraction belongs to the final database, so an earlier one gets estimated parasitics
 CLOCK_SPEF  ?= $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 
-.PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock
+.PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock link-capture
 
-own-checks: scan-shift reset-x clock-tree utilization ir-clock
+own-checks: scan-shift reset-x clock-tree utilization ir-clock link-capture
 
 # Shift through the four chains of the final netlist
 scan-shift:
@@ -40,3 +40,12 @@ clock-tree:
 ir-clock:
 	openroad -python -exit $(OWN_ROOT)/scripts/ir_clock.py --odb $(FINAL_ODB) --ir $(SIGNOFF_OUT)/ir \
 	  --maps $(OWN_ROOT)/runs
+
+# Setup and hold of the link capture paths in the shift mode with scan_en low, slow and fast corners
+link-capture:
+	status=0; \
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  LINK_ODB=$(FINAL_ODB) LINK_CORNER=$${corner%%:*} LINK_SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
+	    openroad -exit -no_init -threads $(OWN_THREADS) $(OWN_ROOT)/scripts/link_capture.tcl || status=1; \
+	done; \
+	exit $$status
