@@ -14,7 +14,9 @@ export GRT_SLEW_MARGIN              = 10
 # The global routes read about 0.4 ns worse than sign-off's extraction at the slow corner (-2.10 ns
 # against -1.70 ns on run f12's database), so a setup margin of 0.3 ns aims at no miss after routing
 export GRT_SETUP_MARGIN             = 0.3
-export GRT_HOLD_MARGIN              = 0.08
+# Hold in scan capture (test_mode 1, scan_en 0), which the flow's constraints leave free, read
+# 0.032 ns worse than with scan_en free on run f14's database (scripts/link_capture.tcl)
+export GRT_HOLD_MARGIN              = 0.12
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
