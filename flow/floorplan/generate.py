@@ -21,6 +21,7 @@ PAD_GAP = 2.0        # an I/O filler between every pair of pads on the longest s
 
 # Core
 TARGET_UTILIZATION = 0.53
+DIE_AREA_GOAL = 8.12e6  # um2, the specification's outline
 SIDE_COLUMN = 35.0      # input capture column (west) and output register column (east)
 MIDDLE_CHANNEL = 60.0   # least gap between the west and east macro columns, in every band
 BACK_GAP = 4.0          # between u_ifgN and u_fftbankN, which stand back to back
@@ -161,6 +162,14 @@ def main():
     cell_area = standard_cell_area(db, block, dbu) * FINAL_GROWTH
     core_width = snap_up((macro_area + cell_area) / (TARGET_UTILIZATION * core_height), SITE_WIDTH)
     core_width = max(core_width, snap_up(2 * SIDE_COLUMN + 2 * wide_width + MIDDLE_CHANNEL, SITE_WIDTH))
+
+    # Keep the die inside the outline goal; the utilization then lands above the target
+    die_height = max(pad_height, math.ceil(ring_inner + 2 * CORE_TO_PADS + core_height))
+    widest = snap_down(math.floor(DIE_AREA_GOAL / die_height) - ring_inner - 2 * CORE_TO_PADS, SITE_WIDTH)
+    if core_width > widest:
+        print(f"generate: core width held to {widest:.2f} um by the die area goal, "
+              f"{(macro_area + cell_area) / (widest * core_height):.1%} utilization expected")
+        core_width = widest
     column = SIDE_COLUMN
     channel = core_width - 2 * wide_width - 2 * column
     print(f"generate: cells {cell_area / 1e6:.3f} mm2 routed, core {core_width:.2f} x {core_height:.2f} um, "
