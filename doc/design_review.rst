@@ -156,6 +156,37 @@ whose test or run does not exist yet says so.
        ahead of any stall, and carries its time through the deglitcher.
      - Bench run ``test=config``, with configuration words between the words
        of instants while crossings are resampled.
+   * - R4
+     - high
+     - ``A_BIST_DIN`` is one pattern flop fanned out to every bit, so the
+       March test writes only all-zero and all-one words and passes an SRAM
+       whose bits 5 and 6 are bridged.
+     - March C- runs twice, the second time with a column-stripe background
+       (even bits take the element's value, odd bits its inverse), from an
+       even-bit and an odd-bit pattern flop in a BIST register stage beside
+       each macro.
+     - Bench run ``test=bist_bridge`` (a wired-AND of two adjacent data bits
+       of one macro, forced in the bench) expects ``bist_fail``; on the
+       one-pass RTL it failed (the bridge passed BIST). The passing BIST runs
+       on RTL and on the final netlist in the sign-off's ``bench`` and
+       ``gatesim``.
+   * - R5
+     - medium
+     - With ``test_mode`` = 1 and ``scan_en`` = 0 (scan capture) the link_rx
+       flops run on ``clk``, and their paths into the core are same-clock
+       paths that no mode timed for hold, because the shift mode held
+       ``scan_en`` at 1 by case analysis.
+     - ``scan_en`` is left free in the shift mode with its port budget, so
+       shift and capture are both timed at the shift clock.
+     - On run f14's routed database with sign-off's extraction, the shift mode
+       with ``scan_en`` free met setup and hold at every corner (worst hold
+       +0.014 ns, fast). ``scripts/link_capture.tcl`` (``make
+       link-capture``) holds ``scan_en`` low and times the 169 link_rx flops
+       behind the link clock mux into the flops on the core clock: setup is
+       met by 45.5 ns (slow), hold by 0.323 ns (slow) and missed by 0.018 ns
+       (fast) at the write pointer synchronizer of run f14. The hold margin
+       on the global routes rose from 0.08 to 0.12 ns for it, and the check
+       runs among the own checks of every ``make signoff``.
 
 Changes since the review
 ------------------------
