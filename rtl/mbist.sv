@@ -14,9 +14,11 @@ module mbist (
   output logic [7:0] bist_mem_en,
   output logic       bist_write_en,
   output logic [8:0] bist_addr,
-  output logic       bist_data,
+  output logic       bist_data_even,
+  output logic       bist_data_odd,
   output logic [7:0] bist_check,
-  output logic [7:0] bist_expect,
+  output logic [7:0] bist_expect_even,
+  output logic [7:0] bist_expect_odd,
   input  logic [7:0] bist_error
 );
 
@@ -41,6 +43,7 @@ module mbist (
   logic [2:0] element;
   logic [8:0] step;
   logic       second_op;
+  logic       stripe;
   logic       inject_run;
   logic       failed;
 
@@ -54,6 +57,7 @@ module mbist (
   logic [8:0] address;
   logic       last_step;
   logic       last_element;
+  logic       inject_read;
 
   // Clock the controller only while a run is requested or in progress
   clock_gate u_clock_gate (
@@ -64,6 +68,8 @@ module mbist (
   );
 
   // March C- element decode: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+  // The march runs twice. In the second pass (stripe) the odd data bits take the inverse of the
+  // element's value to set neighbouring bit lines to opposite values.
   assign single_op    = (element == 3'd0) | (element == 3'd5);
   assign advance      = single_op | second_op;
   assign is_read      = (element == 3'd5) | ((element != 3'd0) & ~second_op);
@@ -73,6 +79,7 @@ module mbist (
   assign address      = descending ? ~step : step;
   assign last_step    = (step == 9'd511);
   assign last_element = (element == 3'd5);
+  assign inject_read  = inject_run & (element == 3'd1) & ~stripe;
 
   // Sequencer
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -84,6 +91,7 @@ module mbist (
       element    <= 3'd0;
       step       <= 9'd0;
       second_op  <= 1'b0;
+      stripe     <= 1'b0;
       inject_run <= 1'b0;
       failed     <= 1'b0;
       bist_pass  <= 1'b0;
@@ -119,6 +127,7 @@ module mbist (
             element   <= 3'd0;
             step      <= 9'd0;
             second_op <= 1'b0;
+            stripe    <= 1'b0;
           end
         end
 
@@ -128,10 +137,13 @@ module mbist (
             step      <= step + 9'd1;
             if (last_step) begin
               timer <= 3'd0;
-              if (last_element) begin
-                state <= StateTail;
-              end else begin
+              if (!last_element) begin
                 element <= element + 3'd1;
+              end else if (!stripe) begin
+                element <= 3'd0;
+                stripe  <= 1'b1;
+              end else begin
+                state <= StateTail;
               end
             end
           end else begin
@@ -164,25 +176,29 @@ module mbist (
   // Register the operation toward the wrappers
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en       <= 1'b0;
-      bist_mem_en   <= 8'd0;
-      bist_write_en <= 1'b0;
-      bist_addr     <= 9'd0;
-      bist_data     <= 1'b0;
-      bist_check    <= 8'd0;
-      bist_expect   <= 8'd0;
+      bist_en          <= 1'b0;
+      bist_mem_en      <= 8'd0;
+      bist_write_en    <= 1'b0;
+      bist_addr        <= 9'd0;
+      bist_data_even   <= 1'b0;
+      bist_data_odd    <= 1'b0;
+      bist_check       <= 8'd0;
+      bist_expect_even <= 8'd0;
+      bist_expect_odd  <= 8'd0;
     end else begin
       bist_en       <= (state == StateSetup) | (state == StateMarch) | (state == StateTail);
       bist_mem_en   <= 8'd0;
       bist_write_en <= 1'b0;
       bist_check    <= 8'd0;
       if (state == StateMarch) begin
-        bist_mem_en   <= {2'b11, ~address[8], ~address[8], 4'b1111};
-        bist_write_en <= ~is_read;
-        bist_addr     <= address;
-        bist_data     <= write_value;
-        bist_check    <= is_read ? {2'b11, ~address[8], ~address[8], 4'b1111} : 8'd0;
-        bist_expect   <= {{7{read_value}}, read_value ^ (inject_run & element == 3'd1)};
+        bist_mem_en      <= {2'b11, ~address[8], ~address[8], 4'b1111};
+        bist_write_en    <= ~is_read;
+        bist_addr        <= address;
+        bist_data_even   <= write_value;
+        bist_data_odd    <= write_value ^ stripe;
+        bist_check       <= is_read ? {2'b11, ~address[8], ~address[8], 4'b1111} : 8'd0;
+        bist_expect_even <= {{7{read_value}}, read_value ^ inject_read};
+        bist_expect_odd  <= {{7{read_value ^ stripe}}, read_value ^ stripe ^ inject_read};
       end
     end
   end

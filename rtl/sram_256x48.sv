@@ -11,24 +11,31 @@ module sram_256x48 (
   input  logic        bist_mem_en,
   input  logic        bist_write_en,
   input  logic [7:0]  bist_addr,
-  input  logic        bist_data,
+  input  logic        bist_data_even,
+  input  logic        bist_data_odd,
   input  logic        bist_check,
-  input  logic        bist_expect,
+  input  logic        bist_expect_even,
+  input  logic        bist_expect_odd,
   output logic        bist_error
 );
 
   logic [47:0] dout;
+  logic [47:0] expected;
   logic        bist_en_q;
   logic        bist_mem_en_q;
   logic        bist_write_en_q;
   logic [7:0]  bist_addr_q;
-  logic        bist_data_q;
+  logic        bist_data_even_q;
+  logic        bist_data_odd_q;
   logic        bist_check_q;
   logic        bist_check_qq;
   logic        bist_check_qqq;
-  logic        bist_expect_q;
-  logic        bist_expect_qq;
-  logic        bist_expect_qqq;
+  logic        bist_expect_even_q;
+  logic        bist_expect_even_qq;
+  logic        bist_expect_even_qqq;
+  logic        bist_expect_odd_q;
+  logic        bist_expect_odd_qq;
+  logic        bist_expect_odd_qqq;
 
   // BIST register stage beside the macro
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,11 +57,15 @@ module sram_256x48 (
   end
 
   always_ff @(posedge clk) begin
-    bist_addr_q     <= bist_addr;
-    bist_data_q     <= bist_data;
-    bist_expect_q   <= bist_expect;
-    bist_expect_qq  <= bist_expect_q;
-    bist_expect_qqq <= bist_expect_qq;
+    bist_addr_q          <= bist_addr;
+    bist_data_even_q     <= bist_data_even;
+    bist_data_odd_q      <= bist_data_odd;
+    bist_expect_even_q   <= bist_expect_even;
+    bist_expect_even_qq  <= bist_expect_even_q;
+    bist_expect_even_qqq <= bist_expect_even_qq;
+    bist_expect_odd_q    <= bist_expect_odd;
+    bist_expect_odd_qq   <= bist_expect_odd_q;
+    bist_expect_odd_qqq  <= bist_expect_odd_qq;
   end
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
@@ -73,7 +84,7 @@ module sram_256x48 (
     .A_BIST_WEN  (bist_write_en_q),
     .A_BIST_REN  (~bist_write_en_q),
     .A_BIST_ADDR (bist_addr_q),
-    .A_BIST_DIN  ({48{bist_data_q}}),
+    .A_BIST_DIN  ({24{bist_data_odd_q, bist_data_even_q}}),
     .A_BIST_BM   ({48{1'b1}})
   );
 
@@ -83,11 +94,13 @@ module sram_256x48 (
   end
 
   // Compare a BIST read once its data is registered, three cycles after the request
+  assign expected = {24{bist_expect_odd_qqq, bist_expect_even_qqq}};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       bist_error <= 1'b0;
     else
-      bist_error <= bist_check_qqq & (rdata != {48{bist_expect_qqq}});
+      bist_error <= bist_check_qqq & (rdata != expected);
   end
 
 endmodule
