@@ -21,23 +21,27 @@ module sram_256x48 (
 
   logic [47:0] dout;
   logic [47:0] expected;
-  logic        bist_en_q;
-  logic        bist_mem_en_q;
-  logic        bist_write_en_q;
-  logic [7:0]  bist_addr_q;
-  logic        bist_data_even_q;
-  logic        bist_data_odd_q;
-  logic        bist_check_q;
-  logic        bist_check_qq;
-  logic        bist_check_qqq;
-  logic        bist_expect_even_q;
-  logic        bist_expect_even_qq;
-  logic        bist_expect_even_qqq;
-  logic        bist_expect_odd_q;
-  logic        bist_expect_odd_qq;
-  logic        bist_expect_odd_qqq;
+
+  (* keep *) logic       bist_en_q;
+  (* keep *) logic       bist_mem_en_q;
+  (* keep *) logic       bist_write_en_q;
+  (* keep *) logic [7:0] bist_addr_q;
+  (* keep *) logic       bist_data_even_q;
+  (* keep *) logic       bist_data_odd_q;
+  (* keep *) logic       bist_check_q;
+  (* keep *) logic       bist_check_qq;
+  (* keep *) logic       bist_check_qqq;
+  (* keep *) logic       bist_expect_even_q;
+  (* keep *) logic       bist_expect_even_qq;
+  (* keep *) logic       bist_expect_even_qqq;
+  (* keep *) logic       bist_expect_odd_q;
+  (* keep *) logic       bist_expect_odd_qq;
+  (* keep *) logic       bist_expect_odd_qqq;
 
   // BIST register stage beside the macro
+  // Keep every flop of the stage, because synthesis would otherwise merge the copies of the eight
+  // wrappers into one stage that drives all eight macros across the die.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_q       <= 1'b0;
@@ -56,6 +60,7 @@ module sram_256x48 (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     bist_addr_q          <= bist_addr;
     bist_data_even_q     <= bist_data_even;
