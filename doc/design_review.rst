@@ -100,8 +100,9 @@ whose test or run does not exist yet says so.
      - SRAM input hold of 0.74 to 1.07 ns at the slow corner: a flop beside a
        macro misses by about 0.8 ns on about 2,100 pins, which needs about
        4,000 delay cells.
-     - Area budget for about 4,000 hold cells in front of the pin edges. One
-       pattern flop per macro drives ``A_BIST_DIN``, and the byte mask is tied.
+     - Area budget for about 4,000 hold cells in front of the pin edges. An
+       even-bit and an odd-bit pattern flop per macro drive ``A_BIST_DIN``,
+       and the byte mask is tied.
        Macros may be clocked early within the skew target.
      - Run f14: 897 hold cells after the tree, because the tree clocks the
        SRAMs about 2 ns before the registers, and 173 more in the hold repair
