@@ -31,7 +31,7 @@ FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
 GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk $(PROJECT_DIR)/flow/fill.py
 VIEWS_DIR        = $(PD_DIR)/views
 
-.PHONY: synth floorplan place cts route eco final gds views image timing check FORCE
+.PHONY: synth floorplan place cts route eco final gds views views-check image timing check FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -131,17 +131,27 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.hash
 	rm $(SEAL_RING) $(METAL_FILL)
 	cp $< $@
 
-# Write the hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+# Write the hand-off views: GDS, abstract LEF, netlist, Liberty and SPEF at each corner, SDC of each sign-off
+# mode. The folder is emptied first, so that no view of an earlier build is handed off.
+VIEW_CORNERS = slow typ fast
+VIEW_MODES   = func shift mbist
 views: $(STAMPS)/gds.done
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/kakamega_ifp.gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/kakamega_ifp.v
-	cp $(RESULTS)/6_final.sdc $(VIEWS_DIR)/kakamega_ifp.sdc
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/kakamega_ifp.spef
-	for corner in slow typ fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
 	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_view_sdc.tcl VIEW_MODE=$$mode \
+	    VIEW_SDC=$(PROJECT_DIR)/flow/sdc/$$mode.sdc VIEWS_DIR=$(VIEWS_DIR) RUN_LOG_NAME_STEM=7_views_$$mode || exit 1; \
+	done
+
+# Read every view back as a user would, on the views folder of this build
+views-check:
+	python3 $(PROJECT_DIR)/scripts/read_views.py --views $(VIEWS_DIR) --out $(PROJECT_DIR)/build/views_check \
+	  --threads $(NUM_CORES)
 
 # Draw the final layout for the run records
 image: $(STAMPS)/final.done
