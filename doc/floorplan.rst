@@ -32,11 +32,16 @@ Outputs go to ``build/pd``. Databases of each stage are in
 unit is in ``build/pd/logs/ihp-sg13g2/kakamega_ifp/base/3_timing_*.log``.
 ``NUM_CORES`` (default 8) sets the thread count, and the seed is fixed.
 
-The hand-off views are written to ``build/pd/views``: the GDS, the netlist,
-the SPEF and SDC of the final database, an abstract LEF, and a Liberty timing
-model for each of the slow, typical and fast corners. Each model is written in
-a session that loads only its own corner, because with several corners loaded
-the fast model takes the slow clock-to-output times.
+The hand-off views are written to ``build/pd/views``: the GDS, an abstract
+LEF, the netlist, a SPEF and a Liberty timing model for each of the slow,
+typical and fast corners, and the SDC of each sign-off mode. The Kakamega-IFP
+integration guide (section Hand-off views) says which to use for what. Each
+model is written in a session that loads only its own corner, because with
+several corners loaded the fast model takes the slow clock-to-output times.
+The generated clock on ``out_clk`` is removed before the model is written,
+because with it the model times ``out_clk`` against itself and has no arc
+from ``clk``. ``make views-check`` (``scripts/read_views.py``) reads every
+view back.
 
 Die and core
 ------------

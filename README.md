@@ -17,7 +17,8 @@ run f05 with the flops coloured by unit, drawn by `scripts/layout_picture.py`.
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan and flow in `doc/floorplan.rst`, the
 constraints in `doc/constraints.rst`, the tests in `doc/verification.rst` and
-the design review in `doc/design_review.rst`.
+the design review in `doc/design_review.rst`. What a board designer and a chip
+integrator need, with the hand-off views, is in `doc/integration.rst`.
 
 ## Status
 
@@ -121,7 +122,8 @@ required. `.ci/run` installs the Python packages the reference model uses.
 | `make guard` | legal macros and connected supplies on the placed database |
 | `make check` | holds the placed database and flow settings to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts route final gds views` | the rest of the flow, the GDS and the hand-off views |
+| `make cts route final gds views` | the rest of the flow, the GDS and the hand-off views (`doc/integration.rst`) |
+| `make views-check` | reads every hand-off view back and times the Liberty models against the port budgets |
 | `make eco` | the ECO stage on the routed database, on its own; its routing does not work yet (`doc/floorplan.rst`) |
 | `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
