@@ -188,7 +188,7 @@ Clocks
    * - ``clk``
      - south 1
      - your oscillator
-     - 118 MHz (8.474 ns); up to 20 MHz (50 ns) in scan shift
+     - 118 MHz (8.474 ns), up to 20 MHz (50 ns) in scan shift
    * - ``in_clk``
      - west 13
      - the sender of the input link, asynchronous to ``clk``
@@ -324,15 +324,15 @@ Scan test
      - 0
      - not a timed mode
 
-In operation, tie ``test_mode``, ``scan_en`` and ``scan_in`` low; the
-functional timing holds them at 0. With ``test_mode`` at 1, ``clk`` clocks
+In operation, tie ``test_mode``, ``scan_en`` and ``scan_in`` low, as the
+functional timing assumes. With ``test_mode`` at 1, ``clk`` clocks
 every flop, the link flops among them, and ``rst_n`` drives the flops'
 resets directly, so keep ``rst_n`` high while you shift and capture.
 Hold ``in_clk`` low in scan test. ``scan_en`` at 1 opens every clock gate.
 
 Every flop is a scan flop on one of four chains, from ``scan_in[n]`` to
-``scan_out[n]``. The SRAMs are not on the chains; the memory BIST tests
-them.
+``scan_out[n]``. The SRAMs are not on the chains, because the memory BIST
+tests them.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +360,8 @@ them.
 
 The flop order of each chain is in the netlist view. Run f14's final netlist
 shifts zeros, ones and random data through all four chains in the project's
-scan shift simulation (``make scan-shift``). Sign-off times shift alone;
-capture is not a timed mode of its own, and no test patterns are part of
+scan shift simulation (``make scan-shift``). Sign-off times shift alone.
+Capture is not a timed mode of its own, and no test patterns are part of
 the hand-off.
 
 Memory BIST
@@ -393,7 +393,7 @@ To run the test:
 
 1. Keep ``clk`` at 118 MHz and ``in_clk`` running.
 2. Send a ``BIST_START`` header word (tag 4, word 0x3000). Word 0x3001 sets
-   ``INJECT``, with which a healthy chip must report a failure; use it to
+   ``INJECT``, with which a healthy chip must report a failure, so you can
    check the fail path on your board.
 3. The datapath stops taking samples, finishes the detector it is working
    on with its output packet, and sends the packets already queued. Then
@@ -436,7 +436,7 @@ run f14's database is in the run record "Read-back of the hand-off views".
      - Use it for
    * - layout
      - ``kakamega_ifp.gds``
-     - mask data and package assembly; the seal ring and the fill are in it
+     - mask data and package assembly, with the seal ring and the fill
    * - abstract
      - ``kakamega_ifp.lef``
      - placing the die in a package or a parent layout: outline, bond pads
@@ -445,7 +445,7 @@ run f14's database is in the run record "Read-back of the hand-off views".
    * - netlist
      - ``kakamega_ifp.v``
      - gate-level simulation with the kit's cell and SRAM models, and timing
-       with the SPEF; it holds the pads and the antenna diodes, and leaves
+       with the SPEF. It holds the pads and the antenna diodes and leaves
        out fill, taps, pad fillers, corners and bond pads
    * - parasitics
      - ``kakamega_ifp_slow.spef``, ``_typ``, ``_fast``
@@ -462,7 +462,7 @@ The corners are those of the kit: slow 1.08 V and 125 C, typical 1.2 V and
 kit's fast SRAM view is at -55 C). The
 typical SPEF is the flow's extraction. The slow and fast SPEF scale every
 capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line, the spread at
-which sign-off times the corners; resistance is not scaled.
+which sign-off times the corners. Resistance is not scaled.
 
 The constraints are the sign-off modes written out flat by the timer, so
 ``kakamega_ifp_mbist.sdc`` no longer needs ``func.sdc`` beside it. They name
@@ -471,13 +471,13 @@ cells and pins inside the chip, so they belong to the netlist.
 Each timing model holds the arcs at the chip's ports only, written at its
 corner with its own SPEF under the layout flow's constraints, which leave
 ``test_mode`` free, so a model serves operation and scan shift. ``out_clk``
-is an output of ``clk`` in the model; define it as a clock divided by 2 on
-that pin, as the functional constraints do on the port. When you time a
-model:
+is an output of ``clk`` in the model, so you define it as a clock divided
+by 2 on that pin, as the functional constraints do on the port. When you
+time a model:
 
 * apply only the port constraints of the mode's SDC, and leave the
   supplies (``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``), which the model lists
-  as pins without arcs, unconnected;
+  as pins without arcs, unconnected,
 * give the output link's hold multicycle from the model's ``clk`` pin,
   which stands for the output registers there, as in
   ``set_multicycle_path -hold 1 -start -from [get_pins u_chip/clk] -to [get_ports {out_data[*] out_valid out_last}]``
