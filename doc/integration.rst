@@ -16,7 +16,7 @@ Pads
 ----
 
 Every pad is a cell of the kit's I/O library, 80 um wide and 180 um deep,
-with a 70 x 70 um bond pad. The die edge, the seal ring and the bond pads
+with a 70 x 70 um bond pad. The signal pads work at the 3.3 V I/O supply. The die edge, the seal ring and the bond pads
 take the outer 140 um, the pad cells the next 180 um. The bond pad
 positions are the pins of the abstract LEF.
 
@@ -260,8 +260,8 @@ each output at 10 pF or less.
      - rising ``clk``
      - sampled with 7 ns of setup and 0 ns of hold at the tester
 
-Against these budgets the Liberty models of run f14 leave this slack (ns),
-as ``make views-check`` reads them:
+Against these budgets the Liberty models written from run f14's database
+leave this slack (ns), as ``make views-check`` reads them:
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +291,12 @@ as ``make views-check`` reads them:
      - 32.340 / 7.491
      - 36.118 / 4.490
      - 38.101 / 3.020
+
+At the slow corner the input link would still meet setup with words
+settling 37.1 ns after an edge of ``in_clk``, and hold with words changing
+0.33 ns after it. The chip is therefore well inside this budget and inside
+the window given in the Kakamega-IFP interface description (section Link
+timing).
 
 The output registers load at the ``clk`` edge at which ``out_clk`` falls,
 one ``clk`` period before the ``out_clk`` edge that samples them, so the
@@ -406,9 +412,9 @@ To run the test:
    operation cycles plus a few cycles of pipeline, 86.8 us at 118 MHz.
 5. Wait for ``bist_pass`` or ``bist_fail`` to rise. It keeps its level
    until the next run or reset.
-6. Load the kernel and twiddles again and take new hot and cold views: the
-   run leaves them invalid, restarts the ring numbering and closes the open
-   sweep.
+6. Load the kernel and twiddles again and take new hot and cold views,
+   because the run leaves them invalid. It also restarts the ring numbering
+   and closes the open sweep.
 
 During the run the status packet shows ``BIST busy`` (bit 10 of word 6),
 ``READ_STATUS`` is still served, other configuration packets are ignored
