@@ -179,12 +179,22 @@ def check_gds(check):
 def check_layout(check, lefs, libs):
     lef = check.path(f"{TOP}.lef")
     netlist = check.path(f"{TOP}.v")
-    for view, path in (("LEF", lef), ("netlist", netlist)):
-        if not path.is_file():
-            check.record(view, False, "missing")
-    if not lef.is_file() or not netlist.is_file():
+    if not netlist.is_file():
+        check.record("netlist", False, "missing")
+        check.record("LEF", False, "missing" if not lef.is_file() else "no netlist to hold its pins to")
         return
     extra = f"""
+foreach bterm [$block getBTerms] {{
+  puts "read_views: netlist port [$bterm getName] [$bterm getIoType]"
+}}
+set unlinked 0
+foreach inst [$block getInsts] {{
+  if {{[$inst getMaster] == "NULL"}} {{ incr unlinked }}
+}}
+puts "read_views: netlist unlinked $unlinked"
+"""
+    if lef.is_file():
+        extra += f"""
 if {{[catch {{read_lef {lef}}} message]}} {{
   puts "read_views: ERROR abstract: $message"
   exit 1
@@ -199,41 +209,38 @@ puts "read_views: abstract [$master getType] [expr {{[$master getWidth] / double
 foreach mterm [$master getMTerms] {{
   puts "read_views: abstract pin [$mterm getName] [$mterm getSigType] [llength [$mterm getMPins]]"
 }}
-foreach bterm [$block getBTerms] {{
-  puts "read_views: netlist port [$bterm getName] [$bterm getIoType]"
-}}
-set unlinked 0
-foreach inst [$block getInsts] {{
-  if {{[$inst getMaster] == "NULL"}} {{ incr unlinked }}
-}}
-puts "read_views: netlist unlinked $unlinked"
 """
     status, text = check.run_tool("openroad", "layout", design_session(lefs, libs["typ"], check.views, extra))
     netlist_line = lines_with(text, r"^read_views: netlist \d+ instances")
-    if status != 0 or not netlist_line:
-        failed = "abstract" if "ERROR abstract" in text else "netlist"
-        check.record("LEF" if failed == "abstract" else "netlist", False, f"unreadable: {first_error(text)}")
-        if failed == "abstract":
-            check.record("netlist", bool(netlist_line), netlist_line[0][12:] if netlist_line else "not reached")
+    unlinked = lines_with(text, r"^read_views: netlist unlinked [1-9]")
+    if not netlist_line or not lines_with(text, r"^read_views: netlist unlinked"):
+        check.record("netlist", False, f"unreadable: {first_error(text)}")
+        check.record("LEF", False, "missing" if not lef.is_file() else "no netlist to hold its pins to")
         return
-    check.record("netlist", True, netlist_line[0].split("netlist ", 1)[1] + ", linked with the kit's LEF and Liberty")
+    if unlinked:
+        check.record("netlist", False, unlinked[0].replace("read_views: netlist unlinked", "instances without a master:"))
+    else:
+        check.record("netlist", True, netlist_line[0].split("netlist ", 1)[1] + ", linked with the kit's LEF and Liberty")
+    if not lef.is_file():
+        check.record("LEF", False, "missing")
+        return
+    if status != 0 or "ERROR abstract" in text:
+        check.record("LEF", False, f"unreadable: {first_error(text)}")
+        return
 
-    # Compare the abstract's pins with the netlist's ports
+    # Hold the abstract's pins to the netlist's ports
     size = lines_with(text, r"^read_views: abstract \w+ [\d.]+ x")
     pins = {line.split()[3]: line.split()[4] for line in lines_with(text, r"^read_views: abstract pin ")}
     ports = {line.split()[3] for line in lines_with(text, r"^read_views: netlist port ")}
     signals = {name for name, kind in pins.items() if kind == "SIGNAL"}
     supplies = sorted(name for name, kind in pins.items() if kind in ("POWER", "GROUND"))
     check.supplies = set(supplies)
-    unlinked = lines_with(text, r"^read_views: netlist unlinked [1-9]")
-    if not size or signals != ports or unlinked:
+    if not size or signals != ports:
         problems = []
         if signals - ports:
             problems.append(f"pins not in the netlist: {sorted(signals - ports)[:5]}")
         if ports - signals:
             problems.append(f"ports without a pin: {sorted(ports - signals)[:5]}")
-        if unlinked:
-            problems.append(unlinked[0][12:])
         if not size:
             problems.append("no size")
         check.record("LEF", False, "; ".join(problems))
