@@ -328,7 +328,7 @@ Scan test
    * - scan capture
      - 1
      - 0
-     - not a timed mode
+     - as in shift
 
 In operation, tie ``test_mode``, ``scan_en`` and ``scan_in`` low, as the
 functional timing assumes. With ``test_mode`` at 1, ``clk`` clocks
@@ -366,9 +366,9 @@ tests them.
 
 The flop order of each chain is in the netlist view. Run f14's final netlist
 shifts zeros, ones and random data through all four chains in the project's
-scan shift simulation (``make scan-shift``). Sign-off times shift alone.
-Capture is not a timed mode of its own, and no test patterns are part of
-the hand-off.
+scan shift simulation (``make scan-shift``). Run f14's sign-off held
+``scan_en`` at 1 in the shift mode, so it timed shift but not capture. No
+test patterns are part of the hand-off.
 
 Memory BIST
 -----------
