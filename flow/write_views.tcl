@@ -11,7 +11,7 @@ read_sdc $::env(RESULTS_DIR)/6_final.sdc
 
 # Write the extraction of this corner
 # The flow extracts once at nominal. The corner scales every capacitance through the *C_UNIT line, by
-# 1.12 at slow and 0.88 at fast, the spread at which sign-off times the corners; resistance is not scaled.
+# 1.12 at slow and 0.88 at fast, the spread at which sign-off times the corners. Resistance is not scaled.
 set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 set source [open $::env(RESULTS_DIR)/6_final.spef]
 set target [open $views/kakamega_ifp_$corner.spef w]

@@ -34,7 +34,7 @@ PORT_CHECKS = {
 PORT_CHECKS["mbist"] = PORT_CHECKS["func"]
 
 # The output registers sit inside the model, whose clk pin stands for them, so the output link's hold
-# multicycle of func.sdc is given from that pin; every arc to the output link starts there.
+# multicycle of func.sdc is given from that pin. Every arc to the output link starts there.
 MODEL_EXCEPTIONS = {
     "func": "set_multicycle_path -hold 1 -start -from [get_pins u_chip/clk] -to [get_ports {out_data[*] out_valid out_last}]",
 }
@@ -318,7 +318,7 @@ report_parasitic_annotation -report_unannotated
 
     # Sort the drivers without parasitics
     # Ports and pad pins have no wire between them, because each port lies on its pad, and the clock
-    # tree's dummy loads (clkload) drive nothing; any other driver without parasitics fails.
+    # tree's dummy loads (clkload) drive nothing. Any other driver without parasitics fails.
     classes = {"ports": 0, "pad pins": 0, "dummy loads": 0}
     others = []
     partial = None
@@ -434,7 +434,7 @@ puts "read_views: checks done"
             check.record(view, False, f"unreadable: {first_error(log)}")
             return
 
-        # Hold the model's pins to the netlist's ports; the supplies are pins without arcs there
+        # Hold the model's pins to the netlist's ports, leaving out the supplies, which are pins without arcs
         if pins is None:
             names = {line.split()[3] for line in lines_with(log, r"^read_views: model pin ")}
             pins = {name for name in names if not any(other.startswith(name + "[") for other in names)}
