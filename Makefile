@@ -37,11 +37,12 @@ early: place
 
 ci: model-test cases-check test mutants place guard check early
 
-# The IR feed points held to the final database, the whole sign-off on it, then the project's own
-# checks; all three always run. RECORD=1 writes the run's figures to runs/signoff.csv.
+# The IR feed points held to the final database, the whole sign-off on it, the project's own checks
+# and the read-back of the hand-off views; all four always run. RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: gds views
 	status=0; \
 	openroad -python -exit scripts/power_sources.py --odb $(RESULTS)/6_final.odb --check $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -f flow/flow.mk views-check || status=1; \
 	exit $$status
