@@ -7,7 +7,7 @@ module kakamega_ifp_tb;
   // the bench does not depend on the timescale that it is compiled with.
   localparam real    PS = 1ps;
   localparam longint WATCHDOG_MARGIN_PS = 1_000_000;
-  localparam longint MARCH_CYCLES = 5120;
+  localparam longint MARCH_CYCLES = 10240;
 
   // Pins. Every bench variable is given its start value where it is declared,
   // because gate simulation randomizes the ones that are not.
