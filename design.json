@@ -64,6 +64,7 @@
       "+test=bist_pass",
       "+test=bist_fail",
       "+test=bist_mid",
+      "+test=bist_bridge +bridge=u_ring",
       "+test=testmode"
     ]
   },

@@ -116,8 +116,9 @@ class Uniform:
 # stimulus builder
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, bridged=False):
         self.name = name
+        self.bridged = bridged
         self.rng = random.Random(seed)
         self.lines = []
         self.order = 0
@@ -145,7 +146,7 @@ class Case:
         return "\n".join(body) + "\n"
 
     def probe(self):
-        return model.Chip(model.Stimulus.parse(self.text()), arithmetic=False).run()
+        return model.Chip(model.Stimulus.parse(self.text()), arithmetic=False, bridged=self.bridged).run()
 
     # reset and clocks
 
@@ -279,7 +280,7 @@ class Case:
     def write(self, end_cycle, notes=()):
         end = clk_edge(end_cycle) - 1
         stim = self.text(end)
-        chip, lines = model.expect(stim, self.pins)
+        chip, lines = model.expect(stim, self.pins, bridged=self.bridged)
         expected = HEADER + "\n" + "".join(f"# {note}\n" for note in notes) + "\n".join(lines) + "\n"
         words = sum(1 for line in lines if line.startswith("p "))
         files = {self.name + ".stim": stim, self.name + ".exp": expected}
@@ -885,6 +886,21 @@ def bist_mid():
     return finish(case, notes)
 
 
+def bist_bridge():
+    # Run with +bridge=u_ring, with which the SRAM model shorts data bits 5 and 6 of the ring as a wired AND
+    case = Case("bist_bridge", 1111, bridged=True)
+    case.release(56000)
+    case.bist()
+    run = bist_run(case)
+    case.pin_check(int(run["start"][1]) + 100)
+    case.pin_check(int(run["end"][0]) - 30)
+    case.idle_until(int(run["end"][1]) + 50)
+    case.pin_check(case.now())
+    case.read_status()
+    return case.write(case.now() + 400, ["BIST of a ring SRAM whose data bits 5 and 6 are shorted fails; "
+                                         "only the stripe pass can see the short"])
+
+
 def testmode():
     # In test mode the domain resets come straight from rst_n, so the core leaves reset at once,
     # and clk clocks the link, so each word is captured at every clk edge of its valid window
@@ -925,6 +941,7 @@ CASE_LIST = {
     "bist_pass": bist_pass,
     "bist_fail": bist_fail,
     "bist_mid": bist_mid,
+    "bist_bridge": bist_bridge,
     "testmode": testmode,
 }
 

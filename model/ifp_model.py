@@ -302,9 +302,10 @@ class Grid:
 # model
 
 class Chip:
-    def __init__(self, stim, pins=(), arithmetic=True):
+    def __init__(self, stim, pins=(), arithmetic=True, bridged=False):
         self.stim = stim
         self.arithmetic = arithmetic
+        self.bridged = bridged
         self.clk = Grid(CLK_PERIOD, CLK_FIRST, stim.clk_runs)
         self.in_clk = Grid(IN_PERIOD, IN_FIRST, stim.in_runs)
         self.pin_requests = list(pins)
@@ -593,7 +594,9 @@ class Segment:
         start = delay(drain, MARCH_LEAD)
         end = delay(start, MARCH)
         self.chip.pin_changes.append((start, (0, 0), False))
-        self.chip.pin_changes.append((end, (0, 1) if inject else (1, 0), False))
+        # A short between adjacent bit lines of an SRAM reads back wrong in the stripe pass
+        failed = inject or self.chip.bridged
+        self.chip.pin_changes.append((end, (0, 1) if failed else (1, 0), False))
         self.bist = {"start": start, "end": end}
         self.bist_runs.append(self.bist)
         self.flag("busy", 0, when=end)
@@ -922,9 +925,9 @@ def figure(stim, chip):
     return (chip.cycle(edges[-1]) - chip.cycle(edges[0])) / (4 * (len(edges) - 1))
 
 
-def expect(text, pins=(), arithmetic=True):
+def expect(text, pins=(), arithmetic=True, bridged=False):
     stim = Stimulus.parse(text)
-    chip = Chip(stim, pins, arithmetic).run()
+    chip = Chip(stim, pins, arithmetic, bridged).run()
     lines = chip.expectation()
     value = figure(stim, chip)
     if value is not None:
