@@ -119,9 +119,26 @@ Bench runs
      - A start during a scene sweep's transform, configuration words during
        the run (``CONFIG_IGNORED``), then reload, new hot and cold views and
        resumed spectra word for word.
+   * - ``test=bist_bridge +bridge=u_ring``
+     - A run on a ring SRAM whose data bits 5 and 6 are shorted, which must
+       fail. Only the column-stripe pass puts opposite values on the two bits.
    * - ``test=testmode``
      - ``test_mode`` held through a reset release, where each domain reset
        comes straight from ``rst_n``, then normal operation.
+
+The 512x64 SRAMs are simulated with ``tb/sram_512x64_model.sv``, which the
+sign-off configuration names as the macro's model. It is the kit's
+behavioural array, and with ``+bridge=TEXT`` the instance whose path contains
+TEXT reads data bits 5 and 6 as their AND, like two bit lines shorted in a
+wired AND. Both netlists keep ``u_ring`` in the macro's instance name, so
+``+bridge=u_ring`` selects the same SRAM in gate simulation. Without the
+plusarg the model behaves as the kit's. A force from the testbench would
+reach inside the design, which the design check does not allow.
+
+Every BIST case checks that the pins are still low 30 cycles before the
+earliest end that the model allows, and that one pin is high after the
+latest. The first run after reset shows no start on the pins, so this check,
+and not the bench's count of ``MARCH_CYCLES``, catches a short first run.
 
 The test-mode reset of the link's read-pointer synchronizer is caught by
 ``test=testmode``, whose link words are captured by ``clk`` in test mode.
