@@ -166,11 +166,12 @@ whose test or run does not exist yet says so.
        (even bits take the element's value, odd bits its inverse), from an
        even-bit and an odd-bit pattern flop in a BIST register stage beside
        each macro.
-     - Bench run ``test=bist_bridge`` (a wired-AND of two adjacent data bits
-       of one macro, forced in the bench) expects ``bist_fail``; on the
-       one-pass RTL it failed (the bridge passed BIST). The passing BIST runs
-       on RTL and on the final netlist in the sign-off's ``bench`` and
-       ``gatesim``.
+     - Bench run ``test=bist_bridge`` expects ``bist_fail`` from an SRAM of
+       ``u_ring`` whose bench model reads data bits 5 and 6 as their AND (a
+       wired-AND bridge, in the bench's memory model, not in the design). On
+       the one-pass RTL the run failed, because the chip reported
+       ``bist_pass``. The BIST runs on RTL and on the final netlist are in the
+       sign-off's ``bench`` and ``gatesim``.
    * - R5
      - medium
      - With ``test_mode`` = 1 and ``scan_en`` = 0 (scan capture) the link_rx
