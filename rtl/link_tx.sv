@@ -24,6 +24,11 @@ module link_tx (
   logic         fifo_empty;
   logic         fifo_push;
   logic         fifo_pop;
+  logic [4:0]   fifo_count_next;
+
+  logic         input_valid;
+  logic [16:0]  input_word;
+  logic         input_ready;
 
   logic [111:0] status_entry [2];
   logic         status_write_sel;
@@ -50,14 +55,40 @@ module link_tx (
   logic         out_valid_q;
   logic         out_last_q;
 
+  // Register the calibrator's words beside the FIFO, so that the entry enables start from input_valid
+  // and not from the send state across the die. The ready flop counts a word as accepted whenever it is
+  // set, so the registered word always finds a free entry.
+  assign tx_ready = input_ready;
+
+  always_ff @(posedge clk) begin
+    input_word <= {tx_last, tx_data};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_ready <= 1'b1;
+    end else begin
+      input_valid <= tx_valid & input_ready;
+      input_ready <= (fifo_count_next + 5'(input_ready)) < 5'd16;
+    end
+  end
+
   // Word FIFO from the FFT engine
   assign fifo_empty = (fifo_count == 5'd0);
-  assign tx_ready   = ~fifo_count[4];
-  assign fifo_push  = tx_valid & tx_ready;
+  assign fifo_push  = input_valid;
+
+  always_comb begin
+    fifo_count_next = fifo_count;
+    if (fifo_push && !fifo_pop)
+      fifo_count_next = fifo_count + 5'd1;
+    else if (fifo_pop && !fifo_push)
+      fifo_count_next = fifo_count - 5'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo[fifo_write_ptr] <= {tx_last, tx_data};
+      fifo[fifo_write_ptr] <= input_word;
     end
   end
 
@@ -73,11 +104,7 @@ module link_tx (
       if (fifo_pop) begin
         fifo_read_ptr <= fifo_read_ptr + 4'd1;
       end
-      if (fifo_push && !fifo_pop) begin
-        fifo_count <= fifo_count + 5'd1;
-      end else if (fifo_pop && !fifo_push) begin
-        fifo_count <= fifo_count - 5'd1;
-      end
+      fifo_count <= fifo_count_next;
     end
   end
 
@@ -186,7 +213,13 @@ module link_tx (
   assign out_valid = out_valid_q;
   assign out_last  = out_last_q;
 
-  assign idle = fifo_empty & ~in_spectrum & ~in_status & (status_count == 2'd0)
+  assign idle = ~input_valid & fifo_empty & ~in_spectrum & ~in_status & (status_count == 2'd0)
               & ~stage_valid & ~out_valid_q;
+
+  // Check that the input register never meets a full FIFO
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(fifo_push && fifo_count == 5'd16 && !fifo_pop))
+        else $error("link_tx: word pushed into a full FIFO");
 
 endmodule
