@@ -138,6 +138,7 @@ module fringe_timer (
   logic [28:0] queue_data    [QUEUE_DEPTH];
 
   logic [4:0]  write_ptr;
+  logic [4:0]  filled_ptr;
   logic [4:0]  match_ptr;
   logic [4:0]  read_ptr;
   logic [15:0] read_select;
@@ -166,6 +167,12 @@ module fringe_timer (
   logic [15:0] after_tail_slots;
   logic [15:0] marker_writes;
   logic [15:0] crossing_writes;
+  logic [15:0] marker_writes_q;
+  logic [15:0] crossing_writes_q;
+  logic        marker_buffer_q;
+  logic        marker_taken_q;
+  logic        crossing_discard_q;
+  logic [15:0] crossing_time_q;
 
   assign free0           = ~busy[0] | (buf_release_valid & ~buf_release_id);
   assign free1           = ~busy[1] | (buf_release_valid & buf_release_id);
@@ -183,6 +190,25 @@ module fringe_timer (
   assign after_tail_slots = {tail_slots[14:0], tail_slots[15]};
   assign marker_writes    = {16{marker_push}} & tail_slots;
   assign crossing_writes  = {16{crossing_push}} & (marker_push ? after_tail_slots : tail_slots);
+
+  // Register the entry enables and the stamped fields, and write the entries one cycle later. Every
+  // enable then comes from a flop of its own entry, not from marker_stamped through the push decisions.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_writes_q   <= 16'd0;
+      crossing_writes_q <= 16'd0;
+    end else begin
+      marker_writes_q   <= marker_writes;
+      crossing_writes_q <= crossing_writes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    marker_buffer_q    <= take_buffer;
+    marker_taken_q     <= sweep_take;
+    crossing_discard_q <= ~crossing_member;
+    crossing_time_q    <= stamp_time;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,6 +336,7 @@ module fringe_timer (
   logic [14:0] since_prev;
   logic [14:0] span;
   logic        unmatched;
+  logic        written_unmatched;
   logic        needs_newer;
   logic        has_base;
   logic        match_close;
@@ -319,7 +346,9 @@ module fringe_timer (
   logic        match_discard;
   logic        match_finish;
 
-  assign unmatched   = (match_ptr != write_ptr);
+  // Load an entry only once it is written, but stop the free flow of instants as soon as it is pushed
+  assign unmatched         = (match_ptr != write_ptr);
+  assign written_unmatched = (match_ptr != filled_ptr);
   assign since_prev  = 15'(work_data - prev_time);
   assign span        = 15'(last_time - prev_time);
   assign needs_newer = ~last_valid | ~sum_negative(work_data, ~last_time, 1'b1);
@@ -387,7 +416,7 @@ module fringe_timer (
     end else begin
       unique case (match_state)
         MATCH_LOAD: begin
-          if (unmatched)
+          if (written_unmatched)
             match_state <= MATCH_DECIDE;
         end
         MATCH_DECIDE: begin
@@ -433,14 +462,14 @@ module fringe_timer (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (marker_writes[e]) begin
+      if (marker_writes_q[e]) begin
         queue_marker[e]  <= 1'b1;
-        queue_buffer[e]  <= take_buffer;
-        queue_data[e][0] <= sweep_take;
-      end else if (crossing_writes[e]) begin
+        queue_buffer[e]  <= marker_buffer_q;
+        queue_data[e][0] <= marker_taken_q;
+      end else if (crossing_writes_q[e]) begin
         queue_marker[e]     <= 1'b0;
-        queue_discard[e]    <= ~crossing_member;
-        queue_data[e][15:0] <= stamp_time;
+        queue_discard[e]    <= crossing_discard_q;
+        queue_data[e][15:0] <= crossing_time_q;
       end else if (match_slot == 4'(e)) begin
         if (match_in_sweep) begin
           queue_discard[e]   <= match_discard_bit;
@@ -530,15 +559,18 @@ module fringe_timer (
       read_ptr    <= 5'd0;
       read_select <= 16'd1;
       write_ptr   <= 5'd0;
+      filled_ptr  <= 5'd0;
       in_use      <= 5'd0;
       head_valid  <= 1'b0;
     end else if (flush_q) begin
       read_ptr    <= 5'd0;
       read_select <= 16'd1;
       write_ptr   <= 5'd0;
+      filled_ptr  <= 5'd0;
       in_use      <= 5'd0;
       head_valid  <= 1'b0;
     end else begin
+      filled_ptr <= write_ptr;
       read_ptr   <= advance ? read_ptr_next : read_ptr;
       if (advance)
         read_select <= {read_select[14:0], read_select[15]};
@@ -575,6 +607,8 @@ module fringe_timer (
               && below_limit_less_one == (in_use < 5'(CROSSING_LIMIT - 1)))
         else $error("fringe_timer: occupancy flags out of step with the occupancy");
       assert (read_select == 16'd1 << read_ptr[3:0]) else $error("fringe_timer: one-hot read select out of step with the read pointer");
+      assert (!(match_in_sweep && (marker_writes_q[match_slot] || crossing_writes_q[match_slot])))
+        else $error("fringe_timer: tail write into the entry being matched");
       assert (!(buf_release_valid && !busy[buf_release_id] && !flush && !flush_q)) else $error("fringe_timer: release of a buffer that holds no sweep");
     end
   end
