@@ -1,10 +1,19 @@
 # Clock tree settings
 
+# Trunk, H-tree, taps and clock gate copies are placed by flow/clock_trunk.tcl, which appends
+# the nets below the taps to CTS_ARGS as -clk_nets, so that the tree builder builds only the
+# local trees. Trunk buffers stand about CLOCK_TRUNK_STEP um apart.
+export PRE_CTS_TCL          = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_HTREE_LEVELS   = 2
+export CLOCK_TRUNK_STEP     = 500
+export CLOCK_GATE_MIN_SINKS = 40
+
 # The kit's fanout limit of 8 holds at every level, macro clock pins included. CTS_ARGS replaces the
-# separate CTS variables, so each limit is repeated there as a flag.
+# separate CTS variables, so each limit is repeated there as a flag. A buffer every 300 um keeps the
+# local trees two levels shallower than 100 um did.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_DISTANCE     = 300
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -macro_clustering_size 8 \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none

@@ -24,7 +24,8 @@ FLOORPLAN_INPUTS = $(wildcard $(PROJECT_DIR)/flow/floorplan/*.py) $(PROJECT_DIR)
   $(PROJECT_DIR)/flow/post_pdn.tcl
 PLACE_INPUTS     = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/output_column.tcl $(PROJECT_DIR)/flow/report_timing.tcl \
   $(PROJECT_DIR)/flow/place_repair.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl
-CTS_INPUTS       = $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl
+CTS_INPUTS       = $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl \
+                   $(PROJECT_DIR)/flow/clock_trunk.tcl $(PROJECT_DIR)/flow/clock_balance.tcl
 ROUTE_INPUTS     = $(PROJECT_DIR)/flow/route.mk $(PROJECT_DIR)/flow/grt_repair.tcl
 ECO_INPUTS       = $(PROJECT_DIR)/flow/eco.tcl
 FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk

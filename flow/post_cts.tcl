@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] rebuffer_chains.tcl]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# Pad the early clock branches
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Report the tree before repair
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
