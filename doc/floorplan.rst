@@ -200,10 +200,29 @@ unit at the slow corner.
 Clock tree
 ----------
 
-The tree starts at the ``clk`` pad. The kit's fanout limit of 8 holds at every
-level: register clusters have at most 8 sinks within 60 um, macro clusters at
-most 8 clock pins, and the trunk has a buffer every 100 um. These settings are
-in ``flow/cts.mk``. Because port budgets count from the clock arrival,
+The tree starts at the ``clk`` pad. ``flow/clock_trunk.tcl`` runs before the
+tree builder and places a trunk of ``sg13g2_buf_16`` from the pad to the middle
+of the core, about 500 um apart (``CLOCK_TRUNK_STEP``), and an H-tree of two
+levels (``CLOCK_HTREE_LEVELS``) from there to one tap at the middle of each
+quarter of the core. Every position is taken from the database: the core
+outline, the macro blockages, the pad pin and the sinks. Each tap drives a
+buffer for the ungated registers of its quarter, a buffer for each SRAM there,
+and a copy of each clock gate that has at least 40 of its registers there
+(``CLOCK_GATE_MIN_SINKS``). Smaller groups join the nearest larger one. The
+copies share the enable and test enable of the gate in the netlist, so the
+RTL keeps one gate for each enable. The tree builder then builds only the
+trees below these cells, from the ``-clk_nets`` list that the script appends
+to ``CTS_ARGS``. Register clusters have at most 8 sinks within 60 um, for the
+kit's fanout limit of 8, and the local trees have a buffer every 300 um.
+
+The tree builder balances each of those trees on its own. Once the constraints
+are read again, ``flow/clock_balance.tcl`` splits the few leaf nets whose
+clock pins see an edge slower than 0.1 ns at the slow corner, and puts
+``sg13g2_buf_4`` ahead of each early branch until the middle of every branch
+lies within half a buffer of the latest. These settings are in
+``flow/cts.mk``. You can see the arrivals of every branch with
+``scripts/clock_branches.tcl`` (``CLOCK_ODB``, and ``CLOCK_CORNER`` for the
+typical or fast corner). Because port budgets count from the clock arrival,
 ``flow/post_cts.tcl`` sets ``::clock_tree_built`` and sources the flow SDC
 again, which propagates the clocks and drops the ``out_clk`` latency estimate.
 It then repairs slew, capacitance and setup, removes rebuffer chains, repairs
