@@ -153,6 +153,10 @@ proc branch_window { sinks } {
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+# CLOCK_SRAM_ADVANCE (ns) aims the SRAM branches that much ahead of the others. Each padding
+# buffer less at an SRAM spares hold delay at its data inputs, whose hold time is about 0.37 ns
+# at the fast corner, and adds that much skew.
+set sram_advance [expr { [info exists ::env(CLOCK_SRAM_ADVANCE)] ? $::env(CLOCK_SRAM_ADVANCE) : 0 }]
 set stage 0.15
 set added 0
 set padding {}
@@ -179,11 +183,15 @@ for { set round 1 } { $round <= 8 } { incr round } {
 
   set count 0
   foreach head $heads middle $middles {
-    set buffers [expr { int(($target - $middle) / $stage + 0.5) }]
-    if { $round == 1 } {
-      set buffers [expr { int(($target - $middle) / (1.3 * $stage)) }]
-    }
     set iterm [lindex $head 0]
+    set aim $target
+    if { [string match clk_sram_* [[$iterm getInst] getName]] } {
+      set aim [expr { $target - $sram_advance }]
+    }
+    set buffers [expr { int(($aim - $middle) / $stage + 0.5) }]
+    if { $round == 1 } {
+      set buffers [expr { int(($aim - $middle) / (1.3 * $stage)) }]
+    }
     lassign [$iterm getAvgXY] found x y
     for { set index 0 } { $index < $buffers } { incr index } {
       set name clk_pad_[expr { $added + 1 }]

@@ -8,6 +8,9 @@ export CLOCK_HTREE_LEVELS   = 2
 export CLOCK_TRUNK_STEP     = 500
 export CLOCK_GATE_MIN_SINKS = 40
 
+# Branches are padded to a common middle after the tree, the SRAMs' included
+export CLOCK_SRAM_ADVANCE   = 0
+
 # The kit's fanout limit of 8 holds at every level, macro clock pins included. CTS_ARGS replaces the
 # separate CTS variables, so each limit is repeated there as a flag. A buffer every 300 um keeps the
 # local trees two levels shallower than 100 um did.

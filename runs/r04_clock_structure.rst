@@ -244,6 +244,46 @@ padding buffers in grey, with the SRAMs shaded. It is drawn by
    CLOCK_ODB=.../4_cts.odb CLOCK_IMAGE_DATA=clock_image.txt openroad -exit -no_init flow/clock_image.tcl
    $PYTHON_EXE flow/clock_image.py clock_image.txt runs/r04_clock_tree.png 400
 
+SRAMs ahead of the registers
+----------------------------
+
+``CLOCK_SRAM_ADVANCE`` aims the SRAM branches that much ahead of the middle of
+the others. It is 0 in the flow. Two further runs of the stage, in the flow
+variant ``sram_early`` with the same placement, show what an advance buys:
+
+.. code-block:: text
+
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/pd \
+     FLOW_VARIANT=sram_early NUM_CORES=4 OR_SEED=1 CLOCK_SRAM_ADVANCE=0.15 do-cts
+
+.. list-table::
+   :header-rows: 1
+
+   * - Advance
+     - SRAM clock pins
+     - Skew
+     - Hold cells (at SRAM inputs)
+     - Worst hold after repair
+   * - 0
+     - 2.686 to 2.813 ns
+     - 0.343 ns
+     - 959 (412)
+     - 0.137 ns
+   * - 0.15 ns
+     - 2.552 to 2.644 ns
+     - 0.393 ns
+     - 864 (357)
+     - 0.144 ns
+   * - 0.25 ns
+     - 2.430 to 2.557 ns
+     - 0.515 ns
+     - 807 (332)
+     - 0.146 ns
+
+Setup after repair was -2.765 ns in all three, and the insertion delay 2.945
+ns. An advance of 0.15 ns keeps the skew under 0.45 ns, which leaves 0.15 ns
+of the specification's 0.6 ns for routing.
+
 Before and after
 ----------------
 
@@ -291,11 +331,12 @@ Open and unchecked
 * The trunk and H-tree nets carry no non-default rule and no layer setting.
   The tree is still built with ``-apply_ndr none``, and the router chooses
   their layers. Placement parasitics give them the clock wire's resistance.
-* Hold cells rose from 897 to 959. The register paths need 547 against 829,
-  but the SRAM inputs need 412 against 68, because the SRAMs no longer run
-  2 ns ahead of the registers that feed them. On one such path, into
-  ``u_coef`` at ``A_DIN[21]``, the SRAM's hold time was 0.373 ns at the fast
-  corner.
+* Hold cells rose from 897 to 959 with the SRAMs balanced. The register
+  paths need 547 against 829, but the SRAM inputs need 412 against 68,
+  because the SRAMs no longer run 2 ns ahead of the registers that feed them.
+  On one such path, into ``u_coef`` at ``A_DIN[21]``, the SRAM's hold time was
+  0.373 ns at the fast corner. The SRAM advance above trades part of this for
+  skew.
 * The worst hold slack after repair is 0.137 ns, short of the 0.15 ns margin.
 * The clock gate copies have not been through sign-off's equivalence, scan
   or LVS checks.
