@@ -222,30 +222,47 @@ hung 1.4 ns from the pad with 13 to 14 levels below it, the SRAMs were clocked
 about 2 ns before the registers on a macro tree of their own, and the ungated
 registers alone spread over 0.8 ns on about 17 levels of buffers.
 
-The tree is therefore built in two parts. A trunk of large buffers runs from
-the pad to the middle of the core on the upper layers, where it splits into
-taps at equal delay, one group per band. Below the taps the tree builder
-clusters the registers (at most 8 sinks within 60 um, the kit's fanout limit
-of 8 at every level), each clock gate is driven from a tap near its registers
-so that none carries a deep subtree, and the SRAM clock pins hang on the
-register tree at the level whose arrival matches the registers', not on a
-macro tree of their own. The trunk is written in a script of its own ahead of
-the tree builder (``PRE_CTS_TCL``), from the positions of the core, the pad
-and the sinks.
+The tree starts at the ``clk`` pad. ``flow/clock_trunk.tcl`` runs before the
+tree builder and places a trunk of ``sg13g2_buf_16`` from the pad to the middle
+of the core, about 500 um apart (``CLOCK_TRUNK_STEP``), and an H-tree of two
+levels (``CLOCK_HTREE_LEVELS``) from there to one tap at the middle of each
+quarter of the core. Every position is taken from the database: the core
+outline, the macro blockages, the pad pin and the sinks. Each tap drives a
+buffer for the ungated registers of its quarter, a buffer for each SRAM there,
+and a copy of each clock gate that has at least 40 of its registers there
+(``CLOCK_GATE_MIN_SINKS``). Smaller groups join the nearest larger one. The
+copies share the enable and test enable of the gate in the netlist, so the
+RTL keeps one gate for each enable. The tree builder then builds only the
+trees below these cells, from the ``-clk_nets`` list that the script appends
+to ``CTS_ARGS``. Register clusters have at most 8 sinks within 60 um, for the
+kit's fanout limit of 8, and the local trees have a buffer every 300 um.
 
-The longest branch is budgeted at the slow corner as about 0.55 ns in the pad
-and its input buffer, about 1,000 um of trunk to the middle at about 0.12 ns
-a 250 um stage, 0.4 ns across the taps and 0.8 ns of local tree and gate, about
-2.7 ns against the 3.5 ns target.
+The tree builder balances each of those trees on its own. Once the constraints
+are read again, ``flow/clock_balance.tcl`` splits the few leaf nets whose
+clock pins see an edge slower than 0.1 ns at the slow corner, and puts
+``sg13g2_buf_4`` ahead of each early branch until the middle of every branch
+lies within half a buffer of the latest. These settings are in
+``flow/cts.mk``. You can see the arrivals of every branch with
+``scripts/clock_branches.tcl`` (``CLOCK_ODB``, and ``CLOCK_CORNER`` for the
+typical or fast corner). Because port budgets count from the clock arrival,
+``flow/post_cts.tcl`` sets ``::clock_tree_built`` and sources the flow SDC
+again, which propagates the clocks and drops the ``out_clk`` latency estimate.
+It then repairs slew, capacitance and setup, removes rebuffer chains, repairs
+hold with a 0.15 ns margin at the slow and fast corners, and legalizes. The
+hold margin covers the shift paths into scan inputs, which lost up to 0.1 ns
+between the tree and the routed database. Slew and capacitance are repaired
+to 20% and 40% below their limits, because the routed load on the SRAM
+outputs came out up to half above the placement estimate.
 
-``flow/post_cts.tcl`` then sets ``::clock_tree_built`` and sources the flow
-SDC again, because port budgets count from the clock arrival, which
-propagates the clocks and drops the ``out_clk`` latency estimate. It repairs
-slew, capacitance and setup, removes rebuffer chains, repairs hold with a
-0.15 ns margin at the slow and fast corners, and legalizes. Slew and
-capacitance are repaired to 20% and 40% below their limits, because the
-routed load on the SRAM outputs came out up to half above the placement
-estimate.
+On run f14's placement the structure gave 2.945 ns of insertion and 0.343 ns
+of skew at the slow corner with placement parasitics, against 4.396 ns and
+2.566 ns for run f14's own tree read the same way
+(``runs/r04_clock_structure.rst``). The longest branch runs about 2,160 um
+from the pad's pin to the middle of the core, Manhattan, and from there up to
+about 1,000 um to the farthest sink of a quarter, so the trunk and H-tree
+account for most of the insertion and the local trees are kept within a
+quarter of the core.
+
 
 The repair session holds both corners, and there the forwarded ``out_clk``
 mixes them. You should judge the link ports with ``flow/report_links.tcl``,
