@@ -28,10 +28,10 @@ live in ``flow/sdc``.
      - 0
      - 0
    * - ``shift.sdc``
-     - sign-off, scan shift
+     - sign-off, scan shift and capture
      - 50 ns
      - 1
-     - 1
+     - free
    * - ``kakamega_ifp.sdc``
      - the layout flow
      - 8.474 ns
@@ -168,6 +168,9 @@ The table gives the reason once more and what covers it.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
      - sign-off modes
      - Each mode holds the scan controls at the values that define it.
+       The shift mode leaves ``scan_en`` free with its port budget, so that
+       capture at the shift clock is timed too: there the link_rx flops run
+       on ``clk``, and their paths into the core are same-clock paths.
      - The scan shift simulation and the testbench runs
    * - ``set_case_analysis 0`` on ``scan_in``
      - ``func``, ``mbist``
