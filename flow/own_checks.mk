@@ -5,6 +5,8 @@ OWN_VARIANT ?= base
 OWN_RESULTS ?= $(OWN_ROOT)/build/pd/results/ihp-sg13g2/kakamega_ifp/$(OWN_VARIANT)
 OWN_OUT     ?= $(OWN_ROOT)/build/own_checks
 OWN_THREADS ?= 3
+OWN_RUN     ?=
+OWN_MAPS    ?= $(OWN_ROOT)/runs
 
 # The final database by default; CLOCK_ODB may name 4_cts.odb or 5_route.odb before it exists
 FINAL_ODB   ?= $(OWN_RESULTS)/6_final.odb
@@ -36,10 +38,14 @@ clock-tree:
 	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) \
 	  openroad -exit -no_init -threads $(OWN_THREADS) $(OWN_ROOT)/scripts/clock_tree.tcl
 
-# Static drop at the clock cells and fringe timestamp flops, from the sign-off IR run; the maps go to runs/
+# Static drop at the clock cells and fringe timestamp flops, from the sign-off IR run, then the drop
+# map of each rail to OWN_MAPS, drawn also when the check fails; OWN_RUN names the run in the titles
 ir-clock:
-	openroad -python -exit $(OWN_ROOT)/scripts/ir_clock.py --odb $(FINAL_ODB) --ir $(SIGNOFF_OUT)/ir \
-	  --maps $(OWN_ROOT)/runs
+	status=0; \
+	openroad -python -exit $(OWN_ROOT)/scripts/ir_clock.py --odb $(FINAL_ODB) --ir $(SIGNOFF_OUT)/ir || status=1; \
+	openroad -python -exit $(OWN_ROOT)/scripts/ir_map.py --odb $(FINAL_ODB) --ir $(SIGNOFF_OUT)/ir \
+	  --out $(OWN_MAPS) --work $(OWN_OUT)/ir_map $(if $(OWN_RUN),--run $(OWN_RUN)) || status=1; \
+	exit $$status
 
 # Setup and hold of the link capture paths in the shift mode with scan_en low, slow and fast corners
 link-capture:

@@ -5,9 +5,7 @@ import csv
 import math
 import os
 import re
-import struct
 import sys
-import zlib
 from pathlib import Path
 
 from openroad import Design, Tech
@@ -23,7 +21,7 @@ TIMESTAMP = re.compile(r"^u_core[./]u_fringe_timer[./]"
 
 
 def fail(message):
-    print(f"ir_clock: FAIL, {message}")
+    print(f"{Path(sys.argv[0]).stem}: FAIL, {message}")
     sys.exit(1)
 
 
@@ -66,7 +64,7 @@ def timestamp_flops(block):
 
 
 def read_voltages(path):
-    """Worst voltage of each instance, and every row's place and voltage for the map."""
+    """Worst voltage of each instance, and every row's place, voltage and instance for the map."""
     worst = {}
     points = []
     with open(path) as stream:
@@ -83,7 +81,7 @@ def read_voltages(path):
             if not math.isfinite(volts):
                 fail(f"{path} line {number} has no voltage: {row['Voltage']}")
             name = clean(row["Instance"] or "")
-            points.append((x, y, volts))
+            points.append((x, y, volts, name))
             if name:
                 worst.setdefault(name, []).append(volts)
     if not points:
@@ -91,72 +89,29 @@ def read_voltages(path):
     return worst, points
 
 
-def write_png(path, width, height, pixels, note):
-    """RGB picture, rows top down, with a text chunk naming its generator."""
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-    rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
-                           + chunk(b"tEXt", b"Software\x00" + note.encode())
-                           + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
+def read_supply():
+    """Nominal supply of the typical library, the power run's corner."""
+    if not TYPICAL.exists():
+        fail(f"cannot read {TYPICAL}")
+    match = re.search(r'\bnom_voltage\s*:\s*"?([\d.]+)', TYPICAL.read_text(errors="replace")[:20000])
+    if not match:
+        fail(f"no nom_voltage in {TYPICAL}")
+    return float(match.group(1))
 
 
-def colour(share):
-    """Dark blue at no drop through green and yellow to red at the top of the scale."""
-    stops = [(0.0, (20, 30, 110)), (0.35, (30, 150, 200)), (0.6, (90, 190, 80)), (0.8, (240, 210, 40)),
-             (1.0, (200, 30, 30))]
-    share = min(max(share, 0.0), 1.0)
-    for (low, first), (high, second) in zip(stops, stops[1:]):
-        if share <= high:
-            part = (share - low) / (high - low)
-            return [round(a + (b - a) * part) for a, b in zip(first, second)]
-    return list(stops[-1][1])
-
-
-def draw_map(path, block, points, drop_of, top, marks):
-    """Worst drop in each pixel of the core, with the judged cells as white dots."""
-    dbu = block.getDbUnitsPerMicron()
-    core = block.getCoreArea()
-    x0, y0 = core.xMin() / dbu, core.yMin() / dbu
-    span_x, span_y = core.dx() / dbu, core.dy() / dbu
-    width = 160
-    height = max(1, round(width * span_y / span_x))
-    grid = [None] * (width * height)
-    for x, y, volts in points:
-        column = int((x - x0) / span_x * width)
-        row = height - 1 - int((y - y0) / span_y * height)
-        if 0 <= column < width and 0 <= row < height:
-            value = drop_of(volts)
-            index = row * width + column
-            grid[index] = value if grid[index] is None else max(grid[index], value)
-    pixels = []
-    for value in grid:
-        pixels += [235, 235, 235] if value is None else colour(value / top)
-    for x, y in marks:
-        column = int((x - x0) / span_x * width)
-        row = height - 1 - int((y - y0) / span_y * height)
-        if 0 <= column < width and 0 <= row < height:
-            pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = [255, 255, 255]
-    write_png(path, width, height, pixels, f"scripts/ir_clock.py, static drop, full scale {top:.2f}%")
-    print(f"ir_clock: map {path} ({width} x {height}, full scale {top:.2f}% of the supply)")
+def rail_file(name):
+    return re.sub(r"[^\w.!-]", "_", name) + ".voltage.csv"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--ir", required=True, help="folder of the sign-off IR run's NET.voltage.csv files")
-    parser.add_argument("--maps", help="folder for the IR maps")
     parser.add_argument("--limit", type=float, default=LIMIT, help=f"percent of the supply at {SCALE} times the power")
     args = parser.parse_args()
 
     # Read the supply of the power run's corner
-    if not TYPICAL.exists():
-        fail(f"cannot read {TYPICAL}")
-    match = re.search(r'\bnom_voltage\s*:\s*"?([\d.]+)', TYPICAL.read_text(errors="replace")[:20000])
-    if not match:
-        fail(f"no nom_voltage in {TYPICAL}")
-    supply = float(match.group(1))
+    supply = read_supply()
 
     # Find the judged cells in the database
     if not Path(args.odb).is_file():
@@ -185,8 +140,8 @@ def main():
                     fail(f"{inst.getName()} has its {iterm.getMTerm().getName()} pin on no net")
                 nets[iterm.getNet().getName()] = iterm.getSigType()
     files = sorted(Path(args.ir).glob("*.voltage.csv"))
-    found = {re.sub(r"\.voltage\.csv$", "", path.name): path for path in files}
-    missing = [name for name in nets if re.sub(r"[^\w.!-]", "_", name) not in found]
+    found = {path.name: path for path in files}
+    missing = [name for name in nets if rail_file(name) not in found]
     if not files or missing or set(nets.values()) != {"POWER", "GROUND"}:
         fail(f"no voltage file in {args.ir} for {missing or list(nets)}")
     judged = {**{name: "clock" for name in clocks}, **{name: "timestamp" for name in stamps}}
@@ -196,7 +151,7 @@ def main():
     misses = 0
     figures = {}
     for name, kind in nets.items():
-        path = found[re.sub(r"[^\w.!-]", "_", name)]
+        path = found[rail_file(name)]
         voltages, points = read_voltages(path)
 
         def drop_of(volts, kind=kind):
@@ -216,18 +171,9 @@ def main():
                   f"at {cell}, {len(over)} over the limit: {'MISS' if over else 'ok'}")
 
         # Give the rail's worst for the record, which sign-off judges
-        rail = max(drop_of(volts) for _, _, volts in points)
+        rail = max(drop_of(volts) for _, _, volts, _ in points)
         print(f"ir_clock: {name} rail worst {rail:.3f}% ({rail * SCALE:.3f}% at {SCALE} times, "
               f"specification {RAIL_LIMIT}%), not judged here")
-
-        # Draw the map
-        if args.maps:
-            Path(args.maps).mkdir(parents=True, exist_ok=True)
-            dbu = block.getDbUnitsPerMicron()
-            marks = [((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / dbu,
-                      (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / dbu) for inst in clocks.values()]
-            picture = Path(args.maps) / ("ir_" + re.sub(r"[^\w.!-]", "_", name) + ".png")
-            draw_map(picture, block, points, drop_of, max(rail, limit), marks)
 
     worst = max(figures.values())
     verdict = "FAIL" if misses else "PASS"
