@@ -38,7 +38,7 @@ run exist (``make own-checks`` stops at the first miss).
      - ``6_final.odb``
      - 53% within 2 points
    * - Static IR drop at clock cells and fringe timestamp flops
-     - ``scripts/ir_clock.py``
+     - ``scripts/ir_clock.py`` (maps by ``scripts/ir_map.py``)
      - ``ir-clock``
      - ``6_final.odb``, ``build/signoff/full/ir``
      - 1.5% of the supply at 1.25 times the workload's power
@@ -93,9 +93,32 @@ dummy loads) and the fringe timestamp flops of ``u_core.u_fringe_timer``
 rail from the sign-off IR run and judges the worst drop of every one of them
 against 1.5% / 1.25 = 1.2% of the typical supply, because the sign-off run is
 at the workload's power and the static drop scales with the current. It prints
-each rail's worst drop for the record (sign-off judges that one) and writes a
-map of each rail, the worst drop in every pixel of the core with the clock
-cells as white dots, as ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``.
+each rail's worst drop for the record (sign-off judges that one).
+
+The same make target then runs ``ir_map.py``, which draws the drop map of each
+rail for chip integration as ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``, also
+when the check fails. A map shows the die with every pad, the VDD and VSS pads
+and the ``clk`` pad named, the rail's core ring, the SRAMs and the clock trunk
+(the ``clk_trunk_*``, ``clk_h*``, ``clk_node_*``, ``clk_tap_*`` and
+``clk_sram_*`` cells, joined pin to pin through the balancing buffers) over the
+worst drop in each 3-pixel bin inside the ring. On a database without the trunk
+the clock root buffers are drawn instead, the buffers and inverters of the
+first ten levels below the ``clk`` pad, and the map says so. The colour scale
+is given in mV and in percent of the supply and ends at the specification's
+rail limit at the workload's power (2% / 1.25 = 1.6%), or at the worst drop if
+that is higher, so the two maps of a run normally share it. The title gives the
+worst drop with its place and instance, the total power of the sign-off IR
+run, and the worst at 1.25 times that power.
+
+Set ``OWN_RUN`` to name the run in the titles and ``OWN_MAPS`` to write the
+maps somewhere other than ``runs/``. The script writes an ImageMagick drawing
+(``build/own_checks/ir_map/ir_VDD.mvg``) and renders it with ``magick``.
+ImageMagick's internal SVG renderer, which it falls back on without
+rsvg-convert or Inkscape, left out strokes and rotated text when tried, so the
+drawing is written in ImageMagick's own MVG form. The script fails when ``magick``
+is missing or reports anything, when the IR folder lacks a rail's voltage file
+or log, and when the database has no VDD or VSS pad or no core ring. It removes
+the old map before rendering, so a failed run leaves no stale map behind.
 
 Results so far
 --------------
@@ -222,6 +245,14 @@ raised to 5% it passed on the same trial:
    ir_clock: FAIL, no voltage file in ir_vss for ['VSS']
    ir_clock: PASS, worst drop at a clock cell or timestamp flop 3.235% (4.043% at 1.25 times, limit 5.0%), 0 cells over
 
+The map script failed without ``magick`` on the PATH and on a copy of the
+IR folder without the sign-off logs:
+
+.. code-block:: text
+
+   ir_map: FAIL, ImageMagick (magick) is not on the PATH, no map drawn
+   ir_map: FAIL, cannot read ir_nolog/VDD.log
+
 The first version of the IR script read ``-nan`` as a number, because Python
 parses it, and asked for voltage files of the I/O rails, which sign-off does
 not analyse. It now rejects any voltage that is not finite and reads the rails
@@ -236,4 +267,5 @@ the built clock tree or the sign-off IR run, and each stands in
 and the reset bypass, not their timing, since its models have no delay. The
 clock figures are from the late arrivals with the 5% derate of ``func.sdc``,
 and the skew leaves the early-late difference to sign-off timing. The IR
-maps will be written to ``runs/`` by the first run on the sign-off IR folder.
+maps in ``runs/`` are still the small unlabelled ones of run f14 until the next
+``make ir-clock`` redraws them.
