@@ -607,13 +607,14 @@ def sweeps():
     case.write_reg(1, SCENE)
     notes.append(f"sweep edge at cycle {empty} opens a hot sweep with no crossing")
 
-    # scene view of 200 crossings: points 200 to 511 read as zero
+    # scene view of 202 crossings: points 202 to 511 read as zero
+    # The count moves the next two sweep markers into queue entries 8 and 9, which no other run writes a marker into.
     edge = next_edge(case, empty + 400, resync=False)
-    end = run_view(case, scene, 200, edge, SCENE)
+    end = run_view(case, scene, 202, edge, SCENE)
     close = next_edge(case, end + 10, resync=False)
     case.sweep_edge(close)
     case.samples_until(close + 300)
-    notes.append("scene view of 200 crossings")
+    notes.append("scene view of 202 crossings")
 
     # a second drop, after buffer 1 was the last buffer released while buffer 0 still holds a sweep
     zero = next_edge(case, quiet_after(case.probe()) + 100, resync=False)
