@@ -95,10 +95,11 @@ Bench runs
        (``CROSSINGS_DROPPED``), and sweep edges exactly 3 cycles before and
        after a fringe edge.
    * - ``test=sweeps``
-     - Sweeps of 560, 90, 200 and 60 crossings, an empty sweep, zero fill
+     - Sweeps of 560, 90, 202 and 60 crossings, an empty sweep, zero fill
        above the crossing count, and two sweeps that find both buffers in use
        (``SWEEPS_DROPPED``), one of them after buffer 1 was the last one
-       released.
+       released. The 202 crossings put the next two sweep markers into
+       entries 8 and 9 of the crossing queue, which no other run reaches.
    * - ``test=resets``
      - A reset pulse in mid-traffic; the ``in_clk`` domain alone in reset
        (``in_clk`` stopped across the pulse); the ``clk`` domain alone in reset
@@ -152,29 +153,49 @@ a run starts (both go low) or ends (exactly one rises).
 Results
 -------
 
-The RTL is frozen at commit ``88db3ef``. From there on CI runs coverage and
-mutants on every landing, and an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit ``88db3ef``, and CI runs coverage and mutants
+on every landing. An RTL change needs a reason from a report, a review or a
+failing test. The RTL has changed since the freeze for these reasons:
 
-The figures below come from ``signoff run --only lock,design,bench`` and
-``--only mutants,coverage`` on the RTL at commit ``88db3ef``, the RTL freeze.
+* Memory BIST runs March C- twice, the second time with a column-stripe
+  background, from an even-bit and an odd-bit pattern flop in a BIST
+  register stage beside each macro (design review, row R4).
+* ``link_tx`` registers the calibrator's words beside its output FIFO, and
+  the fringe timer writes a stamped entry into its queue one cycle after the
+  push. Sign-off of run f14 had reported setup misses at the slow corner
+  into the FIFO entries and into the queue entries.
+
+The current figures come from ``make test`` and ``make mutants`` at commit
+``39638c2``, whose RTL is that of commit ``78f9d99``. Those at the freeze
+come from the same checks at commit ``88db3ef``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
-   * - Bench, 11 runs
-     - all pass, 19 s together; ``cycles_per_point`` 12.0 against the goal of
-       12.0
+     - At ``88db3ef``
+     - At ``39638c2``
+     - Required
+   * - Bench
+     - 11 runs pass, ``cycles_per_point`` 12.0
+     - 12 runs pass in 11.2 s of simulation, ``cycles_per_point`` 12.0
+     - every run passes, goal 12.0
    * - Line coverage
-     - 99.4% (90% required)
+     - 99.4%
+     - 99.4% (1,619 of 1,628 lines)
+     - 90%
    * - Branch coverage
-     - 98.5% (90% required)
+     - 98.5%
+     - 98.6% (684 of 694 branches)
+     - 90%
    * - Mutants, all modules
-     - 27 of 30 caught, 90% (85% required)
+     - 27 of 30 caught, 90%
+     - 26 of 30 caught, 86.7%
+     - 85%
    * - Mutants, control logic
-     - 17 of 20 caught, 85% (70% required)
+     - 17 of 20 caught, 85%
+     - 15 of 20 caught, 75%
+     - 70%
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -206,6 +227,25 @@ Each survivor is listed with the reason no run catches it yet.
        running clock.
    * - ``cfg_regs``: saturation of ``LINK_ERRORS`` stuck off
      - It needs 65,535 link errors, beyond the run time of the bench.
+   * - ``mbist``: the controller's clock gate enable stuck at 1
+     - The gate closes only in the idle state with no start, after the edge
+       that left the done state has cleared ``done`` and the operation
+       outputs. In those cycles every flop of the controller would be loaded
+       with the value it holds, so the extra edges change no output and no
+       run can show them.
+   * - ``link_tx``: ``input_ready`` without reset
+     - The flop is loaded on every edge, and with the FIFO empty in reset it
+       is set one cycle into any reset with a running clock. With ``clk``
+       stopped through a reset it can read low only until the first edge
+       after release, when the calibrator has no word to offer. No run can
+       show it.
+   * - ``fringe_timer``: the write of a marker into queue entry 8 also loads
+       the entry's phase field
+     - The phase of an entry is read only when the resampler takes a
+       crossing, and a crossing reaches the head only after the end of its
+       division has written its phase. A marker's phase field is never read,
+       so no run can show it. ``test=sweeps`` writes a marker into entry 8,
+       so the mutant is active there.
 
 Review cases
 ------------
