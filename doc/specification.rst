@@ -579,7 +579,12 @@ the goal is 12.0.
 Size
 ----
 
-The RTL is frozen at commit ``88db3ef``.
+The RTL was frozen at commit ``88db3ef``. Since then it has changed in three
+places, each for a reason on record: the memory BIST runs a second March pass
+with a column-stripe background from a register stage beside each SRAM
+(design review row R4), ``link_tx`` registers the calibrator's words beside
+its output FIFO, and the fringe timer writes its queue one cycle after the
+push (both for the setup misses of run f14).
 
 The first synthesis gave 55,742 cells with buffers, ties, pads and macros
 set aside, against the 31,000 planned, with ``LANES`` = 4. Two lanes would
