@@ -61,7 +61,6 @@ export MAX_ROUTING_LAYER = TopMetal1
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
-export SETUP_SLACK_MARGIN     = 0.0
 export HOLD_SLACK_MARGIN      = 0.15
 # Routed loads exceed the placement estimate by up to half on the SRAM outputs, so repair_design
 # works to a margin below the limits

@@ -24,3 +24,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SI
 # Repair after the constraints are read again with propagated clocks
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+# Setup is repaired after the tree to this margin in ns. On run rtl2's placement the worst slack
+# went from -0.05 ns after placement to -0.91 ns on the global routes with the fitted layer RC, and
+# the repair there may only resize (flow/grt_repair.tcl), so the datapaths take the margin here.
+# Only this stage reads it: the floorplan removes ABC's buffers instead of repairing, and placement
+# has its own margin.
+export SETUP_SLACK_MARGIN     = 0.3

@@ -68,7 +68,10 @@ if { [info exists ::env(GRT_SETUP_MARGIN)] && $::env(GRT_SETUP_MARGIN) ne "" } {
   report_worst_slack -max -digits 3
   report_tns -digits 3
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -verbose
+  # Size only: buffering here strings rebuffer chains (30 cells and 4 ns on one butterfly path in a
+  # trial), and removing them during an incremental global route crashes the router
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning \
+    -skip_buffering -verbose
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_setup.rpt
   set setup_added 0

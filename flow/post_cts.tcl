@@ -15,7 +15,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair setup without the chains left by placement. Removing a chain can leave a long net with
-# no buffer, so slew and fanout are repaired after each removal.
+# no buffer, so slew and fanout are repaired after each removal. The margin (SETUP_SLACK_MARGIN)
+# covers what the global routes take from the datapaths, because the repair on the global routes
+# cannot buffer: it strings rebuffer chains there, and removing them crashes the router. The link
+# outputs are left out, as on the global routes, since with both corners loaded they show a
+# phantom miss of about 3 ns.
+set link_outputs [get_ports {out_data* out_valid out_last}]
+set_false_path -setup -to $link_outputs
 remove_rebuffer_chains
 estimate_parasitics -placement
 repair_design_helper
@@ -25,6 +31,7 @@ if { [remove_rebuffer_chains] > 0 } {
   repair_design_helper
   repair_timing_helper -setup -skip_buffering
 }
+unset_path_exceptions -setup -to $link_outputs
 
 # Repair hold with HOLD_SLACK_MARGIN at both corners
 set hold_before [llength [get_cells -quiet hold*]]
