@@ -62,7 +62,12 @@ repair, the clock tree, hold cells and the repairs on the global routes gave
 in run f14 (0.989 mm2 at synthesis, 1.245 mm2 routed). With the macros at
 1.042 mm2, the frozen netlist needs a core of (1.042 + 1.246) / (0.53 x 2090.34)
 = 2065.92 um (4304 sites) and a die of 2826 x 2852 um, 8.06 mm2, inside the
-specification's outline of 8.12 mm2.
+specification's outline of 8.12 mm2. The RTL as it stands, with its link and
+fringe timer registers and the per-macro BIST stages, gives a core of
+2083.68 um and a die of 2844 x 2852 um (8.11 mm2). The generator never makes
+the die larger than the outline: the widest core it gives is 2086.56 um, so
+that a netlist more than about 1.9% larger than the frozen one lands above 53%
+instead of outside the outline.
 
 A core this wide is also nearly square. Its middle is about 1,030 um from the
 west and east supply pads and from the clock pad's corner, where a core of the
@@ -72,7 +77,7 @@ um (8.12 mm2), with no room for any growth of the netlist.
 
 The core width beyond the two 512x64 SRAMs (784.48 um each) and the 35 um side
 columns goes to the middle channel, which is 426.96 um wide for the frozen
-netlist. The channel holds logic between the bands, the clock trunk and the
+netlist and 444.72 um for the RTL as it stands. The channel holds logic between the bands, the clock trunk and the
 buses that cross from the west macro column to the east one.
 
 Macro bands
@@ -165,9 +170,12 @@ pads.
 The TopMetal1 pitch is the distance from the west column to the middle channel
 divided into whole steps near 75.6 um. Rows in the columns and channels lie
 between macros and have no other feed, so each gets one strap pair. A pair
-costs 4 of the 17 TopMetal1 tracks of the channel between the halos and leaves
-Metal2 and Metal4 whole for the twiddle and interferogram buses and the clock
-trunk.
+takes 4 to 5 TopMetal1 signal tracks, and the middle channel holds five pairs.
+Every strap pair also drops via stacks to the Metal1 rails, and each stack
+blocks a few Metal2 to Metal5 tracks where it stands, so the straps cost the
+lower layers some tracks too; the global router's layer reserves above cover
+them. The twiddle and interferogram buses and the local clock trees route on
+Metal2 to Metal5.
 
 Sign-off feeds the grid for its IR run only at the supply pads. Each feed point
 is the middle of a pad's strap where it overlaps the pad cell.
@@ -247,7 +255,8 @@ lies within half a buffer of the latest. These settings are in
 typical or fast corner). Because port budgets count from the clock arrival,
 ``flow/post_cts.tcl`` sets ``::clock_tree_built`` and sources the flow SDC
 again, which propagates the clocks and drops the ``out_clk`` latency estimate.
-It then repairs slew, capacitance and setup, removes rebuffer chains, repairs
+It then repairs slew, capacitance and setup, the setup to 0.3 ns of margin
+(``SETUP_SLACK_MARGIN`` in ``flow/cts.mk``), removes rebuffer chains, repairs
 hold with a 0.15 ns margin at the slow and fast corners, and legalizes. The
 hold margin covers the shift paths into scan inputs, which lost up to 0.1 ns
 between the tree and the routed database. Slew and capacitance are repaired
@@ -276,7 +285,7 @@ Global routing keeps the layer reserves above and repairs antennas, and then
 ``flow/grt_repair.tcl`` repairs the global routes at the start of the
 detailed-route step, in three steps: slew and capacitance, to margins of 20%
 on capacitance and 10% on slew (``GRT_CAP_MARGIN``, ``GRT_SLEW_MARGIN``);
-setup at the slow corner to 0.3 ns (``GRT_SETUP_MARGIN``); and hold at both
+setup at the slow corner to 0.3 ns (``GRT_SETUP_MARGIN``), by resizing only; and hold at both
 corners to 0.08 ns (``GRT_HOLD_MARGIN``). As the last hook of global routing
 the first step stopped with EST-0104 (inconsistent parasitics state). The
 setup step leaves the link outputs out, since with both corners in one
@@ -302,6 +311,16 @@ the east macro stack on Metal4, which the SRAM abstract leaves about half open
 between its upright supply pins; a region adjustment that took Metal4 over the
 SRAMs away from global routing changed nothing in the routes.
 
+With the fitted layer RC the global routes read the datapaths as sign-off
+does, and there the setup step's buffering turned harmful. On a trial of the
+new floorplan with run f14's netlist, the global routes read -1.033 ns before
+the step; with buffering the step strung a chain of 30 rebuffer cells on one
+butterfly path and ended at -1.198 ns, and without buffering at -0.796 ns.
+Removing such chains by ``remove_buffers`` inside an incremental global route
+stopped the router in ``GlobalRouter::removeNet`` twice. The step therefore
+only resizes, and the repair after the tree takes the margin that the global
+routes use up (``runs/t15_grt_repair_trials.rst``).
+
 The estimates on the global routes use the platform's table of wire
 resistance and capacitance per layer, which gives Metal5 0.086 fF/um and
 TopMetal1 nothing. Fitted to sign-off's extraction of run f14's layout
@@ -311,7 +330,12 @@ TopMetal1 reads at about half its load or less. The worst path left in run
 f14 is of that kind: from the calibrator's ``send_state`` to the output
 FIFO, a nand3_1 drives a net of 780 um, 323 um of it on Metal5, which the
 global-route estimate read as 109 fF and sign-off extracted as 188 fF (2.3 ns
-through the gate). The flow does not correct the table yet.
+through the gate). ``flow/layer_rc.tcl`` therefore sets the fitted capacitance
+per layer and corner (``LAYER_PARASITICS_FILE``) in every stage from the
+floorplan on, and ``flow/place_repair.tcl`` sets it again after detailed
+placement, which reads the platform's table back; TopMetal1 gets the kit's
+sheet resistance. The repair and timing reports, ``flow/cts_trial.tcl`` and
+``scripts/clock_tree.tcl`` read the same file.
 
 Detailed routing repairs antennas again. Rows are then filled with ``sg13g2_fill_*`` cells only, because decap cells break the
 Metal1 spacing rule M1.b. The GDS is streamed from the final database, and the
@@ -338,24 +362,26 @@ The settings are in ``flow/route.mk``.
 ECO
 ---
 
-``flow/eco.tcl`` (``make -f flow/flow.mk eco``) is meant to repair the routed
-database: it extracts it with the platform's rules, repairs slew, sizes cells
-on paths that miss setup at the slow corner by more than 0.05 ns
-(``ECO_SETUP_MARGIN``), repairs hold to 0.1 ns at both corners
-(``ECO_HOLD_MARGIN``), legalizes the new and resized cells with every other
-cell locked, and routes their nets again. It is not in the chain to the GDS
-yet, because its routing does not work. In run f11 it added 245 hold buffers
-and 8 slew buffers, but the router first stopped on wires it could not read
-back at the pad and SRAM pins (DRT-1010, non-orthogonal wire), and once those
-2,488 nets were routed again as well it started from 462,106 faults and was
-stopped. The incremental global route now starts before the repairs, so that
-it follows every net they change. On the routed database of a trial that
-routed run f11's tree database with the slew repair of
-``flow/grt_repair.tcl`` (four threads, no router fault) the stage added or resized 246 cells and routed 2,485
-nets again, and the router's first pass still ended with 465,347 faults:
-shorts on Metal2 to Metal5 (about 254,000) and minimum-area faults on Metal2
-and Metal3 (about 179,000), as if the wires that stay were read back without
-their patches. Until it works, hold misses after routing stay open.
+The ECO stage (``flow/eco.tcl``, ``make -f flow/flow.mk eco``, settings in
+``flow/eco.mk``) repairs the routed database. ``flow/eco_extract.tcl`` first
+extracts the routes with the kit's rules in a session of its own, because
+extraction rewrites the wires of the database it reads and drops the router's
+patches, and writes one SPEF for each corner with the wire capacitance scaled
+by 1.12 at the slow corner and 0.88 at the fast one, as sign-off's corners take
+it. The stage then repairs slew and capacitance, setup at the slow corner to
+0.05 ns and hold at both corners to 0.03 ns, legalizes the new and resized
+cells with every other cell locked, and routes again the changed nets and the
+nets whose wires end in an extension point at an SRAM or pad pin, which the
+router cannot read back (DRT-1010). Every other net keeps its wires and loses
+its guides, so that the router leaves it alone. The stage fails, and writes
+no ``5_route.odb``, when the router leaves a fault.
+
+The stage is not in the chain to the GDS: in its first run, on run f14's
+routed database, it read setup as sign-off did to the picosecond and repaired
+it on its own estimate, but the router kept 22 faults and was stopped
+(run record "ECO stage on run f14's routed database"). The final stage
+follows the route stage, so the last setup misses stay open until the stage
+routes clean.
 
 Floorplan check
 ---------------
@@ -386,6 +412,7 @@ to these targets and exits with 1 on any miss:
    * - layers
      - signals Metal1 or Metal2 to TopMetal1, no signal shape on TopMetal2
 
-The utilization tolerance is 2 points because one point is about 0.033 mm2 of
-cells on this core, near 5% of the cell area, and placement repair moves the
-cell area by a few percent around the generator's allowance.
+The utilization tolerance is 2 points because one point is about 0.043 mm2 of
+cells on this core (4.35 mm2), about 3.5% of the routed cell area, and
+placement repair moves the cell area by a few percent around the generator's
+allowance.
