@@ -193,13 +193,90 @@ whose test or run does not exist yet says so.
 Changes since the review
 ------------------------
 
-Two figures of the plan moved with the first synthesis, and these changes
-have not yet had a review of their own:
+The first synthesis gave 55,742 logic cells (buffers, ties, pads and macros
+set aside) against the planned 31,000, mainly the four 24 x 24 multipliers
+that the calibrator shares with the butterfly, the pipelined scene divider and
+the pipeline registers for 118 MHz at the slow corner. After run f14 the die
+outline and the clock structure were planned again: the die is no taller than
+the west pads need, the core is as wide as 53% utilization of the routed chip
+asks (doc/floorplan.rst, section Die and core), and the clock runs on an own
+trunk and H-tree to four taps (section Clock tree).
 
-* The logic came out at 55,742 cells (buffers, ties, pads and macros set
-  aside) against the planned 31,000, mainly the four 24 x 24 multipliers
-  that the calibrator shares with the butterfly, the pipelined scene divider
-  and the pipeline registers for 118 MHz at the slow corner.
-* At 53% utilization that logic needs a core 2,298 um tall, so the die is
-  3,059 um tall instead of the 2,852 um that the west pads set, and the
-  pad sides carry I/O fillers for the difference.
+Review of the changed plan
+--------------------------
+
+One reviewer who had no part in these changes read only the requirements and
+the revised floorplan guide, and worked the cases below through them. Rows P1
+to P5 give what the reviewer found, the fix, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - Area against the outline: the frozen netlist lands at 52.99% in a die
+       of 8.06 mm2, but a netlist more than about 1.9% larger needs a die
+       beyond the 8.12 mm2 outline. The guide's tolerance sentence (one point
+       = 0.033 mm2) was from an older core.
+     - The generator caps the core width at the outline (widest core
+       2086.56 um) and lets utilization rise instead; the guide states the
+       die of the current RTL (2844 x 2852 um, 8.11 mm2) and one point as
+       0.043 mm2.
+     - The own utilization check and sign-off's size check of the full run
+       (run f15, runs/f15_clean_signoff.rst).
+   * - P2
+     - high
+     - The clock's longest branch: the guide's own budget added to 2.23 ns,
+       not the figure it stated; the routed path from the clock pad to the
+       middle of the core is about 2,160 um; a stock tree below one tap per
+       band reaches about 3.7 ns against 3.5 ns; the pad's falling-edge delay
+       is larger than its rising one; gated subtrees need their own copies of
+       the gate near their registers.
+     - Trunk of ``sg13g2_buf_16`` from the pad to the middle, a two-level
+       H-tree to one tap per quarter, a copy of every clock gate with 40 or
+       more registers in a quarter, and branches padded to a common middle
+       after the tree (flow/clock_trunk.tcl, flow/clock_balance.tcl). On run
+       f14's placement: 2.945 ns insertion and 0.343 ns skew at the slow
+       corner (runs/r04_clock_structure.rst).
+     - The own insertion and skew check and sign-off's clocks check of run
+       f15.
+   * - P3
+     - medium
+     - The IR path from the supply pads to the clock root: the drop per rail
+       holds (about 13 mV at worst by hand), and the core ring is most of the
+       resistance; the hot spot may lie at the middle of the south edge, which
+       has no supply pad, rather than at the clock root.
+     - TopMetal2 straps widened from 4 to 10 um at the same 75.6 um pitch;
+       TopMetal2 carries no signal, so no track is lost. The supply pads are
+       listed by side in the integration guide.
+     - Sign-off's IR check and the own IR check at clock cells and fringe
+       timestamp flops in run f15, with the maps of both rails.
+   * - P4
+     - low
+     - The tracks that the straps take: each TopMetal1 pair takes 4 to 5
+       tracks and the middle channel holds five pairs; every strap's via stack
+       to the rails blocks Metal2 to Metal5 tracks where it stands, so the
+       guide's sentence that the straps leave Metal2 and Metal4 whole was
+       wrong, and the trunk's layers were misnamed.
+     - The guide's power grid section now counts the tracks and the via
+       stacks, and names Metal2 to Metal5 for the buses and local trees.
+     - Global-route overflow of run f15 (0 required).
+   * - P5
+     - medium
+     - The SRAM read path: with the SRAM clock pins balanced with the
+       registers, about 0.9 ns of the cycle is left after the read access and
+       the wire to the logic, so any logic between the SRAM output and the
+       first register binds.
+     - Not changed in the RTL: the read data of the FFT banks pass a 2:1
+       bank mux in the calibrator and the FFT engine before further logic.
+       ``CLOCK_SRAM_ADVANCE`` (flow/cts.mk) can clock the SRAM branches
+       ahead of the registers; it stands at 0, since 0.15 ns of it cut hold
+       cells but added skew.
+     - Setup of run f15 at the slow corner, read by start point; open until
+       that run shows whether the read paths bind.
