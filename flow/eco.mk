@@ -13,3 +13,7 @@ ECO_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patt
 # Wire capacitance at each corner, as sign-off's corners take it: maximum RC at the slow corner and
 # minimum RC at the fast one, 12% either side of the kit's rules
 ECO_WIRE_CAP_SCALE ?= slow 1.12 fast 0.88
+
+# Route every signal net again on its global route after the repairs (all), or only the changed nets
+# and those with extension points (changed), which left 22 router faults in run e01
+ECO_REROUTE ?= all

@@ -105,9 +105,14 @@ proc has_extension { wire } {
   return 0
 }
 
-# Drop the wires of every net whose pins changed or moved, and of every net with an extension point
+# Drop the wires of every net whose pins changed or moved, and of every net with an extension point.
+# With ECO_REROUTE = all, drop every signal net's wires and keep every guide, so that the router
+# routes the whole chip again on the global routes, as in the route stage; with changed, only those
+# nets are routed again and the others keep their wires (run e01 left 22 faults that way).
+set reroute_all [expr { ![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) eq "all" }]
 set changed_nets 0
 set extended_nets 0
+set other_nets 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { $wire eq "NULL" || [$net isSpecial] } {
@@ -126,20 +131,25 @@ foreach net [$block getNets] {
     incr changed_nets
   } elseif { [has_extension $wire] } {
     incr extended_nets
+  } elseif { $reroute_all } {
+    incr other_nets
   } else {
     continue
   }
   odb::dbWire_destroy $wire
 }
-puts "eco: $changed_nets changed nets and $extended_nets nets with extension points to route again"
+puts "eco: $changed_nets changed nets, $extended_nets nets with extension points and $other_nets other\
+  nets to route again"
 global_route -end_incremental
 
 # Keep the router to the nets without wires by dropping the guides of every net that keeps its own.
 # With their guides in place the router assigns tracks to every net again (185,365 vertical wires
 # against 6,105 without them).
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    $net clearGuides
+if { !$reroute_all } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      $net clearGuides
+    }
   }
 }
 
