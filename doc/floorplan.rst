@@ -395,7 +395,8 @@ to these targets and exits with 1 on any miss:
    * - Check
      - Rule
    * - utilization
-     - cells without fill plus macros over the core, 53% within 2 points
+     - cells without fill, times 1.124, plus macros over the core, 53% within
+       2 points
    * - macros
      - band, side, pin edge, manufacturing grid and fixed status as above
    * - channels
@@ -411,6 +412,13 @@ to these targets and exits with 1 on any miss:
        none ending on a synchronizer's first stage
    * - layers
      - signals Metal1 or Metal2 to TopMetal1, no signal shape on TopMetal2
+
+The 53% holds for the routed chip, which the generator sizes the core for, so
+the check projects the placed cells to it by 1.124, their growth from
+placement (1.108 mm2) to the routed chip (1.245 mm2) in run f14. The own
+utilization check (``make utilization``) then holds the final database itself
+to 53% within 2 points. With the core outline of the placed database cut by a
+tenth, the check fails at 59.1% projected.
 
 The utilization tolerance is 2 points because one point is about 0.043 mm2 of
 cells on this core (4.35 mm2), about 3.5% of the routed cell area, and

@@ -11,11 +11,16 @@ from openroad import Design, Tech
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "floorplan"))
 import pinout  # noqa: E402
 
+# The target holds for the routed chip, and the generator sizes the core for it. On the placed
+# database the cells are projected to the routed chip by the growth from placement to routing of
+# run f14: 1.108 mm2 of cells at placement (54.7% of 3.9309 mm2, less 1.0423 mm2 of macros) and
+# 1.245 mm2 routed, the clock tree, hold cells and repairs on the global routes. One point of
+# utilization is about 0.043 mm2 of cells on the 4.35 mm2 core, about 3.5% of the routed cell
+# area. Two points leave room for the spread of repairs around that growth; the own utilization
+# check then holds the routed chip itself to the same target.
 TARGET_UTILIZATION = 0.53
-# One point of utilization is about 0.033 mm2 of cells on a 3.3 mm2 core, near 5% of the
-# expected cell area. Two points leave room for the spread of repair buffers and resizing
-# at placement around the generator's allowance. Beyond that the core is resized.
 UTILIZATION_TOLERANCE = 0.02
+PLACE_TO_ROUTE_GROWTH = 1.245 / 1.108
 HALO_MIN = 10.0
 CHANNEL_MIN = 60.0
 
@@ -63,10 +68,12 @@ def check_utilization(block, dbu):
             macros += area
         elif master.isCore() and not FILL.match(master.getName()):
             cells += area
-    utilization = (cells + macros) / core_area
+    placed = (cells + macros) / core_area
+    utilization = (cells * PLACE_TO_ROUTE_GROWTH + macros) / core_area
     ok = abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
     report("utilization", ok,
-           f"{100 * utilization:.1f}% (cells {cells / dbu ** 2 / 1e6:.3f} mm2, macros "
+           f"{100 * utilization:.1f}% projected to the routed chip, {100 * placed:.1f}% placed "
+           f"(cells {cells / dbu ** 2 / 1e6:.3f} mm2 times {PLACE_TO_ROUTE_GROWTH:.3f}, macros "
            f"{macros / dbu ** 2 / 1e6:.3f} mm2, core {core_area / dbu ** 2 / 1e6:.3f} mm2), "
            f"target {100 * TARGET_UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}")
 
