@@ -16,3 +16,7 @@ f12_clean_signoff,f18a8dd (clone made at 7a824a0),gds (6_final) and sign-off,-1.
 f14_clean_signoff,29fbd06,gds (6_final) and sign-off,-0.722 (sign-off slow),-25.46 (sign-off slow; 120 endpoints),0.014 (sign-off; met at every corner),0 (global route),0 (router); 0 DRC markers (main and density rules; extra rules not run),7562040,one make signoff in a fresh clone (192 min); setup repair on the global routes (1128 buffers 816 resized) and 173 hold cells; power 119.4 mW; IR 1.195%; utilization 58.19%; insertion 4.075 ns and skew 2.628 ns; LVS clean
 v01_views_readback,e7fe73f (views of run f14's database),views and read-back,,,,,,7562040,make views and make views-check on run f14's final database: 12 of 12 views read back; run f14's own views failed 9 of 12 (models without a clk to out_clk arc; netlist without the 134 antenna diodes; one SPEF and one SDC)
 e01_eco_stage,7ae968f (on run f14's router output),eco (router stopped with 22 faults at iteration 16),-0.722 (ECO stage before repair; sign-off -0.72212) and +0.042 (repair estimate),-25.459 (ECO stage before repair; 120 endpoints),0.014 (ECO stage before repair),,22 (router; 2387 after the first pass),,ECO stage on 4 threads: 33 cells changed; 86 changed nets and 2248 extension-point nets routed again; extraction in its own session and wire capacitance scaled 1.12 and 0.88 by corner; final stage and sign-off not run on it
+t15a_grt_trial,"5bfbbb9 working tree (run f14's RTL, new outline, fitted RC)",global route and its repair,-1.033 (global routes before repair) / -0.796 (resizing only) / -1.198 (with buffering),-252 / -68.9 / -13.7,,0 (global route; 12.85% of tracks),,8057000 (about),build folder lost with the machine; figures noted while it ran (runs/t15_grt_repair_trials.rst)
+t15b_grt_trial,"5bfbbb9 working tree (current RTL, own clock trunk)",global route (no repair),-0.910 (global routes before repair),-201,,0 (global route),,8110000 (about),1514 hold cells after the tree; build folder lost with the machine (runs/t15_grt_repair_trials.rst)
+t16a_nonrestoring_divider,4ac7418 + divider change (not merged),placement (stopped),-1.391 (placement slow; 60 endpoints),-26.416 (placement slow),-0.723 (placement before the tree),,,8110000 (about),run f15 at the same stage -0.052 ns; change dropped (runs/t16_divider_and_mapping_trials.rst)
+t16b_slow_mapping,4ac7418 + divider change with LIB_FILES slow (not merged),synthesis,-4.74 (synthesized netlist; ideal clocks; no wires),,,,,,area +2.9% against the typical mapping (-3.21 ns); dropped (runs/t16_divider_and_mapping_trials.rst)
