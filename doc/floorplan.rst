@@ -21,6 +21,7 @@ stage follows it:
    make -f flow/flow.mk check       # scripts/check_floorplan.py on the placed database
    make -f flow/flow.mk cts         # clock tree, constraints read again, setup and hold repair
    make -f flow/flow.mk route       # global route, antenna repair, detailed route, fill cells
+   make -f flow/flow.mk eco         # repair on the extracted routes, changed nets routed again
    make -f flow/flow.mk final       # final database, netlist, SPEF
    make -f flow/flow.mk gds         # GDS with seal ring and metal fill
    make -f flow/flow.mk views       # hand-off views
@@ -287,24 +288,21 @@ The settings are in ``flow/route.mk``.
 ECO
 ---
 
-``flow/eco.tcl`` (``make -f flow/flow.mk eco``) is meant to repair the routed
-database: it extracts it with the platform's rules, repairs slew, sizes cells
-on paths that miss setup at the slow corner by more than 0.05 ns
-(``ECO_SETUP_MARGIN``), repairs hold to 0.1 ns at both corners
-(``ECO_HOLD_MARGIN``), legalizes the new and resized cells with every other
-cell locked, and routes their nets again. It is not in the chain to the GDS
-yet, because its routing does not work. In run f11 it added 245 hold buffers
-and 8 slew buffers, but the router first stopped on wires it could not read
-back at the pad and SRAM pins (DRT-1010, non-orthogonal wire), and once those
-2,488 nets were routed again as well it started from 462,106 faults and was
-stopped. The incremental global route now starts before the repairs, so that
-it follows every net they change. On the routed database of a trial that
-routed run f11's tree database with the slew repair of
-``flow/grt_repair.tcl`` (four threads, no router fault) the stage added or resized 246 cells and routed 2,485
-nets again, and the router's first pass still ended with 465,347 faults:
-shorts on Metal2 to Metal5 (about 254,000) and minimum-area faults on Metal2
-and Metal3 (about 179,000), as if the wires that stay were read back without
-their patches. Until it works, hold misses after routing stay open.
+The ECO stage (``flow/eco.tcl``, settings in ``flow/eco.mk``) repairs the
+routed database, and the final database, the GDS and the views are all made
+from its result. ``flow/eco_extract.tcl`` first extracts the routes with the
+kit's rules in a session of its own, because extraction rewrites the wires of
+the database it reads and drops the router's patches, and writes one SPEF for
+each corner with the wire capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one, as sign-off's corners take it. The stage then repairs
+slew and capacitance, setup at the slow corner to 0.05 ns and hold at both
+corners to 0.03 ns, legalizes the new and resized cells with every other cell
+locked, and routes again the changed nets and the nets whose wires end in an
+extension point at an SRAM or pad pin, which the router cannot read back
+(DRT-1010). Every other net keeps its wires and loses its guides, so that the
+router leaves it alone. The stage fails, and writes no ``5_route.odb``, when
+the router leaves a fault. Its first run is described in the run record "ECO
+stage on run f14's routed database".
 
 Floorplan check
 ---------------

@@ -1,56 +1,81 @@
 # Timing ECO on the routed database
 
-# Load both corners, as the flow does, and extract the routed wires
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source $::env(FASTROUTE_TCL)
 
-# Report setup at the slow corner and hold at the fast one. With both corners loaded the forwarded
-# out_clk mixes their latencies and shows setup misses of about 3 ns on the link outputs, which
-# sign-off, one corner at a time, does not see; repair leaves them as they are.
+# Read the routed parasitics of each corner, which flow/eco_extract.tcl wrote in its own session
+proc read_corners { stem } {
+  foreach { corner scale } $::env(ECO_WIRE_CAP_SCALE) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+read_corners 5_4_eco_routed
+
+# Leave the link outputs out of setup. With the slow and fast corners in one session the forwarded
+# out_clk takes the fast corner's latency against the slow data, a miss of about 3 ns that sign-off,
+# one corner at a time, does not see.
+set link_outputs [get_ports {out_data* out_valid out_last}]
+set_false_path -setup -to $link_outputs
+
+# Report setup at the slow corner, hold at both, and the slew and capacitance limits
 proc report_eco { when } {
   puts "eco: $when"
-  report_checks -path_delay max -corner slow -path_group clk -format end -group_path_count 5 -digits 3
-  report_checks -path_delay min -corner slow -format end -group_path_count 5 -digits 3
-  report_checks -path_delay min -corner fast -format end -group_path_count 5 -digits 3
+  report_checks -path_delay max -scenes slow -format end -group_path_count 5 -digits 3
+  report_checks -path_delay min -scenes slow -format end -group_path_count 5 -digits 3
+  report_checks -path_delay min -scenes fast -format end -group_path_count 5 -digits 3
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -max -digits 3
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  puts "eco: $when [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold\
+    misses, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
+
 report_eco before
 
-# Buffer the nets whose routed load breaks the slew or capacitance limits, such as one that
-# detours round a macro stack, then size cells on the failing paths
+# Record each net's pins and each cell's master, to find what the repairs change
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
-# The global router follows the nets that the repairs change from here on, and routes them again
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -verbose
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
-# Repair hold at both corners. The routed clock wires delay the core tree more than the placement
-# estimate did, so paths from the shallower link and reset branches lose up to 0.4 ns of hold.
+# Repair slew and capacitance, then setup at the slow corner, then hold at both corners. The global
+# router follows every net that the repairs change from here on.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-set changed {}
+
+# Find the new and resized cells
 set changed_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
-    lappend changed $inst
     dict set changed_names $name 1
   }
 }
-puts "eco: [llength $changed] cells added or resized"
-if { [llength $changed] == 0 } {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
-}
+puts "eco: [dict size $changed_names] cells added or resized"
 
 # Legalize the new and resized cells alone, with every other cell locked where it is
 set locked {}
@@ -66,52 +91,90 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route the nets of the new and resized cells again
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] } {
-      continue
+# Find the wires that end in an extension point. The router writes them at SRAM and pad pins, with
+# an extension of 0, but reads the point back as the start of a non-orthogonal wire (DRT-1010) and
+# stops, so these nets are routed again as well.
+proc has_extension { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $op == $odb::dbWireDecoder_POINT_EXT } {
+      return 1
     }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr rerouted
+  }
+  return 0
+}
+
+# Drop the wires of every net whose pins changed or moved, and of every net with an extension point
+set changed_nets 0
+set extended_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire eq "NULL" || [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set pins [net_pins $net]
+  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins }]
+  foreach pin $pins {
+    if { [dict exists $changed_names [lindex [split $pin /] 0]] } {
+      set changed 1
+      break
     }
+  }
+  if { $changed } {
+    incr changed_nets
+  } elseif { [has_extension $wire] } {
+    incr extended_nets
+  } else {
+    continue
+  }
+  odb::dbWire_destroy $wire
+}
+puts "eco: $changed_nets changed nets and $extended_nets nets with extension points to route again"
+global_route -end_incremental
+
+# Keep the router to the nets without wires by dropping the guides of every net that keeps its own.
+# With their guides in place the router assigns tracks to every net again (185,365 vertical wires
+# against 6,105 without them).
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    $net clearGuides
   }
 }
 
-# Route the nets of the pads and SRAMs again too. The router cannot read back its own wires to
-# their pins (DRT-1010, non-orthogonal wire) and stops.
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] && ![string match sg13g2_IOPad* [$master getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
+# Route, then repair antennas as the flow does
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+file delete $drc_report
+set route_args [list -output_drc $drc_report -or_seed 1 -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
 }
-global_route -end_incremental
-puts "eco: $rerouted nets routed again"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed 1 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Stop on any fault the router left; its report is empty when there is none
+if { ![file exists $drc_report] || [file size $drc_report] > 0 } {
+  write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+  error "eco: the router left faults, see $drc_report"
+}
 
 # Fill the rows and join the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Report the result on a fresh extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_eco after
+# Write the result, then report it on a fresh extraction, which rewrites the wires of this session
 write_db $::env(RESULTS_DIR)/5_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach { corner scale } $::env(ECO_WIRE_CAP_SCALE) {
+  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/5_4_eco.spef \
+    > $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+}
+read_corners 5_4_eco
+report_eco after

@@ -26,7 +26,7 @@ PLACE_INPUTS     = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/outpu
   $(PROJECT_DIR)/flow/place_repair.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl
 CTS_INPUTS       = $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl
 ROUTE_INPUTS     = $(PROJECT_DIR)/flow/route.mk $(PROJECT_DIR)/flow/grt_repair.tcl
-ECO_INPUTS       = $(PROJECT_DIR)/flow/eco.tcl
+ECO_INPUTS       = $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco.mk
 FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
 GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk $(PROJECT_DIR)/flow/fill.py
 VIEWS_DIR        = $(PD_DIR)/views
@@ -68,8 +68,8 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call content_hash,$(STAMPS)/route.done $(ECO_INPUTS))
 
-$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
-	$(call content_hash,$(STAMPS)/route.done $(FINAL_INPUTS))
+$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
+	$(call content_hash,$(STAMPS)/eco.done $(FINAL_INPUTS))
 
 $(STAMPS)/gds.hash: $(STAMPS)/final.done FORCE
 	$(call content_hash,$(STAMPS)/final.done $(GDS_INPUTS))
@@ -97,14 +97,21 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(ORFS) do-route
 	cp $< $@
 
-# Repair slew, setup by sizing, and hold on the routed wires, and route the changed nets again;
-# 5_route.odb is rewritten from the router's 5_3_fillcell.odb. The stage is not in the chain to the
-# GDS yet: its detailed route on the rerouted nets started with 462,106 faults in run f11.
-ECO_SETUP_MARGIN ?= 0.05
-ECO_HOLD_MARGIN  ?= 0.1
+# Extract the routes, then repair slew, capacitance, setup and hold on them and route the changed nets
+# again. The stage reads the router's 5_3_fillcell.odb and writes 5_route.odb, which the final stage
+# reads, so it can run again on the same input. It fails, and leaves no 5_route.odb, when the router
+# ends with a fault.
+include $(PROJECT_DIR)/flow/eco.mk
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	rm -f $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_ODB=5_3_fillcell.odb ECO_EXTRACT_SPEF=5_4_eco_routed \
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)"
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)"
+	test -f $(RESULTS)/5_route.odb
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash

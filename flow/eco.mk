@@ -1,0 +1,15 @@
+# ECO settings
+
+# Repair slew and capacitance to these margins in percent, setup at the slow corner and hold at both
+# corners to these margins in ns
+ECO_SLEW_MARGIN  ?= 10
+ECO_CAP_MARGIN   ?= 10
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.03
+
+# Extract with the kit's rules, as sign-off does
+ECO_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Wire capacitance at each corner, as sign-off's corners take it: maximum RC at the slow corner and
+# minimum RC at the fast one, 12% either side of the kit's rules
+ECO_WIRE_CAP_SCALE ?= slow 1.12 fast 0.88
