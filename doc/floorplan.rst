@@ -301,8 +301,9 @@ locked, and routes again the changed nets and the nets whose wires end in an
 extension point at an SRAM or pad pin, which the router cannot read back
 (DRT-1010). Every other net keeps its wires and loses its guides, so that the
 router leaves it alone. The stage fails, and writes no ``5_route.odb``, when
-the router leaves a fault. Its first run is described in the run record "ECO
-stage on run f14's routed database".
+the router leaves a fault. In its first run, on run f14's routed database,
+the router kept 22 faults, so ``make`` stops at this stage until they are
+solved (run record "ECO stage on run f14's routed database").
 
 Floorplan check
 ---------------

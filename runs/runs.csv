@@ -14,3 +14,4 @@ f10_route_repair,5dfdbd8,route (5_2 stopped),-0.636 (global routes),-112.416 (gl
 f11_signoff,d1b668a (ECO out of the chain: be058ba),gds (6_final) and sign-off,-4.223 (sign-off slow),-182.4 (sign-off slow; 437 endpoints),-0.059 (sign-off fast),0 (global route),0 (router); decks in runs/f11_signoff.rst,7562040,no repair at global route; 133 antenna diodes; power 119.1 mW; IR 1.21%; utilization 57.72%; insertion 4.149 ns and skew 2.680 ns; ECO stage stopped (DRT-1010 and 462106 faults)
 f12_clean_signoff,f18a8dd (clone made at 7a824a0),gds (6_final) and sign-off,-1.696 (sign-off slow),-152.5 (sign-off slow; 450 endpoints),-0.066 (sign-off fast; 7 endpoints),0 (global route),0 (router); 0 DRC markers (main and density rules; extra rules not run),7562040,make signoff in a clean clone; slew repair at detailed route start (16 buffers 7 resized); power 119.1 mW; IR 1.19%; utilization 57.73%; insertion 4.082 ns and skew 2.638 ns; LVS clean
 f14_clean_signoff,29fbd06,gds (6_final) and sign-off,-0.722 (sign-off slow),-25.46 (sign-off slow; 120 endpoints),0.014 (sign-off; met at every corner),0 (global route),0 (router); 0 DRC markers (main and density rules; extra rules not run),7562040,one make signoff in a fresh clone (192 min); setup repair on the global routes (1128 buffers 816 resized) and 173 hold cells; power 119.4 mW; IR 1.195%; utilization 58.19%; insertion 4.075 ns and skew 2.628 ns; LVS clean
+e01_eco_stage,7ae968f (on run f14's router output),eco (router stopped with 22 faults at iteration 16),-0.722 (ECO stage before repair; sign-off -0.72212) and +0.042 (repair estimate),-25.459 (ECO stage before repair; 120 endpoints),0.014 (ECO stage before repair),,22 (router; 2387 after the first pass),,ECO stage on 4 threads: 33 cells changed; 86 changed nets and 2248 extension-point nets routed again; extraction in its own session and wire capacitance scaled 1.12 and 0.88 by corner; final stage and sign-off not run on it

@@ -67,9 +67,10 @@ Open (details and figures in `signoff/pending`):
   extracted capacitance and TopMetal1 at none, so the repairs there can miss
   such nets (the worst path's net reads 109 fF there and 188 fF at sign-off);
   a trial with fitted values is recorded in `runs/f14_clean_signoff.rst`
-  and is not in the flow. The ECO stage (`flow/eco.tcl`) that should repair
-  the rest on the routed database stops in its detailed route and is not in
-  the chain;
+  and is not in the flow. The ECO stage (`flow/eco.tcl`), now between routing
+  and the final stage, reads run f14's routed database as sign-off does and
+  repairs it, but its router still left 22 faults in its first run
+  (`runs/e01_eco_stage.rst`), so `make` stops at that stage;
 - slew on 4 pins at the slow corner (the worst at an SRAM BIST address pin,
   which is over at every corner) and capacitance on two (three in shift);
 - the clock tree: insertion 4.075 ns and skew 2.628 ns against 3.5 ns and
@@ -122,7 +123,7 @@ required. `.ci/run` installs the Python packages the reference model uses.
 | `make check` | holds the placed database and flow settings to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts route final gds views` | the rest of the flow, the GDS and the hand-off views |
-| `make eco` | the ECO stage on the routed database, on its own; its routing does not work yet (`doc/floorplan.rst`) |
+| `make eco` | the ECO stage on the routed database, which `make final` runs first; its router still leaves faults (`doc/floorplan.rst`) |
 | `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
 | `make ci` | what CI runs (`.ci/run`) |
