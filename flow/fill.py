@@ -85,6 +85,66 @@ def flat_layer(layer, datatype, search=None):
     return db.Region(shapes)
 
 
+grids = {}
+
+
+def tile_grid(width, height, step_x, step_y, dbu):
+    """Rectangles at one pitch from the origin, over a tile and one pitch more"""
+    key = (width, height, step_x, step_y)
+    if key not in grids:
+        grid = db.Region()
+        tile = int(round(TILE / dbu))
+        for ix in range(tile // step_x + 2):
+            for iy in range(tile // step_y + 2):
+                grid.insert(db.Box(ix * step_x, iy * step_y, ix * step_x + width, iy * step_y + height))
+        grids[key] = grid
+    return grids[key]
+
+
+def tile_squares(job):
+    """The rectangles of one tile: each pass and origin on the die's grid, away from those before.
+    The tile comes as plain data (its box, its free area as polygon strings, the layer's routing
+    direction and the database unit), because the workers are forked before any KLayout object
+    exists."""
+    (left, bottom, right, top_edge), polygons, direction, dbu = job
+
+    def to_dbu(value):
+        return int(round(value / dbu))
+
+    region = db.Region()
+    for text in polygons:
+        region.insert(db.Polygon.from_s(text))
+    half_space = to_dbu(FILL_SPACE / 2)
+    tile = db.Box(left + half_space, bottom + half_space, right - half_space, top_edge - half_space)
+    available = region & db.Region(tile)
+    placed = []
+    for along, across, pitch_along, pitch_across, origins in TOPUP_PASSES:
+        if direction == "x":
+            width, height = to_dbu(along), to_dbu(across)
+            step_x, step_y = to_dbu(pitch_along), to_dbu(pitch_across)
+        else:
+            width, height = to_dbu(across), to_dbu(along)
+            step_x, step_y = to_dbu(pitch_across), to_dbu(pitch_along)
+        for origin_along, origin_across in origins:
+            if available.is_empty():
+                return placed
+            ox, oy = (to_dbu(origin_along), to_dbu(origin_across)) if direction == "x" else \
+                (to_dbu(origin_across), to_dbu(origin_along))
+            grid = tile_grid(width, height, step_x, step_y, dbu).moved(
+                ox + (tile.left - ox) // step_x * step_x, oy + (tile.bottom - oy) // step_y * step_y)
+            squares = grid.inside(available)
+            if squares.is_empty():
+                continue
+            placed.extend((b.left, b.bottom, b.right, b.top) for b in (p.bbox() for p in squares.each()))
+            available -= squares.sized(to_dbu(FILL_SPACE))
+    return placed
+
+
+# Fork the workers now, while the process has no thread of KLayout's tiling processor. A pool
+# forked after a tiling run hung in run f15: its workers waited on a lock that a thread of the
+# parent had held at the fork.
+pool = multiprocessing.get_context("fork").Pool(THREADS)
+
 start = time.time()
 source = globals().get("input")
 target = globals().get("output")
@@ -205,14 +265,12 @@ def top_up(name, layer, direction):
     report(f"{mm2(sum(region.area() for _, region in receiver.tiles)):.3f} mm2 free on {name} "
            f"in {len(receiver.tiles)} tiles")
 
-    # Place the shapes tile by tile in worker processes, which read the free area by fork. A
+    # Place the shapes tile by tile in the worker processes, which get the free area as text. A
     # shape lies wholly inside its tile shrunk by half the fill space, so shapes of two tiles
     # keep the fill space too.
-    global free_tiles, topup_direction
-    free_tiles = receiver.tiles
-    topup_direction = direction
-    with multiprocessing.get_context("fork").Pool(THREADS) as pool:
-        results = pool.map(tile_squares, range(len(free_tiles)), chunksize=8)
+    jobs = [((tile.left, tile.bottom, tile.right, tile.top), [str(polygon) for polygon in region.each()],
+             direction, layout.dbu) for tile, region in receiver.tiles]
+    results = pool.map(tile_squares, jobs, chunksize=8)
     fill_cell = layout.create_cell(f"{name}_topup")
     shapes = fill_cell.shapes(layout.layer(layer, FILL_DATATYPE))
     area = 0
@@ -240,51 +298,10 @@ class TileCollector(db.TileOutputReceiver):
             self.tiles.append((tile, region))
 
 
-grids = {}
-
-
-def tile_grid(width, height, step_x, step_y):
-    """Rectangles at one pitch from the origin, over a tile and one pitch more"""
-    key = (width, height, step_x, step_y)
-    if key not in grids:
-        grid = db.Region()
-        for ix in range(um(TILE) // step_x + 2):
-            for iy in range(um(TILE) // step_y + 2):
-                grid.insert(db.Box(ix * step_x, iy * step_y, ix * step_x + width, iy * step_y + height))
-        grids[key] = grid
-    return grids[key]
-
-
-def tile_squares(index):
-    """The rectangles of one tile: each pass and origin on the die's grid, away from those before"""
-    tile, region = free_tiles[index]
-    half_space = um(FILL_SPACE / 2)
-    tile = db.Box(tile.left + half_space, tile.bottom + half_space, tile.right - half_space,
-                  tile.top - half_space)
-    available = region & db.Region(tile)
-    placed = []
-    for along, across, pitch_along, pitch_across, origins in TOPUP_PASSES:
-        if topup_direction == "x":
-            width, height, step_x, step_y = um(along), um(across), um(pitch_along), um(pitch_across)
-        else:
-            width, height, step_x, step_y = um(across), um(along), um(pitch_across), um(pitch_along)
-        for origin_along, origin_across in origins:
-            if available.is_empty():
-                return placed
-            ox, oy = (um(origin_along), um(origin_across)) if topup_direction == "x" else \
-                (um(origin_across), um(origin_along))
-            grid = tile_grid(width, height, step_x, step_y).moved(
-                ox + (tile.left - ox) // step_x * step_x, oy + (tile.bottom - oy) // step_y * step_y)
-            squares = grid.inside(available)
-            if squares.is_empty():
-                continue
-            placed.extend((b.left, b.bottom, b.right, b.top) for b in (p.bbox() for p in squares.each()))
-            available -= squares.sized(um(FILL_SPACE))
-    return placed
-
-
 for name, layer, direction in TOPUP_LAYERS:
     top_up(name, layer, direction)
+pool.close()
+pool.join()
 
 # Write the layout
 options = db.SaveLayoutOptions()
