@@ -17,3 +17,6 @@ ECO_WIRE_CAP_SCALE ?= slow 1.12 fast 0.88
 # Route every signal net again on its global route after the repairs (all), or only the changed nets
 # and those with extension points (changed), which left 22 router faults in run e01
 ECO_REROUTE ?= all
+
+# The cell of the link's data, valid and last output registers, which drive their pads
+ECO_OUTPUT_REGISTER ?= sg13g2_sdfrbpq_2

@@ -59,6 +59,26 @@ foreach net [$block getNets] {
   }
 }
 
+# The link's data, valid and last registers drive their output pad and its wire. Setup repair leaves
+# the link outputs out (see above), so nothing sizes them: at sign-off of run f15's routed database
+# out_data[10]'s sg13g2_sdfrbpq_1 drove 182 fF with 1.14 ns of slew and missed output setup by
+# 0.383 ns, with 7.3 ns of output hold to spare. ECO_OUTPUT_REGISTER names the cell they take.
+if { [info exists ::env(ECO_OUTPUT_REGISTER)] && $::env(ECO_OUTPUT_REGISTER) ne "" } {
+  set output_registers 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [regexp {u_link_tx[./](out_data|out_valid|out_last)} [$inst getName]]
+         && [string match sg13g2_sdfrbpq_* $master] && $master ne $::env(ECO_OUTPUT_REGISTER) } {
+      replace_cell [$inst getName] $::env(ECO_OUTPUT_REGISTER)
+      incr output_registers
+    }
+  }
+  puts "eco: $output_registers link output registers now $::env(ECO_OUTPUT_REGISTER)"
+  if { $output_registers == 0 } {
+    error "eco: no link output register found to resize"
+  }
+}
+
 # Repair slew and capacitance, then setup at the slow corner, then hold at both corners. The global
 # router follows every net that the repairs change from here on.
 remove_fillers

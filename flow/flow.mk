@@ -69,8 +69,8 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call content_hash,$(STAMPS)/route.done $(ECO_INPUTS))
 
-$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
-	$(call content_hash,$(STAMPS)/route.done $(FINAL_INPUTS))
+$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
+	$(call content_hash,$(STAMPS)/eco.done $(FINAL_INPUTS))
 
 $(STAMPS)/gds.hash: $(STAMPS)/final.done FORCE
 	$(call content_hash,$(STAMPS)/final.done $(GDS_INPUTS))
@@ -98,11 +98,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(ORFS) do-route
 	cp $< $@
 
-# Extract the routes, then repair slew, capacitance, setup and hold on them and route the changed nets
-# again. The stage reads the router's 5_3_fillcell.odb and writes 5_route.odb, so it can run again on
-# the same input. It fails, and leaves no 5_route.odb, when the router ends with a fault. It is not in
-# the chain to the GDS yet, because its router has not yet ended without a fault (run e01): the final
-# stage follows the route stage, and does not run again after 'make eco'.
+# Extract the routes, then repair slew, capacitance, setup and hold on them and route the chip again
+# on its global routes (ECO_REROUTE). The stage reads the router's 5_3_fillcell.odb and writes
+# 5_route.odb, which the final stage reads, so the GDS, the views and sign-off all come from it; it
+# can run again on the same input. It fails, and leaves no 5_route.odb, when the router ends with a
+# fault.
 include $(PROJECT_DIR)/flow/eco.mk
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(RESULTS)/5_route.odb
@@ -112,7 +112,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)" ECO_REROUTE=$(ECO_REROUTE)
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)" ECO_REROUTE=$(ECO_REROUTE) \
+	  ECO_OUTPUT_REGISTER=$(ECO_OUTPUT_REGISTER)
 	test -f $(RESULTS)/5_route.odb
 	cp $< $@
 
