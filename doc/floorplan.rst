@@ -362,26 +362,31 @@ The settings are in ``flow/route.mk``.
 ECO
 ---
 
-The ECO stage (``flow/eco.tcl``, ``make -f flow/flow.mk eco``, settings in
-``flow/eco.mk``) repairs the routed database. ``flow/eco_extract.tcl`` first
-extracts the routes with the kit's rules in a session of its own, because
-extraction rewrites the wires of the database it reads and drops the router's
-patches, and writes one SPEF for each corner with the wire capacitance scaled
-by 1.12 at the slow corner and 0.88 at the fast one, as sign-off's corners take
-it. The stage then repairs slew and capacitance, setup at the slow corner to
-0.05 ns and hold at both corners to 0.03 ns, legalizes the new and resized
-cells with every other cell locked, and routes again the changed nets and the
-nets whose wires end in an extension point at an SRAM or pad pin, which the
-router cannot read back (DRT-1010). Every other net keeps its wires and loses
-its guides, so that the router leaves it alone. The stage fails, and writes
-no ``5_route.odb``, when the router leaves a fault.
+The ECO stage (``flow/eco.tcl``, settings in ``flow/eco.mk``) repairs the
+routed database between the route stage and the final stage, so that the
+final database, the GDS, the views and sign-off all come from its result.
+``flow/eco_extract.tcl`` first extracts the routes with the kit's rules in a
+session of its own, because extraction rewrites the wires of the database it
+reads and drops the router's patches, and writes one SPEF for each corner with
+the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+one, as sign-off's corners take it. The stage then gives the link's data,
+valid and last output registers a stronger cell (``ECO_OUTPUT_REGISTER``,
+``sg13g2_sdfrbpq_2``), repairs slew and capacitance, setup at the slow corner
+to 0.05 ns and hold at both corners to 0.03 ns, and legalizes the new and
+resized cells with every other cell locked. Every signal net then loses its
+wires and keeps its global-route guide, and the router routes the chip again
+(``ECO_REROUTE`` = all). The stage fails, and writes no ``5_route.odb``, when
+the router leaves a fault.
 
-The stage is not in the chain to the GDS: in its first run, on run f14's
-routed database, it read setup as sign-off did to the picosecond and repaired
-it on its own estimate, but the router kept 22 faults and was stopped
-(run record "ECO stage on run f14's routed database"). The final stage
-follows the route stage, so the last setup misses stay open until the stage
-routes clean.
+Routing only the changed nets failed: the router cannot read back the wires
+that end in an extension point at an SRAM or pad pin (DRT-1010), and with
+those nets and the changed ones routed again it kept 22 faults (run e01, on
+run f14's database). With the whole chip routed again, on run f15's database,
+it ended without a fault in 65 minutes on 7 threads, the hold misses of the
+routed database closed (-0.059 to +0.052 ns), and sign-off of the result
+passed its clocks check (run e02). Its setup repair cannot buffer on the
+extracted parasitics (RSZ-0075), so setup misses of datapaths that need a
+buffer stay (-0.123 ns on 6 endpoints in run e02).
 
 Floorplan check
 ---------------

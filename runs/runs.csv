@@ -20,3 +20,4 @@ t15a_grt_trial,"5bfbbb9 working tree (run f14's RTL, new outline, fitted RC)",gl
 t15b_grt_trial,"5bfbbb9 working tree (current RTL, own clock trunk)",global route (no repair),-0.910 (global routes before repair),-201,,0 (global route),,8110000 (about),1514 hold cells after the tree; build folder lost with the machine (runs/t15_grt_repair_trials.rst)
 t16a_nonrestoring_divider,4ac7418 + divider change (not merged),placement (stopped),-1.391 (placement slow; 60 endpoints),-26.416 (placement slow),-0.723 (placement before the tree),,,8110000 (about),run f15 at the same stage -0.052 ns; change dropped (runs/t16_divider_and_mapping_trials.rst)
 t16b_slow_mapping,4ac7418 + divider change with LIB_FILES slow (not merged),synthesis,-4.74 (synthesized netlist; ideal clocks; no wires),,,,,,area +2.9% against the typical mapping (-3.21 ns); dropped (runs/t16_divider_and_mapping_trials.rst)
+e02_eco_full_reroute,dc86976 (on run f15's router output),eco + final + sign-off slack/electrical/clocks,-0.1227 (sign-off slow; 6 endpoints) and -0.383 (output setup; 2 of 20),-0.4026 (sign-off slow),0.0517 (sign-off; met at every corner),,0 (router after the full reroute; 15266 after its first pass),8110000 (about),ECO_REROUTE=all on 7 threads in 65 min: 4 slew buffers and 2 resized; setup buffering failed (RSZ-0075); 3 hold buffers; clocks pass 21 of 21; electrical: fanout 32 on 6 clock buffers and slew on 2 pins

@@ -124,7 +124,7 @@ required. `.ci/run` installs the Python packages the reference model uses.
 | `make early` | `signoff run --early` on the placed database |
 | `make cts route final gds views` | the rest of the flow, the GDS and the hand-off views (`doc/integration.rst`) |
 | `make views-check` | reads every hand-off view back and times the Liberty models against the port budgets |
-| `make eco` | the ECO stage on the routed database, on its own; its routing does not work yet (`doc/floorplan.rst`) |
+| `make eco` | the ECO stage on the routed database, which `make final` runs first (`doc/floorplan.rst`) |
 | `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
 | `make ci` | what CI runs (`.ci/run`) |
