@@ -84,12 +84,15 @@ proc free_spot { x y } {
   return [lrange $best 1 2]
 }
 
-# Place a cell centred on a free spot, fed by one net and driving a new one
+# Place a cell centred on a free spot, fed by one net and driving a new one. The net takes the cell's
+# name with _o appended: a net and a cell of one name make the Verilog netlist unreadable (run f15's
+# final netlist stopped Yosys at clk_h_) and the SPEF ambiguous (sign-off found the 23 trunk, tap and
+# SRAM clock nets without parasitics).
 proc add_driver { master name input_net x y input_pin output_pin } {
   global block
   lassign [free_spot $x $y] x y
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_o]
   $net setSigType CLOCK
   [$inst findITerm $input_pin] connect $input_net
   [$inst findITerm $output_pin] connect $net
