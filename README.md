@@ -11,8 +11,8 @@ memory BIST.
 
 ![Routed chip](runs/kakamega_ifp_layout.png)
 
-The routed chip of run f14. `runs/layout_place.png` shows the placement of
-run f05 with the flops coloured by unit, drawn by `scripts/layout_picture.py`.
+The routed chip of run f15, 2844 x 2852 um. The clock trunk, H-tree and taps
+of the same database are drawn in `runs/f15_clock_tree.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan and flow in `doc/floorplan.rst`, the
@@ -24,86 +24,92 @@ integrator need, with the hand-off views, is in `doc/integration.rst`.
 
 **RTL freeze: commit `88db3ef`.** From there on CI runs coverage and mutants
 on every landing, and an RTL change needs a reason from a report, a review or
-a failing test.
+a failing test; the changes since are listed in the specification (section
+Size).
 
-**The chip is not signed off.** One `make signoff` in a fresh clone of this
-repository at commit 29fbd06, with an empty home folder (run f14;
-`runs/f14_clean_signoff.rst`), built the frozen RTL through scan, clock
-tree, routing, fill, seal ring and GDS, ran the whole sign-off on the result
-in the three modes at the three corners, and ran the own scripts, in 192
-minutes. Sign-off's verdict is `SIGNOFF OPEN` (25 passed; open: slack,
-clocks, electrical), and every item that fails stands in `signoff/pending`
-with run f14's figures. `make` ends with status 1 because two own scripts
-fail (clock insertion and skew, utilization), both listed there too. The
-deck's extra rules are left out of `make signoff`, as the command leaves them
-out at release for a design of this size; on run f11's GDS they ran whole and
-were clean.
+**The chip is not signed off.** The last full run, f15
+(`runs/f15_clean_signoff.rst`), is `make signoff RECORD=1` in a fresh clone of
+commit c432a47 with an empty home folder. Its GDS fill hung at Metal4 (a
+worker pool forked after KLayout's tiling threads), so the fix, commit
+f21fb6c, was pulled into the same clone and `make signoff` went on from the
+GDS stage; every earlier stage's inputs were unchanged, so their results
+stand. Its sign-off verdict is `SIGNOFF FAIL`: besides the open timing and
+electrical items, the final netlist held 23 clock nets with the names of
+their driving buffers, which stopped Yosys (gatesim, power, ir) and left
+those nets without parasitics. The flow is fixed in commit 7d361cf, which no
+full run has used yet. Run f15r is run f15's final database with only those
+23 nets renamed (`scripts/rename_colliding_nets.py`), on which sign-off's
+parasitics, gatesim, power, IR, slack, clocks and electrical checks and the
+own checks ran again; the figures below that name f15r come from it.
 
-Closed:
-- the specification, interface, design review, verification and floorplan
-  guides in `doc/`;
-- a bit-exact reference model, generated cases and a self-checking bench of 11
-  runs, with coverage and mutants above their bars;
-- the RTL of every unit, with placed timing met at the slow corner (+0.010 ns,
-  runs f10 to f14);
-- sign-off checks that pass on run f14: design, bench, coverage, mutants,
-  gatesim (every bench run on the final netlist, the three BIST runs among
-  them), size, equiv, rtl, structure, crossings, placement, macros, grid,
-  routing (no router fault, open or short), antenna, power (119.4 mW at the
-  workload), ir (1.195% worst rail), lvs, corners, parasitics, sdc,
-  constrained, exceptions, goals, and drc in its main and density rules (no
-  marker);
-- hold after routing: met at every corner in every mode (worst +0.014 ns,
-  run f14), with the hold repair on the global routes;
-- the project's scan shift simulation through the four chains of the final
-  netlist, the four-state reset simulation, the check of the IR feed points
-  against the database, and the drop at every clock cell and fringe timestamp
-  flop (1.494% at 1.25 times the power, against 1.5%; run f14);
-- the sign-off record: run f14's figures in `runs/signoff.csv`.
+The ECO stage is in the chain between routing and the final stage since
+commit 53906f4 and no full run has used it yet: on run f15's routed database
+it routed the whole chip again without a fault and closed hold (run e02).
+
+Closed, with the run that shows it:
+- the specification, interface, design review (with rows R4, R5 and the
+  review of the changed plan, P1 to P5), verification, floorplan, constraints
+  and integration guides in `doc/`;
+- a bit-exact reference model, generated cases and a self-checking bench of
+  16 items (12 runs, the adjacent-bit bridge of R4 among them), with coverage
+  and mutants above their bars (f15 sign-off);
+- outline and utilization: die 2844 x 2852 um (8.11 mm2, goal 8.12 mm2),
+  utilization 52.96% against 53% within 2 points (f15r, `make utilization`);
+- the clock tree: insertion 2.677 ns and skew 0.411 ns from the pad at the
+  slow corner against 3.5 and 0.6 ns (f15r, `make clock-tree`), and sign-off's
+  clocks check, clock-pin slew included (f15r);
+- R5: the link capture paths in the shift mode with `scan_en` free are timed
+  for setup and hold in sign-off's shift mode (f15 sign-off);
+- sign-off checks that pass on run f15: design, bench, size, coverage,
+  mutants, placement, antenna, grid, macros, corners, constrained,
+  exceptions, sdc, routing (no router fault, open or short), lvs; and on
+  f15r: parasitics, gatesim (every bench run on the final netlist, the BIST
+  runs among them), power (118.44 mW at the workload) and clocks;
+- the ECO stage on the routed database routes clean with the whole chip
+  routed again (run e02).
 
 Open (details and figures in `signoff/pending`):
-- setup at the slow corner, -0.72 ns on 120 endpoints (25.5 ns in all), on
-  the calibrator's paths to the output FIFO and the fringe timer's queue. The
-  flow's wire estimate on the global routes reads Metal5 at half its
-  extracted capacitance and TopMetal1 at none, so the repairs there can miss
-  such nets (the worst path's net reads 109 fF there and 188 fF at sign-off);
-  a trial with fitted values is recorded in `runs/f14_clean_signoff.rst`
-  and is not in the flow. The ECO stage (`flow/eco.tcl`) that should repair
-  the rest on the routed database stops in its detailed route and is not in
-  the chain;
-- slew on 4 pins at the slow corner (the worst at an SRAM BIST address pin,
-  which is over at every corner) and capacitance on two (three in shift);
-- the clock tree: insertion 4.075 ns and skew 2.628 ns against 3.5 ns and
-  0.6 ns, and clock-pin slew up to 496 ps against 150 ps on 11 pins;
-- utilization 58.19% against 53% within 2 points, and the cell count, 55,873
-  logic cells against the planned 31,000;
+- setup at the slow corner: -0.135 ns on 6 of 18,660 endpoints (f15r), from
+  the butterfly's sums through a ripple-like carry chain into the FFT bank
+  write data; the ECO stage cannot buffer on extracted parasitics
+  (RSZ-0075), and three attempts are on record (`runs/t15_grt_repair_trials.rst`,
+  `runs/t16_divider_and_mapping_trials.rst`, `runs/e02_eco_full_reroute.rst`);
+- output setup: -0.449 ns on `out_data[10]` and one more output (f15r), a 1x
+  register driving its pad; the ECO stage now gives these registers
+  `sg13g2_sdfrbpq_2` (run e03);
+- hold: -0.087 ns at the slow corner on 2 SRAM data inputs of `u_ifg0`
+  (f15r); the ECO stage closed it on the same database (+0.052 ns, e02);
+- electrical: slew over on 4 pins, and a fanout of 32 against 8 on the six
+  root buffers that the tree builder put on the link clock and the
+  resampler's lane clocks (f15);
+- the full chain from a clean checkout with the ECO stage and the clock-net
+  names fixed, and release 1.0 with its hand-off views from that run;
 - DRC's extra rules on this GDS, which `make signoff` leaves out.
 
 ## Targets and results
 
-Each figure names the run that gave it; runs are recorded in `runs/`.
+Each figure names the run that gave it; runs are recorded in `runs/` and
+listed in `runs/runs.csv`.
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
-| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | bench `test=workload`, commit 88db3ef; again in f14's sign-off |
-| Bench | every run passes | 11 of 11, on RTL and on the final netlist | f14 sign-off (`bench`, `gatesim`) |
-| Line / branch coverage | 90% / 90% | 99.4% / 98.5% | f14 sign-off |
-| Mutants all / control | 85% / 70% | 90% / 85% (survivors explained in `doc/verification.rst`) | f14 sign-off |
-| Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 55,873 logic cells with `LANES` = 4 | f14 sign-off (`size`) |
-| Setup at placement, slow corner | within about 5% of 8.474 ns | +0.010 ns (met) | f10 to f14 |
-| Setup after routing, slow | met | -0.72 ns (120 endpoints, 25.5 ns in all) | f14 sign-off |
-| Hold after routing, fast / typical | met | met / met (worst +0.014 ns) | f14 sign-off |
-| Scan | four chains within one flop, shifting | 2130, 2129, 2129, 2129 flops, all shift | f14 (`make scan-shift`) |
-| Control outputs after reset | known | 9 known over 407 cycles | f14 (`make reset-x`) |
-| Core utilization | 53% | 58.19% final | f14 (`make utilization`) |
-| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 4.075 ns / 2.628 ns | f14 (`make clock-tree`), trials in r03 |
-| Clock-pin slew, typical | 150 ps | 496 ps on 11 pins | f14 sign-off (`clocks`) |
-| Router violations / antennas | 0 / 0 | 0 / 0 | f14 sign-off |
-| Static IR drop per rail at 1.25 times the power | 2% | 1.494% (VDD), 1.328% (VSS) | f14 sign-off `ir` and `make ir-clock` |
-| IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.494% / 1.467% (none over) | f14 (`make ir-clock`) |
-| Power at the workload | | 119.4 mW | f14 sign-off (`power`) |
-| LVS | clean | clean (every pin and port on its net, no open, short or device fault) | f14 sign-off (`lvs`) |
-| DRC | clean | no marker in the main and density rules; extra rules not run on this GDS (clean on run f11's) | f14 sign-off (`drc`); f11 in `runs/f11_signoff.rst` |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | f15 sign-off (`bench`, `test=workload`) |
+| Bench | every item passes | 16 of 16 on RTL; every run on the final netlist | f15 sign-off (`bench`); f15r (`gatesim`, 24 of 24) |
+| Line / branch coverage | 90% / 90% | 99.4% / 98.6% | f15 sign-off |
+| Mutants all / control | 85% / 70% | 86.7% / 75% (survivors explained in `doc/verification.rst`) | f15 sign-off |
+| Die outline | at most 8.12 mm2 | 2844 x 2852 um, 8.11 mm2 | f15 |
+| Core utilization | 53% within 2 points | 52.96% final | f15r (`make utilization`) |
+| Setup after routing, slow | met | -0.135 ns (6 endpoints); output setup -0.449 ns (2 outputs) | f15r sign-off |
+| Hold after routing | met | -0.087 ns slow, -0.020 ns typical, -0.005 ns fast (2 SRAM inputs); +0.052 ns after the ECO | f15r sign-off; e02 |
+| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 2.677 ns / 0.411 ns | f15r (`make clock-tree`) |
+| Clock-pin slew, typical | 150 ps | met (clocks check passes) | f15r sign-off (`clocks`) |
+| Slew / capacitance / fanout | Liberty's limits | slew over on 4 pins; fanout 32 on 6 clock buffers | f15 sign-off (`electrical`) |
+| Router violations / antennas | 0 / 0 | 0 / 0 | f15 sign-off |
+| Power at the workload | | 118.44 mW | f15r sign-off (`power`) |
+| Static IR drop per rail at 1.25 times the power | 2% | 1.197% (VDD), 1.009% (VSS); 0.957% and 0.807% at the workload power | f15r sign-off (`ir`) and `make ir-clock`; maps `runs/ir_VDD.png`, `runs/ir_VSS.png` |
+| IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.197% / 1.193% (none over) | f15r (`make ir-clock`) |
+| LVS | clean | clean | f15 sign-off (`lvs`) |
+| DRC | clean | DRC_RESULT | f15 sign-off (`drc`) |
 
 ## Using it
 
