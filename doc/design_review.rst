@@ -228,8 +228,8 @@ to P5 give what the reviewer found, the fix, and the run that covers it.
        2086.56 um) and lets utilization rise instead; the guide states the
        die of the current RTL (2844 x 2852 um, 8.11 mm2) and one point as
        0.043 mm2.
-     - The own utilization check and sign-off's size check of the full run
-       (run f15, runs/f15_clean_signoff.rst).
+     - Run f15: die 2844 x 2852 um (8.11 mm2); the own utilization check
+       on its final database gave 52.96% (run f15r, runs/f15_clean_signoff.rst).
    * - P2
      - high
      - The clock's longest branch: the guide's own budget added to 2.23 ns,
@@ -244,8 +244,9 @@ to P5 give what the reviewer found, the fix, and the run that covers it.
        after the tree (flow/clock_trunk.tcl, flow/clock_balance.tcl). On run
        f14's placement: 2.945 ns insertion and 0.343 ns skew at the slow
        corner (runs/r04_clock_structure.rst).
-     - The own insertion and skew check and sign-off's clocks check of run
-       f15.
+     - Run f15r (run f15's final database with its clock nets' names
+       fixed): insertion 2.677 ns and skew 0.411 ns from the pad at the slow
+       corner on sign-off's extraction, and sign-off's clocks check passes.
    * - P3
      - medium
      - The IR path from the supply pads to the clock root: the drop per rail
@@ -255,8 +256,10 @@ to P5 give what the reviewer found, the fix, and the run that covers it.
      - TopMetal2 straps widened from 4 to 10 um at the same 75.6 um pitch;
        TopMetal2 carries no signal, so no track is lost. The supply pads are
        listed by side in the integration guide.
-     - Sign-off's IR check and the own IR check at clock cells and fringe
-       timestamp flops in run f15, with the maps of both rails.
+     - Run f15r: 0.957% on VDD and 0.807% on VSS at the workload power;
+       1.197% at 1.25 times at the worst clock cell, a leaf buffer in the
+       middle of the core between the taps (not at the clock root), against
+       1.5% (runs/ir_VDD.png, runs/ir_VSS.png).
    * - P4
      - low
      - The tracks that the straps take: each TopMetal1 pair takes 4 to 5
@@ -266,7 +269,8 @@ to P5 give what the reviewer found, the fix, and the run that covers it.
        wrong, and the trunk's layers were misnamed.
      - The guide's power grid section now counts the tracks and the via
        stacks, and names Metal2 to Metal5 for the buses and local trees.
-     - Global-route overflow of run f15 (0 required).
+     - Run f15: no global-route overflow (12.82% of the tracks used) and no
+       router fault.
    * - P5
      - medium
      - The SRAM read path: with the SRAM clock pins balanced with the
@@ -278,5 +282,8 @@ to P5 give what the reviewer found, the fix, and the run that covers it.
        ``CLOCK_SRAM_ADVANCE`` (flow/cts.mk) can clock the SRAM branches
        ahead of the registers; it stands at 0, since 0.15 ns of it cut hold
        cells but added skew.
-     - Setup of run f15 at the slow corner, read by start point; open until
-       that run shows whether the read paths bind.
+     - Run f15r: no SRAM read path is among the setup misses (all six run
+       from the butterfly's sums to the bank write data). The SRAM clock pins
+       arrive at 2.475 to 2.632 ns against 2.677 ns for the latest register;
+       two data inputs of ``u_ifg0`` miss hold by up to 0.087 ns at the slow
+       corner, which the ECO stage closed on the same database (run e02).
