@@ -1,7 +1,7 @@
 Kakamega-IFP integration
 ========================
 
-Kakamega-IFP is one flat die in IHP SG13G2, 2460 x 3074 um in run f14, with
+Kakamega-IFP is one flat die in IHP SG13G2, 2844 x 2852 um in run f15, with
 a ring of 74 pads: 56 signal pads, five core supply pairs and four I/O supply
 pairs. It runs from one 118 MHz clock, takes detector samples and
 configuration on a 25 MHz input link and sends spectra on a forwarded
@@ -143,8 +143,8 @@ Connect every supply pad. The five ``VDD`` and five ``VSS`` pads feed the
 core's supply ring, and they are the only feed of the grid. The south side,
 where the clock enters, has no core supply pad.
 
-The chip draws 119.4 mW on the sustained workload (run f14, sign-off's
-power on the final netlist with its parasitics), the bench run that also
+The chip draws 118.44 mW on the sustained workload (run f15r, sign-off's
+power on run f15's final netlist with its parasitics), the bench run that also
 serves as the power virus. The static drop is held
 to 2% of the supply on each rail, and to 1.5% at every clock cell and
 every fringe timestamp flop, at 1.25 times that power. The tighter limit
@@ -156,19 +156,25 @@ uncertainty, which the fringe timestamps would inherit.
 
    * - Drop at 1.25 times the power
      - Limit
-     - Run f14
+     - Run f15r
    * - ``VDD`` rail, worst
      - 2%
-     - 1.494%
+     - 1.197%, at a clock leaf buffer in the middle of the core
    * - ``VSS`` rail, worst
      - 2%
-     - 1.328%
+     - 1.009%, at a clock leaf buffer in the middle of the core
    * - clock cells, worst
      - 1.5%
-     - 1.494%
+     - 1.197%
    * - fringe timestamp flops, worst
      - 1.5%
-     - 1.467%
+     - 1.193%
+
+The maps of both rails are ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``. The
+IR run takes its currents from sign-off's power analysis of the sustained
+workload (``test=workload``, switching activity from that bench run), 106 mW
+on the core rails as the maps' titles give it, and the own check scales the
+drop by 1.25.
 
 The drop is counted from the supply pads. The slow corner times the cells
 at 1.08 V, so the on-chip drop of up to 24 mV (2% of 1.2 V) is part of that
@@ -421,10 +427,13 @@ During the run the status packet shows ``BIST busy`` (bit 10 of word 6),
 and counted in ``CONFIG_IGNORED``, and sample words are dropped. The full
 procedure is in the Kakamega-IFP specification (section Memory BIST).
 
-The netlist of run f14 predates the column-stripe pass: it runs the
-solid-word pass alone, 5,120 operation cycles. Its three BIST bench runs
-(``test=bist_pass``, ``test=bist_fail``, ``test=bist_mid``) passed on the
-RTL and on the final netlist in run f14's sign-off.
+The final netlist of run f15 runs both passes, 10,250 cycles from the start
+of a run to ``bist_pass``. Its BIST bench runs (``test=bist_pass``,
+``test=bist_fail`` with a stuck bit, ``test=bist_bridge`` with two bridged
+bits of ``u_ring`` and ``test=bist_mid`` started in mid-traffic) passed on
+the RTL in run f15's sign-off and on the final netlist in run f15r's; the
+cycle counts and pin results are in the run record "Memory BIST on the final
+netlist".
 
 Hand-off views
 --------------
