@@ -90,7 +90,22 @@ Sign-off of run f15
    PASS  mutants      2 of 2 items passed
    PASS  lvs          25 of 25 items passed
 
-The rest of the verdict is in the closing lines below.
+   ERROR rtl          0 of 1 items passed      (the same Yosys error as gatesim)
+   ERROR structure    0 of 1 items passed      (the same)
+   ERROR crossings    0 of 1 items passed      (the same)
+   ERROR equiv        0 of 1 items passed      (the same)
+   PASS  drc          3 of 3 items passed, 3027 s
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  goals        2 of 2 items passed
+   SIGNOFF FAIL kakamega_ifp (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, crossings,
+   power, ir, parasitics, clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Before sign-off, ``make signoff`` held the IR feed points of the
+configuration to the database, and that check failed, as it should: the
+points were those of the older, narrower die
+(``power_sources: FAIL the feed points of VDD and VSS in
+signoff/kakamega_ifp.toml are not on the database's pad straps``). The
+figures that the run recorded are in ``runs/signoff.csv``.
 
 Diagnosis
 ---------

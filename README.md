@@ -109,7 +109,7 @@ listed in `runs/runs.csv`.
 | Static IR drop per rail at 1.25 times the power | 2% | 1.197% (VDD), 1.009% (VSS); 0.957% and 0.807% at the workload power | f15r sign-off (`ir`) and `make ir-clock`; maps `runs/ir_VDD.png`, `runs/ir_VSS.png` |
 | IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.197% / 1.193% (none over) | f15r (`make ir-clock`) |
 | LVS | clean | clean | f15 sign-off (`lvs`) |
-| DRC | clean | DRC_RESULT | f15 sign-off (`drc`) |
+| DRC | clean | no marker in the main and density rules; the kit's extra rules not run | f15 sign-off (`drc`) |
 
 ## Using it
 
