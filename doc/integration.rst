@@ -376,6 +376,12 @@ scan shift simulation (``make scan-shift``). Run f14's sign-off held
 ``scan_en`` at 1 in the shift mode, so it timed shift but not capture. No
 test patterns are part of the hand-off.
 
+With ``test_mode`` high the link's write side runs on ``clk``, so in scan
+capture (``scan_en`` low) the link inputs ``in_valid``, ``in_data`` and
+``in_tag`` reach its FIFO flops on ``clk``. Drive them from the tester as
+primary inputs and hold them through each capture; the shift mode times
+them to one core period and checks no hold on them.
+
 Memory BIST
 -----------
 
