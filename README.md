@@ -76,9 +76,15 @@ Open (details and figures in `signoff/pending`):
   `runs/t16_divider_and_mapping_trials.rst`, `runs/e02_eco_full_reroute.rst`);
 - output setup: -0.449 ns on `out_data[10]` and one more output (f15r), a 1x
   register driving its pad; the ECO stage now gives these registers
-  `sg13g2_sdfrbpq_2` (run e03);
+  `sg13g2_sdfrbpq_2`, which met output setup (+0.358 ns) on the same routed
+  database (run e03);
 - hold: -0.087 ns at the slow corner on 2 SRAM data inputs of `u_ifg0`
-  (f15r); the ECO stage closed it on the same database (+0.052 ns, e02);
+  (f15r); the ECO stage closed it on the same database (+0.052 ns in e02,
+  +0.044 ns in e03);
+- sign-off's rtl, structure, equiv, crossings, gatesim, power, ir and
+  parasitics checks did not run or failed on run f15 for the clock net names;
+  all pass on f15r, crossings once the link inputs of the shift mode were
+  listed (commit 1803a08);
 - electrical: slew over on 4 pins, and a fanout of 32 against 8 on the six
   root buffers that the tree builder put on the link clock and the
   resampler's lane clocks (f15);
@@ -99,8 +105,8 @@ listed in `runs/runs.csv`.
 | Mutants all / control | 85% / 70% | 86.7% / 75% (survivors explained in `doc/verification.rst`) | f15 sign-off |
 | Die outline | at most 8.12 mm2 | 2844 x 2852 um, 8.11 mm2 | f15 |
 | Core utilization | 53% within 2 points | 52.96% final | f15r (`make utilization`) |
-| Setup after routing, slow | met | -0.135 ns (6 endpoints); output setup -0.449 ns (2 outputs) | f15r sign-off |
-| Hold after routing | met | -0.087 ns slow, -0.020 ns typical, -0.005 ns fast (2 SRAM inputs); +0.052 ns after the ECO | f15r sign-off; e02 |
+| Setup after routing, slow | met | -0.135 ns (6 endpoints); output setup -0.449 ns (2 outputs); after the ECO -0.130 ns (7 endpoints), output setup +0.358 ns | f15r sign-off; e03 |
+| Hold after routing | met | -0.087 ns slow, -0.020 ns typical, -0.005 ns fast (2 SRAM inputs); +0.044 ns after the ECO | f15r sign-off; e03 |
 | Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 2.677 ns / 0.411 ns | f15r (`make clock-tree`) |
 | Clock-pin slew, typical | 150 ps | met (clocks check passes) | f15r sign-off (`clocks`) |
 | Slew / capacitance / fanout | Liberty's limits | slew over on 4 pins; fanout 32 on 6 clock buffers | f15 sign-off (`electrical`) |
