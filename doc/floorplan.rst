@@ -46,39 +46,17 @@ view back.
 Die and core
 ------------
 
-The die height is set by the west side, which has 27 pads. With 80 um pads,
-a 2 um I/O filler between neighbours, 180 um corners and 140 um from the die
-edge to the pads (70 um bond pad and 70 um to the seal ring), the pad ring needs
-2 x (140 + 180) + 27 x 80 + 26 x 2 = 2852 um.
-
-The die is no taller than that. The core fills the height the west pads
-leave, 2852 - 2 x (140 + 180 + 60) = 2092 um, rounded down to 553 rows of
-3.78 um (2090.34 um), with 60 um on every side for the supply ring and the pad
-wiring. Its width is then sized for 53% utilization of the routed chip:
-standard cells without fill, plus macros, over the core. The generator takes
-the cell area of the synthesized netlist without the ABC buffers, counts every
-flop as its scan twin, and multiplies it by 1.26, the growth that placement
-repair, the clock tree, hold cells and the repairs on the global routes gave
-in run f14 (0.989 mm2 at synthesis, 1.245 mm2 routed). With the macros at
-1.042 mm2, the frozen netlist needs a core of (1.042 + 1.246) / (0.53 x 2090.34)
-= 2065.92 um (4304 sites) and a die of 2826 x 2852 um, 8.06 mm2, inside the
-specification's outline of 8.12 mm2. The RTL as it stands, with its link and
-fringe timer registers and the per-macro BIST stages, gives a core of
-2083.68 um and a die of 2844 x 2852 um (8.11 mm2). The generator never makes
-the die larger than the outline: the widest core it gives is 2086.56 um, so
-that a netlist more than about 1.9% larger than the frozen one lands above 53%
-instead of outside the outline.
-
-A core this wide is also nearly square. Its middle is about 1,030 um from the
-west and east supply pads and from the clock pad's corner, where a core of the
-macros' own width (1699 um) and the same area would be 2540 um tall, put the
-middle 1,270 um from the north and south edges, and need a die of 2460 x 3300
-um (8.12 mm2), with no room for any growth of the netlist.
-
-The core width beyond the two 512x64 SRAMs (784.48 um each) and the 35 um side
-columns goes to the middle channel, which is 426.96 um wide for the frozen
-netlist and 444.72 um for the RTL as it stands. The channel holds logic between the bands, the clock trunk and the
-buses that cross from the west macro column to the east one.
+The die, the core and the middle channel are derived in the Kakamega-IFP
+specification (section Floorplan and clocking as built). The generator
+computes them from the pinout and the synthesized netlist: the die height
+from the west pads, the core height as the rows that fit inside the pad ring
+with 60 um on every side, and the core width for 53% utilization of the
+routed chip, taking the cell area of the synthesized netlist without ABC's
+buffers, every flop as its scan twin, times 1.26 (``FINAL_GROWTH``), capped so
+that the die stays inside the outline of 8.12 mm2 (``DIE_AREA_GOAL``). The
+width beyond the SRAMs and the 35 um side columns goes to the middle channel,
+which holds logic between the bands, the clock trunk and the buses that
+cross from the west macro column to the east one.
 
 Macro bands
 -----------

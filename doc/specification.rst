@@ -591,3 +591,60 @@ set aside, against the 31,000 planned, with ``LANES`` = 4. Two lanes would
 save about 3,700 cells but give 24 cycles a point, so ``LANES`` stays at 4,
 the value for which the throughput goal is stated. The count and its causes
 are in the run record of the first synthesis.
+
+Floorplan and clocking as built
+-------------------------------
+
+Each size and margin below is derived here once; the floorplan guide and
+the flow settings use them. The figures as built are those of run f15 and,
+for what its clock net names kept sign-off from reading, run f15r (the same
+database with those names fixed).
+
+**Die.** The west side carries 27 pads. With 80 um pads, a 2 um I/O filler
+between neighbours, 180 um corners and 140 um from the die edge to the pads
+(70 um bond pad, 70 um to the seal ring), the die is
+2 x (140 + 180) + 27 x 80 + 26 x 2 = 2852 um tall.
+
+**Core height.** The core fills the height inside the pad ring with 60 um on
+every side for the supply ring and the pad wiring:
+2852 - 2 x (140 + 180 + 60) = 2092 um, rounded down to 553 rows of 3.78 um,
+2090.34 um.
+
+**Core width.** Sized for 53% utilization of the routed chip (cells without
+fill, plus macros, over the core). Synthesis gives the cell area; the clock
+tree, hold cells and repairs add 26% to it (run f14: 0.989 mm2 synthesized,
+1.245 mm2 routed). With 1.042 mm2 of SRAMs the RTL as built needs 2083.68 um
+(the frozen RTL 2065.92 um), so the die is 2844 x 2852 um, 8.11 mm2, against
+the outline of 8.12 mm2. The widest core inside the outline is 2086.56 um:
+a netlist more than about 1.9% larger than the frozen one raises the
+utilization instead of the die. One point of utilization is about 0.043 mm2
+of cells, which sets the tolerance of 2 points. As built: 52.96% (run f15r).
+
+**Middle channel.** The width beyond the two 512 x 64 SRAMs (784.48 um each)
+and the 35 um side columns: 2083.68 - 2 x 784.48 - 2 x 35 = 444.72 um.
+
+**Clock.** ``clk`` enters at the westmost pad of the south side. A trunk of
+``sg13g2_buf_16`` runs to the middle of the core (about 2,160 um from the pad,
+Manhattan), an H-tree of two levels reaches one tap at the middle of each
+quarter, and local trees run from the taps. The budget is 3.5 ns of insertion
+and 0.6 ns of skew at the slow corner, the pad included: in run f15r the pad, the trunk
+and the H-tree to the taps took about 1.3 ns and the local trees up to about
+1.4 ns more. As built: 2.677 ns of insertion and 0.411 ns of skew, the SRAM
+clock pins at 2.475 to 2.632 ns (run f15r).
+
+**Timing margins.** Setup is repaired to 0.15 ns of margin after placement,
+0.3 ns after the tree (the global routes read up to about 0.6 ns worse), and
+0.3 ns on the global routes by resizing only; the ECO stage on the extracted
+routes repairs to 0.05 ns. Hold is repaired to 0.15 ns after the tree, 0.12 ns
+on the global routes (scan capture read 0.032 ns worse than shift) and
+0.03 ns in the ECO stage. Clock uncertainty is 0.25 ns on setup in the
+functional mode.
+
+**Supply.** The static drop is held to 2% per rail and to 1.5% at every clock
+cell and fringe timestamp flop at 1.25 times the power-virus power, so that
+drop at the clock cells does not turn into arrival uncertainty of the
+timestamps ("A simulation methodology for establishing IR-drop-induced clock
+jitter for high precision timing ASICs", section 1, Introduction). As built:
+1.197% at the worst clock cell and 1.193% at the worst timestamp flop, at a
+clock leaf buffer in the middle of the core (run f15r).
+
