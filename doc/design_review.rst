@@ -188,7 +188,9 @@ whose test or run does not exist yet says so.
        met by 45.5 ns (slow), hold by 0.323 ns (slow) and missed by 0.018 ns
        (fast) at the write pointer synchronizer of run f14. The hold margin
        on the global routes rose from 0.08 to 0.12 ns for it, and the check
-       runs among the own checks of every ``make signoff``.
+       runs among the own checks of every ``make signoff``: in run f15 it
+       passed, setup by 45.654 ns (slow) and hold by 0.451 ns (slow) and
+       0.148 ns (fast) over 353 endpoints.
 
 Changes since the review
 ------------------------

@@ -352,28 +352,30 @@ tests them.
    * - Chain
      - In
      - Out
-     - Flops (run f14)
+     - Flops (run f15)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 2130
+     - 2188
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 2129
+     - 2188
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 2129
+     - 2188
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 2129
+     - 2188
 
-The flop order of each chain is in the netlist view. Run f14's final netlist
-shifts zeros, ones and random data through all four chains in the project's
-scan shift simulation (``make scan-shift``). Run f14's sign-off held
-``scan_en`` at 1 in the shift mode, so it timed shift but not capture. No
+The flop order of each chain is in the netlist view. Run f15's final netlist
+(with its clock net names fixed, run f15r) shifts zeros, ones and random data
+through all four chains in the project's scan shift simulation
+(``make scan-shift``). The shift mode leaves ``scan_en`` free, so sign-off
+times shift and capture; the link capture paths met setup and hold at the
+slow and fast corners in run f15 (worst hold +0.148 ns, fast). No
 test patterns are part of the hand-off.
 
 With ``test_mode`` high the link's write side runs on ``clk``, so in scan

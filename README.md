@@ -58,8 +58,15 @@ Closed, with the run that shows it:
 - the clock tree: insertion 2.677 ns and skew 0.411 ns from the pad at the
   slow corner against 3.5 and 0.6 ns (f15r, `make clock-tree`), and sign-off's
   clocks check, clock-pin slew included (f15r);
-- R5: the link capture paths in the shift mode with `scan_en` free are timed
-  for setup and hold in sign-off's shift mode (f15 sign-off);
+- R4: the two-pass March test fails an SRAM with two bridged bits on RTL
+  (f15 sign-off, `bench`) and on the final netlist (f15r, `gatesim`;
+  `runs/b01_bist_final_netlist.rst`);
+- R5: the link capture paths in the shift mode with `scan_en` free meet setup
+  and hold at the slow and fast corners (worst hold +0.148 ns, fast; f15,
+  `make link-capture`);
+- scan: four chains of 2188 flops shift on the final netlist (f15r,
+  `make scan-shift`); the control outputs are known after reset (f15,
+  `make reset-x`);
 - sign-off checks that pass on run f15: design, bench, size, coverage,
   mutants, placement, antenna, grid, macros, corners, constrained,
   exceptions, sdc, routing (no router fault, open or short), lvs; and on
