@@ -95,6 +95,9 @@ Open (details and figures in `signoff/pending`):
 - electrical: slew over on 4 pins, and a fanout of 32 against 8 on the six
   root buffers that the tree builder put on the link clock and the
   resampler's lane clocks (f15);
+- the hand-off views of run f15: `make views-check` read 8 of 12; the three
+  SPEFs name the 23 clock nets as pins, and the slow Liberty model misses the
+  output link budget by 0.528 ns (the output setup above);
 - the full chain from a clean checkout with the ECO stage and the clock-net
   names fixed, and release 1.0 with its hand-off views from that run;
 - DRC's extra rules on this GDS, which `make signoff` leaves out.
@@ -111,6 +114,7 @@ listed in `runs/runs.csv`.
 | Line / branch coverage | 90% / 90% | 99.4% / 98.6% | f15 sign-off |
 | Mutants all / control | 85% / 70% | 86.7% / 75% (survivors explained in `doc/verification.rst`) | f15 sign-off |
 | Die outline | at most 8.12 mm2 | 2844 x 2852 um, 8.11 mm2 | f15 |
+| Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 56,425 logic cells with `LANES` = 4 (112,349 in the synthesized netlist, 77,095 placed) | f15 sign-off (`size`) |
 | Core utilization | 53% within 2 points | 52.96% final | f15r (`make utilization`) |
 | Setup after routing, slow | met | -0.135 ns (6 endpoints); output setup -0.449 ns (2 outputs); after the ECO -0.130 ns (7 endpoints), output setup +0.358 ns | f15r sign-off; e03 |
 | Hold after routing | met | -0.087 ns slow, -0.020 ns typical, -0.005 ns fast (2 SRAM inputs); +0.044 ns after the ECO | f15r sign-off; e03 |
