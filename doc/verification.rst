@@ -166,7 +166,9 @@ failing test. The RTL has changed since the freeze for these reasons:
   into the FIFO entries and into the queue entries.
 
 The current figures come from ``make test`` and ``make mutants`` at commit
-``39638c2``, whose RTL is that of commit ``78f9d99``. Those at the freeze
+``39638c2``, whose RTL is that of commit ``78f9d99``. Sign-off of run f15 (commit
+``c432a47``, the same RTL) gave the same coverage and mutant figures, and
+16 of 16 bench items. Those at the freeze
 come from the same checks at commit ``88db3ef``.
 
 .. list-table::

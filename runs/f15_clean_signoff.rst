@@ -107,6 +107,19 @@ points were those of the older, narrower die
 signoff/kakamega_ifp.toml are not on the database's pad straps``). The
 figures that the run recorded are in ``runs/signoff.csv``.
 
+After sign-off the own checks and the read-back of the views ran:
+
+.. code-block:: text
+
+   scan_shift: FAIL, verilator exited with 1 (Instance has the same name as variable: 'clk_h_')
+   reset_x: PASS, 9 control outputs known in all 407 cycles from reset
+   clock_tree: PASS, insertion delay 2.130 ns, skew 0.402 ns over 8597 pins   (trunk nets without parasitics)
+   utilization: PASS, 52.96% against 53% +- 2 points
+   ir_clock: FAIL, no voltage file in .../build/signoff/full/ir for ['VDD', 'VSS']
+   link_capture: pass setup 45.654 ns, hold 0.451 ns (slow); setup 48.181 ns, hold 0.148 ns (fast), 353 endpoints
+   read_views: FAIL, 4 of 12 views not read or not met: SPEF slow, SPEF typ, SPEF fast, Liberty slow
+               (SPEF: 1001 names not in the netlist, the clock nets' nodes; Liberty slow: output link max -0.528 ns)
+
 Diagnosis
 ---------
 
