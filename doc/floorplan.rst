@@ -227,7 +227,11 @@ The tree builder balances each of those trees on its own. Once the constraints
 are read again, ``flow/clock_balance.tcl`` splits the few leaf nets whose
 clock pins see an edge slower than 0.1 ns at the slow corner, and puts
 ``sg13g2_buf_4`` ahead of each early branch until the middle of every branch
-lies within half a buffer of the latest. These settings are in
+lies within half a buffer of the latest. Before the padding it splits every
+clock net that drives more than 8 pins, the kit's fanout limit, into groups
+of at most 8 behind a buffer of the driver's cell each: the tree builder's
+root buffers of the link clock and the lane clocks drove 32 in run f15
+(``runs/r05_clock_fanout_and_names.rst``). These settings are in
 ``flow/cts.mk``. You can see the arrivals of every branch with
 ``scripts/clock_branches.tcl`` (``CLOCK_ODB``, and ``CLOCK_CORNER`` for the
 typical or fast corner). Because port budgets count from the clock arrival,

@@ -147,6 +147,60 @@ foreach net $leaf_nets {
 }
 puts "clock_balance: $split leaf buffers added"
 
+# Split the clock nets that drive more pins than the kit's fanout limit of 8. The tree builder's
+# root buffer of a small clock below a tap can drive every cluster buffer of its tree: in run f15
+# the roots of the link clock and the resampler's lane clocks drove 32 each. The loads of such a
+# net are taken in rows, south to north and west to east in each row, in groups of at most the
+# limit, and each group gets a buffer of the driver's cell at its middle; the padding below then
+# evens out the level this adds.
+set fanout_limit [expr { [info exists ::env(CLOCK_FANOUT_LIMIT)] ? $::env(CLOCK_FANOUT_LIMIT) : 8 }]
+set fanout_split 0
+set fanout_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] > $fanout_limit } {
+    lappend fanout_nets [list $net $driver $loads]
+  }
+}
+foreach entry $fanout_nets {
+  lassign $entry net driver loads
+  set cell [[[$driver getInst] getMaster] getName]
+  set groups [expr { ([llength $loads] + $fanout_limit - 1) / $fanout_limit }]
+  set row_height [expr { round(100 * $microns) }]
+  set placed [lsort -integer -index 0 [lsort -integer -index 1 [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list [expr { $y / $row_height }] $x $y $iterm
+  }]]]
+  set size [expr { ([llength $placed] + $groups - 1) / $groups }]
+  for { set first 0 } { $first < [llength $placed] } { incr first $size } {
+    set group [lrange $placed $first [expr { $first + $size - 1 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set name clk_fan_[incr fanout_split]
+    insert_buffer -buffer_cell $cell -load_pins [lmap member $group { get_pins [pin_name [lindex $member 3]] }] \
+      -location [list [expr { $sum_x / [llength $group] / $microns }] [expr { $sum_y / [llength $group] / $microns }]] \
+      -buffer_name $name -net_name ${name}_o
+  }
+  puts "clock_balance: [$net getName] drove [llength $loads] pins, now [expr { ([llength $placed] + $size - 1) / $size }] buffers of $cell"
+}
+puts "clock_balance: $fanout_split buffers added for the fanout limit of $fanout_limit"
+
 # Pad the early branches to the latest middle of a branch, a few buffers a round, and time again
 proc branch_window { sinks } {
   set arrivals [lsort -real [lmap sink $sinks { late_arrival $sink }]]
