@@ -94,7 +94,8 @@ Open (details and figures in `signoff/pending`):
   listed (commit 1803a08);
 - electrical: slew over on 4 pins, and a fanout of 32 against 8 on the six
   root buffers that the tree builder put on the link clock and the
-  resampler's lane clocks (f15);
+  resampler's lane clocks (f15); the tree stage now splits such nets, which
+  left none over the limit on run f15's placement (run r05, commit 6ca0638);
 - the hand-off views of run f15: `make views-check` read 8 of 12; the three
   SPEFs name the 23 clock nets as pins, and the slow Liberty model misses the
   output link budget by 0.528 ns (the output setup above);
