@@ -21,13 +21,15 @@ stage follows it:
    make -f flow/flow.mk check       # scripts/check_floorplan.py on the placed database
    make -f flow/flow.mk cts         # clock tree, constraints read again, setup and hold repair
    make -f flow/flow.mk route       # global route, antenna repair, detailed route, fill cells
+   make -f flow/flow.mk eco         # repair on the extracted routes, the chip routed again
    make -f flow/flow.mk final       # final database, netlist, SPEF
    make -f flow/flow.mk gds         # GDS with seal ring and metal fill
    make -f flow/flow.mk views       # hand-off views
 
 Outputs go to ``build/pd``. Databases of each stage are in
 ``build/pd/results/ihp-sg13g2/kakamega_ifp/base`` (``2_floorplan.odb``,
-``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb`` and
+``3_place.odb``, ``4_cts.odb``, ``5_route.odb`` (the ECO stage's result),
+``6_final.odb`` and
 ``6_final.gds``), and the placement timing at the slow and fast corners and by
 unit is in ``build/pd/logs/ihp-sg13g2/kakamega_ifp/base/3_timing_*.log``.
 ``NUM_CORES`` (default 8) sets the thread count, and the seed is fixed.
