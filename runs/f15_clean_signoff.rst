@@ -132,6 +132,12 @@ wires (each trunk buffer saw 16 fF, its input pin alone). Commit 7d361cf
 names the nets with ``_o`` appended; on run f15's placement the trunk then
 gives a netlist with no such pair, which Yosys reads.
 
+With the fitted layer RC the flow's estimate now errs on the safe side: the
+global routes read -0.577 ns after their repair where sign-off read -0.110 ns
+on the routed database, the same butterfly-to-bank paths among the worst of
+both; the ECO stage, reading its own extraction scaled as sign-off scales it,
+agreed with sign-off to the picosecond (-0.123 against -0.1227 ns, run e02).
+
 The clocks check itself passed all 21 of its items; the failing item is the
 pending row of run f14, which is gone now.
 
