@@ -20,3 +20,9 @@ ECO_REROUTE ?= all
 
 # The cell of the link's data, valid and last output registers, which drive their pads
 ECO_OUTPUT_REGISTER ?= sg13g2_sdfrbpq_2
+
+# Buffer a stage on a path under the setup margin when the stage (its cell and the wire after it)
+# takes longer than ECO_ISOLATE_STAGE ns, on the worst paths of up to ECO_ISOLATE_ENDPOINTS endpoints
+ECO_ISOLATE_STAGE     ?= 0.4
+ECO_ISOLATE_ENDPOINTS ?= 500
+ECO_ISOLATE_BUFFER    ?= sg13g2_buf_8

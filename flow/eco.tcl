@@ -80,9 +80,22 @@ if { [info exists ::env(ECO_OUTPUT_REGISTER)] && $::env(ECO_OUTPUT_REGISTER) ne 
 }
 
 # Repair slew and capacitance, then setup at the slow corner, then hold at both corners. The global
-# router follows every net that the repairs change from here on.
+# router follows every net that the changes make from here on.
 remove_fillers
 global_route -start_incremental
+
+# Buffer first where the repair cannot buffer on these parasitics (flow/eco_isolate.tcl): the nets
+# over a slew limit, and the slow stages on the paths under the setup margin. This comes before the
+# repair, since a net that the repair changes loses its extracted parasitics and reads as a wire of
+# no length from then on: in a trial that ran it after the setup repair, the repair's resizing and
+# pin swaps hid all but one of the paths.
+source [file join [file dirname [info script]] eco_isolate.tcl]
+set slew_buffers [isolate_slew $::env(ECO_ISOLATE_BUFFER)]
+puts "eco: $slew_buffers slew buffers inserted"
+set isolated [isolate_loads $::env(ECO_SETUP_MARGIN) $::env(ECO_ISOLATE_STAGE) $::env(ECO_ISOLATE_ENDPOINTS) \
+  $::env(ECO_ISOLATE_BUFFER)]
+puts "eco: $isolated isolating buffers inserted"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

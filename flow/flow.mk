@@ -27,7 +27,8 @@ PLACE_INPUTS     = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/outpu
 CTS_INPUTS       = $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl \
                    $(PROJECT_DIR)/flow/clock_trunk.tcl $(PROJECT_DIR)/flow/clock_balance.tcl
 ROUTE_INPUTS     = $(PROJECT_DIR)/flow/route.mk $(PROJECT_DIR)/flow/grt_repair.tcl
-ECO_INPUTS       = $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco.mk
+ECO_INPUTS       = $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_isolate.tcl \
+                   $(PROJECT_DIR)/flow/eco.mk
 FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
 GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk $(PROJECT_DIR)/flow/fill.py
 VIEWS_DIR        = $(PD_DIR)/views
@@ -113,7 +114,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)" ECO_REROUTE=$(ECO_REROUTE) \
-	  ECO_OUTPUT_REGISTER=$(ECO_OUTPUT_REGISTER)
+	  ECO_OUTPUT_REGISTER=$(ECO_OUTPUT_REGISTER) ECO_ISOLATE_STAGE=$(ECO_ISOLATE_STAGE) \
+	  ECO_ISOLATE_ENDPOINTS=$(ECO_ISOLATE_ENDPOINTS) ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER)
 	test -f $(RESULTS)/5_route.odb
 	cp $< $@
 
