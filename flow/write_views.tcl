@@ -7,7 +7,21 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# Read the flow's SDC without its driving cells. write_timing_model folds a port's driving cell into
+# every arc from that port (the clock's too), so a parent design that puts its own driver on the
+# model's ports would count the board's driver twice. The mode SDCs of the views keep the driving
+# cells, for timing the netlist and for timing the model under a parent.
+set source [open $::env(RESULTS_DIR)/6_final.sdc]
+set lines [split [read $source] "\n"]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+set model_sdc $::env(OBJECTS_DIR)/views_model_$corner.sdc
+set target [open $model_sdc w]
+puts $target [join $kept "\n"]
+close $target
+puts "views: [expr { [llength $lines] - [llength $kept] }] set_driving_cell lines left out of the model's SDC"
+read_sdc $model_sdc
 
 # Write the extraction of this corner
 # The flow extracts once at nominal. The corner scales every capacitance through the *C_UNIT line, by
