@@ -25,3 +25,4 @@ f15_clean_signoff,c432a47 (GDS and sign-off from f21fb6c in the same clone),gds 
 f15r_renamed_nets,f15's final database with 23 nets renamed (scripts/rename_colliding_nets.py),sign-off parasitics gatesim power ir slack clocks electrical and own checks,-0.1347 (sign-off slow; 6 endpoints) and -0.4485 (output setup),-0.4969 (sign-off slow),-0.0866 slow / -0.0197 typ / -0.0051 fast (2 SRAM inputs),,,8111000,parasitics pass; gatesim 24 of 24; power 118.44 mW; clocks 21 of 21; IR 0.957% VDD and 0.807% VSS (1.197% at clock cells at 1.25 times); insertion 2.677 ns and skew 0.411 ns; utilization 52.96%
 e03_eco_output_registers,53906f4 (on run f15's router output; final database's 23 clock nets renamed),eco + final + sign-off parasitics/slack/electrical/clocks,-0.12965 (sign-off slow; 7 endpoints); output setup met (+0.358),-0.4844 (sign-off slow),0.0435 (sign-off; met),,0 (router),8111000,18 output registers to sg13g2_sdfrbpq_2; 58 min on 7 threads; clocks pass; electrical: slew 2 pins and fanout 32 on 6 clock buffers
 r05_clock_fanout,6ca0638 (tree stage on run f15's placement),cts (4_1_cts),-4.359 (both corners; link outputs' phantom),,0.125 (after the stage's repair),,,8111000,22 fanout buffers; 0 clock nets over 8 loads (6 in f15); 0 nets named as cells (23 in f15); 1388 hold cells (1514 in f15)
+e04_eco_load_isolation,f2ef5e2 (on run f15's router output; final database's 23 clock nets renamed),eco + final + sign-off parasitics/slack/electrical/clocks,0.047989 (sign-off slow; met),0 (sign-off),0.047599 (sign-off; met),,0 (router),8111000,7 isolating and 2 slew buffers (sg13g2_buf_8) before the repair; 49 min on 7 threads; slack 60 of 60 and clocks 21 of 21 pass; electrical: fanout 32 on 6 clock buffers (f15's tree predates 6ca0638)
