@@ -355,9 +355,15 @@ reads and drops the router's patches, and writes one SPEF for each corner with
 the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
 one, as sign-off's corners take it. The stage then gives the link's data,
 valid and last output registers a stronger cell (``ECO_OUTPUT_REGISTER``,
-``sg13g2_sdfrbpq_2``), repairs slew and capacitance, setup at the slow corner
-to 0.05 ns and hold at both corners to 0.03 ns, and legalizes the new and
-resized cells with every other cell locked. Every signal net then loses its
+``sg13g2_sdfrbpq_2``). Before any repair, ``flow/eco_isolate.tcl`` puts a
+``sg13g2_buf_8`` beside the driver of each net over a slew limit, to take all
+its loads, and beside each driver whose stage (cell and wire) takes over
+0.4 ns on the worst path of an endpoint under the 0.05 ns setup margin, to take
+every load off the path, or the one load when there is only one
+(``ECO_ISOLATE_STAGE``, ``ECO_ISOLATE_BUFFER``). The stage then repairs slew
+and capacitance, setup at the slow corner to 0.05 ns and hold at both corners
+to 0.03 ns, and legalizes the new and resized cells with every other cell
+locked. Every signal net then loses its
 wires and keeps its global-route guide, and the router routes the chip again
 (``ECO_REROUTE`` = all). The stage fails, and writes no ``5_route.odb``, when
 the router leaves a fault.
@@ -370,7 +376,14 @@ it ended without a fault in 65 minutes on 7 threads, the hold misses of the
 routed database closed (-0.059 to +0.052 ns), and sign-off of the result
 passed its clocks check (run e02). Its setup repair cannot buffer on the
 extracted parasitics (RSZ-0075), so setup misses of datapaths that need a
-buffer stay (-0.123 ns on 6 endpoints in run e02).
+buffer stayed (-0.123 ns on 6 endpoints in run e02, -0.130 ns in run e03):
+the FFT bank write data registers sit beside their banks, 500 to 600 um from
+the butterfly's logic, and weak drivers (``sg13g2_o21ai_1``,
+``sg13g2_a21oi_2``) drove those wires, which placement's estimate read as met.
+The isolation buffers come before the repair because a net that the repair
+changes loses its extracted parasitics and reads as a wire of no length. With
+them, on the same routed database, setup met by 0.048 ns and hold by
+0.048 ns at sign-off, and the slew misses closed (run e04).
 
 Floorplan check
 ---------------
