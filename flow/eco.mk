@@ -23,6 +23,9 @@ ECO_OUTPUT_REGISTER ?= sg13g2_sdfrbpq_2
 
 # Buffer a stage on a path under the setup margin when the stage (its cell and the wire after it)
 # takes longer than ECO_ISOLATE_STAGE ns, on the worst paths of up to ECO_ISOLATE_ENDPOINTS endpoints
-ECO_ISOLATE_STAGE     ?= 0.4
-ECO_ISOLATE_ENDPOINTS ?= 500
-ECO_ISOLATE_BUFFER    ?= sg13g2_buf_8
+# A stage's one load gets ECO_ISOLATE_BUFFER, the loads off the path ECO_ISOLATE_OFFPATH_BUFFER.
+# 0.3 ns: on run f16's routes stages of 0.38 and 0.39 ns sat on a path of -0.037 ns.
+ECO_ISOLATE_STAGE           ?= 0.3
+ECO_ISOLATE_ENDPOINTS       ?= 500
+ECO_ISOLATE_BUFFER          ?= sg13g2_buf_8
+ECO_ISOLATE_OFFPATH_BUFFER  ?= sg13g2_buf_4

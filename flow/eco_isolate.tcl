@@ -11,8 +11,10 @@
 # isolate_loads walks the worst path to each endpoint whose slow-corner setup slack is under the
 # margin. Where a driver's stage (its cell and the wire after it) takes longer than the threshold,
 # a buffer beside the driver takes over every load but the one on the path: the driver then sees
-# the buffer's input and the wire to the critical load. Where the critical load is the only load,
-# the buffer drives it, so that a strong cell drives the long wire in place of the weak one.
+# the buffer's input and the wire to the critical load. That buffer is a small one (offpath_cell):
+# in run f16 a sg13g2_buf_8 there (8 fF of input) raised a sg13g2_xnor2_1's load from 29 to 37 fF
+# and its path lost 0.094 ns. Where the critical load is the only load, the buffer (buffer_cell)
+# drives it, so that a strong cell drives the long wire in place of the weak one.
 # Nets that reach a port and nets other than signal nets are left alone.
 
 proc eco_pin_name { pin } {
@@ -50,7 +52,7 @@ proc eco_slow_stages { slack_limit threshold max_endpoints } {
 }
 
 # Insert the isolating buffers; return the number inserted
-proc isolate_loads { slack_limit threshold max_endpoints buffer_cell } {
+proc isolate_loads { slack_limit threshold max_endpoints buffer_cell offpath_cell } {
   set block [ord::get_db_block]
   set inserted 0
   foreach stage [eco_slow_stages $slack_limit $threshold $max_endpoints] {
@@ -75,14 +77,16 @@ proc isolate_loads { slack_limit threshold max_endpoints buffer_cell } {
     set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
     if { [llength $others] > 0 } {
       set loads $others
+      set cell $offpath_cell
       set what "[llength $others] loads off the path"
     } else {
       set loads [list $load]
+      set cell $buffer_cell
       set what "its one load"
     }
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $loads \
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $loads \
       -location $location -buffer_name eco_isolate_$inserted -net_name eco_isolate_${inserted}_net
-    puts "eco: buffer eco_isolate_$inserted takes $what of $driver ([format %.3f $delay] ns stage)"
+    puts "eco: buffer eco_isolate_$inserted ($cell) takes $what of $driver ([format %.3f $delay] ns stage)"
     incr inserted
   }
   return $inserted
