@@ -1,7 +1,7 @@
 Kakamega-IFP integration
 ========================
 
-Kakamega-IFP is one flat die in IHP SG13G2, 2844 x 2852 um in run f15, with
+Kakamega-IFP is one flat die in IHP SG13G2, 2844 x 2852 um in run f16 (release 1.0), with
 a ring of 74 pads: 56 signal pads, five core supply pairs and four I/O supply
 pairs. It runs from one 118 MHz clock, takes detector samples and
 configuration on a 25 MHz input link and sends spectra on a forwarded
@@ -143,8 +143,8 @@ Connect every supply pad. The five ``VDD`` and five ``VSS`` pads feed the
 core's supply ring, and they are the only feed of the grid. The south side,
 where the clock enters, has no core supply pad.
 
-The chip draws 118.44 mW on the sustained workload (run f15r, sign-off's
-power on run f15's final netlist with its parasitics), the bench run that also
+The chip draws 118.62 mW on the sustained workload (run f16, sign-off's
+power on the release netlist with its parasitics), the bench run that also
 serves as the power virus. The static drop is held
 to 2% of the supply on each rail, and to 1.5% at every clock cell and
 every fringe timestamp flop, at 1.25 times that power. The tighter limit
@@ -156,19 +156,19 @@ uncertainty, which the fringe timestamps would inherit.
 
    * - Drop at 1.25 times the power
      - Limit
-     - Run f15r
+     - Run f16
    * - ``VDD`` rail, worst
      - 2%
-     - 1.197%, at a clock leaf buffer in the middle of the core
+     - 1.199%, at a clock leaf buffer in the middle of the core
    * - ``VSS`` rail, worst
      - 2%
-     - 1.009%, at a clock leaf buffer in the middle of the core
+     - 1.011%, at a clock leaf buffer in the middle of the core
    * - clock cells, worst
      - 1.5%
-     - 1.197%
+     - 1.199%
    * - fringe timestamp flops, worst
      - 1.5%
-     - 1.193%
+     - 1.195%
 
 The maps of both rails are ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``. The
 IR run takes its currents from sign-off's power analysis of the sustained
@@ -266,8 +266,8 @@ each output at 10 pF or less.
      - rising ``clk``
      - sampled with 7 ns of setup and 0 ns of hold at the tester
 
-Against these budgets the Liberty models written from run f14's database
-leave this slack (ns), as ``make views-check`` reads them:
+Against these budgets the Liberty models written from run f16's database
+(release 1.0) leave this slack (ns), as ``make views-check`` reads them:
 
 .. list-table::
    :header-rows: 1
@@ -279,28 +279,29 @@ leave this slack (ns), as ``make views-check`` reads them:
      - Fast
    * - input link
      - setup / hold
-     - 19.168 / 1.672
-     - 20.205 / 1.767
-     - 20.763 / 1.832
+     - 19.312 / 1.801
+     - 20.312 / 1.843
+     - 20.864 / 1.880
    * - output link
      - setup / hold
-     - 1.994 / 5.367
-     - 1.624 / 6.369
-     - 1.383 / 6.993
+     - 0.265 / 7.083
+     - 0.681 / 7.368
+     - 0.894 / 7.578
    * - ``scan_in``
      - setup / hold
-     - 30.566 / 0.701
-     - 31.233 / 1.065
-     - 31.537 / 1.281
+     - 31.560 / 1.173
+     - 31.768 / 1.376
+     - 31.855 / 1.514
    * - ``scan_out``
      - setup / hold
-     - 32.340 / 7.491
-     - 36.118 / 4.490
-     - 38.101 / 3.020
+     - 34.353 / 6.638
+     - 37.516 / 3.935
+     - 39.143 / 2.617
 
 At the slow corner the input link would still meet setup with words
-settling 37.1 ns after an edge of ``in_clk``, and hold with words changing
-0.33 ns after it. The chip is therefore well inside this budget and inside
+settling 37.3 ns after an edge of ``in_clk``, and hold with words changing
+0.20 ns after it. The output link meets its budget at the slow corner with
+0.265 ns to spare. The chip is therefore well inside this budget and inside
 the window given in the Kakamega-IFP interface description (section Link
 timing).
 
@@ -352,7 +353,7 @@ tests them.
    * - Chain
      - In
      - Out
-     - Flops (run f15)
+     - Flops (run f16)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
@@ -370,12 +371,12 @@ tests them.
      - ``scan_out[3]``
      - 2188
 
-The flop order of each chain is in the netlist view. Run f15's final netlist
-(with its clock net names fixed, run f15r) shifts zeros, ones and random data
+The flop order of each chain is in the netlist view. The release netlist
+(run f16) shifts zeros, ones and random data
 through all four chains in the project's scan shift simulation
 (``make scan-shift``). The shift mode leaves ``scan_en`` free, so sign-off
 times shift and capture; the link capture paths met setup and hold at the
-slow and fast corners in run f15 (worst hold +0.148 ns, fast). No
+slow and fast corners in run f16 (worst hold +0.153 ns, fast). No
 test patterns are part of the hand-off.
 
 With ``test_mode`` high the link's write side runs on ``clk``, so in scan
@@ -435,13 +436,12 @@ During the run the status packet shows ``BIST busy`` (bit 10 of word 6),
 and counted in ``CONFIG_IGNORED``, and sample words are dropped. The full
 procedure is in the Kakamega-IFP specification (section Memory BIST).
 
-The final netlist of run f15 runs both passes, 10,250 cycles from the start
+The release netlist (run f16) runs both passes, 10,250 cycles from the start
 of a run to ``bist_pass``. Its BIST bench runs (``test=bist_pass``,
 ``test=bist_fail`` with a stuck bit, ``test=bist_bridge`` with two bridged
 bits of ``u_ring`` and ``test=bist_mid`` started in mid-traffic) passed on
-the RTL in run f15's sign-off and on the final netlist in run f15r's; the
-cycle counts and pin results are in the run record "Memory BIST on the final
-netlist".
+the RTL and on the release netlist in run f16's sign-off; the cycle counts
+and pin results are in the run record "Memory BIST on the release netlist".
 
 Hand-off views
 --------------
@@ -449,7 +449,13 @@ Hand-off views
 ``make views`` writes the views of a built chip to ``build/pd/views``, and
 ``make views-check`` reads each of them back once, as you would, and fails
 if one is missing, unreadable or misses a port budget. The read-back of
-run f14's database is in the run record "Read-back of the hand-off views".
+run f14's database is in the run record "Read-back of the hand-off views";
+that of release 1.0 (run f16: all twelve views read, every budget met) is
+in the record of run f16. Since commit 32b3cec the Liberty models are
+written from the flow's SDC without its driving cells, since the timing
+model folds a port's driving cell into every arc from it (0.30 ns on the
+clock's arcs with the clock pad's 244 fF) and a parent that drives the
+model's ports would count it twice; the mode SDCs keep the driving cells.
 
 .. list-table::
    :header-rows: 1

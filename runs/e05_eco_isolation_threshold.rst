@@ -62,6 +62,8 @@ fault.
    FAIL  slack        58 of 60 items passed
          fail setup/func/slow_1p08V_125C: -0.019391 ns (at least 0), u_core.u_fft_engine.u_butterfly.single[2][5]$_DFF_P_/Q
               to u_core.u_fft_engine.u_butterfly.group[2][61]$_DFF_P_/D; 1 of 18660 endpoints miss, by 0.01939 ns in all
+   PASS  clocks       21 of 21 items passed
+   figures: period_ns=8.474 setup_slack_ns=-0.019391 hold_slack_ns=0.041258
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +77,12 @@ fault.
    * - Slew
      - 2 pins over
      - none over
-   * - Hold (the stage's own report)
-     - met
+   * - Hold
+     - met, +0.044 ns
      - met, +0.041 ns
+   * - Clocks
+     - pass
+     - pass
 
 What is left is one partial-product sum of the butterfly's multiplier whose
 capture clock arrives 0.28 ns before its launch clock. The change is in the

@@ -26,3 +26,5 @@ f15r_renamed_nets,f15's final database with 23 nets renamed (scripts/rename_coll
 e03_eco_output_registers,53906f4 (on run f15's router output; final database's 23 clock nets renamed),eco + final + sign-off parasitics/slack/electrical/clocks,-0.12965 (sign-off slow; 7 endpoints); output setup met (+0.358),-0.4844 (sign-off slow),0.0435 (sign-off; met),,0 (router),8111000,18 output registers to sg13g2_sdfrbpq_2; 58 min on 7 threads; clocks pass; electrical: slew 2 pins and fanout 32 on 6 clock buffers
 r05_clock_fanout,6ca0638 (tree stage on run f15's placement),cts (4_1_cts),-4.359 (both corners; link outputs' phantom),,0.125 (after the stage's repair),,,8111000,22 fanout buffers; 0 clock nets over 8 loads (6 in f15); 0 nets named as cells (23 in f15); 1388 hold cells (1514 in f15)
 e04_eco_load_isolation,f2ef5e2 (on run f15's router output; final database's 23 clock nets renamed),eco + final + sign-off parasitics/slack/electrical/clocks,0.047989 (sign-off slow; met),0 (sign-off),0.047599 (sign-off; met),,0 (router),8111000,7 isolating and 2 slew buffers (sg13g2_buf_8) before the repair; 49 min on 7 threads; slack 60 of 60 and clocks 21 of 21 pass; electrical: fanout 32 on 6 clock buffers (f15's tree predates 6ca0638)
+f16_clean_signoff,860415e (fresh clone of 1e7bd78 pulled to 860415e after the route stage; make went on from the ECO stage),full make signoff RECORD=1 (release run of release 1.0),-0.131014 (sign-off slow; 1 of 18660 endpoints),-0.131 (sign-off slow),0.043613 (sign-off; met at every corner and mode),0 (global route),0 (router); drc main and density clean,8111088,SIGNOFF FAIL: slack (1 endpoint) and electrical (slew on 2 pins of one net) open; 8 checks failed only on stale pending rows of run f15; lvs drc routing clocks gatesim 24 of 24 power 118.62 mW IR 0.959%/0.809% pass; own checks pass (insertion 2.649 ns skew 0.376 ns utilization 52.92% IR at clock cells 1.199% at 1.25x scan 4 x 2188); views 12 of 12 read back; 4 h 20 min on 8 threads
+e05_eco_isolation_threshold,256ed98 (ECO stage alone on run f16's router output),eco + final + sign-off parasitics/slack/electrical/clocks,-0.019391 (sign-off slow; 1 endpoint),-0.019 (sign-off slow),0.041258 (sign-off; met),,0 (router),8111088,14 isolating buffers (off-path sg13g2_buf_4; stage threshold 0.3 ns) and 1 slew buffer; electrical 28 of 28 and clocks 21 of 21 pass; 57 min on 7 threads
