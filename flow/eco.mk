@@ -29,3 +29,5 @@ ECO_ISOLATE_STAGE           ?= 0.3
 ECO_ISOLATE_ENDPOINTS       ?= 500
 ECO_ISOLATE_BUFFER          ?= sg13g2_buf_8
 ECO_ISOLATE_OFFPATH_BUFFER  ?= sg13g2_buf_4
+# Loads are taken off a path only when every one of them has this much slack above the margin (ns)
+ECO_ISOLATE_OFFPATH_SLACK   ?= 0.4

@@ -93,7 +93,7 @@ source [file join [file dirname [info script]] eco_isolate.tcl]
 set slew_buffers [isolate_slew $::env(ECO_ISOLATE_BUFFER)]
 puts "eco: $slew_buffers slew buffers inserted"
 set isolated [isolate_loads $::env(ECO_SETUP_MARGIN) $::env(ECO_ISOLATE_STAGE) $::env(ECO_ISOLATE_ENDPOINTS) \
-  $::env(ECO_ISOLATE_BUFFER) $::env(ECO_ISOLATE_OFFPATH_BUFFER)]
+  $::env(ECO_ISOLATE_BUFFER) $::env(ECO_ISOLATE_OFFPATH_BUFFER) $::env(ECO_ISOLATE_OFFPATH_SLACK)]
 puts "eco: $isolated isolating buffers inserted"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose

@@ -13,8 +13,11 @@
 # a buffer beside the driver takes over every load but the one on the path: the driver then sees
 # the buffer's input and the wire to the critical load. That buffer is a small one (offpath_cell):
 # in run f16 a sg13g2_buf_8 there (8 fF of input) raised a sg13g2_xnor2_1's load from 29 to 37 fF
-# and its path lost 0.094 ns. Where the critical load is the only load, the buffer (buffer_cell)
-# drives it, so that a strong cell drives the long wire in place of the weak one.
+# and its path lost 0.094 ns. Loads with less than offpath_slack ns of slack above the limit stay
+# on the driver, and a stage whose other loads all do is left alone: in run e05 a buffer that took
+# two loads off one endpoint's path put 0.336 ns on the next endpoint's path through them. Where the critical load is
+# the only load, the buffer (buffer_cell) drives it, so that a strong cell drives the long wire in
+# place of the weak one.
 # Nets that reach a port and nets other than signal nets are left alone.
 
 proc eco_pin_name { pin } {
@@ -52,7 +55,7 @@ proc eco_slow_stages { slack_limit threshold max_endpoints } {
 }
 
 # Insert the isolating buffers; return the number inserted
-proc isolate_loads { slack_limit threshold max_endpoints buffer_cell offpath_cell } {
+proc isolate_loads { slack_limit threshold max_endpoints buffer_cell offpath_cell offpath_slack } {
   set block [ord::get_db_block]
   set inserted 0
   foreach stage [eco_slow_stages $slack_limit $threshold $max_endpoints] {
@@ -67,10 +70,20 @@ proc isolate_loads { slack_limit threshold max_endpoints buffer_cell offpath_cel
     }
     set inst [$block findInst [string range $driver 0 [expr { [string last / $driver] - 1 }]]]
     set others {}
+    set kept 0
     foreach other [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      if { [get_full_name $other] ne $critical } {
-        lappend others $other
+      if { [get_full_name $other] eq $critical } {
+        continue
       }
+      if { [get_property $other slack_max] > $slack_limit + $offpath_slack } {
+        lappend others $other
+      } else {
+        incr kept
+      }
+    }
+    if { [llength $others] == 0 && $kept > 0 } {
+      puts "eco: skip $driver, its $kept other loads are within $offpath_slack ns of the limit"
+      continue
     }
     lassign [$inst getLocation] x y
     set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -78,7 +91,7 @@ proc isolate_loads { slack_limit threshold max_endpoints buffer_cell offpath_cel
     if { [llength $others] > 0 } {
       set loads $others
       set cell $offpath_cell
-      set what "[llength $others] loads off the path"
+      set what "[llength $others] loads off the path ($kept kept)"
     } else {
       set loads [list $load]
       set cell $buffer_cell
