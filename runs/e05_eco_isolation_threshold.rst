@@ -85,5 +85,21 @@ fault.
      - pass
 
 What is left is one partial-product sum of the butterfly's multiplier whose
-capture clock arrives 0.28 ns before its launch clock. The change is in the
-flow after run f16 and no full run has used it yet.
+capture clock arrives 0.28 ns before its launch clock. Its path on run e05's
+database runs through ``eco_isolate_10``, the ``sg13g2_buf_4`` that took two
+loads of ``_138927_/Y`` off the path of ``group[2][62]``; one of those loads
+is on the path of ``group[2][61]``, and the buffer put 0.336 ns on it:
+
+.. code-block:: text
+
+     2    0.031    0.431    0.453    5.430 ^ _138927_/Y (sg13g2_xnor2_1)
+     2    0.029    0.085    0.336    5.767 ^ eco_isolate_1019926/X (sg13g2_buf_4)
+     2    0.011    0.130    0.155    5.921 v _138931_/Y (sg13g2_nand2_1)
+
+Commit 6812777 therefore keeps on the driver every load whose slack is less
+than 0.4 ns above the margin (``ECO_ISOLATE_OFFPATH_SLACK``), and leaves a
+stage alone when all its other loads are such. Read on run f16's routes
+before the stage, it then inserts 12 buffers in place of 14: it keeps one of
+``_138927_``'s loads and four of ``_155556_``'s on their drivers, and leaves
+``_138921_`` and ``_139392_`` alone. Both changes are in the flow after run
+f16, and no full run had used them when this record was written.

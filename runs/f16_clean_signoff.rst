@@ -197,9 +197,10 @@ Not run
 The kit's extra DRC rules were not run on this GDS: ``make signoff`` leaves
 them out for a design of this size, as sign-off does at release, and a run
 of them (``decks.extra_rules`` in a separate configuration, ``--only drc``)
-on run f15's GDS, started at 15:54 on one thread, was still in the extra
-rules' flat deck at the end of this session, over @@EXTRA_H@@ hours in; it was
-stopped with the session and gave no result.
+on run f15's GDS, started at 15:54 on one thread, had finished the main and
+density rules at 17:09 and was still in the extra rules' flat deck
+(``sg13g2_maximal.drc``) when this record was written at 19:55, 2 hours 45
+minutes into it, with no result yet.
 
 What this run closes
 --------------------

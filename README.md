@@ -53,7 +53,10 @@ failing path of run f16 slower), and stages over 0.3 ns are buffered. Run on
 run f16's routes with the final stage and sign-off's parasitics, slack,
 electrical and clocks checks (run e05, `runs/e05_eco_isolation_threshold.rst`),
 it left setup at -0.019 ns on one endpoint, no slew miss, hold +0.041 ns and
-the clocks check passing. No full run has used it yet.
+the clocks check passing. That endpoint's path ran through a buffer that had
+taken its load off another endpoint's path, so commit 6812777 keeps loads
+with less than 0.4 ns of slack above the margin on their driver. No full run
+has used these two changes yet.
 
 Closed, with the run that shows it:
 - the specification, interface, design review (with rows R4, R5 and the
@@ -98,8 +101,8 @@ Open (details and figures in `signoff/pending`):
   run e05 shows the ECO stage of commit 256ed98 closing the slew and leaving
   -0.019 ns of setup, not yet in a full run;
 - DRC's extra rules on the release GDS, which `make signoff` leaves out:
-  not run on the release GDS; a run on run f15's GDS had not
-  ended after more than four hours on one thread (`runs/f16_clean_signoff.rst`).
+  not run on the release GDS; a run on run f15's GDS was still in the extra
+  rules after 2 hours 45 minutes on one thread (`runs/f16_clean_signoff.rst`).
 
 ## Targets and results
 
