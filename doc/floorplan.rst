@@ -357,10 +357,14 @@ one, as sign-off's corners take it. The stage then gives the link's data,
 valid and last output registers a stronger cell (``ECO_OUTPUT_REGISTER``,
 ``sg13g2_sdfrbpq_2``). Before any repair, ``flow/eco_isolate.tcl`` puts a
 ``sg13g2_buf_8`` beside the driver of each net over a slew limit, to take all
-its loads, and beside each driver whose stage (cell and wire) takes over
-0.4 ns on the worst path of an endpoint under the 0.05 ns setup margin, to take
-every load off the path, or the one load when there is only one
-(``ECO_ISOLATE_STAGE``, ``ECO_ISOLATE_BUFFER``). The stage then repairs slew
+its loads. Where a stage (cell and wire) takes over 0.3 ns on the worst path
+of an endpoint under the 0.05 ns setup margin (``ECO_ISOLATE_STAGE``), a
+``sg13g2_buf_4`` beside the driver takes the loads off the path that have at
+least 0.4 ns of slack above the margin (``ECO_ISOLATE_OFFPATH_BUFFER``,
+``ECO_ISOLATE_OFFPATH_SLACK``), or a ``sg13g2_buf_8`` takes the one load when
+there is only one (``ECO_ISOLATE_BUFFER``). Run f16 had a 0.4 ns threshold and
+``sg13g2_buf_8`` for every isolation; runs e05 and the commits after it give
+the reasons for the change. The stage then repairs slew
 and capacitance, setup at the slow corner to 0.05 ns and hold at both corners
 to 0.03 ns, and legalizes the new and resized cells with every other cell
 locked. Every signal net then loses its
@@ -383,7 +387,13 @@ the butterfly's logic, and weak drivers (``sg13g2_o21ai_1``,
 The isolation buffers come before the repair because a net that the repair
 changes loses its extracted parasitics and reads as a wire of no length. With
 them, on the same routed database, setup met by 0.048 ns and hold by
-0.048 ns at sign-off, and the slew misses closed (run e04).
+0.048 ns at sign-off, and the slew misses closed (run e04). In the release run
+(f16) the stage closed the bank write data paths but made one butterfly path
+slower (-0.037 to -0.131 ns): the ``sg13g2_buf_8`` that took two loads off it
+added 8 fF to its weak driver. With smaller off-path buffers and a 0.3 ns
+threshold the stage left -0.019 ns on run f16's routes (run e05), on a path
+through a load that an isolation buffer had taken; loads near the margin now
+stay on their driver.
 
 Floorplan check
 ---------------
