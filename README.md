@@ -55,8 +55,12 @@ electrical and clocks checks (run e05, `runs/e05_eco_isolation_threshold.rst`),
 it left setup at -0.019 ns on one endpoint, no slew miss, hold +0.041 ns and
 the clocks check passing. That endpoint's path ran through a buffer that had
 taken its load off another endpoint's path, so commit 6812777 keeps loads
-with less than 0.4 ns of slack above the margin on their driver. No full run
-has used these two changes yet.
+with less than 0.4 ns of slack above the margin on their driver. A full run
+of that commit (f17, `runs/f17_eco_stage_only.rst`) was stopped after its ECO
+stage for want of time: the stage's own report met setup (+0.054 ns) and hold
+(+0.045 ns), but the slew net of run f16 was routed again as before (2.738 ns)
+and one net kept an antenna violation after five repair rounds. No sign-off
+check has judged these changes yet.
 
 Closed, with the run that shows it:
 - the specification, interface, design review (with rows R4, R5 and the
@@ -98,8 +102,9 @@ Closed, with the run that shows it:
 
 Open (details and figures in `signoff/pending`):
 - setup -0.131 ns on one endpoint and slew on one net (run f16), both above;
-  run e05 shows the ECO stage of commit 256ed98 closing the slew and leaving
-  -0.019 ns of setup, not yet in a full run;
+  the ECO stage of commit 6812777 met setup in its own report (run f17,
+  stopped after that stage) but not the slew, and left one antenna
+  violation;
 - DRC's extra rules on the release GDS, which `make signoff` leaves out:
   not run on the release GDS; a run on run f15's GDS was still in the extra
   rules after 2 hours 45 minutes on one thread (`runs/f16_clean_signoff.rst`).
