@@ -198,8 +198,8 @@ them out for a design of this size, as sign-off does at release, and a run
 of them (``decks.extra_rules`` in a separate configuration, ``--only drc``)
 on run f15's GDS, started at 15:54 on one thread, had finished the main and
 density rules at 17:09 and was still in the extra rules' flat deck
-(``sg13g2_maximal.drc``) when this record was written at 19:55, 2 hours 45
-minutes into it, with no result yet.
+(``sg13g2_maximal.drc``) when it was stopped at 21:27, 4 hours 18 minutes
+into it, without a result.
 
 What this run closes
 --------------------

@@ -5,8 +5,8 @@ Run f17 is ``make signoff RECORD=1 JOBS=8 NUM_CORES=8`` with an empty home
 folder in a copy of run f16's clone and build folder, pulled to commit
 6812777, so that make went on from the ECO stage (the only stage whose inputs
 changed). It started at 19:54; the ECO stage ended at 21:15 (81 minutes, five
-rounds of antenna repair among them), and the run was stopped at 21:30 in the
-final stage, for want of time to finish the GDS, sign-off and the views
+rounds of antenna repair among them), and the run was stopped at 21:27 in the
+GDS stage (metal fill), for want of time to finish the GDS, sign-off and the views
 before the end of the session. What follows is the stage's own report, on its
 own extraction scaled as sign-off scales the corners; in runs e02, e04 and e05
 that report agreed with sign-off's setup slack to within 11 ps. No sign-off

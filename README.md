@@ -106,8 +106,9 @@ Open (details and figures in `signoff/pending`):
   stopped after that stage) but not the slew, and left one antenna
   violation;
 - DRC's extra rules on the release GDS, which `make signoff` leaves out:
-  not run on the release GDS; a run on run f15's GDS was still in the extra
-  rules after 2 hours 45 minutes on one thread (`runs/f16_clean_signoff.rst`).
+  not run on the release GDS; a run on run f15's GDS was stopped without a
+  result after 4 hours 18 minutes in the extra rules on one thread
+  (`runs/f16_clean_signoff.rst`).
 
 ## Targets and results
 
