@@ -7,7 +7,7 @@ PYTHON        ?= python3
 include flow/flow.mk
 include flow/own_checks.mk
 
-.PHONY: cases cases-check model-test test mutants guard early ci signoff
+.PHONY: cases cases-check model-test test mutants guard early ci signoff drc-extra
 
 # Regenerate the testbench cases from the reference model
 cases:
@@ -46,3 +46,13 @@ signoff: gds views
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -f flow/flow.mk views-check || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules on the final GDS, which sign-off leaves out at release for a design of
+# over 10,000 cells. The configuration beside the release one is generated from it with only
+# decks.extra_rules turned on, and the run stops if the edit did not take.
+EXTRA_CONFIG = build/signoff_extra/kakamega_ifp.toml
+drc-extra: $(STAMPS)/gds.done
+	mkdir -p $(dir $(EXTRA_CONFIG))
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_CONFIG)
+	grep -qx 'extra_rules = true' $(EXTRA_CONFIG)
+	signoff run $(EXTRA_CONFIG) -j $(JOBS) --only drc --out build/signoff/extra_rules

@@ -21,6 +21,14 @@ ECO_REROUTE ?= all
 # The cell of the link's data, valid and last output registers, which drive their pads
 ECO_OUTPUT_REGISTER ?= sg13g2_sdfrbpq_2
 
+# Buffer every signal net with a pin over this fraction of its slew limit, ahead of the reroute; in
+# run f16 the reroute took one net from 84% to 109% of its limit
+ECO_ISOLATE_SLEW ?= 0.8
+
+# Jumpers on the global routes before the stage's detailed route, for wires over the antenna ratios
+# less this margin in percent
+ECO_ANTENNA_MARGIN ?= 30
+
 # Buffer a stage on a path under the setup margin when the stage (its cell and the wire after it)
 # takes longer than ECO_ISOLATE_STAGE ns, on the worst paths of up to ECO_ISOLATE_ENDPOINTS endpoints
 # A stage's one load gets ECO_ISOLATE_BUFFER, the loads off the path ECO_ISOLATE_OFFPATH_BUFFER.

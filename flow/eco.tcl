@@ -85,12 +85,12 @@ remove_fillers
 global_route -start_incremental
 
 # Buffer first where the repair cannot buffer on these parasitics (flow/eco_isolate.tcl): the nets
-# over a slew limit, and the slow stages on the paths under the setup margin. This comes before the
+# near a slew limit, and the slow stages on the paths under the setup margin. This comes before the
 # repair, since a net that the repair changes loses its extracted parasitics and reads as a wire of
 # no length from then on: in a trial that ran it after the setup repair, the repair's resizing and
 # pin swaps hid all but one of the paths.
 source [file join [file dirname [info script]] eco_isolate.tcl]
-set slew_buffers [isolate_slew $::env(ECO_ISOLATE_BUFFER)]
+set slew_buffers [isolate_slew $::env(ECO_ISOLATE_BUFFER) $::env(ECO_ISOLATE_SLEW)]
 puts "eco: $slew_buffers slew buffers inserted"
 set isolated [isolate_loads $::env(ECO_SETUP_MARGIN) $::env(ECO_ISOLATE_STAGE) $::env(ECO_ISOLATE_ENDPOINTS) \
   $::env(ECO_ISOLATE_BUFFER) $::env(ECO_ISOLATE_OFFPATH_BUFFER) $::env(ECO_ISOLATE_OFFPATH_SLACK)]
@@ -174,6 +174,16 @@ foreach net [$block getNets] {
 puts "eco: $changed_nets changed nets, $extended_nets nets with extension points and $other_nets other\
   nets to route again"
 global_route -end_incremental
+
+# Break long wires into gates on the global routes, with a margin on the antenna ratios. The detailed
+# router's wires differ from the global routes, and the diodes that its repair adds afterwards land
+# where the rows have room: in run f17 the five diodes for one flop's D pin (a Metal2 ratio of 372
+# against 200) were legalized 57 um away, in the dense rows above an SRAM, and protected nothing, so
+# the violation stayed after five rounds. A jumper needs no room in the rows. On run f16's routes
+# (trial e06) the check found 5 wires over the ratios less the margin and the repair could place no
+# jumper on them; the first detailed route then left 7 antenna violations, which one round of diodes
+# cleared. The step stays as that trial ran it.
+repair_antennas -jumper_only -iterations 3 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
 
 # Keep the router to the nets without wires by dropping the guides of every net that keeps its own.
 # With their guides in place the router assigns tracks to every net again (185,365 vertical wires

@@ -105,25 +105,45 @@ proc isolate_loads { slack_limit threshold max_endpoints buffer_cell offpath_cel
   return $inserted
 }
 
-# Buffer the nets that break a slew limit after the repair
+# Buffer the nets whose slew comes near a limit
 #
 # On the extracted parasitics repair_design left two pins of run e03 over their limit: a
 # sg13g2_nand3_1 drives 580 um of wire to the link's input word mux with 2.53 ns of slew, against
-# the cell's 2.507 ns. The checker's violators (pads left out, their pins are judged against the
-# board load in sign-off) name the nets; a buffer beside the driver takes all its loads.
-proc isolate_slew { buffer_cell } {
+# the cell's 2.507 ns. The repair can resize here but not buffer (RSZ-0075), and the stage's reroute
+# moves a long net's slew: in run f16 another sg13g2_nand3_1 net of that mux read 2.097 ns (84% of
+# its limit) before the stage and 2.738 ns (109%) after its reroute. So every signal net with a
+# pin over `fraction` of its slew limit gets a buffer beside its driver that takes all its loads.
+# The checker lists up to 20,000 pins by slack, and the stage stops if the list was cut off at a pin
+# whose slack is under (1 - fraction) of the largest limit seen, where later pins could still be over.
+# Pads' pins are left out (sign-off judges them against the board load), and so are nets that
+# reach a port or are driven by a pad or a macro.
+proc isolate_slew { buffer_cell fraction } {
   set block [ord::get_db_block]
+  set max_count 20000
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 4
+  report_check_types -max_slew -max_count $max_count -digits 4
   set text [sta::redirect_string_end]
   set nets [dict create]
+  set rows 0
+  set max_limit 0.0
+  set last_slack 0.0
   foreach line [split $text "\n"] {
-    if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+    if { ![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line \
+           -> name limit slew slack] } {
+      continue
+    }
+    incr rows
+    set max_limit [expr { max($max_limit, $limit) }]
+    set last_slack $slack
+    if { $slew <= $fraction * $limit } {
       continue
     }
     set pin [get_pins -quiet $name]
     if { [llength $pin] != 1 } {
-      error "eco: slew violator $name is not one pin"
+      if { [llength [get_ports -quiet $name]] == 1 } {
+        continue
+      }
+      error "eco: slew check row $name is neither one pin nor one port"
     }
     set net [get_nets -quiet -of_objects $pin]
     if { [llength $net] != 1 } {
@@ -131,6 +151,15 @@ proc isolate_slew { buffer_cell } {
     }
     dict set nets [get_full_name $net] $net
   }
+  if { $rows == 0 } {
+    error "eco: the slew check listed no pin"
+  }
+  if { $rows >= $max_count && $last_slack <= (1.0 - $fraction) * $max_limit } {
+    error "eco: $max_count slew checks read and the last one ($last_slack ns of slack) may still be over\
+      [expr { $fraction * 100 }]% of its limit"
+  }
+  puts "eco: [dict size $nets] nets with a pin over [expr { $fraction * 100 }]% of its slew limit\
+    ($rows pins read)"
   set inserted 0
   dict for { net_name net } $nets {
     set db_net [$block findNet $net_name]
