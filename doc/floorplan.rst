@@ -356,8 +356,10 @@ the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
 one, as sign-off's corners take it. The stage then gives the link's data,
 valid and last output registers a stronger cell (``ECO_OUTPUT_REGISTER``,
 ``sg13g2_sdfrbpq_2``). Before any repair, ``flow/eco_isolate.tcl`` puts a
-``sg13g2_buf_8`` beside the driver of each net over a slew limit, to take all
-its loads. Where a stage (cell and wire) takes over 0.3 ns on the worst path
+``sg13g2_buf_8`` beside the driver of each signal net with a pin over 80% of
+its slew limit (``ECO_ISOLATE_SLEW``), to take all its loads: the stage's
+reroute moves long nets, and in run f16 it took one from 84% to 109% of its
+limit. Where a stage (cell and wire) takes over 0.3 ns on the worst path
 of an endpoint under the 0.05 ns setup margin (``ECO_ISOLATE_STAGE``), a
 ``sg13g2_buf_4`` beside the driver takes the loads off the path that have at
 least 0.4 ns of slack above the margin (``ECO_ISOLATE_OFFPATH_BUFFER``,
@@ -370,7 +372,10 @@ to 0.03 ns, and legalizes the new and resized cells with every other cell
 locked. Every signal net then loses its
 wires and keeps its global-route guide, and the router routes the chip again
 (``ECO_REROUTE`` = all). The stage fails, and writes no ``5_route.odb``, when
-the router leaves a fault.
+the router leaves a fault. Before the detailed route, the antenna repair
+puts jumpers on the global routes where a wire is over the antenna ratios
+less 30% (``ECO_ANTENNA_MARGIN``); after it, the router's own rounds of
+diodes follow, as in the route stage.
 
 Routing only the changed nets failed: the router cannot read back the wires
 that end in an extension point at an SRAM or pad pin (DRT-1010), and with
@@ -393,7 +398,14 @@ slower (-0.037 to -0.131 ns): the ``sg13g2_buf_8`` that took two loads off it
 added 8 fF to its weak driver. With smaller off-path buffers and a 0.3 ns
 threshold the stage left -0.019 ns on run f16's routes (run e05), on a path
 through a load that an isolation buffer had taken; loads near the margin now
-stay on their driver.
+stay on their driver. With that and the slew buffers at 80% of the limit,
+the stage on run f16's routes passed sign-off's slack (+0.059 ns), hold
+(+0.045 ns), electrical, antenna and clocks checks (run e06). On those
+routes the jumper step found 5 wires over the reduced ratios and could place
+no jumper on them; one round of diodes cleared the 7 violations that the
+detailed route left. A diode that cannot be legalized near its pin protects
+nothing (run f17: five diodes 57 um from a flop's D pin in the full rows
+above an SRAM), and the stage makes no room for one.
 
 Floorplan check
 ---------------
