@@ -199,7 +199,9 @@ of them (``decks.extra_rules`` in a separate configuration, ``--only drc``)
 on run f15's GDS, started at 15:54 on one thread, had finished the main and
 density rules at 17:09 and was still in the extra rules' flat deck
 (``sg13g2_maximal.drc``) when it was stopped at 21:27, 4 hours 18 minutes
-into it, without a result.
+into it, without a result. They were run on this GDS afterwards, with the
+command's newer version that splits them into parts (run d01,
+``runs/d01_extra_rules_release.rst``): 863 rules, no marker counted.
 
 What this run closes
 --------------------

@@ -30,3 +30,4 @@ f16_clean_signoff,860415e (fresh clone of 1e7bd78 pulled to 860415e after the ro
 e05_eco_isolation_threshold,256ed98 (ECO stage alone on run f16's router output),eco + final + sign-off parasitics/slack/electrical/clocks,-0.019391 (sign-off slow; 1 endpoint),-0.019 (sign-off slow),0.041258 (sign-off; met),,0 (router),8111088,14 isolating buffers (off-path sg13g2_buf_4; stage threshold 0.3 ns) and 1 slew buffer; electrical 28 of 28 and clocks 21 of 21 pass; 57 min on 7 threads
 f17_eco_stage_only,6812777 (copy of run f16's clone and build; make went on from the ECO stage; stopped in the GDS stage),eco (the stage's own report; no sign-off check),0.054 (the ECO stage's extraction; met),0,0.045 (the ECO stage's extraction; met),,0 (router); 1 antenna net after 5 repair rounds,8111088,12 isolating buffers (4 loads kept on their drivers; 2 stages left alone) and 1 slew buffer; slew 2.738 ns on the nand3_1 net of run f16; 81 min on 8 threads; stopped at 21:27 in the GDS stage for the end of the session
 e06_eco_slew_fraction,df1879c (ECO stage alone on run f16's router output),eco + final + sign-off antenna/parasitics/slack/electrical/clocks,0.059313 (sign-off slow; met),0 (sign-off),0.044635 (sign-off; met),,0 (router); 0 antenna nets after 1 diode round,8111088,28 slew buffers (nets over 80% of their slew limit) and 12 isolating buffers; antenna 1 of 1 parasitics 3 of 3 electrical 28 of 28 slack 60 of 60 clocks 21 of 21 pass; 59 min on 6 threads
+d01_extra_rules_release,860415e (run f16's GDS; make drc-extra configuration),sign-off drc with decks.extra_rules (--only drc),,,,,0 (863 rules; 967 Pad.fR markers inside the kit's pad cells not counted),8111088,PASS 3 of 3 items; 3 h 7 min on 4 threads at lowered priority
