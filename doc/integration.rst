@@ -1,7 +1,7 @@
 Kakamega-IFP integration
 ========================
 
-Kakamega-IFP is one flat die in IHP SG13G2, 2844 x 2852 um in run f16 (release 1.0), with
+Kakamega-IFP is one flat die in IHP SG13G2, 2844 x 2852 um in run f18 (release 1.1), with
 a ring of 74 pads: 56 signal pads, five core supply pairs and four I/O supply
 pairs. It runs from one 118 MHz clock, takes detector samples and
 configuration on a 25 MHz input link and sends spectra on a forwarded
@@ -143,7 +143,7 @@ Connect every supply pad. The five ``VDD`` and five ``VSS`` pads feed the
 core's supply ring, and they are the only feed of the grid. The south side,
 where the clock enters, has no core supply pad.
 
-The chip draws 118.62 mW on the sustained workload (run f16, sign-off's
+The chip draws 118.63 mW on the sustained workload (run f18, sign-off's
 power on the release netlist with its parasitics), the bench run that also
 serves as the power virus. The static drop is held
 to 2% of the supply on each rail, and to 1.5% at every clock cell and
@@ -156,7 +156,7 @@ uncertainty, which the fringe timestamps would inherit.
 
    * - Drop at 1.25 times the power
      - Limit
-     - Run f16
+     - Run f18
    * - ``VDD`` rail, worst
      - 2%
      - 1.199%, at a clock leaf buffer in the middle of the core
@@ -266,8 +266,8 @@ each output at 10 pF or less.
      - rising ``clk``
      - sampled with 7 ns of setup and 0 ns of hold at the tester
 
-Against these budgets the Liberty models written from run f16's database
-(release 1.0) leave this slack (ns), as ``make views-check`` reads them:
+Against these budgets the Liberty models written from run f18's database
+(release 1.1) leave this slack (ns), as ``make views-check`` reads them:
 
 .. list-table::
    :header-rows: 1
@@ -279,24 +279,24 @@ Against these budgets the Liberty models written from run f16's database
      - Fast
    * - input link
      - setup / hold
-     - 19.312 / 1.801
-     - 20.312 / 1.843
-     - 20.864 / 1.880
+     - 19.336 / 1.794
+     - 20.328 / 1.839
+     - 20.873 / 1.876
    * - output link
      - setup / hold
-     - 0.265 / 7.083
-     - 0.681 / 7.368
-     - 0.894 / 7.578
+     - 0.298 / 7.081
+     - 0.705 / 7.363
+     - 0.909 / 7.572
    * - ``scan_in``
      - setup / hold
-     - 31.560 / 1.173
-     - 31.768 / 1.376
-     - 31.855 / 1.514
+     - 31.549 / 1.182
+     - 31.755 / 1.385
+     - 31.844 / 1.521
    * - ``scan_out``
      - setup / hold
-     - 34.353 / 6.638
-     - 37.516 / 3.935
-     - 39.143 / 2.617
+     - 34.364 / 6.629
+     - 37.528 / 3.928
+     - 39.155 / 2.611
 
 At the slow corner the input link would still meet setup with words
 settling 37.3 ns after an edge of ``in_clk``, and hold with words changing
@@ -353,7 +353,7 @@ tests them.
    * - Chain
      - In
      - Out
-     - Flops (run f16)
+     - Flops (run f18)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
@@ -372,11 +372,11 @@ tests them.
      - 2188
 
 The flop order of each chain is in the netlist view. The release netlist
-(run f16) shifts zeros, ones and random data
+(run f18) shifts zeros, ones and random data
 through all four chains in the project's scan shift simulation
 (``make scan-shift``). The shift mode leaves ``scan_en`` free, so sign-off
 times shift and capture; the link capture paths met setup and hold at the
-slow and fast corners in run f16 (worst hold +0.153 ns, fast). No
+slow and fast corners in run f18 (worst hold +0.155 ns, fast). No
 test patterns are part of the hand-off.
 
 With ``test_mode`` high the link's write side runs on ``clk``, so in scan
@@ -436,12 +436,13 @@ During the run the status packet shows ``BIST busy`` (bit 10 of word 6),
 and counted in ``CONFIG_IGNORED``, and sample words are dropped. The full
 procedure is in the Kakamega-IFP specification (section Memory BIST).
 
-The release netlist (run f16) runs both passes, 10,250 cycles from the start
+The release netlist (run f18) runs both passes, 10,250 cycles from the start
 of a run to ``bist_pass``. Its BIST bench runs (``test=bist_pass``,
 ``test=bist_fail`` with a stuck bit, ``test=bist_bridge`` with two bridged
 bits of ``u_ring`` and ``test=bist_mid`` started in mid-traffic) passed on
-the RTL and on the release netlist in run f16's sign-off; the cycle counts
-and pin results are in the run record "Memory BIST on the release netlist".
+the RTL and on the release netlist in run f18's sign-off; the cycle counts
+and pin results are in the run record "Memory BIST on the final netlist of
+run f18" (those of release 1.0 in "Memory BIST on the release netlist").
 
 Hand-off views
 --------------
@@ -450,8 +451,8 @@ Hand-off views
 ``make views-check`` reads each of them back once, as you would, and fails
 if one is missing, unreadable or misses a port budget. The read-back of
 run f14's database is in the run record "Read-back of the hand-off views";
-that of release 1.0 (run f16: all twelve views read, every budget met) is
-in the record of run f16. Since commit 32b3cec the Liberty models are
+that of release 1.0 (run f16) and of release 1.1 (run f18: all twelve
+views read, every budget met) are in the records of those runs. Since commit 32b3cec the Liberty models are
 written from the flow's SDC without its driving cells, since the timing
 model folds a port's driving cell into every arc from it (0.30 ns on the
 clock's arcs with the clock pad's 244 fF) and a parent that drives the

@@ -596,8 +596,8 @@ Floorplan and clocking as built
 -------------------------------
 
 Each size and margin below is derived here once; the floorplan guide and
-the flow settings use them. The figures as built are those of run f16, the
-release run of release 1.0.
+the flow settings use them. The figures as built are those of run f18, the
+clean-checkout run of release 1.1 (run f16 for release 1.0).
 
 **Die.** The west side carries 27 pads. With 80 um pads, a 2 um I/O filler
 between neighbours, 180 um corners and 140 um from the die edge to the pads
@@ -617,7 +617,7 @@ tree, hold cells and repairs add 26% to it (run f14: 0.989 mm2 synthesized,
 the outline of 8.12 mm2. The widest core inside the outline is 2086.56 um:
 a netlist more than about 1.9% larger than the frozen one raises the
 utilization instead of the die. One point of utilization is about 0.043 mm2
-of cells, which sets the tolerance of 2 points. As built: 52.92% (run f16).
+of cells, which sets the tolerance of 2 points. As built: 52.94% (run f18).
 
 **Middle channel.** The width beyond the two 512 x 64 SRAMs (784.48 um each)
 and the 35 um side columns: 2083.68 - 2 x 784.48 - 2 x 35 = 444.72 um.
@@ -628,14 +628,17 @@ Manhattan), an H-tree of two levels reaches one tap at the middle of each
 quarter, and local trees run from the taps. The budget is 3.5 ns of insertion
 and 0.6 ns of skew at the slow corner, the pad included: in run f15r the pad, the trunk
 and the H-tree to the taps took about 1.3 ns and the local trees up to about
-1.4 ns more. As built: 2.649 ns of insertion and 0.376 ns of skew, the SRAM
-clock pins at 2.473 to 2.626 ns (run f16).
+1.4 ns more. As built: 2.630 ns of insertion and 0.368 ns of skew, the SRAM
+clock pins at 2.469 to 2.605 ns (run f18).
 
 **Timing margins.** Setup is repaired to 0.15 ns of margin after placement,
 0.3 ns after the tree (the global routes read up to about 0.6 ns worse), and
 0.3 ns on the global routes by resizing only; the ECO stage on the extracted
 routes buffers the stages over a threshold on paths under 0.05 ns and then
-repairs to 0.05 ns (0.4 ns threshold in run f16, 0.3 ns since commit 256ed98).
+repairs to 0.05 ns (0.4 ns threshold in run f16, 0.3 ns since commit 256ed98);
+ahead of its reroute it buffers every net over 80% of its slew limit. As
+built: +0.059 ns of setup at the slow corner and +0.045 ns of hold at the
+fast one (run f18).
 Hold is repaired to 0.15 ns after the tree, 0.12 ns
 on the global routes (scan capture read 0.032 ns worse than shift) and
 0.03 ns in the ECO stage. Clock uncertainty is 0.25 ns on setup in the
@@ -647,5 +650,5 @@ drop at the clock cells does not turn into arrival uncertainty of the
 timestamps ("A simulation methodology for establishing IR-drop-induced clock
 jitter for high precision timing ASICs", section 1, Introduction). As built:
 1.199% at the worst clock cell and 1.195% at the worst timestamp flop, the
-worst at a clock leaf buffer in the middle of the core (run f16).
+worst at a clock leaf buffer in the middle of the core (run f18).
 

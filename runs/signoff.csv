@@ -1,16 +1,16 @@
 name,figure,value
 kakamega_ifp,bench_cycles_per_point,12
-kakamega_ifp,cell_area_um2,1.26262e+06
+kakamega_ifp,cell_area_um2,1.26337e+06
 kakamega_ifp,core_area_um2,4.3556e+06
 kakamega_ifp,die_area_um2,8.11109e+06
 kakamega_ifp,excepted_endpoints,2678
 kakamega_ifp,exceptions,18
-kakamega_ifp,hold_slack_ns,0.043613
+kakamega_ifp,hold_slack_ns,0.044635
 kakamega_ifp,max_delays_ns,8.474
 kakamega_ifp,multicycles,1
 kakamega_ifp,period_ns,8.474
-kakamega_ifp,power_mw,118.619
-kakamega_ifp,setup_slack_ns,-0.131014
+kakamega_ifp,power_mw,118.629
+kakamega_ifp,setup_slack_ns,0.059313
 kakamega_ifp,synth_cells,112349
 kakamega_ifp,timed_endpoints,67861
-kakamega_ifp,wire_length_um,3.76012e+06
+kakamega_ifp,wire_length_um,3.75886e+06

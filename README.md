@@ -11,8 +11,8 @@ memory BIST.
 
 ![Routed chip](runs/kakamega_ifp_layout.png)
 
-The routed chip of run f16, 2844 x 2852 um. The clock trunk, H-tree and taps
-of the same database are drawn in `runs/f16_clock_tree.png`, and its IR drop
+The routed chip of run f18, 2844 x 2852 um. The clock trunk, H-tree and taps
+of the same database are drawn in `runs/f18_clock_tree.png`, and its IR drop
 maps in `runs/ir_VDD.png` and `runs/ir_VSS.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
@@ -28,39 +28,27 @@ on every landing, and an RTL change needs a reason from a report, a review or
 a failing test; the changes since are listed in the specification (section
 Size).
 
-**Release 1.0: commit `860415e`, run f16. It is not signed off.** Run f16
-(`runs/f16_clean_signoff.rst`) is `make signoff RECORD=1` in a fresh clone
-with an empty home folder; the clone was made at commit 1e7bd78 and pulled to
-860415e once its route stage had ended, and make went on from the ECO stage,
-since no input of an earlier stage differs between the two commits. Its
-verdict is `SIGNOFF FAIL`, with two misses of the design:
+**Release 1.1: commit `2b5e71c`, run f18. Signed off: `SIGNOFF PASS
+kakamega_ifp: 28 passed`**, and every own check passes. Run f18
+(`runs/f18_clean_signoff.rst`) is `make signoff RECORD=1` in a fresh clone
+with an empty home folder; the clone was made at commit 8a86119 and ran the
+flow to the route stage, was pulled to 735ef2e once that had ended, and make
+went on from the ECO stage, since no input of an earlier stage differs
+between the commits; during the final stage it was pulled to 2b5e71c, which
+changes only `signoff/pending` and a guide. The figures below and in
+`signoff/pending` come from run f18 unless a row names another run. The
+flow change since release 1.0 is in the ECO stage (commits 256ed98, 6812777
+and df1879c): smaller off-path isolation buffers, loads near the margin
+kept on their driver, and a buffer on every net over 80% of its slew limit
+before the stage's reroute (trials e05 and e06).
 
-- setup at the slow corner: -0.131 ns on 1 of 18,660 endpoints, a
-  partial-product sum of the butterfly's multiplier (`single[2][5]` to
-  `group[2][62]`) whose capture clock arrives 0.28 ns before its launch
-  clock; the path read -0.037 ns before the ECO stage, which made it slower;
-- slew on one `sg13g2_nand3_1` net of the link's input word mux: 2.738 ns
-  against 2.507 ns on 2 pins, after the ECO stage's reroute lengthened it.
-
-Eight more checks failed only on rows of run f15 still in `signoff/pending`
-whose items now pass; the rows are removed in the commit that records run
-f16. DRC (main and density rules), LVS, routing, antennas, clocks, hold and
-every own check passed, and all twelve hand-off views read back.
-
-**After the release.** Commit 256ed98 changes the ECO stage: loads taken off
-a path go to a `sg13g2_buf_4` (the `sg13g2_buf_8`'s 8 fF of input made the
-failing path of run f16 slower), and stages over 0.3 ns are buffered. Run on
-run f16's routes with the final stage and sign-off's parasitics, slack,
-electrical and clocks checks (run e05, `runs/e05_eco_isolation_threshold.rst`),
-it left setup at -0.019 ns on one endpoint, no slew miss, hold +0.041 ns and
-the clocks check passing. That endpoint's path ran through a buffer that had
-taken its load off another endpoint's path, so commit 6812777 keeps loads
-with less than 0.4 ns of slack above the margin on their driver. A full run
-of that commit (f17, `runs/f17_eco_stage_only.rst`) was stopped after its ECO
-stage for want of time: the stage's own report met setup (+0.054 ns) and hold
-(+0.045 ns), but the slew net of run f16 was routed again as before (2.738 ns)
-and one net kept an antenna violation after five repair rounds. No sign-off
-check has judged these changes yet.
+**Release 1.0: commit `860415e`, run f16. It is not signed off**
+(`runs/f16_clean_signoff.rst`): `SIGNOFF FAIL` with setup -0.131 ns on one
+butterfly endpoint and slew on one `sg13g2_nand3_1` net (2.738 ns against
+2.507 ns), both made by its ECO stage, and eight checks failing only on
+stale pending rows. Its views, IR maps and BIST record
+(`runs/b02_bist_release_netlist.rst`) are in its records. The kit's extra DRC
+rules pass on its GDS (run d01, `runs/d01_extra_rules_release.rst`).
 
 Closed, with the run that shows it:
 - the specification, interface, design review (with rows R4, R5 and the
@@ -68,73 +56,77 @@ Closed, with the run that shows it:
   and integration guides in `doc/`;
 - a bit-exact reference model, generated cases and a self-checking bench of
   16 items (12 runs, the adjacent-bit bridge of R4 among them), with coverage
-  and mutants above their bars (f16 sign-off);
+  and mutants above their bars (f18 sign-off);
 - outline and utilization: die 2844 x 2852 um (8.11 mm2, goal 8.12 mm2),
-  utilization 52.92% against 53% within 2 points (f16, `make utilization`);
-- the clock tree: insertion 2.649 ns and skew 0.376 ns from the pad at the slow corner
-  against 3.5 and 0.6 ns (f16, `make clock-tree`), and sign-off's clocks check, clock-pin slew
-  included (f16);
-- hold at every corner and mode (worst +0.044 ns), and output setup to the
-  link's pads (f16 sign-off);
-- fanout and capacitance at every corner, the clock fanout of run f15
-  included (f16 sign-off);
+  utilization 52.94% against 53% within 2 points (f18, `make utilization`);
+- the clock tree: insertion 2.630 ns and skew 0.368 ns from the pad at the
+  slow corner against 3.5 and 0.6 ns (f18, `make clock-tree`), and
+  sign-off's clocks check, clock-pin slew included (f18);
+- setup at every corner and mode (worst +0.059 ns, slow), hold (worst
+  +0.045 ns, fast) and output setup to the link's pads (+0.375 ns, slow) (f18
+  sign-off);
+- slew, capacitance and fanout at every corner (f18 sign-off `electrical`);
 - R4: the two-pass March test fails an SRAM with two bridged bits on RTL
-  (f16 sign-off, `bench`) and on the release netlist (f16, `gatesim`;
-  `runs/b02_bist_release_netlist.rst`);
+  (f18 sign-off, `bench`) and on the final netlist (f18, `gatesim`;
+  `runs/b03_bist_f18_netlist.rst`);
 - R5: the link capture paths in the shift mode with `scan_en` free meet setup
-  and hold at the slow and fast corners (worst hold +0.153 ns, fast; f16, `make link-capture`);
-- scan: four chains of 2188 flops shift zeros, ones and random data on the release
-  netlist (f16, `make scan-shift`); the control outputs are known after reset (f16,
-  `make reset-x`);
-- IR: 0.959% on VDD and 0.809% on VSS at the workload power (1.199% and 1.011%
-  at 1.25 times), 1.199% at the worst clock cell and 1.195% at the worst
-  timestamp flop at 1.25 times against 1.5% (f16 sign-off `ir` and
+  and hold at the slow and fast corners (worst hold +0.155 ns, fast; f18,
+  `make link-capture`);
+- scan: four chains of 2188 flops shift zeros, ones and random data on the
+  final netlist (f18, `make scan-shift`); the control outputs are known after
+  reset (f18, `make reset-x`);
+- IR: 0.959% on VDD and 0.809% on VSS at the workload power (1.199% and
+  1.011% at 1.25 times), 1.199% at the worst clock cell and 1.195% at the
+  worst timestamp flop at 1.25 times against 1.5% (f18 sign-off `ir` and
   `make ir-clock`; maps `runs/ir_VDD.png`, `runs/ir_VSS.png`);
-- sign-off checks that pass on run f16: design, bench, size, coverage,
-  mutants, placement, antenna, grid, macros, corners, constrained,
-  exceptions, sdc, clocks, routing (no router fault, open or short), lvs, drc (main and density rules; the extra rules not run),
-  and, once their stale pending rows are set aside, parasitics, gatesim
-  (every bench run on the release netlist, the BIST runs among them), power,
-  ir, rtl, structure, equiv and crossings;
-- the hand-off views of the release database: GDS, abstract LEF, netlist, SDC of each mode, SPEF and Liberty at
-  each corner, all twelve read back as a user would and the Liberty models
-  meeting the port budgets (f16, `make views-check`).
+- every sign-off check on run f18: design, bench, size, placement,
+  structure, antenna, grid, coverage, crossings, equiv, macros, parasitics,
+  electrical, slack, corners, exceptions, clocks, constrained, sdc, gatesim,
+  power, routing, mutants, ir, rtl, lvs, drc (main and density rules) and
+  goals pass; lock, frozen, rebuilt, levels, faults and record have nothing
+  to judge in the clone (`signoff lock` passes in the repository);
+- the hand-off views of the final database: GDS, abstract LEF, netlist, SDC
+  of each mode, SPEF and Liberty at each corner, each Liberty model written
+  in a session of its own corner, all twelve read back as a user would and
+  the Liberty models meeting the port budgets (f18, `make views-check`);
+- the kit's extra DRC rules on the release 1.0 GDS: 863 rules, no marker
+  counted (run d01).
 
-Open (details and figures in `signoff/pending`):
-- setup -0.131 ns on one endpoint and slew on one net (run f16), both above;
-  the ECO stage of commit 6812777 met setup in its own report (run f17,
-  stopped after that stage) but not the slew, and left one antenna
-  violation;
-- DRC's extra rules on the release GDS, which `make signoff` leaves out:
-  not run on the release GDS; a run on run f15's GDS was stopped without a
-  result after 4 hours 18 minutes in the extra rules on one thread
-  (`runs/f16_clean_signoff.rst`).
+Open (details in `signoff/pending`):
+- the kit's extra DRC rules on run f18's GDS, which `make signoff` leaves
+  out: their run (`make drc-extra`'s commands, 3 threads) was started at
+  00:58 and had not ended when this was committed. The same rules on the
+  release 1.0 GDS, whose layout differs from f18's only in the ECO stage's
+  cells and wires, passed (run d01).
+- Known weakness of the ECO stage: a diode that cannot be legalized near its
+  pin protects nothing, and the stage makes no room for one (run f17); run
+  f18's diodes found room.
 
 ## Targets and results
 
 Each figure names the run that gave it; runs are recorded in `runs/` and
-listed in `runs/runs.csv`. Run f16 is the release run (commit 860415e).
+listed in `runs/runs.csv`. Run f18 is the run of release 1.1 (commit 2b5e71c).
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
-| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | f16 sign-off (`bench`, `test=workload`) |
-| Bench | every item passes | 16 of 16 on RTL; every run on the release netlist (24 of 24) | f16 sign-off (`bench`, `gatesim`) |
-| Line / branch coverage | 90% / 90% | 99.4% / 98.6% | f16 sign-off |
-| Mutants all / control | 85% / 70% | 86.7% / 75% (survivors explained in `doc/verification.rst`) | f16 sign-off |
-| Die outline | at most 8.12 mm2 | 2844 x 2852 um, 8.11 mm2 | f16 |
-| Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 56,425 logic cells with `LANES` = 4 (112,349 in the synthesized netlist, 76,969 placed) | f16 sign-off (`size`) |
-| Core utilization | 53% within 2 points | 52.92% final | f16 (`make utilization`) |
-| Setup after routing, slow | met | -0.131 ns (1 endpoint); -0.019 ns in trial e05 | f16 sign-off; e05 |
-| Hold after routing | met | +0.044 ns | f16 sign-off |
-| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 2.649 ns / 0.376 ns | f16 (`make clock-tree`) |
-| Clock-pin slew, typical | 150 ps | met (clocks check passes) | f16 sign-off (`clocks`) |
-| Slew / capacitance / fanout | Liberty's limits | slew over on 2 pins of one net; capacitance and fanout met | f16 sign-off (`electrical`) |
-| Router violations / antennas | 0 / 0 | 0 / 0 | f16 sign-off |
-| Power at the workload | | 118.62 mW (clock network 43.33 mW, SRAMs 14.97 mW, pads 12.33 mW) | f16 sign-off (`power`) |
-| Static IR drop per rail at 1.25 times the power | 2% | 1.199% (VDD), 1.011% (VSS); 0.959% and 0.809% at the workload power | f16 sign-off (`ir`) and `make ir-clock`; maps `runs/ir_VDD.png`, `runs/ir_VSS.png` |
-| IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.199% / 1.195% (none over) | f16 (`make ir-clock`) |
-| LVS | clean | clean | f16 sign-off (`lvs`) |
-| DRC | clean | no marker in the main and density rules; the kit's extra rules not run on this GDS | f16 sign-off (`drc`) |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0, no crossing or sweep dropped | f18 sign-off (`bench`, `test=workload`) |
+| Bench | every item passes | 16 of 16 on RTL; every run on the final netlist (24 of 24) | f18 sign-off (`bench`, `gatesim`) |
+| Line / branch coverage | 90% / 90% | 99.4% / 98.6% | f18 sign-off |
+| Mutants all / control | 85% / 70% | 86.7% / 75% (survivors explained in `doc/verification.rst`) | f18 sign-off |
+| Die outline | at most 8.12 mm2 | 2844 x 2852 um, 8.11 mm2 | f18 |
+| Cells (buffers, ties, pads, macros aside) | about 31,000 planned | 56,425 logic cells with `LANES` = 4 (112,349 in the synthesized netlist, 76,998 placed) | f18 sign-off (`size`) |
+| Core utilization | 53% within 2 points | 52.94% final | f18 (`make utilization`) |
+| Setup after routing, slow | met | +0.059 ns | f18 sign-off |
+| Hold after routing | met | +0.045 ns | f18 sign-off |
+| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 2.630 ns / 0.368 ns | f18 (`make clock-tree`) |
+| Clock-pin slew, typical | 150 ps | met (clocks check passes; 59.9 ps) | f18 sign-off (`clocks`) |
+| Slew / capacitance / fanout | Liberty's limits | met | f18 sign-off (`electrical`) |
+| Router violations / antennas | 0 / 0 | 0 / 0 | f18 sign-off |
+| Power at the workload | | 118.63 mW (clock network 43.34 mW, SRAMs 14.97 mW, pads 12.33 mW) | f18 sign-off (`power`) |
+| Static IR drop per rail at 1.25 times the power | 2% | 1.199% (VDD), 1.011% (VSS); 0.959% and 0.809% at the workload power | f18 sign-off (`ir`) and `make ir-clock`; maps `runs/ir_VDD.png`, `runs/ir_VSS.png` |
+| IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.199% / 1.195% (none over) | f18 (`make ir-clock`) |
+| LVS | clean | clean | f18 sign-off (`lvs`) |
+| DRC | clean | no marker in the main and density rules (f18); the kit's extra rules: no marker on the release 1.0 GDS (d01), not finished on f18's GDS | f18 sign-off (`drc`); d01 |
 
 ## Using it
 
@@ -158,6 +150,7 @@ required. `.ci/run` installs the Python packages the reference model uses.
 | `make eco` | the ECO stage on the routed database, which `make final` runs first (`doc/floorplan.rst`) |
 | `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS, which `make signoff` leaves out (a configuration generated from the release one) |
 | `make ci` | what CI runs (`.ci/run`) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
