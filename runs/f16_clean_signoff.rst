@@ -182,7 +182,9 @@ rails were drawn again with the run's name (``scripts/ir_map.py --run f16``)
 into ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``; the layout picture
 (``flow/layout_image.tcl``) and the clock tree picture
 (``flow/clock_image.tcl`` and ``flow/clock_image.py``) come from the same
-final database. Sign-off's power check gives 118.62 mW at the workload
+final database (``runs/ir_VDD.png``, ``runs/ir_VSS.png`` and the layout
+picture were drawn again from run f18's database later, and now show that
+run). Sign-off's power check gives 118.62 mW at the workload
 (clock network 43.33 mW, SRAMs 14.97 mW, pads 12.33 mW); the IR runs read
 0.959% (11.5 mV) on VDD and 0.809% (9.7 mV) on VSS at that power.
 

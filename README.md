@@ -46,8 +46,10 @@ before the stage's reroute (trials e05 and e06).
 (`runs/f16_clean_signoff.rst`): `SIGNOFF FAIL` with setup -0.131 ns on one
 butterfly endpoint and slew on one `sg13g2_nand3_1` net (2.738 ns against
 2.507 ns), both made by its ECO stage, and eight checks failing only on
-stale pending rows. Its views, IR maps and BIST record
-(`runs/b02_bist_release_netlist.rst`) are in its records. The kit's extra DRC
+stale pending rows. Its figures, view read-back and BIST record
+(`runs/b02_bist_release_netlist.rst`) are in its records, and its clock tree
+picture in `runs/f16_clock_tree.png`; the layout and IR pictures in `runs/`
+are now run f18's. The kit's extra DRC
 rules pass on its GDS (run d01, `runs/d01_extra_rules_release.rst`).
 
 Closed, with the run that shows it:
