@@ -191,11 +191,22 @@ The whole run took 4 hours 21 minutes (21:55 to 02:16) on 8 threads, with
 ECO trial e06 (6 threads) and the extra DRC rules on run f16's GDS (run d01,
 4 threads) beside it.
 
-Not run
--------
+The kit's extra DRC rules
+-------------------------
 
 ``make signoff`` leaves the kit's extra DRC rules out, as sign-off does at
-release for a design of this size. Their run on this GDS (``make
-drc-extra``'s commands in the clone, 3 threads at a lowered priority) was
-started at 00:58; its result is given in the README and
-``signoff/pending`` as it stands when this record is committed.
+release for a design of this size. They were run on this GDS with ``make
+drc-extra``'s commands in the clone (3 threads at a lowered priority, from
+00:58, 9576 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9576 s
+   deck: ran 863 KLayout rules, density
+   gds/wires: 0 shapes of the database are missing from the GDS
+   gds/cells: 0 cells differ between the GDS and the database
+
+The 967 markers that are not counted are the kit's bond pad against its I/O
+cell (Pad.fR), inside the kit's pad cells, as in every sign-off run of this
+chip. The run read this run's final GDS (SHA-256 ``1bdb54760189...``). No
+marker is left to list.

@@ -32,3 +32,4 @@ f17_eco_stage_only,6812777 (copy of run f16's clone and build; make went on from
 e06_eco_slew_fraction,df1879c (ECO stage alone on run f16's router output),eco + final + sign-off antenna/parasitics/slack/electrical/clocks,0.059313 (sign-off slow; met),0 (sign-off),0.044635 (sign-off; met),,0 (router); 0 antenna nets after 1 diode round,8111088,28 slew buffers (nets over 80% of their slew limit) and 12 isolating buffers; antenna 1 of 1 parasitics 3 of 3 electrical 28 of 28 slack 60 of 60 clocks 21 of 21 pass; 59 min on 6 threads
 d01_extra_rules_release,860415e (run f16's GDS; make drc-extra configuration),sign-off drc with decks.extra_rules (--only drc),,,,,0 (863 rules; 967 Pad.fR markers inside the kit's pad cells not counted),8111088,PASS 3 of 3 items; 3 h 7 min on 4 threads at lowered priority
 f18_clean_signoff,2b5e71c (fresh clone of 8a86119 run to the route stage; pulled to 735ef2e after it and to 2b5e71c in the final stage; no stage input changed by either pull before its stage),full make signoff RECORD=1 (run of release 1.1),0.059313 (sign-off slow; met),0 (sign-off),0.044635 (sign-off; met at every corner and mode),0 (global route),0 (router); drc main and density clean,8111088,SIGNOFF PASS 28 passed; own checks pass (insertion 2.630 ns skew 0.368 ns utilization 52.94% IR at clock cells 1.199% at 1.25x scan 4 x 2188 link capture hold +0.155 ns); views 12 of 12 read back; power 118.63 mW; 28 slew and 12 isolating buffers in the ECO stage; 4 h 21 min on 8 threads
+f18_extra_rules,2b5e71c (run f18's GDS; make drc-extra configuration),sign-off drc with decks.extra_rules (--only drc),,,,,0 (863 rules; Pad.fR markers inside the kit's pad cells not counted),8111088,PASS 3 of 3 items; 2 h 40 min on 3 threads at lowered priority

@@ -91,15 +91,11 @@ Closed, with the run that shows it:
   of each mode, SPEF and Liberty at each corner, each Liberty model written
   in a session of its own corner, all twelve read back as a user would and
   the Liberty models meeting the port budgets (f18, `make views-check`);
-- the kit's extra DRC rules on the release 1.0 GDS: 863 rules, no marker
-  counted (run d01).
+- the kit's extra DRC rules on the release 1.0 GDS (run d01) and on run
+  f18's GDS (`make drc-extra`'s commands in f18's clone, 2 h 40 min on 3 threads):
+  863 rules, no marker counted.
 
-Open (details in `signoff/pending`):
-- the kit's extra DRC rules on run f18's GDS, which `make signoff` leaves
-  out: their run (`make drc-extra`'s commands, 3 threads) was started at
-  00:58 and had not ended when this was committed. The same rules on the
-  release 1.0 GDS, whose layout differs from f18's only in the ECO stage's
-  cells and wires, passed (run d01).
+Open:
 - Known weakness of the ECO stage: a diode that cannot be legalized near its
   pin protects nothing, and the stage makes no room for one (run f17); run
   f18's diodes found room.
@@ -128,7 +124,7 @@ listed in `runs/runs.csv`. Run f18 is the run of release 1.1 (commit 2b5e71c).
 | Static IR drop per rail at 1.25 times the power | 2% | 1.199% (VDD), 1.011% (VSS); 0.959% and 0.809% at the workload power | f18 sign-off (`ir`) and `make ir-clock`; maps `runs/ir_VDD.png`, `runs/ir_VSS.png` |
 | IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.199% / 1.195% (none over) | f18 (`make ir-clock`) |
 | LVS | clean | clean | f18 sign-off (`lvs`) |
-| DRC | clean | no marker in the main and density rules (f18); the kit's extra rules: no marker on the release 1.0 GDS (d01), not finished on f18's GDS | f18 sign-off (`drc`); d01 |
+| DRC | clean | no marker in the main and density rules (f18 sign-off) nor in the kit's extra rules (f18, d01) | f18 sign-off (`drc`); f18 and d01 extra rules |
 
 ## Using it
 
