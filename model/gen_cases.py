@@ -902,6 +902,9 @@ def bist_bridge():
                                          "only the stripe pass can see the short"])
 
 
+SATURATE_WORDS = 14200
+
+
 def testmode():
     # In test mode the domain resets come straight from rst_n, so the core leaves reset at once,
     # and clk clocks the link, so each word is captured at every clk edge of its valid window
@@ -916,6 +919,11 @@ def testmode():
     for k in range(4):
         case.word(6, 0x0600 + k)
         case.edge += 3
+    # LINK_ERRORS saturates: 14,200 words back to back count once per clk edge, about 67,000 link errors
+    case.edge += 20
+    for k in range(SATURATE_WORDS):
+        case.word(7, k)
+    case.edge += 20
     leave = link_edge(case.edge + 20) + 2000
     case.add(leave, "t %d 0" % leave)
     case.edge += 40
@@ -925,7 +933,8 @@ def testmode():
     case.reset(fall)
     case.release(fall + 300000)
     notes = ["test_mode held at 1 through the first reset release; 20 words with unused tags captured by clk in test mode, "
-             "16 of them back to back; test_mode falls without a reset and a status request counts them; then a reset and normal operation"]
+             "16 of them back to back, then 14,200 words back to back that take LINK_ERRORS past 65,535 "
+             "to its saturation at 0xFFFF; test_mode falls without a reset and a status request counts them; then a reset and normal operation"]
     case.idle_until(case.now() + 200)
     case.read_status()
     return case.write(case.now() + 600, notes)
