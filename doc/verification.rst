@@ -125,7 +125,11 @@ Bench runs
        fail. Only the column-stripe pass puts opposite values on the two bits.
    * - ``test=testmode``
      - ``test_mode`` held through a reset release, where each domain reset
-       comes straight from ``rst_n``, then normal operation.
+       comes straight from ``rst_n``, then normal operation. In test mode
+       ``clk`` captures each word at every edge of its valid window, so
+       14,200 words with tag 7 back to back give 67,125 link errors, and the
+       status packet shows ``LINK_ERRORS`` saturated at 0xFFFF (without the
+       saturation it would read 0x0635).
 
 The 512x64 SRAMs are simulated with ``tb/sram_512x64_model.sv``, which the
 sign-off configuration names as the macro's model. It is the kit's
@@ -199,6 +203,14 @@ come from the same checks at commit ``88db3ef``.
      - 15 of 20 caught, 75%
      - 70%
 
+``test=testmode`` has since driven ``LINK_ERRORS`` past 65,535, with the RTL
+unchanged. With it ``make test`` passes all 12 runs in 10.5 s of simulation,
+coverage is unchanged (99.4%, 1,619 of 1,628 lines; 98.6%, 684 of 694
+branches), and the saturation mutant of ``cfg_regs`` is caught by
+``test=testmode``: 26 of 30 mutants caught over all modules (86.7%) and 16 of
+20 in control logic (80%), from ``signoff run signoff/kakamega_ifp.toml
+--only mutants,coverage``.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -227,8 +239,6 @@ Each survivor is listed with the reason no run catches it yet.
    * - ``resampler``: the step pipeline without reset
      - The pipeline is cleared within four cycles of any reset with a
        running clock.
-   * - ``cfg_regs``: saturation of ``LINK_ERRORS`` stuck off
-     - It needs 65,535 link errors, beyond the run time of the bench.
    * - ``mbist``: the controller's clock gate enable stuck at 1
      - The gate closes only in the idle state with no start, after the edge
        that left the done state has cleared ``done`` and the operation
@@ -259,3 +269,198 @@ drain by ``test=bist_mid``, and the timestamp taken as the tag 0 word leaves
 the link FIFO by ``test=config`` (778 configuration words fall between the
 words of an instant while crossings are resampled, and each would move the
 phase of a crossing by four if the timestamp were taken later).
+
+ECO 1: configuration read-back
+------------------------------
+
+ECO 1 lengthens the status packet to 14 words (header 0x2001; words 8 to 13
+carry ``CTRL``, ``VIEW`` and ``AVG_SHIFT``, ``BAND_START`` and the four
+thresholds as written by ``WRITE_REG``), changes the arbitration of the
+output link and lets the BIST drain wait for spectrum traffic only. It is
+made as patches on a copy of the release's sources: ``make eco1-src`` copies
+``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``design.json`` to
+``build/eco1/src``, applies every ``eco/*.patch`` with ``patch -p1
+--fuzz=0``, and then runs ``python3 model/gen_cases.py --check`` in the copy,
+so ``eco/cases.patch`` is held to the patched generator. Verification owns
+``eco/model.patch``, ``eco/tb.patch`` and ``eco/cases.patch``; they were
+written from the ECO's specification, not from ``eco/rtl.patch``. No
+``eco/design.patch`` is needed: the runs keep their names and the patched
+bench reads ``build/eco1/src/tests/cases/``, where the bench, which runs
+from the project's root, finds the copy's cases.
+
+The patched model captures words 8 to 13 from the registers written before
+the request in link order (a write to no register, and a write ignored while
+BIST is busy, change nothing). It orders the packets on the link by the new
+rule: after a status packet a spectrum packet that is waiting goes first,
+otherwise a waiting status packet goes first. A status packet starts 1 to 8
+cycles after its request or after the packet before it and takes 28 cycles;
+its snapshot entry is held from the request until some time between the
+start and the end of its packet, and a request that finds both entries held
+gets no packet. The generator refuses a case whose order or whose refused
+request depends on where in these ranges the RTL lies. The BIST drain no
+longer waits for status packets. A spectrum packet may wait for one status
+packet that is leaving, which its latest end allows for.
+
+Polled requests and resets in mid-packet need two new kinds of expectation,
+so the patched bench reads these lines besides the release's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``m T poll_begin``, ``m T poll_end`` (stimulus)
+     - the ``READ_STATUS`` words captured between the markers are polled
+   * - ``poll_begin``, 14 lines ``pt VALUE MASK LOW HIGH RISING``,
+       ``poll_end``
+     - at every packet boundary from ``poll_begin`` to ``poll_end`` any number
+       of polled status packets may appear. Each word must equal VALUE under
+       MASK and lie from LOW to HIGH, and a word with RISING 1 (the counters)
+       must not fall from one polled packet to the next. The model masks a
+       bit that may change over the stretch and bounds each counter by its
+       values at the first and the last request. At least one polled packet
+       must appear in each stretch
+   * - ``cut_begin``, ``cut_end``
+     - a status packet that may still be leaving when ``rst_n`` falls: any
+       prefix of it may appear before the reset. A reset that cuts any other
+       packet fails the run
+
+The ECO's checks are folded into the release's 12 runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO 1 check
+   * - every run
+     - every status packet is 14 words with header 0x2001, and words 8 to 13
+       are checked against the model, so ``test=calibration`` reads back
+       ``BAND_START`` 470 and both ``AVG_SHIFT`` values, and ``test=deglitch``
+       the thresholds and ``DEGLITCH_EN`` written in mid-stream
+   * - ``test=config``
+     - The status packet after reset (word 8 0x0019, word 9 0x0040,
+       thresholds 0xFFFF), then after a write of each register with every
+       bit above its width set (``CTRL`` 0xFFFE, ``VIEW`` 0xFFFF,
+       ``AVG_SHIFT`` 0xFFFD, ``BAND_START`` 0xFFA5), each word against the
+       model; ``WRITE_REG`` of ``BAND_START`` just before a ``READ_STATUS``
+       (seen) and just after it (not seen, then seen by the next request);
+       the registers written back to their reset values. While a spectrum
+       packet leaves, three requests with a threshold written before each and
+       after the last: the first two wait and go out after the packet, each
+       with its own snapshot, and the third finds both entries taken and gets
+       no packet; the closing request shows all three writes.
+   * - ``test=bist_mid``
+     - After the release's case, a ``READ_STATUS`` after every instant (one
+       request every 5 link words, every 23.6 cycles, against 28 cycles for a
+       status packet) from before a scene sweep through two scene sweeps of
+       512 crossings 56 cycles apart: 3,136 polled packets, every spectrum
+       packet word for word, ``SWEEPS_DROPPED`` and ``CROSSINGS_DROPPED`` held
+       at 0 in every polled packet, the configuration words exact. Under the
+       release's rule the waiting requests would starve the spectra. A
+       ``BIST_START`` under the same polling while detector 1 of the second
+       sweep may or may not have started: the pins go low and the run ends
+       with a pass (the template leaves the busy bit free); the link falls silent
+       only 60 cycles before the earliest end of the run, which the model
+       cannot place more closely.
+   * - ``test=bist_pass``
+     - ``READ_STATUS`` while BIST is busy (busy flag set), after a
+       ``WRITE_REG`` of ``THRESHOLD[1]`` in the same run, which is ignored:
+       word 11 stays 0xFFFF and ``CONFIG_IGNORED`` counts both words. The
+       first ``BIST_START`` follows a ``READ_STATUS`` at once, so the run
+       starts while that status packet may still leave.
+   * - ``test=resets``
+     - Before each of the three resets (both clocks running, ``in_clk``
+       stopped, ``clk`` stopped) every register is written away from its
+       reset value and a ``READ_STATUS`` is sent 170 ns before ``rst_n``
+       falls, or before ``clk`` stops, so that the reset cuts its packet (6 of
+       14 words in each case on the ECO RTL). The first word accepted after
+       each reset is a ``READ_STATUS``, whose packet must show the reset
+       values of the registers and counters and nothing of the cut packet's
+       snapshot.
+
+Each new check was seen to fail once on a wrong expectation, with the ECO
+RTL, in a scratch copy of the cases (``build/v_fail``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wrong expectation
+     - Failure
+   * - ``test=config``
+     - word 10 after the write of ``THRESHOLD[0]`` 0x1234 expected as 0x1235
+     - word 10 of packet 5: 1234, expected 1235
+   * - ``test=config``
+     - the request before the write of ``BAND_START`` 0x10F expected to show it
+     - word 9 of packet 9: 00f0, expected 010f
+   * - ``test=config``
+     - a packet for the third waiting request
+     - word 0 of packet 16: 1402 (the next spectrum packet), expected 2001
+   * - ``test=bist_mid``
+     - ``CONFIG_IGNORED`` 7 in the polled template (it is 8)
+     - word 3 of the first polled packet: 0008
+   * - ``test=bist_pass``
+     - the write during BIST taken
+     - word 11 of packet 1: ffff, expected 1234
+   * - ``test=resets``
+     - the first cut packet expected whole; the third cut packet expected
+       whole
+     - packet 1 (packet 5) cut by reset after 6 words
+   * - ``test=resets``
+     - stale registers after the first reset; ``THRESHOLD[3]`` 3 after the
+       third
+     - word 8 of packet 1: 0019, expected 0034; word 13 of packet 5: ffff,
+       expected 0003
+
+The release RTL against the patched bench fails every run with a status
+packet at its first status word (0x2000 against 0x2001), for example
+``test=config`` at word 0 of packet 0.
+
+ECO 1 figures, from ``signoff run signoff/kakamega_ifp_eco1.toml -j 3 --only
+lock,design,bench,coverage,mutants --out build/signoff/eco1_function`` on the
+RTL of ``eco/rtl.patch``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO 1
+     - Required
+   * - Bench
+     - 12 runs pass in 12.8 s of simulation, ``cycles_per_point`` 12.0
+     - every run passes
+   * - Line coverage
+     - 99.4% (1,620 of 1,629 lines); no line of ``link_tx`` or ``ifp_core``
+       is missed
+     - 90%
+   * - Branch coverage
+     - 98.6% (684 of 694 branches)
+     - 90%
+   * - Mutants, all modules
+     - 26 of 30 caught, 86.7%
+     - 26 of 30
+   * - Mutants, control logic
+     - 16 of 20 caught, 80%
+     - 14 of 20
+
+The survivors are the release's, less the ``LINK_ERRORS`` saturation. The
+draw put two mutants into ``link_tx`` and ``ifp_core`` (a FIFO pointer
+increment and an interferogram read enable, both caught by ``test=resets``)
+and none into the new arbitration or snapshot logic, so the mutant figures
+say little about the ECO's own logic.
+
+Limits of the ECO checks:
+
+* The polled sweeps space their crossings 56 cycles apart, not 48: with one
+  word in five a request an instant takes 23.6 cycles, and at 48 cycles the
+  model finds that a crossing may meet the queue limit.
+* Polled packets are checked against a template, not word for word: the
+  flag bits that change over the stretch are free, and ``SWEEPS_ACCEPTED``
+  only has to lie in its range and not fall.
+* The rule that a waiting spectrum packet goes after one status packet is
+  checked through its effect, that spectra are not starved under polling,
+  and by the model's own test. A rule that let two or three status packets
+  through first would still pass the bench, as the bench checks no packet's
+  time.
+* The link is silent around the end of the polled BIST run, where the model
+  cannot tell whether a word arrives while BIST is busy.
