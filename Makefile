@@ -6,6 +6,8 @@ PYTHON        ?= python3
 
 include flow/flow.mk
 include flow/own_checks.mk
+include eco/eco.mk
+include eco/flow.mk
 
 .PHONY: cases cases-check model-test test mutants guard early ci signoff drc-extra
 

@@ -289,3 +289,74 @@ to P5 give what the reviewer found, the fix, and the run that covers it.
        arrive at 2.475 to 2.632 ns against 2.677 ns for the latest register;
        two data inputs of ``u_ifg0`` miss hold by up to 0.087 ns at the slow
        corner, which the ECO stage closed on the same database (run e02).
+
+ECO 1
+-----
+
+ECO 1, configuration read-back (release 1.2), lengthens the status packet to
+14 words with the registers as written and is made on release 1.1's final
+database (Kakamega-IFP specification, section Status packet). Rows E1 to E5
+give the failing cases worked through the change, the fix, and the test or
+run that covers it. A row whose test or run does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Routing only the changed nets again: the 2,242 nets that end at SRAM
+       and pad pins in extension points (2,248 on run f14's database) cannot
+       be read back by the router and must be routed too. In run e01 routing
+       them with 86 changed nets left 22 faults, 17 of them Metal2 shorts, at
+       iteration 16.
+     - Trial the incremental route on release 1.1's database first, and route
+       the changed nets with the other nets held. Goal ``nets_rerouted`` at
+       most 8,000.
+     - The route trial on release 1.1's database, run e07; the ECO's
+       sign-off figure ``nets_rerouted``, with ``routing`` and ``antenna``.
+   * - E2
+     - high
+     - Buffering before the new nets have wires reads them as zero length.
+       ``THRESHOLD[0]`` bit 0 runs 1.8 to 2.8 mm from ``cfg_regs`` at the west
+       edge to the snapshot by the east column, 0.29 to 0.46 pF on a flop
+       output limited to 0.3 pF.
+     - Estimate the new nets from placement with the fitted layer RC, in a
+       session of their own; buffer at the driver and along the way. Extract
+       after the route, time slack and electrical, and repeat once on a miss.
+     - The ECO's sign-off ``slack`` and ``electrical`` at every corner, and
+       the figures before and after in the ECO run, run e08.
+   * - E3
+     - medium
+     - A host that polls every 5 link words (23.6 cycles) with 14-word status
+       packets (28 cycles) always keeps one waiting, so no spectrum packet
+       starts and the BIST drain never ends.
+     - After a status packet a spectrum packet waiting in ``link_tx``'s word
+       FIFO goes before the next status packet. The BIST drain waits for
+       spectrum traffic only.
+     - Bench run ``test=bist_mid``: status polled every 5 link words during
+       sweeps, spectra word for word, no sweep dropped, and a
+       ``BIST_START`` under polling that runs to its end.
+   * - E4
+     - medium
+     - Spreading the new flops over all four chains sends chain 0 to
+       x = 1,950 um and back: two 1.4 mm scan nets on functional Q pins.
+     - The new flops go into chain 3, whose strip holds ``link_tx``, and
+       chains 1 to 3 each hand their westmost flops to the chain west of
+       them: chains of 2,228, 2,228, 2,228 and 2,227 flops.
+     - The own scan shift (``make scan-shift``) on the ECO's final netlist,
+       and the chain lengths in the ECO run, run e08.
+   * - E5
+     - low
+     - Packed 191-bit snapshot entries read with the release's 16 (n - 1)
+       slice: word 8 reads 0x9019 after reset instead of 0x0019, and word 13
+       reads past the entry. The word counter needs one more flop (159 new
+       flops, not 158).
+     - Whole-word select of each packet word; words 8 and 9 zero-extended.
+     - Bench run ``test=config``: the packet after reset and after each
+       register write, every word against the model.

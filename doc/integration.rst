@@ -10,7 +10,43 @@ description (section Ports) and its behaviour in the Kakamega-IFP
 specification. This guide gives what you need to bond, supply, clock, reset
 and test the chip, and which hand-off view to use for what.
 
-Figures named with a run come from that run's database and reports.
+Figures named with a run come from that run's database and reports. They
+are release 1.1's; what release 1.2 changes for you is in the next section.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, configuration read-back, made on
+release 1.1's final database. For the board and a parent design:
+
+* **Status packet.** A ``READ_STATUS`` returns 14 words with the header
+  0x2001, where release 1.1 returns 8 words with the header 0x2000. Words 1
+  to 7 keep their place and meaning; words 8 to 13 hold the registers as
+  written, and ``out_last`` marks word 13 (Kakamega-IFP specification,
+  section Status packet). Your receiver tells the two formats apart by the
+  header word; one that takes 8 words after any status header reads a
+  release 1.2 packet wrongly.
+* **Order on the output link.** After a status packet, a spectrum packet
+  that waits goes before the next status packet, so a spectrum packet waits
+  for at most one status packet however often you poll. Two requests can
+  wait; a request that finds both snapshot entries taken gets no packet,
+  as in release 1.1, so keep no more than two requests whose packets have
+  not ended.
+* **Memory BIST.** The drain before the run waits for spectrum packets only;
+  status packets keep being sent during the drain and the run.
+* **Scan.** The chains hold 2,228, 2,228, 2,228 and 2,227 flops (release
+  1.1: four of 2,188). The 159 new flops, in ``u_core.u_link_tx``, are on
+  chain 3, and chains 1 to 3 each handed their westmost flops to the chain
+  west of them to even the lengths, so every chain's flop order changed;
+  take it from release 1.2's netlist view.
+* **Unchanged.** Pins, pin order, pads and pad ring, outline, macros, power
+  grid, supplies, clocks, port budgets and the set of hand-off views. The
+  layout is release 1.1's with about 1,600 cells added (the 159 scan flops,
+  their logic, and long-net, fanout, clock leaf and scan-enable buffers) and
+  about 570 removed.
+
+Release 1.2's timing, power and IR figures are in the ECO run, run
+e08.
 
 Pads
 ----
@@ -353,28 +389,34 @@ tests them.
    * - Chain
      - In
      - Out
-     - Flops (run f18)
+     - Flops, release 1.1 (run f18)
+     - Flops, release 1.2
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 2188
+     - 2228
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 2188
+     - 2228
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - 2188
+     - 2228
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - 2188
+     - 2227, with the 159 flops of ECO 1
 
 The flop order of each chain is in the netlist view. The release netlist
 (run f18) shifts zeros, ones and random data
 through all four chains in the project's scan shift simulation
-(``make scan-shift``). The shift mode leaves ``scan_en`` free, so sign-off
+(``make scan-shift``); the same shift on release 1.2's final netlist is in
+its run record. The shift mode leaves ``scan_en`` free, so sign-off
 times shift and capture; the link capture paths met setup and hold at the
 slow and fast corners in run f18 (worst hold +0.155 ns, fast). No
 test patterns are part of the hand-off.
@@ -417,8 +459,9 @@ To run the test:
    ``INJECT``, with which a healthy chip must report a failure, so you can
    check the fail path on your board.
 3. The datapath stops taking samples, finishes the detector it is working
-   on with its output packet, and sends the packets already queued. Then
-   the run starts and both pins go low.
+   on with its output packet, and sends the spectrum packets already queued
+   (release 1.1: every packet already queued, status packets included).
+   Then the run starts and both pins go low.
 4. The run takes every address through the March C- elements twice,
    first with solid words and then with column stripes
    (0xAAAA_AAAA_AAAA_AAAA for 0, 0x5555_5555_5555_5555 for 1), so that a

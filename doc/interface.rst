@@ -1,9 +1,11 @@
 Kakamega-IFP interface
 ======================
 
-This is what you see at the pins and registers of Kakamega-IFP. The
-behaviour behind them, with the number formats, is in the Kakamega-IFP
-specification.
+This is what you see at the pins and registers of Kakamega-IFP, release
+1.2. The behaviour behind them, with the number formats, is in the
+Kakamega-IFP specification. Release 1.1 has the same pins and registers; it
+differs in the status packet, the order of packets on the output link and
+the BIST drain, as the sections below say.
 
 Ports
 -----
@@ -105,8 +107,11 @@ same pad cell type, so you see the same pad delay on both.
 Registers
 ---------
 
-Registers are written with ``WRITE_REG`` packets. They cannot be read back;
-their effect and the counters are seen in the status packet.
+Registers are written with ``WRITE_REG`` packets and read back in words 8
+to 13 of the status packet, as written, with the counters and flags. The
+packet's words are tabulated once, in the Kakamega-IFP specification
+(section Status packet). In release 1.1 the registers cannot be read back;
+only their effect is seen.
 
 .. list-table::
    :header-rows: 1
@@ -144,13 +149,14 @@ their effect and the counters are seen in the status packet.
      - 0xFFFF
      - spike threshold of each detector on the absolute second difference
 
-Bits above those listed are ignored. Every other address is no register.
+Bits above those listed are ignored when written and read back as 0. Every
+other address is no register.
 
 Counters and flags
 ~~~~~~~~~~~~~~~~~~
 
-These are read in the status packet. Counters are 16 bits, saturate at
-0xFFFF and clear only at reset.
+These are read in words 1 to 7 of the status packet, in both releases.
+Counters are 16 bits, saturate at 0xFFFF and clear only at reset.
 
 .. list-table::
    :header-rows: 1
@@ -216,12 +222,25 @@ follows.
      - ``WRITE_REG`` while the datapath runs
      - takes effect in link order, or at the sampling point in the register
        table
+   * - registers
+     - ``WRITE_REG`` and ``READ_STATUS``
+     - in link order: the status packet shows a write that came before the
+       request on the link, and not one that came after it; it shows the
+       value as written, even where the datapath has not yet sampled it
    * - BIST
      - ``BIST_START`` while the datapath runs
-     - the datapath drains as the specification's memory BIST section says,
-       then the run starts; a second ``BIST_START`` during a run is ignored
+     - the datapath drains as the specification's memory BIST section says
+       (in release 1.2 of spectrum packets only; status packets are still
+       sent), then the run starts; a second ``BIST_START`` during a run is ignored
        and counted in ``CONFIG_IGNORED``
    * - output link
      - spectrum packet and status packet
-     - packets never interleave; a status packet waits for the packet that is
-       leaving
+     - packets never interleave. Between packets, after a status packet a
+       spectrum packet waiting in ``link_tx``'s word FIFO goes first; after a
+       spectrum packet or from reset a waiting status packet goes first
+       (release 1.1: a waiting status packet goes first at every boundary)
+   * - status snapshots
+     - ``READ_STATUS`` while two earlier requests hold both entries
+     - the request gets no packet and is not counted, in both releases; an
+       entry is held from its request until its packet's last word is on its
+       way to the pins

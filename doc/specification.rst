@@ -11,6 +11,11 @@ The ports and registers are tabulated in the Kakamega-IFP interface
 description. This document gives the behaviour behind them, the number
 formats and the arithmetic, which the reference model follows bit for bit.
 
+It describes release 1.2, which is release 1.1 with ECO 1, configuration
+read-back. The two differ only in the status packet, the order of packets on
+the output link and the wait of the memory BIST for the output link; where
+release 1.1 behaves differently, the section says so.
+
 Data flow
 ---------
 
@@ -184,7 +189,8 @@ last group is dropped without a count.
 Register writes take effect in link order: a sample word that follows a
 write on the link is processed with the new value. Where a register is
 sampled later than that (``VIEW``, ``BAND_START``, ``AVG_SHIFT``), the
-register table says when.
+register table says when. A ``READ_STATUS`` sees the writes in the same
+order (section Status packet).
 
 Coefficient memory
 ~~~~~~~~~~~~~~~~~~
@@ -485,9 +491,8 @@ One packet for each scene detector that was calibrated, 130 words:
 Status packet
 ~~~~~~~~~~~~~
 
-Sent once for each ``READ_STATUS`` packet, 8 words. The values are those at
-the cycle the request is executed, and the packet goes out after the packet
-that is leaving at that time.
+Sent once for each ``READ_STATUS`` packet that finds a free snapshot entry,
+14 words:
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +500,7 @@ that is leaving at that time.
    * - Word
      - Contents
    * - 0
-     - header: 0x2000
+     - header: 0x2001
    * - 1
      - ``SWEEPS_DROPPED``
    * - 2
@@ -510,10 +515,55 @@ that is leaving at that time.
      - flags: bit 0 kernel valid, 1 twiddles valid, 5:2 hot averages valid
        (detector 3 in bit 5), 9:6 cold averages valid, 10 BIST busy, 15:11 = 0
    * - 7
-     - ``SWEEPS_ACCEPTED``; ``out_last`` is 1
+     - ``SWEEPS_ACCEPTED``
+   * - 8
+     - bit 0 ``CTRL.DEGLITCH_EN``, 2:1 ``VIEW``, 5:3 ``AVG_SHIFT``, 15:6 = 0
+   * - 9
+     - bits 8:0 ``BAND_START``, 15:9 = 0
+   * - 10 to 13
+     - ``THRESHOLD[0]`` to ``THRESHOLD[3]``; ``out_last`` is 1 on word 13
 
+After reset word 8 reads 0x0019, word 9 0x0040 and words 10 to 13 0xFFFF.
 The counters are 16 bits, count up to 0xFFFF and stay there, and clear only
 at reset.
+
+Release 1.1 sends 8 words: the header 0x2000, then words 1 to 7 as above,
+with ``out_last`` on word 7. Its registers cannot be read back. A receiver
+tells the two formats apart by the header word.
+
+**Snapshot.** Words 1 to 13 are taken in the cycle the request is executed,
+into one of two snapshot entries, and the packet is sent from that entry.
+Words 8 to 13 are the registers as written by ``WRITE_REG``, not the copies
+that the datapath samples at sweep edges and detector starts (sections
+Sweep numbering and buffers, and Calibration), so a write of ``VIEW``,
+``BAND_START`` or ``AVG_SHIFT`` shows in the packet before the datapath uses
+it. A ``WRITE_REG`` ahead of the ``READ_STATUS`` in link order is seen in
+its packet, one after it is not. A write to no register, or one ignored
+while BIST is busy, changes nothing.
+
+**Third request.** An entry is held from its request until the last word of
+its packet is on its way to the pins, so two requests can wait. A request
+that finds both entries held gets no packet and is not counted, as in
+release 1.1. A host that never has more than two requests whose packets have
+not ended gets one packet for each.
+
+**Order.** Packets never interleave. A status packet starts only between
+packets, and its 14 words leave back to back, one per ``out_clk`` period
+(28 ``clk`` cycles). Status packets leave in the order of their requests.
+Between packets the next one is chosen as follows:
+
+* after a status packet, a spectrum packet whose first word waits in
+  ``link_tx``'s word FIFO goes before the next status packet;
+* after a spectrum packet, and from reset, a waiting status packet goes
+  first;
+* otherwise the packet that waits goes.
+
+A spectrum packet whose first word is in the word FIFO therefore waits for
+at most one status packet, however often the host polls. Without the first
+rule a host that polls every 5 link words (23.6 cycles) would always keep a
+28-cycle status packet waiting, no spectrum packet would start and the BIST
+drain would never end. Release 1.1 sends a waiting status packet first at
+every boundary between packets.
 
 Memory BIST
 -----------
@@ -538,7 +588,13 @@ When the packet is executed the datapath stops taking new work:
 1. Sample words and crossings are no longer accepted. The queued crossings,
    the open sweep, and the sweeps handed over but not started are discarded.
 2. The FFT engine finishes the detector it is working on, including its
-   output packet, and ``link_tx`` sends every packet already queued.
+   output packet, and ``link_tx`` sends every spectrum packet already
+   queued: the step ends once the FFT engine is idle, no spectrum word is in
+   ``link_tx``'s input register or word FIFO, and no spectrum packet is
+   being sent (its last word may still be on its way to the pins). Status
+   packets are not waited for; they keep being served during this step and
+   the run. Release 1.1 also waits until no status packet waits or leaves
+   and the last word has left the pins.
 3. Then the March test runs. Both pins go low when it starts.
 4. At the end ``bist_fail`` goes high if any read differed from the
    expected value, otherwise ``bist_pass`` goes high. The pins keep their
@@ -549,7 +605,8 @@ When the packet is executed the datapath stops taking new work:
 
 From the execution of the packet to the end of the run, ``BIST busy`` is 1,
 configuration packets other than ``READ_STATUS`` are ignored and counted in
-``CONFIG_IGNORED``, and sample words are dropped without a count. The parser
+``CONFIG_IGNORED``, ``READ_STATUS`` is served as at any other time, and
+sample words are dropped without a count. The parser
 never stops reading the link, so a start can never wait on traffic behind
 it.
 
@@ -561,9 +618,10 @@ With ``INJECT`` set, the expected value of every read of ``u_ring`` in the
 first read element of the first pass is inverted, so a healthy chip must report a failure.
 This lets you test the fail path on the board.
 
-Which packets leave between a ``BIST_START`` and the run depends on where
-the FFT engine was: the packets that leave are always complete, and are the
-first ones of those that the same traffic would give without the start.
+Which spectrum packets leave between a ``BIST_START`` and the run depends on
+where the FFT engine was: the packets that leave are always complete, and
+are the first ones of those that the same traffic would give without the
+start.
 
 Throughput
 ----------
@@ -584,7 +642,11 @@ places, each for a reason on record: the memory BIST runs a second March pass
 with a column-stripe background from a register stage beside each SRAM
 (design review row R4), ``link_tx`` registers the calibrator's words beside
 its output FIFO, and the fringe timer writes its queue one cycle after the
-push (both for the setup misses of run f14).
+push (both for the setup misses of run f14). Release 1.2 changes ``link_tx``
+and ``ifp_core`` for ECO 1 (section Status packet and design review, part
+ECO 1), as a patch (``eco/rtl.patch``) on a copy of release 1.1's sources:
+it adds 159 flops to ``link_tx``, the 79 bits of words 8 to 13 in each of
+the two snapshot entries and one more bit of the packet word counter.
 
 The first synthesis gave 55,742 cells with buffers, ties, pads and macros
 set aside, against the 31,000 planned, with ``LANES`` = 4. Two lanes would
@@ -598,6 +660,10 @@ Floorplan and clocking as built
 Each size and margin below is derived here once; the floorplan guide and
 the flow settings use them. The figures as built are those of run f18, the
 clean-checkout run of release 1.1 (run f16 for release 1.0).
+
+Release 1.2 is release 1.1's layout with the cells of ECO 1 added and about
+570 cells removed; die, core, pads, macros and power grid are unchanged. Its
+timing, clock and IR figures are in the ECO run, run e08.
 
 **Die.** The west side carries 27 pads. With 80 um pads, a 2 um I/O filler
 between neighbours, 180 um corners and 140 um from the die edge to the pads
