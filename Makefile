@@ -8,8 +8,9 @@ include flow/flow.mk
 include flow/own_checks.mk
 include eco/eco.mk
 include eco/flow.mk
+include eco/finish.mk
 
-.PHONY: cases cases-check model-test test mutants guard early ci signoff drc-extra
+.PHONY: cases cases-check model-test test test-eco1 mutants mutants-eco1 guard early ci signoff signoff-release drc-extra
 
 # Regenerate the testbench cases from the reference model
 cases:
@@ -29,6 +30,13 @@ test:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only mutants,coverage --out build/signoff/mutants
 
+# The patched RTL of ECO 1 (release 1.2) against the patched bench and cases, and its mutants and coverage
+test-eco1: eco1-src
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/eco1_bench
+
+mutants-eco1: eco1-src
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(JOBS) --only mutants,coverage --out build/signoff/eco1_mutants
+
 # Legal macros and connected supplies on the placed database
 guard: place
 	openroad -python -exit scripts/check_placed.py --odb $(RESULTS)/3_place.odb
@@ -37,11 +45,16 @@ guard: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-ci: model-test cases-check test mutants place guard check early
+ci: model-test cases-check test test-eco1 mutants place guard check early
+
+# Release 1.1 and release 1.2 side by side: the ECO's flow starts once release 1.1's final database
+# exists, beside the release's GDS and sign-off; both always run to their end
+signoff:
+	$(MAKE) --no-print-directory -j2 -k signoff-release signoff-eco1
 
 # The IR feed points held to the final database, the whole sign-off on it, the project's own checks
 # and the read-back of the hand-off views; all four always run. RECORD=1 writes the run's figures to runs/signoff.csv.
-signoff: gds views
+signoff-release: gds views
 	status=0; \
 	openroad -python -exit scripts/power_sources.py --odb $(RESULTS)/6_final.odb --check $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/full $(if $(RECORD),--record) || status=1; \

@@ -75,3 +75,22 @@ $(ECO1_STAMPS)/buffer.done: $(ECO1_STAMPS)/buffer.hash
 	  ECO_MAX_WIRE=$(ECO1_MAX_WIRE) ECO_NET_LIST=$(ECO1_RESULTS)/7_3_nets.txt
 	test -f $(ECO1_RESULTS)/7_3_buffer.odb
 	cp $< $@
+
+# Threads of the incremental route, pinned so that the route repeats
+ECO1_ROUTE_THREADS ?= 8
+
+.PHONY: eco1-route
+eco1-route: $(ECO1_STAMPS)/route.done
+
+$(ECO1_STAMPS)/route.hash: $(ECO1_STAMPS)/buffer.done FORCE
+	$(call content_hash,$(ECO1_STAMPS)/buffer.done $(PROJECT_DIR)/eco/route_changed.py $(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/flow/fastroute.tcl)
+
+# Route the listed nets again, globally and in detail, with every other net's wiring held (design
+# review E1); held nets that the router's faults name join the list, within the goal of 8,000 nets
+$(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.hash
+	rm -f $(ECO1_RESULTS)/7_4_route.odb
+	python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_RESULTS)/7_3_buffer.odb $(ECO1_RESULTS)/7_3_nets.txt \
+	  $(ECO1_RESULTS)/7_4_route.odb --sdc $(ECO1_RESULTS)/7_eco.sdc --threads $(ECO1_ROUTE_THREADS) \
+	  --work $(ECO1_PD)/route_work > $(ECO1_LOGS)/7_4_route.log 2>&1 || { tail -20 $(ECO1_LOGS)/7_4_route.log; exit 1; }
+	test -f $(ECO1_RESULTS)/7_4_route.odb
+	cp $< $@

@@ -64,6 +64,13 @@ def read_counts(path):
     return counts
 
 
+def read_names(path):
+    if not os.path.exists(path):
+        raise Stop(4, f"the prepare step wrote no {path}")
+    with open(path) as f:
+        return [line.strip() for line in f if line.strip()]
+
+
 def read_table(path):
     table = {}
     with open(path) as f:
@@ -185,6 +192,8 @@ def main():
             raise Stop(4, f"the routing session failed (see {work}/route.log)")
         shutil.copyfile(os.path.join(work, "route_drc.rpt"), os.path.join(work, f"route_drc_round{rnd}.rpt"))
         current = set(names + added)
+        # A fault against the grid is left to the routed net: special and supply nets never join
+        special = set(read_names(os.path.join(work, "special_nets.txt")))
         held = []
         with open(os.path.join(work, "route_drc.rpt")) as f:
             for line in f:
@@ -192,7 +201,9 @@ def main():
                 if line.startswith("srcs:"):
                     for src in line[5:].split():
                         kind, _, name = src.partition(":")
-                        if kind == "net" and name not in current and name not in held:
+                        # the report escapes brackets in names; the database does not
+                        name = name.replace("\\", "")
+                        if kind == "net" and name not in current and name not in held and name not in special:
                             held.append(name)
         log(f"round {rnd}: {route.get('faults')} faults, {route.get('unrouted')} unrouted; "
             f"{len(held)} held nets in the faults")

@@ -177,6 +177,14 @@ proc rc_prepare {} {
   if { [llength $names] == 0 } {
     error "route_changed: the net list $::env(RC_NETS) names no net"
   }
+  # Special and supply nets are the grid's: a fault against one is mended by the routed net alone
+  set f [open $work/special_nets.txt w]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      puts $f [$net getName]
+    }
+  }
+  close $f
   set missing {}
   set refused {}
   set listed [dict create]

@@ -99,7 +99,7 @@ CHECK = """if (SIGNAL !== 1'b0 && SIGNAL !== 1'b1) begin
       """
 
 
-def kit_models(folder):
+def kit_models(folder, design_file):
     """The kit's cell, pad and SRAM models; the pad outputs become plain outputs."""
     # Icarus refuses to drive the top's output variables from an inout port, so the output pads
     # get a run-time copy of the kit's model with the pad pin declared as an output
@@ -110,7 +110,7 @@ def kit_models(folder):
     pad_file = folder / "sg13g2_io_outputs.v"
     pad_file.write_text(pads)
     sram = KIT / "sg13g2_sram" / "verilog"
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(Path(design_file).read_text())
     models = [KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
               KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v", pad_file,
               sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
@@ -121,6 +121,8 @@ def kit_models(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "build" / "own_checks" / "reset_x"))
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="design description whose files are compiled (paths from the project's root)")
     parser.add_argument("--cycles", type=int, default=400, help="clk cycles after reset release")
     parser.add_argument("--force-x", default=None,
                         help="hierarchical signal under dut forced to X after release, to see the check fail")
@@ -142,11 +144,11 @@ def main():
     bench_file.write_text(bench)
 
     # Compile with Icarus
-    for path in [KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v", ROOT / "design.json"]:
+    for path in [KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v", Path(args.design)]:
         if not path.exists():
             print(f"reset_x: FAIL, missing {path}")
             return 1
-    models, rtl = kit_models(folder)
+    models, rtl = kit_models(folder, args.design)
     binary = folder / "reset_x.vvp"
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-s", "reset_x_tb", "-o", str(binary),
                *map(str, rtl), *map(str, models), str(bench_file)]

@@ -1,0 +1,105 @@
+# ECO 1, plan steps 6 and 7: fill, final database, GDS with seal ring and fill, hand-off views, and
+# the sign-off of release 1.2 with the project's own checks on its final database. These steps read
+# the routed database of eco/flow.mk; their settings live here, so that a change to them redoes only
+# these steps.
+
+ECO1_FLOORPLAN      = $(ECO1_PD)/floorplan/eco1
+ECO1_SIGNOFF_CONFIG = signoff/kakamega_ifp_eco1.toml
+ECO1_SIGNOFF_OUT    = $(PROJECT_DIR)/build/signoff/eco1
+ECO1_OWN_OUT        = $(PROJECT_DIR)/build/own_checks_eco1
+ECO1_VIEWS_OUT      = $(PROJECT_DIR)/build/views_check_eco1
+ECO1_FINAL_ODB      = $(ECO1_RESULTS)/6_final.odb
+# The release's flow, on the ECO's results folder, for the steps it shares with the release
+FLOW_ECO = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk PD_DIR=$(ECO1_PD) FLOW_VARIANT=eco1 \
+  NUM_CORES=$(ECO1_THREADS)
+
+.PHONY: eco1-fill eco1-final eco1-gds eco1-views eco1-views-check eco1-own-checks eco1-reset-x \
+  signoff-eco1
+
+eco1-fill: $(ECO1_STAMPS)/fill.done
+eco1-final: $(ECO1_STAMPS)/final.done
+eco1-gds: $(ECO1_STAMPS)/gds.done
+
+$(ECO1_STAMPS)/fill.hash: $(ECO1_STAMPS)/route.done FORCE
+	$(call content_hash,$(ECO1_STAMPS)/route.done $(PROJECT_DIR)/eco/eco1_fill.tcl)
+
+$(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/fill.done FORCE
+	$(call content_hash,$(ECO1_STAMPS)/fill.done $(PROJECT_DIR)/eco/finish.mk)
+
+# Fill the rows again (the placement step took every fill cell out) and join the supplies. The
+# release's floorplan settings are copied beside the ECO's results for the steps that read them.
+$(ECO1_STAMPS)/fill.done: $(ECO1_STAMPS)/fill.hash
+	rm -f $(ECO1_RESULTS)/7_5_fill.odb
+	rm -rf $(ECO1_FLOORPLAN)
+	mkdir -p $(ECO1_FLOORPLAN)
+	cp $(FLOORPLAN)/* $(ECO1_FLOORPLAN)/
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_fill.tcl RUN_LOG_NAME_STEM=7_5_fill \
+	  ECO_IN_ODB=7_4_route.odb ECO_SDC=7_eco.sdc ECO_OUT_ODB=7_5_fill.odb
+	test -f $(ECO1_RESULTS)/7_5_fill.odb
+	cp $< $@
+
+# The release's final stage on the filled database, named as the flow's routed database
+$(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
+	rm -f $(ECO1_RESULTS)/6_final.odb
+	cp $(ECO1_RESULTS)/7_5_fill.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(ECO1_RESULTS)/7_eco.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ORFS_ECO) do-final
+	test -f $(ECO1_FINAL_ODB)
+	cp $< $@
+
+# The release's GDS stage (stream, seal ring, the kit's metal fill, the project's Activ, poly and
+# Metal1 fill) and view writer, on the ECO's final database; -o keeps the release's flow from
+# building the ECO's final stamp by its own stages
+$(ECO1_STAMPS)/gds.done: $(ECO1_STAMPS)/final.done FORCE
+	$(FLOW_ECO) $(ECO1_STAMPS)/gds.done -o $(ECO1_STAMPS)/final.done
+
+eco1-views: $(ECO1_STAMPS)/gds.done
+	$(FLOW_ECO) views -o $(ECO1_STAMPS)/gds.done
+
+eco1-views-check:
+	python3 $(PROJECT_DIR)/scripts/read_views.py --views $(ECO1_PD)/views --out $(ECO1_VIEWS_OUT) \
+	  --threads $(ECO1_THREADS)
+
+# The own checks on release 1.2's final database: scan shift with the new chain lengths, insertion
+# and skew, utilization, IR at clock cells and timestamp flops, link capture, and reset X on the
+# patched RTL; IR maps go beside the checks' output
+eco1-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k -f $(PROJECT_DIR)/flow/own_checks.mk scan-shift clock-tree utilization \
+	  ir-clock link-capture FINAL_ODB=$(ECO1_FINAL_ODB) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) OWN_OUT=$(ECO1_OWN_OUT) \
+	  OWN_MAPS=$(ECO1_OWN_OUT)/ir_maps OWN_RUN="release 1.2" || status=1; \
+	$(MAKE) --no-print-directory eco1-reset-x || status=1; \
+	exit $$status
+
+eco1-reset-x: eco1-src
+	python3 $(PROJECT_DIR)/scripts/reset_x.py --design $(ECO1_DIR)/design.json --out $(ECO1_OWN_OUT)/reset_x
+
+# Release 1.2's sign-off: the [frozen] table and the IR feed points held to this build, every check,
+# the own checks and the views read back; all always run
+signoff-eco1: eco1-views
+	status=0; \
+	openroad -python -exit $(PROJECT_DIR)/eco/frozen_table.py --results $(ECO1_RESULTS) \
+	  --toml $(ECO1_SIGNOFF_CONFIG) --check || status=1; \
+	openroad -python -exit $(PROJECT_DIR)/scripts/power_sources.py --odb $(ECO1_FINAL_ODB) \
+	  --check $(ECO1_SIGNOFF_CONFIG) || status=1; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(JOBS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-views-check || status=1; \
+	exit $$status
+
+# The route trial on release 1.1's final database (design review E1): about 5,900 nets near the
+# east column, the longest nets and every net that ends in an extension point lose their wires, and
+# the incremental route brings them back with every other net held. It changes no result of the
+# ECO; run e07 is its record.
+ECO1_TRIAL = $(ECO1_DIR)/route_trial
+.PHONY: eco1-route-trial
+eco1-route-trial: $(STAMPS)/final.done
+	rm -rf $(ECO1_TRIAL)
+	mkdir -p $(ECO1_TRIAL)
+	TRIAL_IN=$(RESULTS)/6_final.odb TRIAL_OUT=$(ECO1_TRIAL)/nets TRIAL_KIND=nets \
+	  openroad -exit -no_init -threads $(ECO1_THREADS) $(PROJECT_DIR)/eco/route_trial_set.tcl \
+	  > $(ECO1_TRIAL)/set.log 2>&1 || { tail -20 $(ECO1_TRIAL)/set.log; exit 1; }
+	python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_TRIAL)/nets/in.odb $(ECO1_TRIAL)/nets/nets.txt \
+	  $(ECO1_TRIAL)/nets/out.odb --threads $(ECO1_THREADS) --work $(ECO1_TRIAL)/nets/work \
+	  > $(ECO1_TRIAL)/route.log 2>&1 || { tail -20 $(ECO1_TRIAL)/route.log; exit 1; }
+	tail -3 $(ECO1_TRIAL)/route.log
