@@ -13,15 +13,39 @@ ECO1_FINAL_ODB      = $(ECO1_RESULTS)/6_final.odb
 FLOW_ECO = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk PD_DIR=$(ECO1_PD) FLOW_VARIANT=eco1 \
   NUM_CORES=$(ECO1_THREADS)
 
-.PHONY: eco1-fill eco1-final eco1-gds eco1-views eco1-views-check eco1-own-checks eco1-reset-x \
+.PHONY: eco1-antenna eco1-fill eco1-final eco1-gds eco1-views eco1-views-check eco1-own-checks eco1-reset-x \
   signoff-eco1
 
+eco1-antenna: $(ECO1_STAMPS)/antenna.done
 eco1-fill: $(ECO1_STAMPS)/fill.done
 eco1-final: $(ECO1_STAMPS)/final.done
 eco1-gds: $(ECO1_STAMPS)/gds.done
 
-$(ECO1_STAMPS)/fill.hash: $(ECO1_STAMPS)/route.done FORCE
-	$(call content_hash,$(ECO1_STAMPS)/route.done $(PROJECT_DIR)/eco/eco1_fill.tcl)
+# Margin on the antenna ratios for the diodes after the incremental route, as the release's ECO stage
+ECO1_ANTENNA_MARGIN = 30
+
+$(ECO1_STAMPS)/antenna.hash: $(ECO1_STAMPS)/route.done FORCE
+	$(call content_hash,$(ECO1_STAMPS)/route.done $(PROJECT_DIR)/eco/eco1_antenna.tcl $(PROJECT_DIR)/eco/finish.mk)
+
+$(ECO1_STAMPS)/fill.hash: $(ECO1_STAMPS)/antenna.done FORCE
+	$(call content_hash,$(ECO1_STAMPS)/antenna.done $(PROJECT_DIR)/eco/eco1_fill.tcl)
+
+# Diodes on the routed nets over an antenna ratio, placed with every other cell locked, and one more
+# incremental route of the nets that gained one (none when no ratio is broken)
+$(ECO1_STAMPS)/antenna.done: $(ECO1_STAMPS)/antenna.hash
+	rm -f $(ECO1_RESULTS)/7_5_antenna.odb $(ECO1_RESULTS)/7_5_route.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_antenna.tcl RUN_LOG_NAME_STEM=7_5_antenna \
+	  ECO_IN_ODB=7_4_route.odb ECO_SDC=7_eco.sdc ECO_OUT_ODB=7_5_antenna.odb \
+	  ECO_ANTENNA_MARGIN=$(ECO1_ANTENNA_MARGIN) ECO_NET_LIST=$(ECO1_RESULTS)/7_5_nets.txt
+	if [ -s $(ECO1_RESULTS)/7_5_nets.txt ]; then \
+	  python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_RESULTS)/7_5_antenna.odb $(ECO1_RESULTS)/7_5_nets.txt \
+	    $(ECO1_RESULTS)/7_5_route.odb --threads $(ECO1_ROUTE_THREADS) --work $(ECO1_PD)/route_antenna_work --allow-faults \
+	    > $(ECO1_LOGS)/7_5_route.log 2>&1 || { tail -20 $(ECO1_LOGS)/7_5_route.log; exit 1; }; \
+	else \
+	  cp $(ECO1_RESULTS)/7_5_antenna.odb $(ECO1_RESULTS)/7_5_route.odb; \
+	fi
+	test -f $(ECO1_RESULTS)/7_5_route.odb
+	cp $< $@
 
 $(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/fill.done FORCE
 	$(call content_hash,$(ECO1_STAMPS)/fill.done $(PROJECT_DIR)/eco/finish.mk)
@@ -29,19 +53,19 @@ $(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/fill.done FORCE
 # Fill the rows again (the placement step took every fill cell out) and join the supplies. The
 # release's floorplan settings are copied beside the ECO's results for the steps that read them.
 $(ECO1_STAMPS)/fill.done: $(ECO1_STAMPS)/fill.hash
-	rm -f $(ECO1_RESULTS)/7_5_fill.odb
+	rm -f $(ECO1_RESULTS)/7_6_fill.odb
 	rm -rf $(ECO1_FLOORPLAN)
 	mkdir -p $(ECO1_FLOORPLAN)
 	cp $(FLOORPLAN)/* $(ECO1_FLOORPLAN)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_fill.tcl RUN_LOG_NAME_STEM=7_5_fill \
-	  ECO_IN_ODB=7_4_route.odb ECO_SDC=7_eco.sdc ECO_OUT_ODB=7_5_fill.odb
-	test -f $(ECO1_RESULTS)/7_5_fill.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_fill.tcl RUN_LOG_NAME_STEM=7_6_fill \
+	  ECO_IN_ODB=7_5_route.odb ECO_SDC=7_eco.sdc ECO_OUT_ODB=7_6_fill.odb
+	test -f $(ECO1_RESULTS)/7_6_fill.odb
 	cp $< $@
 
 # The release's final stage on the filled database, named as the flow's routed database
 $(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
 	rm -f $(ECO1_RESULTS)/6_final.odb
-	cp $(ECO1_RESULTS)/7_5_fill.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(ECO1_RESULTS)/7_6_fill.odb $(ECO1_RESULTS)/5_route.odb
 	cp $(ECO1_RESULTS)/7_eco.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-final
 	test -f $(ECO1_FINAL_ODB)
@@ -100,6 +124,6 @@ eco1-route-trial: $(STAMPS)/final.done
 	  openroad -exit -no_init -threads $(ECO1_THREADS) $(PROJECT_DIR)/eco/route_trial_set.tcl \
 	  > $(ECO1_TRIAL)/set.log 2>&1 || { tail -20 $(ECO1_TRIAL)/set.log; exit 1; }
 	python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_TRIAL)/nets/in.odb $(ECO1_TRIAL)/nets/nets.txt \
-	  $(ECO1_TRIAL)/nets/out.odb --threads $(ECO1_THREADS) --work $(ECO1_TRIAL)/nets/work \
+	  $(ECO1_TRIAL)/nets/out.odb --threads $(ECO1_THREADS) --work $(ECO1_TRIAL)/nets/work --allow-faults \
 	  > $(ECO1_TRIAL)/route.log 2>&1 || { tail -20 $(ECO1_TRIAL)/route.log; exit 1; }
 	tail -3 $(ECO1_TRIAL)/route.log

@@ -86,11 +86,12 @@ $(ECO1_STAMPS)/route.hash: $(ECO1_STAMPS)/buffer.done FORCE
 	$(call content_hash,$(ECO1_STAMPS)/buffer.done $(PROJECT_DIR)/eco/route_changed.py $(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/flow/fastroute.tcl)
 
 # Route the listed nets again, globally and in detail, with every other net's wiring held (design
-# review E1); held nets that the router's faults name join the list, within the goal of 8,000 nets
+# review E1); held nets that the router's faults name join the list, within the goal of 8,000 nets;
+# faults the last round leaves stay in the output for sign-off's routing and DRC checks to judge
 $(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.hash
 	rm -f $(ECO1_RESULTS)/7_4_route.odb
 	python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_RESULTS)/7_3_buffer.odb $(ECO1_RESULTS)/7_3_nets.txt \
 	  $(ECO1_RESULTS)/7_4_route.odb --sdc $(ECO1_RESULTS)/7_eco.sdc --threads $(ECO1_ROUTE_THREADS) \
-	  --work $(ECO1_PD)/route_work > $(ECO1_LOGS)/7_4_route.log 2>&1 || { tail -20 $(ECO1_LOGS)/7_4_route.log; exit 1; }
+	  --work $(ECO1_PD)/route_work --allow-faults > $(ECO1_LOGS)/7_4_route.log 2>&1 || { tail -20 $(ECO1_LOGS)/7_4_route.log; exit 1; }
 	test -f $(ECO1_RESULTS)/7_4_route.odb
 	cp $< $@

@@ -15,7 +15,8 @@ nets are routed there, globally and in detail, and their wiring alone is copied 
 database, each copy read back and compared. The output is then read back and every held net's wire
 compared with the input's, opcode by opcode.
 
-Exit codes: 0 done; 1 the router left faults or unrouted nets; 2 bad input (unreadable database, a
+Exit codes: 0 done (with --allow-faults, also when the last round kept router faults: a warning says
+so); 1 the router left faults or unrouted nets; 2 bad input (unreadable database, a
 net list that names nothing or names unknown, special or too many nets, nets with pins but no wires
 that are not listed); 3 the output fails its check (a held net's wiring or a cell changed, a listed
 net is open, or, with --fail-on-antenna, an antenna ratio is broken); 4 a tool session failed.
@@ -117,6 +118,9 @@ def main():
     ap.add_argument("--grow-iter", type=int, default=6, help="last router iteration of such a round (default 6)")
     ap.add_argument("--max-nets", type=int, default=8000, help="refuse a list longer than this (ECO budget)")
     ap.add_argument("--def-out", help="also write the output as DEF (for streaming)")
+    ap.add_argument("--allow-faults", action="store_true", help="in the last round, keep a result whose "
+                    "only fault is the router's markers (no unrouted net), and exit 0 with a warning, so that "
+                    "sign-off judges it")
     ap.add_argument("--fail-on-antenna", action="store_true", help="exit 3 if the output breaks an antenna ratio")
     args = ap.parse_args()
 
@@ -177,7 +181,9 @@ def main():
         with open(list_path, "w") as f:
             f.write("".join(n + "\n" for n in names + added))
         end_iter = args.end_iter if (final_try or rnd >= args.grow_rounds) else args.grow_iter
-        env.update(RC_NETS=os.path.abspath(list_path), RC_END_ITER=str(end_iter))
+        last = final_try or rnd >= args.grow_rounds
+        env.update(RC_NETS=os.path.abspath(list_path), RC_END_ITER=str(end_iter),
+                   RC_ALLOW_FAULTS="1" if (args.allow_faults and last) else "0")
         log(f"round {rnd}: {len(names)} listed + {len(added)} added nets, router iterations 0 to {end_iter}")
         if run_step("prepare", env, work, args.threads) != 0:
             raise Stop(2, f"prepare failed (see {work}/prepare.log)")
@@ -201,8 +207,6 @@ def main():
                 if line.startswith("srcs:"):
                     for src in line[5:].split():
                         kind, _, name = src.partition(":")
-                        # the report escapes brackets in names; the database does not
-                        name = name.replace("\\", "")
                         if kind == "net" and name not in current and name not in held and name not in special:
                             held.append(name)
         log(f"round {rnd}: {route.get('faults')} faults, {route.get('unrouted')} unrouted; "
@@ -257,6 +261,9 @@ def main():
           f"open nets {ver.get('open')}; antenna nets {ver.get('antennas')}; "
           f"detailed route {int(route.get('route_seconds', 0)) / 60:.1f} min; routing session {route_min:.1f} min; "
           f"total {(time.time() - t_start) / 60:.1f} min on {args.threads} threads", flush=True)
+    if route.get("faults") not in ("0", None):
+        print(f"route_changed: WARNING: the output keeps {route.get('faults')} router faults "
+              f"(--allow-faults; report {work}/route_drc.rpt)", flush=True)
     if held_changed or cells_changed or ver.get("open") != "0":
         raise Stop(3, f"the output fails its check (held nets changed: {held_changed[:5]}, "
                       f"cells changed: {cells_changed[:5]}, open nets: {ver.get('open')})")

@@ -392,8 +392,14 @@ proc rc_route {} {
     route_seconds $route_s unrouted [llength $unrouted] antennas $antennas]
   if { $faults != 0 || [llength $unrouted] > 0 } {
     write_def $work/scratch_failed.def
-    error "route_changed: the router left $faults faults and [llength $unrouted] unrouted nets\
-      (report $drc, scratch $work/scratch_failed.def)"
+    # With RC_ALLOW_FAULTS (the last round of --allow-faults) a routed result with faults is kept, so
+    # that sign-off judges it; a net left without wires never is
+    if { [rc_env RC_ALLOW_FAULTS 0] && [llength $unrouted] == 0 } {
+      rc_log "route: WARNING: $faults faults kept in the output (report $drc)"
+    } else {
+      error "route_changed: the router left $faults faults and [llength $unrouted] unrouted nets\
+        (report $drc, scratch $work/scratch_failed.def)"
+    }
   }
 
   # Dump the listed nets' wiring
