@@ -9,6 +9,7 @@ include flow/own_checks.mk
 include eco/eco.mk
 include eco/flow.mk
 include eco/finish.mk
+include eco/image.mk
 
 .PHONY: cases cases-check model-test test test-eco1 mutants mutants-eco1 guard early ci signoff signoff-release drc-extra
 
@@ -47,10 +48,21 @@ early: place
 
 ci: model-test cases-check test test-eco1 mutants place guard check early
 
-# Release 1.1 and release 1.2 side by side: the ECO's flow starts once release 1.1's final database
-# exists, beside the release's GDS and sign-off; both always run to their end
-signoff:
-	$(MAKE) --no-print-directory -j2 -k signoff-release signoff-eco1
+# Release 1.1 and release 1.2 side by side: once release 1.1's final database exists, the ECO's
+# flow runs beside the release's GDS and sign-off, as two makes of their own (a shared jobserver would
+# run the flow's steps out of order), each with its log in build/; both always run to their end. The
+# ECO's make takes release 1.1's final stage as built (-o), so the two never build the same stage.
+signoff: final
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release > build/signoff_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory -o $(STAMPS)/final.done signoff-eco1 > build/signoff_eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	for log in build/signoff_release.log build/signoff_eco1.log; do \
+	  echo "== $$log"; grep -E '^SIGNOFF |: (PASS|FAIL)' $$log || true; \
+	done; \
+	exit $$status
 
 # The IR feed points held to the final database, the whole sign-off on it, the project's own checks
 # and the read-back of the hand-off views; all four always run. RECORD=1 writes the run's figures to runs/signoff.csv.
