@@ -42,6 +42,15 @@ and df1879c): smaller off-path isolation buffers, loads near the margin
 kept on their driver, and a buffer on every net over 80% of its slew limit
 before the stage's reroute (trials e05 and e06).
 
+**Release 1.2 (ECO 1, configuration read-back): not signed off.** The ECO
+flow (`eco/`, `make signoff-eco1`) ran on run f19's database (run f19 rebuilt
+release 1.1 from a fresh clone with run f18's figures, SIGNOFF PASS); run e08
+gives `SIGNOFF FAIL kakamega_ifp_eco1: 23 passed`, with setup -3.780 ns on the
+new link_tx logic, one Via1 short, partial parasitics on 416 nets and the
+power/IR runs stopped, all listed in `signoff/pending`. The route trial on
+release 1.1's database is run e07. No clean-checkout `make signoff` of both
+releases was run.
+
 **Release 1.0: commit `860415e`, run f16. It is not signed off**
 (`runs/f16_clean_signoff.rst`): `SIGNOFF FAIL` with setup -0.131 ns on one
 butterfly endpoint and slew on one `sg13g2_nand3_1` net (2.738 ns against
