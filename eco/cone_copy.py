@@ -111,6 +111,12 @@ def clean(name):
     return name.replace("\\", "").strip()
 
 
+def db_name(name):
+    # The database keeps a netlist name's brackets escaped, as OpenROAD reads an escaped Verilog
+    # identifier; a new cell named so matches the netlist, the parasitics and the start's cells
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
 def split_top(text, separator=","):
     parts, depth, current = [], 0, ""
     for char in text:
@@ -619,7 +625,7 @@ def main():
             raise SystemExit(f"cone_copy: net {net} of the patched netlist has no driver")
         instance, master, pin = source
         if instance in added:
-            inst = block.findInst(instance)
+            inst = block.findInst(db_name(instance))
             out = inst.findITerm(pin).getNet()
             if out is None:
                 out = new_net()
@@ -677,7 +683,7 @@ def main():
             anchors[name.rsplit(".", 1)[0]].append(location(inst))
     for name in sorted(added):
         master = new.cells[name][0]
-        inst = new_cell(SCAN_TWIN[master], name=name)
+        inst = new_cell(SCAN_TWIN[master], name=db_name(name))
         scope = name.rsplit(".", 1)[0]
         places = anchors.get(scope)
         if not places:
@@ -704,8 +710,8 @@ def main():
         connect(inst.findITerm(pin), build(new.cells[name][1][pin], target), target)
         reconnected.append(f"{name}/{pin}")
     for name in sorted(added):
-        inst = block.findInst(name)
-        target = pending_places[name]
+        inst = block.findInst(db_name(name))
+        target = pending_places[inst.getName()]
         for pin, net in new.cells[name][1].items():
             if pin in CLOCK_PINS or pin in outputs_of(new.cells[name][0]):
                 continue
@@ -809,7 +815,7 @@ def main():
         f"{len(reconnected)} inputs reconnected, {len(reused)} nets reused")
     report = {
         "added": sorted(inst.getName() for inst in created),
-        "registers": sorted(added),
+        "registers": sorted(db_name(name) for name in added),
         "removed": sorted(name for name, _ in removed),
         "reconnected": reconnected,
         "added_by_master": dict(sorted(counts.items())),

@@ -81,6 +81,15 @@ puts "eco1_buffer: [expr { [llength [$block getInsts]] - $cells_before }] cells 
 
 report_new "after buffering"
 
+# Setup on the new paths: the fanout trees that repair_design builds from the smallest buffer string
+# half a nanosecond of buffers on the status-word select; resizing and rebuffering the new cells
+# and nets takes that back (start cells and nets stay held)
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+puts "eco1_buffer: [expr { [llength [$block getInsts]] - $cells_before }] cells inserted by the setup repair"
+
+report_new "after the setup repair"
+
 # Legalize the new cells alone, with every start cell locked where it is
 set locked {}
 foreach inst [$block getInsts] {

@@ -82,6 +82,110 @@ foreach inst [$block getInsts] {
 }
 puts "eco1_place: $fillers fill cells taken out"
 
+# Pull the new cells toward the cells they work with before legalizing. The cone copy put each new
+# cell between its placed neighbours and its register, so a chain of new gates between far cells
+# lies where its first guess left it, with long wires between the links (run e08: nor4_1 gates with
+# 2 ns edges on the BIST drain). Each round moves every new cell to the weighted mean of the centres
+# of its nets, a net's centre being the mean of its cells, start cells fixed; a net of n pins weighs
+# 1/(n-1). Nets of more pins than ECO_RELAX_MAX_PINS and clock nets are left out.
+proc relax_new { block added rounds max_pins } {
+  set pos [dict create]
+  foreach inst $added {
+    dict set pos $inst [center $inst]
+  }
+  set nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set pins [llength [$net getITerms]]
+      if { $pins < 2 || $pins > $max_pins } {
+        continue
+      }
+      dict set nets $net 1
+    }
+  }
+  set members [dict create]
+  set fixed [dict create]
+  foreach net [dict keys $nets] {
+    set movable {}
+    set fx 0.0
+    set fy 0.0
+    set nf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [dict exists $pos $inst] } {
+        lappend movable $inst
+      } else {
+        lassign [center $inst] x y
+        set fx [expr { $fx + $x }]
+        set fy [expr { $fy + $y }]
+        incr nf
+      }
+    }
+    dict set members $net $movable
+    dict set fixed $net [list $fx $fy $nf [expr { 1.0 / ([llength [$net getITerms]] - 1) }]]
+  }
+  set cell_nets [dict create]
+  foreach net [dict keys $nets] {
+    foreach inst [dict get $members $net] {
+      dict lappend cell_nets $inst $net
+    }
+  }
+  set core [$block getCoreArea]
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set centres [dict create]
+    foreach net [dict keys $nets] {
+      lassign [dict get $fixed $net] x y n w
+      foreach inst [dict get $members $net] {
+        lassign [dict get $pos $inst] px py
+        set x [expr { $x + $px }]
+        set y [expr { $y + $py }]
+        incr n
+      }
+      dict set centres $net [list [expr { $x / $n }] [expr { $y / $n }] $w]
+    }
+    set shift 0.0
+    foreach inst [dict keys $cell_nets] {
+      set sx 0.0
+      set sy 0.0
+      set sw 0.0
+      foreach net [dict get $cell_nets $inst] {
+        lassign [dict get $centres $net] cx cy w
+        set sx [expr { $sx + $w * $cx }]
+        set sy [expr { $sy + $w * $cy }]
+        set sw [expr { $sw + $w }]
+      }
+      lassign [dict get $pos $inst] px py
+      set nx [expr { $sx / $sw }]
+      set ny [expr { $sy / $sw }]
+      set shift [expr { $shift + abs($nx - $px) + abs($ny - $py) }]
+      dict set pos $inst [list $nx $ny]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0.0
+  foreach inst $added {
+    lassign [dict get $pos $inst] x y
+    set box [$inst getBBox]
+    set w [expr { [$box xMax] - [$box xMin] }]
+    set h [expr { [$box yMax] - [$box yMin] }]
+    set x [expr { max([$core xMin], min([$core xMax] - $w, int($x - $w / 2))) }]
+    set y [expr { max([$core yMin], min([$core yMax] - $h, int($y - $h / 2))) }]
+    lassign [center $inst] ox oy
+    $inst setLocation $x $y
+    lassign [center $inst] cx cy
+    set moved [expr { $moved + abs($cx - $ox) + abs($cy - $oy) }]
+  }
+  puts [format "eco1_place: %d new cells on %d nets pulled toward their nets in %d rounds, %.0f um moved on\
+    average, last round's shift %.1f um on average" [llength $added] [dict size $nets] $rounds \
+    [expr { $moved / $dbu / max(1, [llength $added]) }] [expr { $shift / $dbu / max(1, [dict size $cell_nets]) }]]
+}
+
+relax_new $block $added $::env(ECO_RELAX_ROUNDS) $::env(ECO_RELAX_MAX_PINS)
+
 legalize_new $block $added
 
 # Clock the new flops. A flop first takes a free sink on a leaf net near it; the others go in
@@ -293,6 +397,7 @@ proc unlink { flop } {
 }
 
 # Put a flop into a chain after the given flop
+set scan_q_nets 0
 proc link_after { block before flop } {
   set q_net [[$before findITerm Q] getNet]
   set next [next_scan_pin $q_net]
@@ -302,7 +407,10 @@ proc link_after { block before flop } {
   if { $next ne "NULL" } {
     set out [[$flop findITerm Q] getNet]
     if { $out eq "NULL" } {
-      set out [odb::dbNet_create $block "[$flop getName]_scan_q"]
+      # A plain name: a net named after the flop would carry its brackets and '$' into the netlist
+      # and the parasitics, whose readers escape them differently
+      global scan_q_nets
+      set out [odb::dbNet_create $block "eco1_scan_q_[incr scan_q_nets]"]
       [$flop findITerm Q] connect $out
     }
     $next disconnect
@@ -376,6 +484,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   puts "eco1_place: chain $chain now [llength [lindex $chains $chain]] flops"
 }
 puts "eco1_place: $moved flops handed to the chain west of them"
+puts "eco1_place: $scan_q_nets flops read by no logic got an output net for their chain"
 
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT_ODB)

@@ -23,6 +23,9 @@ eco1-gds: $(ECO1_STAMPS)/gds.done
 
 # Margin on the antenna ratios for the diodes after the incremental route, as the release's ECO stage
 ECO1_ANTENNA_MARGIN = 30
+# Rounds of the diode nets' route that may take in the held nets named in its faults: run e08's
+# route of 41 diode nets kept 4 faults, a Via1 short among them, after the default three
+ECO1_ANTENNA_GROW_ROUNDS = 6
 
 $(ECO1_STAMPS)/antenna.hash: $(ECO1_STAMPS)/route.done FORCE
 	$(call content_hash,$(ECO1_STAMPS)/route.done $(PROJECT_DIR)/eco/eco1_antenna.tcl $(PROJECT_DIR)/eco/finish.mk)
@@ -39,7 +42,8 @@ $(ECO1_STAMPS)/antenna.done: $(ECO1_STAMPS)/antenna.hash
 	  ECO_ANTENNA_MARGIN=$(ECO1_ANTENNA_MARGIN) ECO_NET_LIST=$(ECO1_RESULTS)/7_5_nets.txt
 	if [ -s $(ECO1_RESULTS)/7_5_nets.txt ]; then \
 	  python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_RESULTS)/7_5_antenna.odb $(ECO1_RESULTS)/7_5_nets.txt \
-	    $(ECO1_RESULTS)/7_5_route.odb --threads $(ECO1_ROUTE_THREADS) --work $(ECO1_PD)/route_antenna_work --allow-faults \
+	    $(ECO1_RESULTS)/7_5_route.odb --threads $(ECO1_ROUTE_THREADS) --work $(ECO1_PD)/route_antenna_work \
+	    --grow-rounds $(ECO1_ANTENNA_GROW_ROUNDS) --allow-faults \
 	    > $(ECO1_LOGS)/7_5_route.log 2>&1 || { tail -20 $(ECO1_LOGS)/7_5_route.log; exit 1; }; \
 	else \
 	  cp $(ECO1_RESULTS)/7_5_antenna.odb $(ECO1_RESULTS)/7_5_route.odb; \

@@ -19,8 +19,13 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO1_SLEW_MARGIN = 20
 ECO1_CAP_MARGIN  = 40
 ECO1_MAX_WIRE    = 1500
+# Setup margin of the repair of the new paths on placement estimates, in ns
+ECO1_SETUP_MARGIN = 0.2
 # New flops take a free sink of a leaf net within this distance, in um
 ECO1_LEAF_REACH  = 40
+# Rounds of pulling the new cells toward their nets before legalizing, and the largest net that pulls
+ECO1_RELAX_ROUNDS   = 60
+ECO1_RELAX_MAX_PINS = 64
 
 .PHONY: eco1-synth eco1-cone eco1-place eco1-buffer
 
@@ -62,7 +67,8 @@ $(ECO1_STAMPS)/place.done: $(ECO1_STAMPS)/place.hash
 	rm -f $(ECO1_RESULTS)/7_2_place.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_place.tcl RUN_LOG_NAME_STEM=7_2_place \
 	  ECO_IN_ODB=7_1_cone.odb ECO_SDC=7_eco.sdc ECO_START_ODB=$(RESULTS)/6_final.odb \
-	  ECO_OUT_ODB=7_2_place.odb ECO_LEAF_REACH=$(ECO1_LEAF_REACH)
+	  ECO_OUT_ODB=7_2_place.odb ECO_LEAF_REACH=$(ECO1_LEAF_REACH) \
+	  ECO_RELAX_ROUNDS=$(ECO1_RELAX_ROUNDS) ECO_RELAX_MAX_PINS=$(ECO1_RELAX_MAX_PINS)
 	test -f $(ECO1_RESULTS)/7_2_place.odb
 	cp $< $@
 
@@ -72,7 +78,7 @@ $(ECO1_STAMPS)/buffer.done: $(ECO1_STAMPS)/buffer.hash
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_buffer.tcl RUN_LOG_NAME_STEM=7_3_buffer \
 	  ECO_IN_ODB=7_2_place.odb ECO_SDC=7_eco.sdc ECO_START_ODB=$(RESULTS)/6_final.odb \
 	  ECO_OUT_ODB=7_3_buffer.odb ECO_SLEW_MARGIN=$(ECO1_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO1_CAP_MARGIN) \
-	  ECO_MAX_WIRE=$(ECO1_MAX_WIRE) ECO_NET_LIST=$(ECO1_RESULTS)/7_3_nets.txt
+	  ECO_MAX_WIRE=$(ECO1_MAX_WIRE) ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_NET_LIST=$(ECO1_RESULTS)/7_3_nets.txt
 	test -f $(ECO1_RESULTS)/7_3_buffer.odb
 	cp $< $@
 
