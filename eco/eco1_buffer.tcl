@@ -90,10 +90,33 @@ puts "eco1_buffer: [expr { [llength [$block getInsts]] - $cells_before }] cells 
 
 report_new "after the setup repair"
 
-# Legalize the new cells alone, with every start cell locked where it is
+# Start cells that the repairs resized: they may move in legalizing (a larger cell may not fit where
+# it was), and their nets are routed again, since their pins' shapes changed
+proc resized { inst } {
+  set start_inst [$::start_block findInst [$inst getName]]
+  return [expr { $start_inst ne "NULL" && [[$start_inst getMaster] getName] ne [[$inst getMaster] getName] }]
+}
+set resized_nets [dict create]
+set resized_count 0
+foreach inst [$block getInsts] {
+  if { [resized $inst] } {
+    incr resized_count
+    puts "eco1_buffer: start cell [$inst getName] resized to [[$inst getMaster] getName]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set resized_nets [$net getName] 1
+      }
+    }
+  }
+}
+puts "eco1_buffer: $resized_count start cells resized, [dict size $resized_nets] nets on them"
+
+# Legalize the new and resized cells alone, with every other start cell locked where it is
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [$start_block findInst [$inst getName]] ne "NULL" } {
+  if { [$inst getPlacementStatus] eq "PLACED" && [$start_block findInst [$inst getName]] ne "NULL"
+       && ![resized $inst] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -112,7 +135,8 @@ foreach net [$block getNets] {
     continue
   }
   set start_net [$start_block findNet [$net getName]]
-  if { $start_net eq "NULL" || [net_pins $net] ne [net_pins $start_net] } {
+  if { $start_net eq "NULL" || [net_pins $net] ne [net_pins $start_net]
+       || [dict exists $resized_nets [$net getName]] } {
     puts $channel [$net getName]
     incr routed
   }
