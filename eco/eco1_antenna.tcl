@@ -34,8 +34,30 @@ foreach inst [$block getInsts] {
 
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/7_5_antennas_before.log]
 puts "eco1_antenna: $violations nets over an antenna ratio after the route"
+# A held net that the route took in (named in a router fault) can be one the release marked
+# dont_touch, a clock trunk net among them, and a diode cannot join such a net: the mark comes off
+# the nets over a ratio for the repair and goes back on after it
+set untouched {}
+set report [open $::env(REPORTS_DIR)/7_5_antennas_before.log r]
+while { [gets $report line] >= 0 } {
+  if { [regexp {^\s*Net:\s*(\S+)} $line -> name] } {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "eco1_antenna: net $name of the antenna report is not in the database"
+    }
+    if { [$net isDoNotTouch] } {
+      $net setDoNotTouch false
+      lappend untouched $net
+      puts "eco1_antenna: dont_touch taken off $name for its diode"
+    }
+  }
+}
+close $report
 if { $violations > 0 } {
   repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+}
+foreach net $untouched {
+  $net setDoNotTouch true
 }
 
 set diodes 0
