@@ -360,3 +360,40 @@ run that covers it. A row whose test or run does not exist yet says so.
      - Whole-word select of each packet word; words 8 and 9 zero-extended.
      - Bench run ``test=config``: the packet after reset and after each
        register write, every word against the model.
+   * - E6
+     - high
+     - Found in run e08: the cone copy named the 159 new registers with bare
+       brackets, where the database keeps a netlist name's brackets escaped
+       (as OpenROAD reads an escaped Verilog identifier). Sign-off's
+       parasitics could not be matched to their pins (416 nets with no or
+       partial parasitics) and its power run stopped on a name it could not
+       find, so IR did not run either.
+     - New cells take the database's escaped form; the ``[frozen]`` table
+       lists them so.
+     - The ECO's sign-off ``parasitics``, ``power`` and ``ir``, run e09.
+   * - E7
+     - high
+     - Found in run e08: the cone copy put each new gate halfway between its
+       placed neighbours and its register, so chains of new gates between
+       far cells kept long links. The BIST drain's new gates drove 2 ns edges
+       from ``nor4_1`` cells (-2.12 ns at the buffering step), and sign-off
+       read -3.780 ns on ``link_tx``. Buffering for slew and fanout alone
+       left buffer trees of ``buf_1`` on the status-word select.
+     - Before legalizing, 60 rounds pull every new cell to the weighted
+       centre of its nets (start cells fixed); after the buffering, a setup
+       repair of the new cells and nets on placement estimates (start cells
+       and nets held). On estimates the clock group went from -2.12 ns to
+       met. A start cell that the repair resizes (one, a ``nand2``) is
+       legalized with the new cells and its nets are routed again.
+     - The ECO's sign-off ``slack`` and ``electrical``, run e09.
+   * - E8
+     - medium
+     - Found in run e08: the route of the diode nets kept 4 router faults
+       after its three rounds, a Via1 short against a held hold-buffer net
+       among them (``routing`` and ``lvs`` failed). In run e09 the route
+       took in a clock trunk net named in a router fault, which then broke
+       an antenna ratio, and the diode repair stopped on its dont_touch
+       mark.
+     - Six rounds for the diode nets' route; the dont_touch mark comes off
+       the nets over a ratio for the repair and goes back after it.
+     - The ECO's sign-off ``routing``, ``antenna`` and ``lvs``, run e09.
