@@ -64,8 +64,15 @@ if {[dict size $leaves] == 0} { give_up "no new flop on a clock leaf" }
 set worst_insertion 0
 set worst_skew 0
 dict for {driver new_flops} $leaves {
-  set net [[[$block findInst $driver] getFirstOutput] getName]
-  set pins [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  # The sinks from the database, found by exact name (a glob reads a name's escaped brackets as a set)
+  set pins {}
+  foreach iterm [[[[$block findInst $driver] getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} { give_up "no timing pin for a sink of $driver" }
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0} { give_up "leaf $driver has no sink" }
   set arrivals [lsort -real [lmap pin $pins { arrival $pin }]]
   set kind [expr {[string match "clkbuf_leaf_eco1_*" $driver] ? "new leaf" : "release leaf"}]
   set insertion [lindex $arrivals end]

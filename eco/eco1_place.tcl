@@ -191,11 +191,47 @@ legalize_new $block $added
 # Clock the new flops. A flop first takes a free sink on a leaf net near it; the others go in
 # groups of eight onto new leaf buffers, which hang on the tap nets above the leaves, so the new
 # flops see one buffer level, as the old ones do.
+#
+# Only leaves of the clock that the new flops run on qualify: the ungated core clock of the
+# reference register (ECO_CLOCK_REFERENCE, a start register of link_tx, named as in the RTL). Run e09 hung flops that the
+# pull had moved toward the FFT engine on leaves of its gated datapath clock, and their words read
+# back wrong in every gate-level run. A net's clock source is the first cell above it, through the
+# tree's buffers, that is not a buffer: a clock gate, a clock mux or a pad.
+proc clock_source { net } {
+  for { set level 0 } { $level < 64 } { incr level } {
+    set source [driver $net]
+    if { $source eq "NULL" } {
+      return "port [$net getName]"
+    }
+    if { ![regexp {^sg13g2_buf_\d+$} [[$source getMaster] getName]] } {
+      return [$source getName]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  error "eco1_place: no clock source within 64 buffers of [$net getName]"
+}
+set reference "NULL"
+foreach inst [$block getInsts] {
+  if { [string first "$::env(ECO_CLOCK_REFERENCE)\$" [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL" } {
+    set reference $inst
+    break
+  }
+}
+if { $reference eq "NULL" } {
+  error "eco1_place: no reference register $::env(ECO_CLOCK_REFERENCE)"
+}
+set core_source [clock_source [[$reference findITerm CLK] getNet]]
+puts "eco1_place: the new flops' clock comes from $core_source, the source of [$reference getName]"
 set leaf_nets {}
 set tap_nets {}
+set other_leaves 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string match clkbuf_leaf_* $name] } {
+    if { [clock_source [[$inst findITerm A] getNet]] ne $core_source } {
+      incr other_leaves
+      continue
+    }
     lappend leaf_nets [list [[$inst findITerm X] getNet] [center $inst] [[$inst getMaster] getName]]
     set tap [[$inst findITerm A] getNet]
     if { [lsearch -exact $tap_nets $tap] < 0 } {
@@ -203,7 +239,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco1_place: [llength $leaf_nets] leaf nets and [llength $tap_nets] tap nets"
+puts "eco1_place: [llength $leaf_nets] leaf nets and [llength $tap_nets] tap nets of that clock; $other_leaves leaves of other clocks left out"
 
 set near_leaf [expr { $::env(ECO_LEAF_REACH) * $dbu }]
 set unclocked {}

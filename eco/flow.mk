@@ -23,6 +23,8 @@ ECO1_MAX_WIRE    = 1500
 ECO1_SETUP_MARGIN = 0.2
 # New flops take a free sink of a leaf net within this distance, in um
 ECO1_LEAF_REACH  = 40
+# A start register on the clock of the new flops (the ungated core clock); only its leaves take them
+ECO1_CLOCK_REFERENCE = u_core.u_link_tx.status_write_sel
 # Rounds of pulling the new cells toward their nets before legalizing, and the largest net that pulls
 ECO1_RELAX_ROUNDS   = 60
 ECO1_RELAX_MAX_PINS = 64
@@ -67,7 +69,7 @@ $(ECO1_STAMPS)/place.done: $(ECO1_STAMPS)/place.hash
 	rm -f $(ECO1_RESULTS)/7_2_place.odb
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_place.tcl RUN_LOG_NAME_STEM=7_2_place \
 	  ECO_IN_ODB=7_1_cone.odb ECO_SDC=7_eco.sdc ECO_START_ODB=$(RESULTS)/6_final.odb \
-	  ECO_OUT_ODB=7_2_place.odb ECO_LEAF_REACH=$(ECO1_LEAF_REACH) \
+	  ECO_OUT_ODB=7_2_place.odb ECO_LEAF_REACH=$(ECO1_LEAF_REACH) ECO_CLOCK_REFERENCE=$(ECO1_CLOCK_REFERENCE) \
 	  ECO_RELAX_ROUNDS=$(ECO1_RELAX_ROUNDS) ECO_RELAX_MAX_PINS=$(ECO1_RELAX_MAX_PINS)
 	test -f $(ECO1_RESULTS)/7_2_place.odb
 	cp $< $@

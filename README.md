@@ -156,8 +156,12 @@ required. `.ci/run` installs the Python packages the reference model uses.
 | `make views-check` | reads every hand-off view back and times the Liberty models against the port budgets |
 | `make eco` | the ECO stage on the routed database, which `make final` runs first (`doc/floorplan.rst`) |
 | `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells |
-| `make signoff` | the flow to GDS, the whole sign-off run and the own checks; `RECORD=1` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the whole sign-off run and the own checks of release 1.1, and beside them ECO 1 and release 1.2's sign-off (logs `build/signoff_release.log`, `build/signoff_eco1.log`); `RECORD=1` writes release 1.1's figures to `runs/signoff.csv` |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, which `make signoff` leaves out (a configuration generated from the release one) |
+| `make eco1-src` | release 1.2's sources: a copy of the release's RTL, model, bench and cases with the patches of `eco/` applied |
+| `make test-eco1` / `make mutants-eco1` | release 1.2's RTL against its bench; its mutants and coverage |
+| `make -o build/pd/stamps/base/final.done signoff-eco1` | ECO 1 on release 1.1's final database (cone copy, placement, buffering, incremental route, antennas, fill, final, GDS, views) and release 1.2's sign-off with its own checks |
+| `make eco1-image` / `make eco1-clock-branches` | release 1.2's layout picture with the added cells highlighted; insertion and skew of each clock leaf that the ECO touched |
 | `make ci` | what CI runs (`.ci/run`) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
