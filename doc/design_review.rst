@@ -397,3 +397,34 @@ run that covers it. A row whose test or run does not exist yet says so.
      - Six rounds for the diode nets' route; the dont_touch mark comes off
        the nets over a ratio for the repair and goes back after it.
      - The ECO's sign-off ``routing``, ``antenna`` and ``lvs``, run e09.
+   * - E9
+     - high
+     - Found in run e09: the placement step hung a new flop on any clock
+       leaf with a free sink near it. Once the pull had moved flops toward
+       the FFT engine, 88 of the 159 new flops went on leaves below the FFT
+       engine's datapath clock gate, which is off outside FFT passes. Their
+       snapshot bits held stale values: the gate-level bench read status
+       word 8 as 0x0017 for 0x0019 in every run (``gatesim`` 12 of 24), the
+       power workload failed, and ``equiv`` found the 88 registers' next
+       states different from the synthesized netlist. The ``[frozen]``
+       clock-tree item lets new sinks differ, so it could not see this.
+     - Only leaves whose clock traces, through the tree's buffers, to the
+       source of a ``link_tx`` start register (the clock pad) take new flops,
+       and new leaf buffers hang only on that clock's tap nets (commit
+       7792c7a). On the buffered database all 159 new flops trace to the
+       clock pad (722 of 1,192 leaves qualify).
+     - ``equiv``, ``gatesim`` and ``power`` of the ECO's sign-off on a
+       build with the fix: not run yet.
+   * - E10
+     - high
+     - Found in runs e08 and e09: both end with one Metal1/Via1 short at
+       x 2064.96, y 1142.82 um between a new net and ``net19224``, a held
+       net of a release hold buffer, although both incremental routes ended
+       with 0 router faults. In the scratch session the held net is special
+       wiring and the new cell's pin is fixed, and the router does not report
+       a violation between two fixed shapes, so it neither shows nor mends it.
+     - To do: a held net whose Metal1 or Via1 shapes overlap a cell that the
+       ECO placed must be routed again with the listed nets (in the route
+       step, while the held nets are converted to special wiring). Not
+       written or run yet.
+     - The ECO's sign-off ``routing`` and ``lvs``.

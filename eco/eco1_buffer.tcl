@@ -127,6 +127,23 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# A net that the changes left with fewer than two pins keeps no wires: its old wiring still reaches
+# the pins it lost. Runs e08 and e09 kept the wires of a release hold buffer's net to the scan input
+# that the chain stitching took from it, and that input's new net shorted with them on Via1.
+set stripped 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set start_net [$start_block findNet [$net getName]]
+  if { $start_net eq "NULL" || [net_pins $net] ne [net_pins $start_net] } {
+    puts "eco1_buffer: wires of [$net getName] removed, since it kept [expr { [llength [$net getITerms]] + [llength [$net getBTerms]] }] pin"
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts "eco1_buffer: $stripped nets left with fewer than two pins lost their wires"
+
 # List the nets to route again: new nets and nets whose pins changed
 set routed 0
 set channel [open $::env(ECO_NET_LIST) w]
