@@ -418,13 +418,16 @@ run that covers it. A row whose test or run does not exist yet says so.
    * - E10
      - high
      - Found in runs e08 and e09: both end with one Metal1/Via1 short at
-       x 2064.96, y 1142.82 um between a new net and ``net19224``, a held
-       net of a release hold buffer, although both incremental routes ended
-       with 0 router faults. In the scratch session the held net is special
-       wiring and the new cell's pin is fixed, and the router does not report
-       a violation between two fixed shapes, so it neither shows nor mends it.
-     - To do: a held net whose Metal1 or Via1 shapes overlap a cell that the
-       ECO placed must be routed again with the listed nets (in the route
-       step, while the held nets are converted to special wiring). Not
-       written or run yet.
-     - The ECO's sign-off ``routing`` and ``lvs``.
+       x 2064.96, y 1142.82 um between a new scan net and ``net19224``,
+       although both incremental routes ended with 0 router faults. The
+       chain stitching took the scan input of ``status_entry[1][3]`` from
+       the release hold buffer ``hold19225``; its net kept one pin, so it was
+       neither listed nor routed, and its old wires still ran onto that
+       input. In the route's scratch session those wires are special and the
+       pin is fixed, and the router reports no violation between two fixed
+       shapes.
+     - A net that the changes leave with fewer than two pins loses its wires
+       before the route (commit 111b94b; one net, ``net19224``, on the
+       buffered database). ``hold19225`` stays, driving nothing.
+     - The ECO's sign-off ``routing`` and ``lvs`` on a build with the fix:
+       not run yet.

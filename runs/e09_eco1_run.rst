@@ -37,7 +37,7 @@ Steps
   (``out_data``, ``out_valid``, ``out_last``), held cells and nets that the
   estimate reads 3.66 ns short. The flow's own final report reads the same
   group on release 1.1 at -3.61 ns (worst slack of ``6_report``), which
-  sign-off passes; sign-off times that group with the forwarded clock. The
+  sign-off passes on release 1.1 and on this run. The
   clock group's worst on estimates: -2.122 ns with run e08's placement,
   -0.521 ns with the pull, met after the setup repair.
 * Route: 2,474 listed nets; four rounds of 2,474, 2,999, 3,062 and 3,072
@@ -51,3 +51,49 @@ Steps
   ``u_core.u_fft_engine.twiddle[21]``), and their route of 8 nets in three
   rounds (1, 1, 0 faults): 0 faults, 0 antenna nets, 9.5 min.
 * Fill: 180,020 fill cells placed.
+* Clock leaves (``make eco1-clock-branches`` on sign-off's slow
+  extraction): 42 touched leaves, latest insertion 2.721 ns, largest local
+  skew 0.004 ns; whole tree 2.292 to 2.721 ns over 8,748 register pins. The
+  report finds 15 of the 18 new leaf buffers driving new flops and 39 new
+  flops on release leaves, where the placement step reported 19; the
+  difference was not traced. 21 of those release leaves (32 new flops) belong to the FFT
+  engine's gated datapath clock (design review E9).
+
+Sign-off
+--------
+
+``signoff run signoff/kakamega_ifp_eco1.toml -j 8``, started at 22:43, with
+``frozen_table: PASS`` and ``power_sources: PASS`` before it.
+
+* Pass: lock, design, bench (16 of 16), size, structure, antenna, placement,
+  grid, crossings, macros, electrical, corners, coverage, exceptions, clocks,
+  constrained, sdc, frozen (7 of 7; 568 removed and 174 clock-tree changes
+  allowed by its table), mutants.
+* parasitics: all three of its own items pass (run e08's 416 nets are gone,
+  design review E6); it fails only on the stale pending row of run e08,
+  which is now removed.
+* slack: setup -0.525 ns at the slow corner in func and mbist on 9 of 18,978
+  endpoints (2.328 ns in all), worst ``u_core.u_link_tx.status_read_sel``
+  to ``u_core.u_link_tx.stage_data[4]``: the entry select reaches the
+  multiplexers through 14 levels of ``buf_1`` and ``buf_2``, the release's
+  held buffer tree with the ECO's buffers hung below it (run e08: -3.780 ns
+  on 46 endpoints).
+* gatesim: 12 of 24; every final-netlist run fails on status word 8
+  (0x0017 for 0x0019), and the synthesized netlist's 12 runs pass. equiv: 88
+  registers' next states differ from the synthesized netlist. power and
+  ir: the workload fails on the final netlist. The cause: 88 of the 159 new
+  flops hang on leaves of the FFT engine's gated datapath clock (a trace
+  of each new flop's clock through the tree's buffers: 88 to
+  ``u_core.u_fft_engine.u_datapath_gate.u_cell_tap1``, 71 to ``u_pad_clk``),
+  design review E9; fixed in commit 7792c7a, where the same trace on the
+  buffered database gives 159 to ``u_pad_clk``.
+* rtl: 304 registers differ from the RTL: the 190 status_entry and 16
+  stage_data registers that the 88 flops feed, and 96 calibrator remainder,
+  2 quotient, 37 butterfly group and 4 resampler registers that the ECO does
+  not touch. Run e08 passed rtl with the same patched RTL and netlist; the
+  cause of the second group was not found.
+* routing: one Metal1/Via1 short between ``eco1_net_25`` and ``net19224``
+  at x 2064.96, y 1142.82 um, with a Metal1 minimum-area marker, at the
+  place of run e08's short: ``net19224`` lost its one load, a scan input, to
+  the chain stitching and kept its wires (design review E10); fixed in
+  commit 111b94b.

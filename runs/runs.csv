@@ -33,3 +33,7 @@ e06_eco_slew_fraction,df1879c (ECO stage alone on run f16's router output),eco +
 d01_extra_rules_release,860415e (run f16's GDS; make drc-extra configuration),sign-off drc with decks.extra_rules (--only drc),,,,,0 (863 rules; 967 Pad.fR markers inside the kit's pad cells not counted),8111088,PASS 3 of 3 items; 3 h 7 min on 4 threads at lowered priority
 f18_clean_signoff,2b5e71c (fresh clone of 8a86119 run to the route stage; pulled to 735ef2e after it and to 2b5e71c in the final stage; no stage input changed by either pull before its stage),full make signoff RECORD=1 (run of release 1.1),0.059313 (sign-off slow; met),0 (sign-off),0.044635 (sign-off; met at every corner and mode),0 (global route),0 (router); drc main and density clean,8111088,SIGNOFF PASS 28 passed; own checks pass (insertion 2.630 ns skew 0.368 ns utilization 52.94% IR at clock cells 1.199% at 1.25x scan 4 x 2188 link capture hold +0.155 ns); views 12 of 12 read back; power 118.63 mW; 28 slew and 12 isolating buffers in the ECO stage; 4 h 21 min on 8 threads
 f18_extra_rules,2b5e71c (run f18's GDS; make drc-extra configuration),sign-off drc with decks.extra_rules (--only drc),,,,,0 (863 rules; Pad.fR markers inside the kit's pad cells not counted),8111088,PASS 3 of 3 items; 2 h 40 min on 3 threads at lowered priority
+f19_release_rebuild,098bf54 (fresh clone; release 1.1's rtl/ and flow/ of 2b5e71c),full make signoff (release 1.1 alone at that commit),0.059313 (sign-off slow; met),0 (sign-off),0.044635 (sign-off; met),,0 (router); drc main and density clean,8111088,SIGNOFF PASS 29 passed; the 15 recorded figures of run f18; own checks as run f18; 1 h 41 min on 8 threads
+e07_eco_route_trial,4b70c16 (run f19's final database),make eco1-route-trial (incremental route of 5855 nets with every other net held),,,,,1 router fault after 4 rounds (33 3 2 1),8111088,38 to 41 antenna nets; no sign-off; 43 min on 4 threads
+e08_eco1_run,ecb37fe and 4b70c16 (run f19's final database; not a clean checkout),ECO 1 steps and release 1.2 sign-off,-3.780 (sign-off slow; 46 endpoints),-89.41,0.046193 (sign-off),,1 Via1 short (routing and lvs),8111088,SIGNOFF FAIL 23 passed; cells added 1587 removed 568 moved 0; nets rerouted 3466; 416 nets with partial parasitics; power and IR stopped on a net name
+f20_release_rebuild,1d7ffca (repository checkout on a new machine; release 1.1's rtl/ and flow/ of 2b5e71c),make final and make signoff-release,0.059313 (sign-off slow; met),0 (sign-off),0.044635 (sign-off; met),,0 (router); drc main and density clean,8111088,SIGNOFF PASS 30 passed; record 17 of 17; own checks as run f18; 3 h 21 min on 8 threads beside release 1.2's runs

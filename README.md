@@ -40,14 +40,24 @@ changes only `signoff/pending` and a guide. The figures below and in
 flow change since release 1.0 is in the ECO stage (commits 256ed98, 6812777
 and df1879c): smaller off-path isolation buffers, loads near the margin
 kept on their driver, and a buffer on every net over 80% of its slew limit
-before the stage's reroute (trials e05 and e06).
+before the stage's reroute (trials e05 and e06). Runs f19 (a fresh clone) and f20 (a new
+machine) rebuilt release 1.1 with run f18's recorded figures and `SIGNOFF
+PASS` (`runs/f19_release_rebuild.rst`, `runs/f20_release_rebuild.rst`).
 
 **Release 1.2 (ECO 1, configuration read-back): not signed off.** The ECO
-flow (`eco/`, `make signoff-eco1`) ran on run f19's database (run f19 rebuilt
-release 1.1 from a fresh clone with run f18's figures, SIGNOFF PASS); run e08
-gives `SIGNOFF FAIL kakamega_ifp_eco1: 23 passed`, with setup -3.780 ns on the
-new link_tx logic, one Via1 short, partial parasitics on 416 nets and the
-power/IR runs stopped, all listed in `signoff/pending`. The route trial on
+flow (`eco/`, `make -o build/pd/stamps/base/final.done signoff-eco1`) ran
+on run f20's database (release 1.1 rebuilt on a new machine, `SIGNOFF PASS
+kakamega_ifp: 30 passed` with run f18's recorded figures). Run e09
+(`runs/e09_eco1_run.rst`, commits 49c6b33 to 50c5e76) closed run e08's
+parasitics and naming misses, cut its setup miss from -3.780 ns to
+-0.525 ns (9 endpoints), and routed with 0 router faults and 0 antenna
+nets, but fails: 88 of its 159 new flops were on the FFT engine's gated
+datapath clock, so the gate-level runs, `equiv`, `rtl` and the power
+workload fail, and one short with a held net's stale wires remains (design
+review rows E9 and E10). Both causes are fixed in the flow (commits 7792c7a
+and 111b94b), and the fix of E9 is checked on the buffered database (all
+159 new flops on the core clock), but no sign-off has run on a build with
+them. The misses are listed in `signoff/pending`. The route trial on
 release 1.1's database is run e07. No clean-checkout `make signoff` of both
 releases was run.
 
