@@ -97,3 +97,24 @@ Sign-off
   place of run e08's short: ``net19224`` lost its one load, a scan input, to
   the chain stitching and kept its wires (design review E10); fixed in
   commit 111b94b.
+* lvs: 24 of 25; the one short is the same pair, ``net19224``
+  (``hold19225/X``) with ``eco1_net_25`` at the scan input of
+  ``u_core.u_link_tx.status_entry[1][3]``, which confirms the cause of
+  design review E10.
+* drc: pass (3 of 3, main and density rules). goals: pass 5 of 5
+  (``cells_added`` 1,581 of at most 1,700, ``cells_moved`` 0 of at most
+  100, ``nets_rerouted`` 3,603 of at most 8,000). record: no row for
+  release 1.2.
+
+Verdict and figures (``build/signoff/eco1/report.json`` of the run):
+
+.. code-block:: text
+
+   SIGNOFF FAIL kakamega_ifp_eco1 (not signed off): 21 passed; failed: gatesim, equiv, rtl, parasitics;
+   open: routing, power, ir, lvs, slack, record; not applicable: rebuilt, levels, faults
+   cells_added 1581  cells_removed 568  cells_moved 0  cells_resized 1  nets_rerouted 3603
+   setup_slack_ns -0.525354  hold_slack_ns 0.018694  utilisation_pct 53.34  drc_violations 0
+
+Release 1.2 is not signed off. A build with the fixes of design review E9
+and E10 (the placement step's clock choice and the stale wires) was started
+after this run and had not reached sign-off when the session ended.
