@@ -115,6 +115,23 @@ Verdict and figures (``build/signoff/eco1/report.json`` of the run):
    cells_added 1581  cells_removed 568  cells_moved 0  cells_resized 1  nets_rerouted 3603
    setup_slack_ns -0.525354  hold_slack_ns 0.018694  utilisation_pct 53.34  drc_violations 0
 
+Own checks on the final database (``make eco1-own-checks``,
+``make eco1-views-check``):
+
+.. code-block:: text
+
+   scan_shift: PASS, 4 chains of 2228, 2228, 2228, 2227 flops shift zeros, ones and random data
+   clock_tree: PASS, insertion delay 2.721 ns, skew 0.429 ns over 8756 pins
+   utilization: PASS, 53.34% against 53% +- 2 points
+   ir_clock: FAIL, no voltage file in build/signoff/eco1/ir for ['VDD', 'VSS'] (sign-off's power run failed)
+   link_capture: pass setup 45.748 / 48.230 ns and hold 0.230 / 0.052 ns over 353 endpoints (slow / fast)
+   reset_x: PASS, 9 control outputs known in all 407 cycles from reset
+   read_views: PASS, 12 views read back
+
+The scan shift passes although 88 new flops were on a gated clock: in the
+shift mode the clock gates pass the clock (test enable), so the chains
+shift; the fault is in the functional mode only.
+
 Release 1.2 is not signed off. A build with the fixes of design review E9
 and E10 (the placement step's clock choice and the stale wires) was started
 after this run and had not reached sign-off when the session ended.
