@@ -413,8 +413,8 @@ run that covers it. A row whose test or run does not exist yet says so.
        and new leaf buffers hang only on that clock's tap nets (commit
        7792c7a). On the buffered database all 159 new flops trace to the
        clock pad (722 of 1,192 leaves qualify).
-     - ``equiv``, ``gatesim`` and ``power`` of the ECO's sign-off on a
-       build with the fix: not run yet.
+     - Run e10 (with the fix): every new flop on the core clock; ``gatesim``,
+       ``equiv`` and ``power`` pass their items.
    * - E10
      - high
      - Found in runs e08 and e09: both end with one Metal1/Via1 short at
@@ -429,5 +429,5 @@ run that covers it. A row whose test or run does not exist yet says so.
      - A net that the changes leave with fewer than two pins loses its wires
        before the route (commit 111b94b; one net, ``net19224``, on the
        buffered database). ``hold19225`` stays, driving nothing.
-     - The ECO's sign-off ``routing`` and ``lvs`` on a build with the fix:
-       not run yet.
+     - Run e10 (with the fix): ``routing`` finds no short; ``lvs`` was not
+       run on it.
