@@ -38,3 +38,4 @@ e07_eco_route_trial,4b70c16 (run f19's final database),make eco1-route-trial (in
 e08_eco1_run,ecb37fe and 4b70c16 (run f19's final database; not a clean checkout),ECO 1 steps and release 1.2 sign-off,-3.780 (sign-off slow; 46 endpoints),-89.41,0.046193 (sign-off),,1 Via1 short (routing and lvs),8111088,SIGNOFF FAIL 23 passed; cells added 1587 removed 568 moved 0; nets rerouted 3466; 416 nets with partial parasitics; power and IR stopped on a net name
 f20_release_rebuild,1d7ffca (repository checkout on a new machine; release 1.1's rtl/ and flow/ of 2b5e71c),make final and make signoff-release,0.059313 (sign-off slow; met),0 (sign-off),0.044635 (sign-off; met),,0 (router); drc main and density clean,8111088,SIGNOFF PASS 30 passed; record 17 of 17; own checks as run f18; 3 h 21 min on 8 threads beside release 1.2's runs
 e09_eco1_run,49c6b33 to 50c5e76 (run f20's final database; not a clean checkout),ECO 1 steps and release 1.2 sign-off,-0.525354 (sign-off slow; 9 endpoints),-2.328,0.018694 (sign-off),,1 Metal1/Via1 short (routing and lvs; stale wires of net19224); drc clean,8111088,SIGNOFF FAIL 21 passed; cells added 1581 removed 568 moved 0 resized 1; nets rerouted 3603; 88 new flops on the gated datapath clock fail gatesim equiv rtl and the power workload
+e10_eco1_partial,111b94b (run f20's final database; repository checkout),ECO 1 steps from placement and a partial release 1.2 sign-off (frozen gatesim equiv routing antenna parasitics slack electrical power goals),-0.397411 (sign-off slow; 10 endpoints),-1.971,0.040499 (sign-off),,0 (router); no short; drc and lvs not run,8111088,gatesim equiv power routing parasitics electrical frozen pass their items; antenna 200.60 on clk_node_1_o; cells added 1585 moved 0; nets rerouted 3611; power 120.10 mW

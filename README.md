@@ -48,18 +48,19 @@ PASS` (`runs/f19_release_rebuild.rst`, `runs/f20_release_rebuild.rst`).
 flow (`eco/`, `make -o build/pd/stamps/base/final.done signoff-eco1`) ran
 on run f20's database (release 1.1 rebuilt on a new machine, `SIGNOFF PASS
 kakamega_ifp: 30 passed` with run f18's recorded figures). Run e09
-(`runs/e09_eco1_run.rst`, commits 49c6b33 to 50c5e76) closed run e08's
-parasitics and naming misses, cut its setup miss from -3.780 ns to
--0.525 ns (9 endpoints), and routed with 0 router faults and 0 antenna
-nets, but fails: 88 of its 159 new flops were on the FFT engine's gated
-datapath clock, so the gate-level runs, `equiv`, `rtl` and the power
-workload fail, and one short with a held net's stale wires remains (design
-review rows E9 and E10). Both causes are fixed in the flow (commits 7792c7a
-and 111b94b), and the fix of E9 is checked on the buffered database (all
-159 new flops on the core clock), but no sign-off has run on a build with
-them. The misses are listed in `signoff/pending`. The route trial on
-release 1.1's database is run e07. No clean-checkout `make signoff` of both
-releases was run.
+(`runs/e09_eco1_run.rst`) closed run e08's parasitics and naming misses and
+routed with 0 router faults, but gave `SIGNOFF FAIL kakamega_ifp_eco1: 21
+passed`: 88 of its 159 new flops were on the FFT engine's gated datapath
+clock (gate-level runs, `equiv`, `rtl` and the power workload failed), and
+a held net's stale wires made one short (design review rows E9 and E10).
+Run e10 (`runs/e10_eco1_partial.rst`, commit 111b94b) has both fixed: on a
+partial sign-off, `gatesim`, `equiv`, `power`, `routing`, `parasitics`,
+`electrical` and `frozen` pass their items, while setup misses by 0.397 ns
+on 10 endpoints (the select trees' buffer chains) and a clock trunk net
+breaks an antenna ratio (200.60 against 200). `lvs`, `drc`, `rtl`, `ir`,
+the own checks and the rest were not run on run e10's build. The misses are
+listed in `signoff/pending`. The route trial on release 1.1's database is
+run e07. No clean-checkout `make signoff` of both releases was run.
 
 **Release 1.0: commit `860415e`, run f16. It is not signed off**
 (`runs/f16_clean_signoff.rst`): `SIGNOFF FAIL` with setup -0.131 ns on one
