@@ -1,8 +1,9 @@
 # ECO 1: diodes on the routed nets that break an antenna ratio, and the list of nets to route again
 #
 # The incremental route held every other net, so a violation can only be on a routed net. The diodes
-# are placed with every other cell locked where it is, renamed eco1_antenna_N, and the nets that gained
-# one are listed (ECO_NET_LIST, empty when there is no violation) for one more incremental route.
+# are placed with every other cell locked where it is, renamed eco1_antenna_N (numbered on from an
+# earlier round's), and the nets that gained one are listed (ECO_NET_LIST, empty when there is no
+# violation) for one more incremental route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN_ODB) $::env(ECO_SDC)
@@ -32,13 +33,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/7_5_antennas_before.log]
+set antenna_report $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUT_ODB)]_before.log
+set violations [check_antennas -report_file $antenna_report]
 puts "eco1_antenna: $violations nets over an antenna ratio after the route"
 # A held net that the route took in (named in a router fault) can be one the release marked
 # dont_touch, a clock trunk net among them, and a diode cannot join such a net: the mark comes off
 # the nets over a ratio for the repair and goes back on after it
 set untouched {}
-set report [open $::env(REPORTS_DIR)/7_5_antennas_before.log r]
+set report [open $antenna_report r]
 while { [gets $report line] >= 0 } {
   if { [regexp {^\s*Net:\s*(\S+)} $line -> name] } {
     set net [$block findNet $name]
@@ -60,6 +62,13 @@ foreach net $untouched {
   $net setDoNotTouch true
 }
 
+# Diodes of an earlier round keep their names; the new ones are numbered on from them
+set numbered 0
+foreach inst [$block getInsts] {
+  if { [regexp {^eco1_antenna_(\d+)$} [$inst getName] -> number] && $number > $numbered } {
+    set numbered $number
+  }
+}
 set diodes 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -67,7 +76,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $statuses $name]
   } else {
     incr diodes
-    $inst rename "eco1_antenna_$diodes"
+    $inst rename "eco1_antenna_[expr { $numbered + $diodes }]"
   }
 }
 puts "eco1_antenna: $diodes diodes inserted"

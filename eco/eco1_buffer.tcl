@@ -63,6 +63,8 @@ proc report_new { when } {
   puts "eco1_buffer: $when"
   report_checks -path_delay max -through [get_pins u_core.u_link_tx.status_entry*/D] -format end \
     -group_path_count 5 -digits 3
+  report_checks -path_delay max -through [get_pins u_core.u_link_tx.stage_data*/D] -format end \
+    -group_path_count 5 -digits 3
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
@@ -73,6 +75,14 @@ proc report_new { when } {
 
 report_new "before buffering"
 
+# The ECO's buffering starts from buf_2. Run e10's worst paths went through trees of buf_1 at fanouts of
+# 6 to 8 on 50 to 80 fF of wire, 0.42 to 0.58 ns a level over 11 to 14 levels; the routed wires held
+# 15 to 25% more capacitance than the placement estimate, and each buf_1 level took 0.05 to 0.09 ns more
+# than estimated
+foreach cell $::env(ECO_DONT_USE_BUFFERS) {
+  set_dont_use [get_lib_cells */$cell]
+}
+
 # Buffer the long nets at the driver and along the way, then setup on the new paths
 set cells_before [llength [$block getInsts]]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
@@ -81,11 +91,16 @@ puts "eco1_buffer: [expr { [llength [$block getInsts]] - $cells_before }] cells 
 
 report_new "after buffering"
 
-# Setup on the new paths: the fanout trees that repair_design builds from the smallest buffer string
-# half a nanosecond of buffers on the status-word select; resizing and rebuffering the new cells
-# and nets takes that back (start cells and nets stay held)
+# Setup on the new paths: the fanout trees that repair_design builds string half a nanosecond of
+# buffers on the status-word select; resizing, removing and adding buffers on the new and changed
+# nets takes that back (start cells and nets stay held). The margin covers the placement estimate's
+# error: run e10's worst path was estimated at +0.266 ns here and routed at -0.397 ns. The repair
+# may add at most ECO_REPAIR_BUFFER_PERCENT of the design's cells as buffers, so that the ECO keeps
+# within its budget of added cells. Pin swaps are left out: one tried to move a pin of a held net
+# (ODB-0372) when the margin took in the held paths near it.
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
+  -max_buffer_percent $::env(ECO_REPAIR_BUFFER_PERCENT) -verbose
 puts "eco1_buffer: [expr { [llength [$block getInsts]] - $cells_before }] cells inserted by the setup repair"
 
 report_new "after the setup repair"

@@ -26,6 +26,8 @@ ECO1_ANTENNA_MARGIN = 30
 # Rounds of the diode nets' route that may take in the held nets named in its faults: run e08's
 # route of 41 diode nets kept 4 faults, a Via1 short among them, after the default three
 ECO1_ANTENNA_GROW_ROUNDS = 6
+# Rounds of check, diodes and route after the incremental route
+ECO1_ANTENNA_ROUNDS = 3
 
 $(ECO1_STAMPS)/antenna.hash: $(ECO1_STAMPS)/route.done FORCE
 	$(call content_hash,$(ECO1_STAMPS)/route.done $(PROJECT_DIR)/eco/eco1_antenna.tcl $(PROJECT_DIR)/eco/finish.mk)
@@ -34,20 +36,27 @@ $(ECO1_STAMPS)/fill.hash: $(ECO1_STAMPS)/antenna.done FORCE
 	$(call content_hash,$(ECO1_STAMPS)/antenna.done $(PROJECT_DIR)/eco/eco1_fill.tcl)
 
 # Diodes on the routed nets over an antenna ratio, placed with every other cell locked, and one more
-# incremental route of the nets that gained one (none when no ratio is broken)
+# incremental route of the nets that gained one; the check and the repair go round again on that
+# route's output while a ratio stays broken, at most ECO1_ANTENNA_ROUNDS times. Run e10 had one
+# round: the diode route moved clk_node_1_o's Metal4 and left it at 200.60 against 200. Ratios still
+# broken after the last round stay in the output for sign-off's antenna check to judge.
 $(ECO1_STAMPS)/antenna.done: $(ECO1_STAMPS)/antenna.hash
-	rm -f $(ECO1_RESULTS)/7_5_antenna.odb $(ECO1_RESULTS)/7_5_route.odb
-	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_antenna.tcl RUN_LOG_NAME_STEM=7_5_antenna \
-	  ECO_IN_ODB=7_4_route.odb ECO_SDC=7_eco.sdc ECO_OUT_ODB=7_5_antenna.odb \
-	  ECO_ANTENNA_MARGIN=$(ECO1_ANTENNA_MARGIN) ECO_NET_LIST=$(ECO1_RESULTS)/7_5_nets.txt
-	if [ -s $(ECO1_RESULTS)/7_5_nets.txt ]; then \
-	  python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_RESULTS)/7_5_antenna.odb $(ECO1_RESULTS)/7_5_nets.txt \
-	    $(ECO1_RESULTS)/7_5_route.odb --threads $(ECO1_ROUTE_THREADS) --work $(ECO1_PD)/route_antenna_work \
-	    --grow-rounds $(ECO1_ANTENNA_GROW_ROUNDS) --allow-faults \
-	    > $(ECO1_LOGS)/7_5_route.log 2>&1 || { tail -20 $(ECO1_LOGS)/7_5_route.log; exit 1; }; \
-	else \
-	  cp $(ECO1_RESULTS)/7_5_antenna.odb $(ECO1_RESULTS)/7_5_route.odb; \
-	fi
+	rm -f $(ECO1_RESULTS)/7_5_antenna*.odb $(ECO1_RESULTS)/7_5_route*.odb $(ECO1_RESULTS)/7_5_nets*.txt
+	cp $(ECO1_RESULTS)/7_4_route.odb $(ECO1_RESULTS)/7_5_route_0.odb
+	round=1; while [ $$round -le $(ECO1_ANTENNA_ROUNDS) ]; do \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_antenna.tcl RUN_LOG_NAME_STEM=7_5_antenna_$$round \
+	    ECO_IN_ODB=7_5_route_$$((round - 1)).odb ECO_SDC=7_eco.sdc ECO_OUT_ODB=7_5_antenna_$$round.odb \
+	    ECO_ANTENNA_MARGIN=$(ECO1_ANTENNA_MARGIN) ECO_NET_LIST=$(ECO1_RESULTS)/7_5_nets_$$round.txt || exit 1; \
+	  if [ ! -s $(ECO1_RESULTS)/7_5_nets_$$round.txt ]; then \
+	    cp $(ECO1_RESULTS)/7_5_route_$$((round - 1)).odb $(ECO1_RESULTS)/7_5_route.odb; break; \
+	  fi; \
+	  python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_RESULTS)/7_5_antenna_$$round.odb \
+	    $(ECO1_RESULTS)/7_5_nets_$$round.txt $(ECO1_RESULTS)/7_5_route_$$round.odb --threads $(ECO1_ROUTE_THREADS) \
+	    --work $(ECO1_PD)/route_antenna_work_$$round --grow-rounds $(ECO1_ANTENNA_GROW_ROUNDS) --allow-faults \
+	    > $(ECO1_LOGS)/7_5_route_$$round.log 2>&1 || { tail -20 $(ECO1_LOGS)/7_5_route_$$round.log; exit 1; }; \
+	  cp $(ECO1_RESULTS)/7_5_route_$$round.odb $(ECO1_RESULTS)/7_5_route.odb; \
+	  round=$$((round + 1)); \
+	done
 	test -f $(ECO1_RESULTS)/7_5_route.odb
 	cp $< $@
 

@@ -19,8 +19,13 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO1_SLEW_MARGIN = 20
 ECO1_CAP_MARGIN  = 40
 ECO1_MAX_WIRE    = 1500
-# Setup margin of the repair of the new paths on placement estimates, in ns
-ECO1_SETUP_MARGIN = 0.2
+# Setup margin of the repair of the new paths on placement estimates, in ns: run e10's worst path
+# lost 0.663 ns from this estimate to the routed extraction
+ECO1_SETUP_MARGIN = 0.8
+# The setup repair's cap on inserted buffers, in percent of the design's cells (0.1% is about 75)
+ECO1_REPAIR_BUFFER_PERCENT = 0.1
+# Buffers the ECO's buffering does not use (run e10's slow select trees were of buf_1)
+ECO1_DONT_USE_BUFFERS = sg13g2_buf_1
 # New flops take a free sink of a leaf net within this distance, in um
 ECO1_LEAF_REACH  = 40
 # A start register on the clock of the new flops (the ungated core clock); only its leaves take them
@@ -80,7 +85,8 @@ $(ECO1_STAMPS)/buffer.done: $(ECO1_STAMPS)/buffer.hash
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_buffer.tcl RUN_LOG_NAME_STEM=7_3_buffer \
 	  ECO_IN_ODB=7_2_place.odb ECO_SDC=7_eco.sdc ECO_START_ODB=$(RESULTS)/6_final.odb \
 	  ECO_OUT_ODB=7_3_buffer.odb ECO_SLEW_MARGIN=$(ECO1_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO1_CAP_MARGIN) \
-	  ECO_MAX_WIRE=$(ECO1_MAX_WIRE) ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_NET_LIST=$(ECO1_RESULTS)/7_3_nets.txt
+	  ECO_MAX_WIRE=$(ECO1_MAX_WIRE) ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_NET_LIST=$(ECO1_RESULTS)/7_3_nets.txt \
+	  ECO_REPAIR_BUFFER_PERCENT=$(ECO1_REPAIR_BUFFER_PERCENT) ECO_DONT_USE_BUFFERS="$(ECO1_DONT_USE_BUFFERS)"
 	test -f $(ECO1_RESULTS)/7_3_buffer.odb
 	cp $< $@
 
