@@ -431,3 +431,29 @@ run that covers it. A row whose test or run does not exist yet says so.
        buffered database). ``hold19225`` stays, driving nothing.
      - Run e10 (with the fix): ``routing`` finds no short; ``lvs`` was not
        run on it.
+   * - E11
+     - high
+     - Found in run e10: setup missed by 0.397 ns on 10 endpoints although
+       the buffering step's setup repair had met its 0.2 ns margin on
+       placement estimates. The worst path (``status_word[1]`` to
+       ``stage_data[12]``) was estimated at +0.266 ns and routed at
+       -0.397 ns: it ran through 11 levels of buffers, most of them ``buf_1``
+       at fanouts of 6 to 8, whose routed wires held 15 to 25% more
+       capacitance than estimated, 0.05 to 0.09 ns more a level.
+     - The ECO's buffering does not use ``buf_1``, and its setup repair takes
+       a margin of 0.8 ns, the 0.663 ns that the estimate missed by and some
+       more, with pin swaps left out and at most 0.1% of the cells as new
+       buffers (commit 8394218). On the buffered database every endpoint
+       that the ECO changed is estimated at +0.82 ns or more; the worst
+       ``stage_data`` path at +0.927 ns.
+     - Run e11, the ECO's sign-off ``slack``.
+   * - E12
+     - medium
+     - Found in run e10: one round of diodes and route left the clock trunk
+       net ``clk_node_1_o`` over its Metal4 antenna ratio (200.60 against
+       200): the diode nets' route took the net in again and moved its
+       Metal4 after the diode was placed.
+     - The antenna stage checks the route's output again and goes round
+       diodes and route while a ratio stays broken, at most three times;
+       later diodes are numbered on from the earlier ones (commit 8394218).
+     - Run e11, the ECO's sign-off ``antenna``.

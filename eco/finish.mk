@@ -26,7 +26,8 @@ ECO1_ANTENNA_MARGIN = 30
 # Rounds of the diode nets' route that may take in the held nets named in its faults: run e08's
 # route of 41 diode nets kept 4 faults, a Via1 short among them, after the default three
 ECO1_ANTENNA_GROW_ROUNDS = 6
-# Rounds of check, diodes and route after the incremental route
+# Rounds of check, diodes and route (of the diode nets and the nets in the last route's faults)
+# after the incremental route
 ECO1_ANTENNA_ROUNDS = 3
 
 $(ECO1_STAMPS)/antenna.hash: $(ECO1_STAMPS)/route.done FORCE
@@ -36,25 +37,37 @@ $(ECO1_STAMPS)/fill.hash: $(ECO1_STAMPS)/antenna.done FORCE
 	$(call content_hash,$(ECO1_STAMPS)/antenna.done $(PROJECT_DIR)/eco/eco1_fill.tcl)
 
 # Diodes on the routed nets over an antenna ratio, placed with every other cell locked, and one more
-# incremental route of the nets that gained one; the check and the repair go round again on that
-# route's output while a ratio stays broken, at most ECO1_ANTENNA_ROUNDS times. Run e10 had one
-# round: the diode route moved clk_node_1_o's Metal4 and left it at 200.60 against 200. Ratios still
-# broken after the last round stay in the output for sign-off's antenna check to judge.
+# incremental route of the nets that gained one, together with the nets named in a fault that the
+# last route left (special nets, the pad and supply nets, aside); the check and the repair go round
+# again on that route's output while a ratio stays broken or a fault stays, at most
+# ECO1_ANTENNA_ROUNDS times. Run e10 had one round: the diode route moved clk_node_1_o's Metal4 and
+# left it at 200.60 against 200. Run e11's route left one Metal2 spacing fault between two routed
+# nets after its last round. What the last round leaves stays in the output for sign-off's routing,
+# antenna and DRC checks to judge.
 $(ECO1_STAMPS)/antenna.done: $(ECO1_STAMPS)/antenna.hash
 	rm -f $(ECO1_RESULTS)/7_5_antenna*.odb $(ECO1_RESULTS)/7_5_route*.odb $(ECO1_RESULTS)/7_5_nets*.txt
+	rm -rf $(ECO1_PD)/route_antenna_work*
 	cp $(ECO1_RESULTS)/7_4_route.odb $(ECO1_RESULTS)/7_5_route_0.odb
+	faults=$(ECO1_PD)/route_work/route_drc.rpt; \
 	round=1; while [ $$round -le $(ECO1_ANTENNA_ROUNDS) ]; do \
+	  nets=$(ECO1_RESULTS)/7_5_nets_$$round.txt; \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1_antenna.tcl RUN_LOG_NAME_STEM=7_5_antenna_$$round \
 	    ECO_IN_ODB=7_5_route_$$((round - 1)).odb ECO_SDC=7_eco.sdc ECO_OUT_ODB=7_5_antenna_$$round.odb \
-	    ECO_ANTENNA_MARGIN=$(ECO1_ANTENNA_MARGIN) ECO_NET_LIST=$(ECO1_RESULTS)/7_5_nets_$$round.txt || exit 1; \
-	  if [ ! -s $(ECO1_RESULTS)/7_5_nets_$$round.txt ]; then \
+	    ECO_ANTENNA_MARGIN=$(ECO1_ANTENNA_MARGIN) ECO_NET_LIST=$$nets || exit 1; \
+	  test -f $$faults || { echo "no fault report $$faults"; exit 1; }; \
+	  sed -n 's/^[[:space:]]*srcs://p' $$faults | tr ' \t' '\n\n' | sed -n 's/^net://p' \
+	    | grep -vxF -f $$(dirname $$faults)/special_nets.txt > $$nets.faults || true; \
+	  echo "antenna round $$round: $$(wc -l < $$nets) nets with a new diode, $$(sort -u $$nets.faults | wc -l) nets in the last route's faults"; \
+	  cat $$nets $$nets.faults | sort -u > $$nets.all; mv $$nets.all $$nets; \
+	  if [ ! -s $$nets ]; then \
 	    cp $(ECO1_RESULTS)/7_5_route_$$((round - 1)).odb $(ECO1_RESULTS)/7_5_route.odb; break; \
 	  fi; \
-	  python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_RESULTS)/7_5_antenna_$$round.odb \
-	    $(ECO1_RESULTS)/7_5_nets_$$round.txt $(ECO1_RESULTS)/7_5_route_$$round.odb --threads $(ECO1_ROUTE_THREADS) \
+	  python3 $(PROJECT_DIR)/eco/route_changed.py $(ECO1_RESULTS)/7_5_antenna_$$round.odb $$nets \
+	    $(ECO1_RESULTS)/7_5_route_$$round.odb --threads $(ECO1_ROUTE_THREADS) \
 	    --work $(ECO1_PD)/route_antenna_work_$$round --grow-rounds $(ECO1_ANTENNA_GROW_ROUNDS) --allow-faults \
 	    > $(ECO1_LOGS)/7_5_route_$$round.log 2>&1 || { tail -20 $(ECO1_LOGS)/7_5_route_$$round.log; exit 1; }; \
 	  cp $(ECO1_RESULTS)/7_5_route_$$round.odb $(ECO1_RESULTS)/7_5_route.odb; \
+	  faults=$(ECO1_PD)/route_antenna_work_$$round/route_drc.rpt; \
 	  round=$$((round + 1)); \
 	done
 	test -f $(ECO1_RESULTS)/7_5_route.odb
