@@ -125,14 +125,15 @@ eco1-reset-x: eco1-src
 	python3 $(PROJECT_DIR)/scripts/reset_x.py --design $(ECO1_DIR)/design.json --out $(ECO1_OWN_OUT)/reset_x
 
 # Release 1.2's sign-off: the [frozen] table and the IR feed points held to this build, every check,
-# the own checks and the views read back; all always run
+# the own checks and the views read back; all always run. RECORD=1 writes release 1.2's figures to
+# runs/signoff.csv.
 signoff-eco1: eco1-views
 	status=0; \
 	openroad -python -exit $(PROJECT_DIR)/eco/frozen_table.py --results $(ECO1_RESULTS) \
 	  --toml $(ECO1_SIGNOFF_CONFIG) --check || status=1; \
 	openroad -python -exit $(PROJECT_DIR)/scripts/power_sources.py --odb $(ECO1_FINAL_ODB) \
 	  --check $(ECO1_SIGNOFF_CONFIG) || status=1; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(JOBS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(JOBS) --out $(ECO1_SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-views-check || status=1; \
 	exit $$status
