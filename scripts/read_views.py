@@ -305,6 +305,13 @@ if {{[catch {{read_spef {spef}}} message]}} {{
 }}
 puts "read_views: spef read"
 report_parasitic_annotation -report_unannotated
+foreach net [$block getNets] {{
+  set iterms [$net getITerms]
+  if {{ [llength $iterms] == 1 && [llength [$net getBTerms]] == 0 }} {{
+    set iterm [lindex $iterms 0]
+    puts "read_views: no load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }}
+}}
 """
     status, text = check.run_tool("openroad", f"spef_{corner}", design_session(lefs, libs[corner], check.views, extra))
     if status != 0 or not lines_with(text, r"^read_views: spef read"):
@@ -318,8 +325,11 @@ report_parasitic_annotation -report_unannotated
 
     # Sort the drivers without parasitics
     # Ports and pad pins have no wire between them, because each port lies on its pad, and the clock
-    # tree's dummy loads (clkload) drive nothing. Any other driver without parasitics fails.
-    classes = {"ports": 0, "pad pins": 0, "dummy loads": 0}
+    # tree's dummy loads (clkload) drive nothing. A driver whose net has no other pin has no wire
+    # either: in release 1.2, the release hold buffer hold19225, whose load the ECO's chain stitching
+    # took (design review E10). Any other driver without parasitics fails.
+    no_load = {line.split()[3] for line in lines_with(text, r"^read_views: no load ")}
+    classes = {"ports": 0, "pad pins": 0, "dummy loads": 0, "drivers of no load": 0}
     others = []
     partial = None
     section = None
@@ -341,6 +351,8 @@ report_parasitic_annotation -report_unannotated
             classes["pad pins"] += 1
         elif re.match(r"clkload\d+/[XY]$", name):
             classes["dummy loads"] += 1
+        elif name in no_load:
+            classes["drivers of no load"] += 1
         else:
             others.append(name)
     if section is None or partial is None or others:
