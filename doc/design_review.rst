@@ -414,7 +414,8 @@ run that covers it. A row whose test or run does not exist yet says so.
        7792c7a). On the buffered database all 159 new flops trace to the
        clock pad (722 of 1,192 leaves qualify).
      - Run e10 (with the fix): every new flop on the core clock; ``gatesim``,
-       ``equiv`` and ``power`` pass their items.
+       ``equiv`` and ``power`` pass their items. Run e11's whole sign-off:
+       ``gatesim``, ``equiv``, ``rtl``, ``power`` and ``ir`` pass.
    * - E10
      - high
      - Found in runs e08 and e09: both end with one Metal1/Via1 short at
@@ -429,8 +430,10 @@ run that covers it. A row whose test or run does not exist yet says so.
      - A net that the changes leave with fewer than two pins loses its wires
        before the route (commit 111b94b; one net, ``net19224``, on the
        buffered database). ``hold19225`` stays, driving nothing.
-     - Run e10 (with the fix): ``routing`` finds no short; ``lvs`` was not
-       run on it.
+     - Run e10 (with the fix): ``routing`` finds no short. Run e11's whole
+       sign-off: ``routing`` and ``lvs`` pass. ``hold19225`` has no
+       parasitics in the SPEF views, which the views read-back now counts as
+       a driver of no load (commit 156c12a).
    * - E11
      - high
      - Found in run e10: setup missed by 0.397 ns on 10 endpoints although
@@ -446,7 +449,10 @@ run that covers it. A row whose test or run does not exist yet says so.
        buffers (commit 8394218). On the buffered database every endpoint
        that the ECO changed is estimated at +0.82 ns or more; the worst
        ``stage_data`` path at +0.927 ns.
-     - Run e11, the ECO's sign-off ``slack``.
+     - Run e11: ``slack`` passes at every corner and mode, setup
+       +0.065 ns (slow), hold +0.018 ns (fast). The repair resized 7 start
+       cells, 2 of which legalizing moved; the ``[frozen]`` table lists
+       those two (commit d4adf6e).
    * - E12
      - medium
      - Found in run e10: one round of diodes and route left the clock trunk
@@ -456,4 +462,8 @@ run that covers it. A row whose test or run does not exist yet says so.
      - The antenna stage checks the route's output again and goes round
        diodes and route while a ratio stays broken, at most three times;
        later diodes are numbered on from the earlier ones (commit 8394218).
-     - Run e11, the ECO's sign-off ``antenna``.
+       Each round also routes again the nets of a fault that the last route
+       left (commit debaee0): run e11's main route kept one Metal2 spacing
+       fault after its last round.
+     - Run e11: 4 diodes and the 2 fault nets in round 1, nothing left in
+       round 2; ``antenna``, ``routing`` and ``drc`` pass.

@@ -44,23 +44,23 @@ before the stage's reroute (trials e05 and e06). Runs f19 (a fresh clone) and f2
 machine) rebuilt release 1.1 with run f18's recorded figures and `SIGNOFF
 PASS` (`runs/f19_release_rebuild.rst`, `runs/f20_release_rebuild.rst`).
 
-**Release 1.2 (ECO 1, configuration read-back): not signed off.** The ECO
-flow (`eco/`, `make -o build/pd/stamps/base/final.done signoff-eco1`) ran
-on run f20's database (release 1.1 rebuilt on a new machine, `SIGNOFF PASS
-kakamega_ifp: 30 passed` with run f18's recorded figures). Run e09
-(`runs/e09_eco1_run.rst`) closed run e08's parasitics and naming misses and
-routed with 0 router faults, but gave `SIGNOFF FAIL kakamega_ifp_eco1: 21
-passed`: 88 of its 159 new flops were on the FFT engine's gated datapath
-clock (gate-level runs, `equiv`, `rtl` and the power workload failed), and
-a held net's stale wires made one short (design review rows E9 and E10).
-Run e10 (`runs/e10_eco1_partial.rst`, commit 111b94b) has both fixed: on a
-partial sign-off, `gatesim`, `equiv`, `power`, `routing`, `parasitics`,
-`electrical` and `frozen` pass their items, while setup misses by 0.397 ns
-on 10 endpoints (the select trees' buffer chains) and a clock trunk net
-breaks an antenna ratio (200.60 against 200). `lvs`, `drc`, `rtl`, `ir`,
-the own checks and the rest were not run on run e10's build. The misses are
-listed in `signoff/pending`. The route trial on release 1.1's database is
-run e07. No clean-checkout `make signoff` of both releases was run.
+**Release 1.2 (ECO 1, configuration read-back): not yet declared.** The ECO
+flow (`eco/`, `make -o build/pd/stamps/base/final.done signoff-eco1`) runs
+on release 1.1's final database. Run e11 (`runs/e11_eco1_run.rst`, commits
+8394218 to 6453018, on run f20's database in the repository) closed the
+setup and antenna misses of run e10 (design review rows E11 and E12): setup
++0.065 ns, hold +0.018 ns, 1,588 cells added, 2 moved, 3,633 nets routed
+again. Its whole sign-off gave `SIGNOFF FAIL kakamega_ifp_eco1: 29 passed;
+failed: frozen`: two start cells that the setup repair resized were moved
+by legalizing and not listed in the `[frozen]` table. The table now lists
+them (commit d4adf6e) and `frozen` passes 7 of 7 on the same database; the
+views read-back failed on a release hold buffer left driving nothing and
+passes since commit 156c12a. Every other check and own check passed on run
+e11. Release 1.2's declaration is the clean-checkout `make signoff` of
+both releases, run f21 (`runs/f21_clean_signoff.rst`); see there for its
+verdict. Runs e09 and e10 (`runs/e09_eco1_run.rst`,
+`runs/e10_eco1_partial.rst`) are the earlier rounds; the route trial on
+release 1.1's database is run e07.
 
 **Release 1.0: commit `860415e`, run f16. It is not signed off**
 (`runs/f16_clean_signoff.rst`): `SIGNOFF FAIL` with setup -0.131 ns on one
@@ -145,6 +145,26 @@ listed in `runs/runs.csv`. Run f18 is the run of release 1.1 (commit 2b5e71c).
 | IR drop at clock buffers / timestamp flops, 1.25 times | 1.5% | 1.199% / 1.195% (none over) | f18 (`make ir-clock`) |
 | LVS | clean | clean | f18 sign-off (`lvs`) |
 | DRC | clean | no marker in the main and density rules (f18 sign-off) nor in the kit's extra rules (f18, d01) | f18 sign-off (`drc`); f18 and d01 extra rules |
+
+Release 1.2 (ECO 1) on run e11's database; the figures of the
+clean-checkout run f21 are in its record.
+
+| Target | Goal | Result | Run |
+| --- | --- | --- | --- |
+| Status packet with the register read-back | 14 words, every word against the model | bench 16 of 16 (`test=config`, `test=bist_mid` among them); gate-level 24 of 24 | e11 sign-off (`bench`, `gatesim`) |
+| Line / branch coverage of the patched RTL | 90% / 90% | 99.448% / 98.559% | e11 sign-off |
+| Mutants all / control | 85% / 70% | 86.7% / 80% | e11 sign-off |
+| Cells added / moved / nets routed again | at most 1,700 / 100 / 8,000 | 1,588 / 2 / 3,633 (568 removed, 7 resized) | e11 sign-off (`goals`) |
+| Frozen: ports, pins, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 with the table of commit d4adf6e (the whole run's table missed 2 moved cells) | e11 (`frozen`, own run) |
+| Scan chains | chain 3 takes the new flops, strips moved | 2,228, 2,228, 2,228, 2,227 flops shift | e11 (`make eco1-own-checks`) |
+| Setup / hold after routing | met | +0.065 ns (slow) / +0.018 ns (fast) | e11 sign-off |
+| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 2.739 ns / 0.427 ns | e11 (own clock_tree) |
+| Power at the workload | | 120.11 mW | e11 sign-off (`power`) |
+| Static IR drop per rail, workload power | at most 1.6% (sign-off limit) | 0.975% (VDD), 0.820% (VSS) | e11 sign-off (`ir`) |
+| IR drop at clock cells / timestamp flops, 1.25 times | 1.5% | 1.219% worst | e11 (own ir_clock) |
+| Equivalence with the patched RTL and netlist | proved | `equiv` and `rtl` pass | e11 sign-off |
+| LVS / DRC / antennas / router violations | clean | clean / clean / 0 / 0 | e11 sign-off |
+| Views read back | 12 of 12 | 12 of 12 with commit 156c12a (the run's own read-back failed the three SPEF views on a driver of no load) | e11 |
 
 ## Using it
 
