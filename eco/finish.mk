@@ -112,12 +112,14 @@ eco1-views-check:
 
 # The own checks on release 1.2's final database: scan shift with the new chain lengths, insertion
 # and skew, utilization, IR at clock cells and timestamp flops, link capture, and reset X on the
-# patched RTL; IR maps go beside the checks' output
+# patched RTL; IR maps go beside the checks' output. The run's name is passed with its quotes, as the
+# release's own_checks.mk puts it on the map script's command line as it is (runs e11 and f21 lost
+# their maps to the unquoted name).
 eco1-own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -k -f $(PROJECT_DIR)/flow/own_checks.mk scan-shift clock-tree utilization \
 	  ir-clock link-capture FINAL_ODB=$(ECO1_FINAL_ODB) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) OWN_OUT=$(ECO1_OWN_OUT) \
-	  OWN_MAPS=$(ECO1_OWN_OUT)/ir_maps OWN_RUN="release 1.2" || status=1; \
+	  OWN_MAPS=$(ECO1_OWN_OUT)/ir_maps OWN_RUN='"release 1.2"' || status=1; \
 	$(MAKE) --no-print-directory eco1-reset-x || status=1; \
 	exit $$status
 
