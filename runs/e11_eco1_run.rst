@@ -121,7 +121,10 @@ Own checks (``make eco1-own-checks``, in the same command)
   (limits 3.5 and 0.6 ns).
 * utilization: PASS, 53.36% against 53% within 2 points.
 * ir_clock: PASS, worst drop at a clock cell or timestamp flop 0.975%
-  (1.219% at 1.25 times, limit 1.5%).
+  (1.219% at 1.25 times, limit 1.5%). The ``ir-clock`` target then failed:
+  the IR map script stopped on the unquoted run name ``release 1.2``, and
+  the maps were not drawn. Fixed in commit 2d88525; run again on this
+  database, ``make eco1-own-checks`` passes and draws both maps.
 * link_capture: pass, setup +48.230 ns and hold +0.052 ns over 353
   endpoints.
 * reset_x: PASS, 9 control outputs known in all 407 cycles from reset.

@@ -40,3 +40,4 @@ f20_release_rebuild,1d7ffca (repository checkout on a new machine; release 1.1's
 e09_eco1_run,49c6b33 to 50c5e76 (run f20's final database; not a clean checkout),ECO 1 steps and release 1.2 sign-off,-0.525354 (sign-off slow; 9 endpoints),-2.328,0.018694 (sign-off),,1 Metal1/Via1 short (routing and lvs; stale wires of net19224); drc clean,8111088,SIGNOFF FAIL 21 passed; cells added 1581 removed 568 moved 0 resized 1; nets rerouted 3603; 88 new flops on the gated datapath clock fail gatesim equiv rtl and the power workload
 e10_eco1_partial,111b94b (run f20's final database; repository checkout),ECO 1 steps from placement and a partial release 1.2 sign-off (frozen gatesim equiv routing antenna parasitics slack electrical power goals),-0.397411 (sign-off slow; 10 endpoints),-1.971,0.040499 (sign-off),,0 (router); no short; drc and lvs not run,8111088,gatesim equiv power routing parasitics electrical frozen pass their items; antenna 200.60 on clk_node_1_o; cells added 1585 moved 0; nets rerouted 3611; power 120.10 mW
 e11_eco1_run,8394218 to 6453018 (run f20's final database; repository checkout; not a clean checkout),ECO 1 steps from placement and the whole release 1.2 sign-off with own checks,0.065134 (sign-off slow; met),0 (sign-off),0.017728 (sign-off; met),,0 (router); drc and lvs clean,8111088,SIGNOFF FAIL 29 passed; failed frozen only (2 moved resized start cells unlisted; passes with the table of d4adf6e); views check failed on hold19225 (passes with 156c12a); cells added 1588 removed 568 moved 2 resized 7; nets rerouted 3633; power 120.11 mW; IR 0.975%
+f21_clean_signoff,f1e0284 pulled to 156c12a during the run (fresh clone; empty home folder),make signoff of release 1.1 and release 1.2,0.059313 / 0.065134 (sign-off slow; met),0 (sign-off),0.044635 / 0.017728 (sign-off; met),,0 (router); drc and lvs clean for both,8111088,SIGNOFF PASS kakamega_ifp 29 passed and SIGNOFF PASS kakamega_ifp_eco1 30 passed; record 17 of 17 for each; every stage database equal to runs f20 and e11; own checks pass; make signoff exited 2 on the release 1.2 IR map step (fixed in 2d88525; own checks run again in the clone and pass); 5 h 10 min

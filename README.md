@@ -44,23 +44,27 @@ before the stage's reroute (trials e05 and e06). Runs f19 (a fresh clone) and f2
 machine) rebuilt release 1.1 with run f18's recorded figures and `SIGNOFF
 PASS` (`runs/f19_release_rebuild.rst`, `runs/f20_release_rebuild.rst`).
 
-**Release 1.2 (ECO 1, configuration read-back): not yet declared.** The ECO
-flow (`eco/`, `make -o build/pd/stamps/base/final.done signoff-eco1`) runs
-on release 1.1's final database. Run e11 (`runs/e11_eco1_run.rst`, commits
-8394218 to 6453018, on run f20's database in the repository) closed the
-setup and antenna misses of run e10 (design review rows E11 and E12): setup
-+0.065 ns, hold +0.018 ns, 1,588 cells added, 2 moved, 3,633 nets routed
-again. Its whole sign-off gave `SIGNOFF FAIL kakamega_ifp_eco1: 29 passed;
-failed: frozen`: two start cells that the setup repair resized were moved
-by legalizing and not listed in the `[frozen]` table. The table now lists
-them (commit d4adf6e) and `frozen` passes 7 of 7 on the same database; the
-views read-back failed on a release hold buffer left driving nothing and
-passes since commit 156c12a. Every other check and own check passed on run
-e11. Release 1.2's declaration is the clean-checkout `make signoff` of
-both releases, run f21 (`runs/f21_clean_signoff.rst`); see there for its
-verdict. Runs e09 and e10 (`runs/e09_eco1_run.rst`,
-`runs/e10_eco1_partial.rst`) are the earlier rounds; the route trial on
-release 1.1's database is run e07.
+**Release 1.2 (ECO 1, configuration read-back): declared on run f21,
+commit 156c12a (the own checks' run name fixed in 2d88525). Signed off:
+`SIGNOFF PASS kakamega_ifp_eco1: 30 passed`**, and every own check passes.
+Run f21 (`runs/f21_clean_signoff.rst`) is `make signoff` in a fresh clone
+with an empty home folder: it built release 1.1 from its sources
+(`SIGNOFF PASS kakamega_ifp: 29 passed`, record 17 of 17, every stage
+database equal to run f20's), then ran ECO 1 on that database and signed
+off release 1.2 (record 17 of 17 against run e11's figures, every ECO
+stage database equal to run e11's). The clone was made at f1e0284 and
+pulled forward during the run before each step that reads a changed file,
+as its record lists. One miss is listed there: release 1.2's IR map step
+stopped on an unquoted run name after the IR check had passed, so `make
+signoff` ended with status 2; with the fix (2d88525) its own checks ran
+again in the clone and pass, but the whole `make signoff` was not run
+again. Run e11 (`runs/e11_eco1_run.rst`) is the ECO run record (cells
+added, removed, moved and resized, nets routed again, slack before and
+after, chain lengths, the clock leaves touched); it closed run e10's setup
+and antenna misses (design review rows E11 and E12). The ECO flow is
+`eco/` and `make -o build/pd/stamps/base/final.done signoff-eco1`; runs
+e08 to e10 are the earlier rounds and run e07 the route trial on release
+1.1's database.
 
 **Release 1.0: commit `860415e`, run f16. It is not signed off**
 (`runs/f16_clean_signoff.rst`): `SIGNOFF FAIL` with setup -0.131 ns on one
@@ -119,6 +123,13 @@ Open:
 - Known weakness of the ECO stage: a diode that cannot be legalized near its
   pin protects nothing, and the stage makes no room for one (run f17); run
   f18's diodes found room.
+- Release 1.2: the whole `make signoff` was not run again after the fix of
+  its IR map step (commit 2d88525); run f21's own checks of release 1.2
+  were run again with it in the same clone.
+- Release 1.2 keeps the release hold buffer `hold19225` driving nothing
+  (design review E10); no check fails on it.
+- Release 1.2's hold margin is +0.018 ns at the fast corner (release 1.1:
+  +0.045 ns); its setup margin is +0.065 ns at the slow corner.
 
 ## Targets and results
 
@@ -146,8 +157,8 @@ listed in `runs/runs.csv`. Run f18 is the run of release 1.1 (commit 2b5e71c).
 | LVS | clean | clean | f18 sign-off (`lvs`) |
 | DRC | clean | no marker in the main and density rules (f18 sign-off) nor in the kit's extra rules (f18, d01) | f18 sign-off (`drc`); f18 and d01 extra rules |
 
-Release 1.2 (ECO 1) on run e11's database; the figures of the
-clean-checkout run f21 are in its record.
+Release 1.2 (ECO 1): run e11's database, which run f21 rebuilt bit for bit
+from a clean checkout and signed off with the same figures.
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
@@ -155,7 +166,7 @@ clean-checkout run f21 are in its record.
 | Line / branch coverage of the patched RTL | 90% / 90% | 99.448% / 98.559% | e11 sign-off |
 | Mutants all / control | 85% / 70% | 86.7% / 80% | e11 sign-off |
 | Cells added / moved / nets routed again | at most 1,700 / 100 / 8,000 | 1,588 / 2 / 3,633 (568 removed, 7 resized) | e11 sign-off (`goals`) |
-| Frozen: ports, pins, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 with the table of commit d4adf6e (the whole run's table missed 2 moved cells) | e11 (`frozen`, own run) |
+| Frozen: ports, pins, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 (run e11's own whole run had a table that missed 2 moved cells) | f21 sign-off (`frozen`) |
 | Scan chains | chain 3 takes the new flops, strips moved | 2,228, 2,228, 2,228, 2,227 flops shift | e11 (`make eco1-own-checks`) |
 | Setup / hold after routing | met | +0.065 ns (slow) / +0.018 ns (fast) | e11 sign-off |
 | Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 2.739 ns / 0.427 ns | e11 (own clock_tree) |
@@ -164,7 +175,7 @@ clean-checkout run f21 are in its record.
 | IR drop at clock cells / timestamp flops, 1.25 times | 1.5% | 1.219% worst | e11 (own ir_clock) |
 | Equivalence with the patched RTL and netlist | proved | `equiv` and `rtl` pass | e11 sign-off |
 | LVS / DRC / antennas / router violations | clean | clean / clean / 0 / 0 | e11 sign-off |
-| Views read back | 12 of 12 | 12 of 12 with commit 156c12a (the run's own read-back failed the three SPEF views on a driver of no load) | e11 |
+| Views read back | 12 of 12 | 12 of 12 (run e11's read-back, before commit 156c12a, failed the three SPEF views on a driver of no load) | f21 (`make signoff`) |
 
 ## Using it
 
@@ -187,11 +198,11 @@ required. `.ci/run` installs the Python packages the reference model uses.
 | `make views-check` | reads every hand-off view back and times the Liberty models against the port budgets |
 | `make eco` | the ECO stage on the routed database, which `make final` runs first (`doc/floorplan.rst`) |
 | `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells |
-| `make signoff` | the flow to GDS, the whole sign-off run and the own checks of release 1.1, and beside them ECO 1 and release 1.2's sign-off (logs `build/signoff_release.log`, `build/signoff_eco1.log`); `RECORD=1` writes release 1.1's figures to `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the whole sign-off run and the own checks of release 1.1, and beside them ECO 1 and release 1.2's sign-off (logs `build/signoff_release.log`, `build/signoff_eco1.log`); `RECORD=1` writes both releases' figures to `runs/signoff.csv` |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, which `make signoff` leaves out (a configuration generated from the release one) |
 | `make eco1-src` | release 1.2's sources: a copy of the release's RTL, model, bench and cases with the patches of `eco/` applied |
 | `make test-eco1` / `make mutants-eco1` | release 1.2's RTL against its bench; its mutants and coverage |
-| `make -o build/pd/stamps/base/final.done signoff-eco1` | ECO 1 on release 1.1's final database (cone copy, placement, buffering, incremental route, antennas, fill, final, GDS, views) and release 1.2's sign-off with its own checks |
+| `make -o build/pd/stamps/base/final.done signoff-eco1` | ECO 1 on release 1.1's final database (cone copy, placement, buffering, incremental route, antennas, fill, final, GDS, views) and release 1.2's sign-off with its own checks (`RECORD=1` writes its figures to `runs/signoff.csv`) |
 | `make eco1-image` / `make eco1-clock-branches` | release 1.2's layout picture with the added cells highlighted; insertion and skew of each clock leaf that the ECO touched |
 | `make ci` | what CI runs (`.ci/run`) |
 
