@@ -6,12 +6,8 @@ PYTHON        ?= python3
 
 include flow/flow.mk
 include flow/own_checks.mk
-include eco/eco.mk
-include eco/flow.mk
-include eco/finish.mk
-include eco/image.mk
 
-.PHONY: cases cases-check model-test test test-eco1 mutants mutants-eco1 guard early ci signoff signoff-release drc-extra
+.PHONY: cases cases-check model-test test mutants guard early ci signoff signoff-release drc-extra
 
 # Regenerate the testbench cases from the reference model
 cases:
@@ -31,13 +27,6 @@ test:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only mutants,coverage --out build/signoff/mutants
 
-# The patched RTL of ECO 1 (release 1.2) against the patched bench and cases, and its mutants and coverage
-test-eco1: eco1-src
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/eco1_bench
-
-mutants-eco1: eco1-src
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(JOBS) --only mutants,coverage --out build/signoff/eco1_mutants
-
 # Legal macros and connected supplies on the placed database
 guard: place
 	openroad -python -exit scripts/check_placed.py --odb $(RESULTS)/3_place.odb
@@ -46,23 +35,10 @@ guard: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-ci: model-test cases-check test test-eco1 mutants place guard check early
+ci: model-test cases-check test mutants place guard check early
 
-# Release 1.1 and release 1.2 side by side: once release 1.1's final database exists, the ECO's
-# flow runs beside the release's GDS and sign-off, as two makes of their own (a shared jobserver would
-# run the flow's steps out of order), each with its log in build/; both always run to their end. The
-# ECO's make takes release 1.1's final stage as built (-o), so the two never build the same stage.
-signoff: final
-	mkdir -p build
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release > build/signoff_release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory -o $(STAMPS)/final.done signoff-eco1 > build/signoff_eco1.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	for log in build/signoff_release.log build/signoff_eco1.log; do \
-	  echo "== $$log"; grep -E '^SIGNOFF |: (PASS|FAIL)' $$log || true; \
-	done; \
-	exit $$status
+# The whole release: GDS, views, sign-off, own checks and the views read back
+signoff: signoff-release
 
 # The IR feed points held to the final database, the whole sign-off on it, the project's own checks
 # and the read-back of the hand-off views; all four always run. RECORD=1 writes the run's figures to runs/signoff.csv.

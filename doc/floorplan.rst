@@ -407,6 +407,35 @@ detailed route left. A diode that cannot be legalized near its pin protects
 nothing (run f17: five diodes 57 um from a flop's D pin in the full rows
 above an SRAM), and the stage makes no room for one.
 
+ECO tools
+---------
+
+Release 1.2 (ECO 1, commit ``3cacb21``) was built on release 1.1's routed
+database by its own make file and step scripts, which left main when the
+change went into the sources for release 2.0. Three tools of that flow stay
+in ``eco/`` for a later ECO:
+
+- ``eco/cone_copy.py`` (cone copy): compares every register, macro and pad
+  input of the patched netlist with the routed database by bit-parallel
+  simulation on random and biased words, builds each changed cone in the
+  database (reusing nets of the same signature), adds the new registers as
+  scan flops named as in the patched netlist, sweeps the gates that drive
+  nothing after the patch and checks every input again (run e08's record
+  gives its figures).
+- ``eco/route_changed.py`` with ``eco/route_changed.tcl`` (incremental
+  route): routes only the listed nets of a routed database again and holds
+  every other net's wiring, compared opcode by opcode on read-back (run
+  e07's record gives the method and its limits).
+- ``eco/frozen_table.py`` (``[frozen]`` table generator): writes or checks
+  the ``[frozen]`` table of an ECO's sign-off configuration from the ECO's
+  step reports, so that sign-off holds everything the ECO did not say it
+  changed to the start database. It reads ECO 1's step names
+  (``7_1_cone.json``, ``7_2_place.odb``, ``7_3_buffer.odb``,
+  ``7_5_antenna_N.odb``); a later ECO keeps those names or adapts it.
+
+The ECO's place, buffer, antenna and fill steps and its make file are in
+commit ``3cacb21`` (``eco/``).
+
 Floorplan check
 ---------------
 

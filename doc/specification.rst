@@ -644,9 +644,10 @@ with a column-stripe background from a register stage beside each SRAM
 its output FIFO, and the fringe timer writes its queue one cycle after the
 push (both for the setup misses of run f14). Release 1.2 changes ``link_tx``
 and ``ifp_core`` for ECO 1 (section Status packet and design review, part
-ECO 1), as a patch (``eco/rtl.patch``) on a copy of release 1.1's sources:
-it adds 159 flops to ``link_tx``, the 79 bits of words 8 to 13 in each of
-the two snapshot entries and one more bit of the packet word counter.
+ECO 1): it adds 159 flops to ``link_tx``, the 79 bits of words 8 to 13 in each of
+the two snapshot entries and one more bit of the packet word counter. Release
+1.2 was built as a patch on a copy of release 1.1's sources (commit
+``3cacb21``); release 2.0 carries that change in ``rtl/`` itself.
 
 The first synthesis gave 55,742 cells with buffers, ties, pads and macros
 set aside, against the 31,000 planned, with ``LANES`` = 4. Two lanes would

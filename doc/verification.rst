@@ -276,17 +276,12 @@ ECO 1: configuration read-back
 ECO 1 lengthens the status packet to 14 words (header 0x2001; words 8 to 13
 carry ``CTRL``, ``VIEW`` and ``AVG_SHIFT``, ``BAND_START`` and the four
 thresholds as written by ``WRITE_REG``), changes the arbitration of the
-output link and lets the BIST drain wait for spectrum traffic only. It is
-made as patches on a copy of the release's sources: ``make eco1-src`` copies
-``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``design.json`` to
-``build/eco1/src``, applies every ``eco/*.patch`` with ``patch -p1
---fuzz=0``, and then runs ``python3 model/gen_cases.py --check`` in the copy,
-so ``eco/cases.patch`` is held to the patched generator. Verification owns
-``eco/model.patch``, ``eco/tb.patch`` and ``eco/cases.patch``; they were
-written from the ECO's specification, not from ``eco/rtl.patch``. No
-``eco/design.patch`` is needed: the runs keep their names and the patched
-bench reads ``build/eco1/src/tests/cases/``, where the bench, which runs
-from the project's root, finds the copy's cases.
+output link and lets the BIST drain wait for spectrum traffic only. Release 1.2
+was made as patches on a copy of release 1.1's sources (commit ``3cacb21``,
+``make eco1-src``). From release 2.0 on the change is in the sources: the
+bench, the cases and the model in ``tb/``, ``tests/cases/`` and ``model/``
+are release 1.2's patched copies, locked, with the bench reading its cases
+from ``tests/cases/``.
 
 The patched model captures words 8 to 13 from the registers written before
 the request in link order (a write to no register, and a write ignored while
@@ -416,9 +411,9 @@ The release RTL against the patched bench fails every run with a status
 packet at its first status word (0x2000 against 0x2001), for example
 ``test=config`` at word 0 of packet 0.
 
-ECO 1 figures, from ``signoff run signoff/kakamega_ifp_eco1.toml -j 3 --only
+ECO 1 figures (commit ``3cacb21``), from ``signoff run signoff/kakamega_ifp_eco1.toml -j 3 --only
 lock,design,bench,coverage,mutants --out build/signoff/eco1_function`` on the
-RTL of ``eco/rtl.patch``:
+patched RTL of release 1.2:
 
 .. list-table::
    :header-rows: 1

@@ -132,6 +132,7 @@ class Case:
         self.pins = []
         self.crossing_cycles = []
         self.sweep_cycles = []
+        self.polling = False
         self.add(0, "r 0 0")
 
     def add(self, time, text):
@@ -212,6 +213,14 @@ class Case:
             value = self.overrides[d].get(index)
             self.word(d, self.sources[d](index) if value is None else value)
         self.instant += 1
+        if self.polling:
+            self.read_status()
+
+    def poll(self, on):
+        # while polling, a READ_STATUS follows every instant, one request every 5 link words
+        time = link_edge(self.edge) - 1000
+        self.add(time, "m %d %s" % (time, "poll_begin" if on else "poll_end"))
+        self.polling = on
 
     def hook(self, index, action, before_tag=0):
         self.hooks.setdefault((index, before_tag), []).append(action)
@@ -656,6 +665,19 @@ def traffic(case, cycles, sweep=True, spacing=60):
     return end
 
 
+def cut_status(case, values):
+    # registers away from their reset values, then a status request whose packet the reset will cut;
+    # returns the time of the request's capture edge
+    for address, value in values:
+        case.write_reg(address, value)
+    case.edge += 4
+    case.read_status()
+    return link_edge(case.edge - 1)
+
+
+CUT_AFTER = 170000
+
+
 def resets():
     case = Case("resets", 606)
     rng = case.rng
@@ -669,22 +691,25 @@ def resets():
     traffic(case, 3000)
     case.read_status()
     end = traffic(case, 2500)
-    case.edge += 2
-    fall = link_edge(case.edge) - 10000
+    request = cut_status(case, [(0, 0), (1, 2), (2, 6), (3, 300), (4, 0x1111), (5, 0x2222), (6, 0x3333), (7, 0x4444)])
+    fall = request + CUT_AFTER
+    case.edge = (fall - model.IN_FIRST) // model.IN_PERIOD + 1
     case.reset(fall)
     case.pin_check(cycle_of(fall) + 10)
     rise, accept = case.release(fall + 300000, move=False)
     first_words(case, accept)
-    notes.append(f"rst_n pulse at {fall} ps in mid-traffic, first word accepted at {link_edge(accept)} ps")
+    notes.append(f"rst_n pulse at {fall} ps in mid-traffic and in mid-status-packet, "
+                 f"first word accepted at {link_edge(accept)} ps, a READ_STATUS")
     case.pin_check(case.now() + 10)
 
     # in_clk domain alone in reset: in_clk stopped across the pulse
     traffic(case, 4000)
     case.read_status()
     case.samples_until(case.now() + 300)
+    request = cut_status(case, [(0, 0), (1, 1), (2, 1), (3, 500), (4, 0x0101), (5, 0x0202), (6, 0x0303), (7, 0x0404)])
     stop = link_edge(case.edge) - 10000
     case.stop_clock("ik", stop, 0)
-    fall = stop + 400000
+    fall = request + CUT_AFTER
     case.reset(fall)
     core = cycle_of(fall + 400000)
     case.sweep_edge(core + 300)
@@ -693,16 +718,18 @@ def resets():
     case.edge = (restart - model.IN_FIRST) // model.IN_PERIOD + 1
     rise, accept = case.release(fall + 300000, move=False)
     first_words(case, accept)
-    notes.append(f"in_clk stopped from {stop} to {restart} ps across a rst_n pulse, a sweep edge while it is stopped")
+    notes.append(f"in_clk stopped from {stop} to {restart} ps across a rst_n pulse at {fall} ps in mid-status-packet, "
+                 "a sweep edge while it is stopped")
 
     # clk domain alone in reset: clk stopped across the pulse while words keep coming
     traffic(case, 4000)
     case.read_status()
     case.samples_until(case.now() + 300)
-    case.edge += 2
-    stop = link_edge(case.edge) - 20000
+    request = cut_status(case, [(0, 0), (1, 3), (2, 7), (3, 0x1FF), (4, 0), (5, 1), (6, 2), (7, 3)])
+    stop = request + CUT_AFTER
     stop = model.CLK_PERIOD * (stop // model.CLK_PERIOD) + 1000
     case.stop_clock("ck", stop, 0)
+    case.edge = (stop - model.IN_FIRST) // model.IN_PERIOD + 1
     for k in range(12):
         case.word(6, k) if k % 4 == 1 else case.read_status() if k % 4 == 3 else case.sample_instant()
     fall = stop + 300000
@@ -711,7 +738,7 @@ def resets():
     case.stop_clock("ck", restart, 1)
     rise, accept = case.release(fall + 300000, move=False)
     first_words(case, accept)
-    notes.append(f"clk stopped from {stop} to {restart} ps across a rst_n pulse while link words arrive")
+    notes.append(f"clk stopped from {stop} to {restart} ps in mid-status-packet, across a rst_n pulse while link words arrive")
 
     # spectra after the resets
     case.load_all(kernel_taps(), twiddle_table())
@@ -720,15 +747,39 @@ def resets():
     return finish(case, notes)
 
 
+READBACK_WRITES = [(0, 0xFFFE), (1, 0xFFFF), (2, 0xFFFD), (3, 0xFFA5), (4, 0x1234), (5, 0xFEDC), (6, 0x0001), (7, 0x8000)]
+
+
 def config():
     case = Case("config", 707)
     case.release(56000)
     taps = kernel_taps()
     case.word(5, 0x1234)
+    case.edge += 8
+
+    # the status packet after reset and after each register write, with bits above each register's width
+    case.read_status()
+    case.edge += 8
+    for address, value in READBACK_WRITES:
+        case.write_reg(address, value)
+        case.read_status()
+        case.edge += 8
+    # WRITE_REG just before and just after READ_STATUS in link order
+    case.write_reg(3, 0x00F0)
+    case.read_status()
+    case.write_reg(3, 0x010F)
+    case.edge += 8
+    case.read_status()
+    case.edge += 8
+    for address, value in sorted(model.REGISTER_RESET.items()):
+        case.write_reg(address, value)
+    case.read_status()
+    case.edge += 8
     case.load_all(taps, twiddle_table())
     hot, cold, scene = smooth_views(case, [[8000, 6000, 7000, 5000], [2000, 1500, 1800, 1200], [5000, 4000, 4500, 3000]])
     case.sources = hot
-    notes = ["a payload word before any header, LINK_ERRORS 11 in all"]
+    notes = ["a payload word before any header, LINK_ERRORS 11 in all",
+             "status packets after reset, after a write of each register and around a write of BAND_START"]
 
     def hot_words(case, edge):
         base = instant_after(case, edge) + 15
@@ -778,6 +829,17 @@ def config():
     case.idle_until(target - 1)
     case.read_status()
     notes.append(f"READ_STATUS at cycle {case.now()}, while the packet of detector 0 leaves")
+    # two more requests while the packet leaves: the second waits, the third finds both entries taken
+    case.write_reg(4, 0x0123)
+    case.read_status()
+    case.write_reg(5, 0x0456)
+    case.read_status()
+    case.write_reg(6, 0x0789)
+    chip = case.probe()
+    chip.expectation()
+    assert [s.get("dropped", False) for s in chip.segments[-1].statuses[-3:]] == [False, False, True]
+    notes.append("two more requests while it leaves, with a threshold written before each and after the last; "
+                 "the third finds both snapshot entries taken and gets no packet")
     return finish(case, notes)
 
 
@@ -799,13 +861,14 @@ def bist_pass():
     run = bist_run(case)
     case.pin_check(int(run["start"][1]) + 100)
     case.idle_until(int(run["start"][1]) + 200)
+    case.write_reg(5, 0x1234)
     case.read_status()
     case.bist()
     case.pin_check(int(run["end"][0]) - 30)
     case.idle_until(int(run["end"][1]) + 50)
     case.pin_check(case.now())
     case.read_status()
-    notes.append(f"BIST run from cycle {run['start']} to {run['end']}")
+    notes.append(f"BIST run from cycle {run['start']} to {run['end']}; a WRITE_REG and READ_STATUS while it runs")
 
     # second run, so the pins are seen to clear at its start
     case.bist()
@@ -883,8 +946,44 @@ def bist_mid():
 
     # reload, new hot and cold views, resumed scene spectra
     case.load_all(kernel_taps(), twiddle_table())
-    run_views(case, [(HOT, hot, 64), (COLD, cold, 64), (SCENE, scene, 96)])
+    close = run_views(case, [(HOT, hot, 64), (COLD, cold, 64), (SCENE, scene, 96)])
+    polled(case, close, scene, notes)
     return finish(case, notes)
+
+
+def polled(case, close, scene, notes):
+    # READ_STATUS every 5 link words over two scene sweeps of 512 crossings 56 cycles apart, then a
+    # BIST_START under the same polling while the second sweep's detector 1 may or may not have started
+    case.sources = scene
+    case.poll(True)
+    case.samples_until(close + 600)
+    first = next_edge(case, close + 700, resync=False)
+    # With one word in five a request, an instant takes 23.6 cycles, and crossings 48 cycles apart would
+    # fill the queue to its limit; 56 cycles keeps the full sweeps without a drop
+    period = 512 * 56
+    case.samples_until(first + 100)
+    for k in range(3):
+        case.sweep_edge(first + k * period)
+    case.crossings(first + 28, 2 * 512, 56)
+    case.samples_until(first + 2 * period + 1000)
+    chip = case.probe()
+    detectors = [s for s in chip.sweeps if s["t"] == first + period][0]["detectors"]
+    assert len(detectors) == 4, detectors
+    target = (detectors[1]["start"][0] + detectors[1]["start"][1]) // 2
+    case.samples_until(target - 3)
+    case.bist()
+    run = bist_run(case)
+    case.pin_check(int(run["start"][1]) + 100)
+    # the link falls silent just before the earliest end of the run, since the end depends on the drain
+    case.samples_until(int(run["end"][0]) - 60)
+    case.poll(False)
+    stop = case.now()
+    case.pin_check(int(run["end"][0]) - 30)
+    case.idle_until(int(run["end"][1]) + 60)
+    case.pin_check(case.now())
+    case.idle_until(case.now() + model.POLL_GUARD + 500)
+    notes.append(f"READ_STATUS every 5 link words from cycle {close + 600} to {stop}: scene sweeps of 512 crossings "
+                 f"56 cycles apart from cycle {first}, BIST_START at cycle {target}, run from {run['start']} to {run['end']}")
 
 
 def bist_bridge():

@@ -123,7 +123,24 @@ def test_packet_framing():
     flags = {name: 0 for name in model.FLAGS}
     flags.update(kernel=1, hot3=1, cold0=1, busy=1)
     status = model.status_words(counters, flags)
-    assert status == [0x2000, 1, 2, 3, 4, 0xFFFF, 1 | 1 << 5 | 1 << 6 | 1 << 10, 6]
+    assert status == [0x2001, 1, 2, 3, 4, 0xFFFF, 1 | 1 << 5 | 1 << 6 | 1 << 10, 6, 0x0019, 0x0040] + [0xFFFF] * 4
+    registers = {0: 0, 1: 2, 2: 5, 3: 0x1A5, 4: 0x1234, 5: 0, 6: 1, 7: 0x8000}
+    assert model.status_words(counters, flags, registers)[8:] == [2 << 1 | 5 << 3, 0x1A5, 0x1234, 0, 1, 0x8000]
+
+
+def test_link_arbitration_and_snapshot_entries():
+    # three requests while a spectrum packet leaves: two wait, the third gets no packet; after a status
+    # packet a waiting spectrum packet goes before the next status packet
+    stim = model.Stimulus()
+    chip = model.Chip(stim)
+    segment = model.Segment.__new__(model.Segment)
+    segment.packets = [{"start": (100, 110), "end": (360, 420), "possible": False},
+                       {"start": (1010, 1015), "end": (1270, 1330), "possible": False}]
+    requests = [{"link": k, "when": (w, w + 2), "poll": None} for k, w in enumerate((200, 220, 240, 1000, 1050))]
+    order = segment.link_schedule(requests)
+    kinds = [(kind, item.get("link")) for kind, item in order]
+    assert kinds == [("spectrum", None), ("status", 0), ("status", 1), ("status", 3), ("spectrum", None), ("status", 4)]
+    assert requests[2].get("dropped") and not requests[3].get("dropped")
 
 
 def test_comparison_detects_a_corrupted_word():

@@ -56,7 +56,7 @@ module ifp_core #(
   logic        bist_busy;
   logic        bist_done;
   logic        fft_idle;
-  logic        tx_idle;
+  logic        tx_spectrum_idle;
 
   // Link input
   logic        word_valid;
@@ -441,8 +441,8 @@ module ifp_core #(
     .tx_last        (tx_last),
     .tx_ready       (tx_ready),
     .status_request (status_request),
-    .status_words   (status_words),
-    .idle           (tx_idle),
+    .status_words   ({threshold, band_start, avg_shift, view, deglitch_en, status_words}),
+    .spectrum_idle  (tx_spectrum_idle),
     .out_data       (out_data),
     .out_valid      (out_valid),
     .out_last       (out_last),
@@ -467,7 +467,7 @@ module ifp_core #(
     .scan_en          (scan_en),
     .start            (bist_start),
     .inject           (bist_inject),
-    .datapath_idle    (fft_idle & tx_idle),
+    .datapath_idle    (fft_idle & tx_spectrum_idle),
     .busy             (bist_busy),
     .done             (bist_done),
     .bist_pass        (bist_pass),

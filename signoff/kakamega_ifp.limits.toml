@@ -111,3 +111,9 @@ max = 12.0
 [[goal]]
 figure = "die_area_um2"
 max = 8120000
+
+# release 2.0 power recovery: at most 100 mW in the sustained workload, 17% below release 1.2's
+# 120.11 mW with the same function, bench and workload
+[[goal]]
+figure = "power_mw"
+max = 100.0

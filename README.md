@@ -23,6 +23,15 @@ integrator need, with the hand-off views, is in `doc/integration.rst`.
 
 ## Status
 
+**Release 2.0 (power recovery): in progress, not signed off.** It is a new
+base-layer release of the whole chip from its RTL, with release 1.2's
+function, that brings the sustained workload's power from release 1.2's
+120.11 mW (run f21) to at most 100 mW (the goal `power_mw`) by a clock tree
+sized for its loads and clock gating by measured saving. ECO 1's change is
+now in the sources (`rtl/`, and release 1.2's bench, cases and model in
+`tb/`, `tests/cases/` and `model/`); the items still open are in
+`signoff/pending`.
+
 **RTL freeze: commit `88db3ef`.** From there on CI runs coverage and mutants
 on every landing, and an RTL change needs a reason from a report, a review or
 a failing test; the changes since are listed in the specification (section
@@ -62,7 +71,7 @@ again. Run e11 (`runs/e11_eco1_run.rst`) is the ECO run record (cells
 added, removed, moved and resized, nets routed again, slack before and
 after, chain lengths, the clock leaves touched); it closed run e10's setup
 and antenna misses (design review rows E11 and E12). The ECO flow is
-`eco/` and `make -o build/pd/stamps/base/final.done signoff-eco1`; runs
+`eco/` and `make -o build/pd/stamps/base/final.done signoff-eco1` in commit 3cacb21; runs
 e08 to e10 are the earlier rounds and run e07 the route trial on release
 1.1's database.
 
@@ -184,6 +193,24 @@ the ihp-sg13g2 kit (`$PDK_ROOT`), Yosys, Verilator, Icarus Verilog, OpenROAD,
 KLayout and the `signoff` command, which is the project's sign-off and is
 required. `.ci/run` installs the Python packages the reference model uses.
 
+### Rebuilding the earlier releases
+
+Releases 1.1 and 1.2 are rebuilt from their commits in a fresh clone, with
+`build/` empty:
+
+- release 1.1: `git checkout 2b5e71c && make signoff RECORD=1` (run f18;
+  runs f19 and f20 rebuilt it with the same figures);
+- release 1.2: `git checkout 3cacb21 && make signoff`, which builds release
+  1.1 and then ECO 1 on its final database, as run f21 did; release 1.2's
+  part alone, once release 1.1's final database exists, is `make -o
+  build/pd/stamps/base/final.done signoff-eco1`. In that commit release
+  1.2's sources are patches on a copy of release 1.1's (`eco/*.patch`,
+  `make eco1-src`).
+
+From release 2.0 on, ECO 1's change is in `rtl/`, and its bench, cases and
+model are in `tb/`, `tests/cases/` and `model/`; the ECO tools that a later
+ECO can use are in `eco/` (`doc/floorplan.rst`, section ECO tools).
+
 | Command | What it does |
 | --- | --- |
 | `make test` | the RTL against the testbench, as sign-off runs it (`signoff run ... --only lock,design,bench`); this is the project's test command |
@@ -198,12 +225,8 @@ required. `.ci/run` installs the Python packages the reference model uses.
 | `make views-check` | reads every hand-off view back and times the Liberty models against the port budgets |
 | `make eco` | the ECO stage on the routed database, which `make final` runs first (`doc/floorplan.rst`) |
 | `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells |
-| `make signoff` | the flow to GDS, the whole sign-off run and the own checks of release 1.1, and beside them ECO 1 and release 1.2's sign-off (logs `build/signoff_release.log`, `build/signoff_eco1.log`); `RECORD=1` writes both releases' figures to `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run, the own checks and the views read back (log on the terminal); `RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, which `make signoff` leaves out (a configuration generated from the release one) |
-| `make eco1-src` | release 1.2's sources: a copy of the release's RTL, model, bench and cases with the patches of `eco/` applied |
-| `make test-eco1` / `make mutants-eco1` | release 1.2's RTL against its bench; its mutants and coverage |
-| `make -o build/pd/stamps/base/final.done signoff-eco1` | ECO 1 on release 1.1's final database (cone copy, placement, buffering, incremental route, antennas, fill, final, GDS, views) and release 1.2's sign-off with its own checks (`RECORD=1` writes its figures to `runs/signoff.csv`) |
-| `make eco1-image` / `make eco1-clock-branches` | release 1.2's layout picture with the added cells highlighted; insertion and skew of each clock leaf that the ECO touched |
 | `make ci` | what CI runs (`.ci/run`) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
