@@ -17,9 +17,18 @@ export CLOCK_SRAM_ADVANCE   = 0
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 300
+
+# Without a buffer list the tree builder infers one and, by its automatic selection, takes the
+# strongest buffer for the root, the sink clusters and every branch: sg13g2_buf_16 throughout, about
+# 46 mW of clock network at the typical corner. A leaf of at most 8 sinks within 60 um is met by
+# sg13g2_buf_4 and a branch by sg13g2_buf_8, which halves the clock network's power (run c01, trial B).
+export CLOCK_BUFFERS        = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_ROOT_BUFFER    = sg13g2_buf_8
+export CLOCK_LEAF_BUFFER    = sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -macro_clustering_size 8 \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none \
+  -buf_list {$(CLOCK_BUFFERS)} -root_buf $(CLOCK_ROOT_BUFFER) -sink_clustering_buffer $(CLOCK_LEAF_BUFFER)
 
 # Repair after the constraints are read again with propagated clocks
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -17,8 +17,12 @@ if { [info exists ::env(CTS_TRIAL_ARGS)] && $::env(CTS_TRIAL_ARGS) ne "" } {
 }
 
 # Apply the trial's own edit
-if { [info exists ::env(CTS_TRIAL_PRE)] && $::env(CTS_TRIAL_PRE) ne "" } {
+# The flow sources it inside a procedure, whose names do not reach the balancing script
+proc trial_pre {} {
   source $::env(CTS_TRIAL_PRE)
+}
+if { [info exists ::env(CTS_TRIAL_PRE)] && $::env(CTS_TRIAL_PRE) ne "" } {
+  trial_pre
 }
 
 # Build the tree
