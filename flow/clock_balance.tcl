@@ -66,6 +66,43 @@ foreach net [$block getNets] {
 }
 puts "clock_balance: [llength $heads] branches on the taps"
 
+# Put a leaf buffer between every clock gate and its registers. The kit's only gate with a test
+# enable comes in size 1, whose edge at eight clock pins and their wire is too slow; the tree
+# builder clusters larger groups behind buffers already, but leaves a small group on the gate.
+set leaf_cell [expr { [info exists ::env(CLOCK_LEAF_BUFFER)] ? $::env(CLOCK_LEAF_BUFFER) : "sg13g2_buf_4" }]
+set gate_leaves 0
+foreach inst [$block getInsts] {
+  if { ![string match *lgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      lappend direct $iterm
+    }
+  }
+  if { [llength $direct] == 0 } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $direct {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $direct]
+  set name clk_gate_leaf_[incr gate_leaves]
+  insert_buffer -buffer_cell $leaf_cell -load_pins [lmap iterm $direct { get_pins [pin_name $iterm] }] \
+    -location [list [expr { $sum_x / $count / $microns }] [expr { $sum_y / $count / $microns }]] \
+    -buffer_name $name -net_name ${name}_o
+}
+puts "clock_balance: $gate_leaves leaf buffers put behind clock gates"
+
 # Split the leaf nets whose clock pins see a slow edge. The tree builder leaves a few leaves
 # in sparse regions, such as the rows beside the SRAMs, with sinks up to 600 um apart, which
 # came close to the specification's 150 ps at the typical corner. Each far group of sinks gets

@@ -25,6 +25,7 @@ set min_group  [expr { [info exists ::env(CLOCK_GATE_MIN_SINKS)] ? $::env(CLOCK_
 set trunk_master [$db findMaster sg13g2_buf_16]
 set tap_master   [$db findMaster [expr { [info exists ::env(CLOCK_TAP_BUFFER)] ? $::env(CLOCK_TAP_BUFFER) : "sg13g2_buf_16" }]]
 set sram_master  [$db findMaster sg13g2_buf_4]
+set gate_master  [$db findMaster [expr { [info exists ::env(CLOCK_ROOT_BUFFER)] ? $::env(CLOCK_ROOT_BUFFER) : "sg13g2_buf_8" }]]
 
 # Collect the areas where no buffer can stand
 set blocked {}
@@ -279,9 +280,69 @@ foreach name [lsort [array names sram_groups]] {
   puts "clock_trunk: $name clocked from [$tap getName]"
 }
 
-# Copy each clock gate to every region that holds enough of its registers
-set gate_count 0
+# Hang the clock gates of few registers on one branch a region. Such a gate sits in the local
+# tree like its registers, and a tap for each would exceed the fanout limit, so each region gets a
+# buffer on its tap that heads a branch of these gates alone, which the balancing script then
+# pads like any other branch.
+set small_gates {}
+set large_gates {}
 foreach gate $gates {
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads < $min_group } {
+    lappend small_gates $gate
+  } else {
+    lappend large_gates $gate
+  }
+}
+array unset region_gates
+foreach gate $small_gates {
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [inst_center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if { $loads == 0 } {
+    lassign [inst_center $gate] sum_x sum_y
+    set loads 1
+  }
+  lappend region_gates([region_of [expr { $sum_x / $loads }] [expr { $sum_y / $loads }]]) $gate
+}
+foreach region [lsort -integer [array names region_gates]] {
+  set members $region_gates($region)
+  set sum_x 0
+  set sum_y 0
+  foreach gate $members {
+    lassign [inst_center $gate] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set net [add_driver $gate_master clk_gates_$region [lindex $tap_nets $region] \
+             [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }] A X]
+  foreach gate $members {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+  lappend clock_nets [$net getName]
+  puts "clock_trunk: clk_gates_$region on tap $region, [llength $members] clock gates"
+}
+
+# Copy each large clock gate to every region that holds enough of its registers
+set gate_count 0
+foreach gate $large_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   array unset groups
   foreach iterm [$gated_net getITerms] {
