@@ -21,6 +21,10 @@ PAD_GAP = 2.0        # an I/O filler between every pair of pads on the longest s
 
 # Core
 TARGET_UTILIZATION = 0.53
+MIN_UTILIZATION = 0.51
+# Releases 1.1 and 1.2 were sized for 53% at 2083.68 um; release 2.0 keeps their outline, pinout and
+# macro placement, so its core width is that figure however much smaller its cells are
+KEPT_CORE_WIDTH = 2083.68
 DIE_AREA_GOAL = 8.12e6  # um2, the specification's outline
 SIDE_COLUMN = 35.0      # input capture column (west) and output register column (east)
 MIDDLE_CHANNEL = 60.0   # least gap between the west and east macro columns, in every band
@@ -158,9 +162,16 @@ def main():
         core_height = snap_up(macro_stack + 4 * HALO + 2 * 20 * ROW_HEIGHT, ROW_HEIGHT)
         print("generate: core height set by the macro bands, not by the pad ring")
 
-    # Size the core width for the target utilization of the routed chip
+    # Size the core width for the target utilization of the routed chip, or keep a released outline
     cell_area = standard_cell_area(db, block, dbu) * FINAL_GROWTH
-    core_width = snap_up((macro_area + cell_area) / (TARGET_UTILIZATION * core_height), SITE_WIDTH)
+    if KEPT_CORE_WIDTH:
+        core_width = KEPT_CORE_WIDTH
+        expected = (macro_area + cell_area) / (core_width * core_height)
+        print(f"generate: core width kept at {core_width:.2f} um, {expected:.1%} utilization expected")
+        if expected < MIN_UTILIZATION:
+            print(f"generate: warning, utilization below {MIN_UTILIZATION:.0%}, which the kept outline cannot follow")
+    else:
+        core_width = snap_up((macro_area + cell_area) / (TARGET_UTILIZATION * core_height), SITE_WIDTH)
     core_width = max(core_width, snap_up(2 * SIDE_COLUMN + 2 * wide_width + MIDDLE_CHANNEL, SITE_WIDTH))
 
     # Keep the die inside the outline goal; the utilization then lands above the target
