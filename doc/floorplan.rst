@@ -225,6 +225,27 @@ trees below these cells, from the ``-clk_nets`` list that the script appends
 to ``CTS_ARGS``. Register clusters have at most 8 sinks within 60 um, for the
 kit's fanout limit of 8, and the local trees have a buffer every 300 um.
 
+Every buffer below the taps is sized for its load. The tree builder gets
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` to choose from
+(``CLOCK_BUFFERS``), ``sg13g2_buf_8`` at the root of each local tree and
+``sg13g2_buf_4`` for each cluster of sinks (``CLOCK_ROOT_BUFFER``,
+``CLOCK_LEAF_BUFFER``). Given no list, it inferred one and took
+``sg13g2_buf_16`` for every level, which cost about twice the clock
+network's power for no gain in slew that the specification needs
+(``runs/c01_clock_tree_sizing.rst``). The dummy loads that it adds to balance
+a tree come from the same list, each the smallest that adds the load needed.
+Only the trunk, the H-tree and the taps keep ``sg13g2_buf_16``.
+
+A clock gate with fewer than 40 registers does not get a tap of its own,
+since one for each would exceed the fanout limit at the taps. The gates of
+each quarter hang instead on one ``CLOCK_ROOT_BUFFER`` on its tap
+(``clk_gates_N``), under which the tree builder builds a tree to their clock
+pins, and a tree below each gate to its registers. After the tree, every
+gate that still drives registers directly gets a ``CLOCK_LEAF_BUFFER`` in
+front of them (``clk_gate_leaf_N``), because ``sg13g2_slgcp_1``, the kit's
+only gate with a test enable, comes in size 1 and gives too slow an edge at
+eight clock pins and their wire.
+
 The tree builder balances each of those trees on its own. Once the constraints
 are read again, ``flow/clock_balance.tcl`` splits the few leaf nets whose
 clock pins see an edge slower than 0.1 ns at the slow corner, and puts
