@@ -29,7 +29,8 @@ proc clock_sinks { net } {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if { [$master isBlock] || [$master isSequential] } {
+    # The database counts a clock gate as sequential; its registers are the sinks
+    if { [$master isBlock] || [$master isSequential] && ![string match *lgcp* [$master getName]] } {
       lappend sinks $iterm
       continue
     }
