@@ -179,6 +179,319 @@ Counters are 16 bits, saturate at 0xFFFF and clear only at reset.
    * - ``SWEEPS_ACCEPTED``
      - sweeps that took a buffer
 
+Clock gates
+-----------
+
+Most registers that load rarely are clocked through a clock gate, as the
+Kakamega-IFP specification describes (section Clock gating). The gates of
+release 2.0 are listed below by unit, with instances under ``u_core``. The
+not-load share is the share of the bench's workload cycles in which the gate
+is closed. The saving is estimated as the flops times the not-load share times
+6 uW (3.3 uW of flop clock power and about 3 uW of leaf clock network), less
+2.6 uW for the gate while closed and 4.3 uW while open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Enable
+     - Flops
+     - Not-load share
+     - Saving uW
+   * - ``u_fft_engine``
+     - ``g_twiddle_entry[n].u_gate`` (n = 0 to 5)
+     - twiddle word returning to entry n
+     - 64 each
+     - 0.9921
+     - 378.4 each
+   * -
+     - ``u_twiddle_gate``
+     - butterfly issue
+     - 32
+     - 0.7151
+     - 134.2
+   * -
+     - ``u_pending_gate``
+     - sweep taken from the resampler
+     - 22
+     - 1.0000
+     - 129.4
+   * -
+     - ``u_current_gate``
+     - pending sweep promoted
+     - 22
+     - 1.0000
+     - 129.4
+   * -
+     - ``u_decide_gate``
+     - state ``DECIDE``
+     - 12
+     - 0.9999
+     - 69.4
+   * -
+     - ``u_calibrator.g_unit[n].u_divisor_gate`` (n = 0 to 5)
+     - divider unit n loaded
+     - 50 each
+     - 0.9987
+     - 297.0 each
+   * -
+     - ``u_calibrator.g_unit[n].u_remainder_gate`` (n = 0 to 5)
+     - divider unit n loaded or dividing
+     - 69 each
+     - 0.9775 to 0.9777
+     - 402.1 each
+   * -
+     - ``u_calibrator.g_fifo_entry[n].u_gate`` (n = 0 to 7)
+     - result taken into entry n
+     - 16 each
+     - 0.9990
+     - 93.3 each
+   * -
+     - ``u_calibrator.u_start_gate``
+     - calibrator start
+     - 25
+     - 0.9999
+     - 147.4
+   * -
+     - ``u_calibrator.u_bin_gate``
+     - start or bin issue
+     - 8
+     - 0.9841
+     - 44.6
+   * -
+     - ``u_calibrator.u_valid_gate``
+     - invalidate, or update of bin 127
+     - 8
+     - 0.9999
+     - 45.4
+   * -
+     - ``u_calibrator.u_zero_gate``
+     - start, or result taken with a zero divisor
+     - 8
+     - 0.9999
+     - 45.4
+   * - ``u_resampler``
+     - ``g_recent[n].u_gate`` (n = 0 to 3)
+     - kept window word arriving for slot n
+     - 64 each
+     - 0.9842
+     - 375.3 each
+   * -
+     - ``u_window_gate``
+     - window word arriving
+     - 128
+     - 0.2404
+     - 180.7
+   * -
+     - ``u_crossing_gate``
+     - crossing taken
+     - 32
+     - 0.9842
+     - 186.3
+   * -
+     - ``u_marker_gate``
+     - sweep marker taken
+     - 22
+     - 1.0000
+     - 129.4
+   * -
+     - ``u_kernel_gate``
+     - crossing taken, or last word of a kernel row
+     - 9
+     - 0.8101
+     - 40.8
+   * - ``u_sample_ring``
+     - ``g_buffer[n].u_gate`` (n = 0 to 2)
+     - instant pushed into buffer slot n
+     - 64 each
+     - 0.9874
+     - 376.5 each
+   * -
+     - ``u_accept_gate``
+     - instant accepted
+     - 16
+     - 0.9497
+     - 88.5
+   * - ``u_deglitch``
+     - ``u_accept_gate``
+     - instant accepted
+     - 145
+     - 0.9497
+     - 823.5
+   * -
+     - ``g_history[n].u_gate`` (n = 0 to 3)
+     - detector n issued
+     - 65 each
+     - 0.9497
+     - 367.7 each
+   * -
+     - ``g_result[n].u_gate`` (n = 0 to 3)
+     - detector n leaving stage 1
+     - 33 each
+     - 0.9497
+     - 185.3 each
+   * - ``u_fringe_timer``
+     - ``g_instant[n].u_gate`` (n = 0 to 7)
+     - instant time written to slot n
+     - 16 each
+     - 0.9937
+     - 92.8 each
+   * -
+     - ``u_pair_gate``
+     - instant taken for matching
+     - 32
+     - 0.9497
+     - 179.7
+   * -
+     - ``u_pair_index_gate``
+     - instant taken, flush or reset
+     - 18
+     - 0.9496
+     - 99.9
+   * -
+     - ``u_span_gate``
+     - phase division started
+     - 15
+     - 0.9842
+     - 85.9
+   * -
+     - ``u_remainder_gate``
+     - phase division started or running
+     - 15
+     - 0.9209
+     - 80.1
+   * -
+     - ``u_work_gate``
+     - match state ``MATCH_LOAD``
+     - 19
+     - 0.7440
+     - 81.8
+   * -
+     - ``g_buffer[n].u_gate`` (n = 0 to 1)
+     - sweep taking buffer n
+     - 11 each
+     - 1.0000
+     - 63.4 each
+   * -
+     - ``u_sequence_gate``
+     - sweep accepted
+     - 8
+     - 1.0000
+     - 45.4
+   * - ``u_link_tx``
+     - ``g_status[n].u_gate`` (n = 0 to 1)
+     - status snapshot into entry n
+     - 191 each
+     - 1.0000
+     - 1143.4 each
+   * -
+     - ``g_fifo[n].u_gate`` (n = 0 to 15)
+     - word pushed into FIFO entry n
+     - 17 each
+     - 0.9995
+     - 99.3 each
+   * -
+     - ``u_slot_gate``
+     - ``out_clk`` low (word pick)
+     - 18
+     - 0.5000
+     - 50.5
+   * - ``u_packet_parser``
+     - ``u_complete_gate``
+     - coefficient group complete
+     - 73
+     - 0.9975
+     - 434.3
+   * -
+     - ``u_instant_gate``
+     - tag 0 word taken
+     - 32
+     - 0.9497
+     - 179.6
+   * -
+     - ``g_sample[n].u_gate`` (n = 1 to 3)
+     - tag 0 word, or detector n word of the open instant
+     - 16 each
+     - 0.8993
+     - 83.6 each
+   * -
+     - ``g_group[n].u_gate`` (n = 0 to 2)
+     - payload word n of a group (word 0 also for ``WRITE_REG``)
+     - 16 each
+     - 0.9975
+     - 93.2 each
+   * -
+     - ``u_address_gate``
+     - ``WRITE_REG`` or ``LOAD_COEF`` header, or group complete
+     - 9
+     - 0.9975
+     - 51.3
+   * - ``u_cfg_regs``
+     - ``g_threshold[n].u_gate`` (n = 0 to 3)
+     - write to ``THRESHOLD[n]``, or reset
+     - 16 each
+     - 0.9999
+     - 93.4 each
+   * -
+     - ``u_band_gate``
+     - write to ``BAND_START``, or reset
+     - 9
+     - 0.9999
+     - 51.4
+   * -
+     - ``g_counter[n].u_gate`` (n = 0 to 4)
+     - event of counter n below 0xFFFF, in the order ``SWEEPS_DROPPED``,
+       ``CROSSINGS_DROPPED``, ``CONFIG_IGNORED``, ``LINK_ERRORS``,
+       ``SWEEPS_ACCEPTED``
+     - 16 each
+     - 1.0000
+     - 93.4 each
+   * -
+     - ``u_spike_gate``
+     - patched samples released
+     - 16
+     - 0.9829
+     - 91.7
+   * - ``u_link_rx``
+     - ``u_word_gate``
+     - FIFO not empty
+     - 19
+     - 0.7887
+     - 87.0
+
+The 111 gates clock 3,882 flops and save about 21.9 mW by this estimate. Of
+these flops, 1,228 (the twiddle words, the divider units and the result FIFO)
+were behind the datapath gate, which is closed in 31% of the workload's
+cycles. Counted from that share, they save about 2.4 mW less, about 19.5 mW in
+all.
+
+The gates of release 1.2 stay as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Enable
+     - Flops
+     - Not-load share
+   * - ``u_fft_engine``
+     - ``u_datapath_gate``
+     - engine or calibrator busy
+     - 1,723
+     - 0.3108
+   * - ``u_resampler``
+     - ``g_lane[n].u_clock_gate`` (n = 0 to 3)
+     - lane operand or result in flight
+     - 193 each
+     - 0.2402
+   * - ``u_mbist``
+     - ``u_clock_gate``
+     - BIST start or run
+     - 49
+     - 1.0000
+
 Shared resources
 ----------------
 

@@ -86,6 +86,83 @@ A reset clears every register of its domain except the SRAM contents. After
 reset the kernel, twiddles and averages are invalid, no sweep is open, and
 both BIST pins are low.
 
+Clock gating
+------------
+
+Registers that load in few cycles take ``clk`` through a clock gate
+(``clock_gate``, built on the kit's latch-based ``sg13g2_slgcp_1``). A gate
+passes an edge of ``clk`` when its enable was 1 in the cycle before the edge,
+and the registers behind it load at every edge that they see, so they have no
+hold multiplexer. A gated register loads in the same cycles and takes the same
+values as in release 1.2, and the behaviour at the pins is unchanged.
+
+Release 1.2 gates the FFT engine's datapath, the four multiply-accumulate
+lanes of the resampler and the memory BIST. Release 2.0 adds 111 gates over
+3,882 flops in nine units, 1,228 of which were behind the datapath gate, so
+that 117 gates clock 6,426 flops. Registers that share an enable in one unit share one gate, and every gate
+clocks at least 8 flops. The gates, their enables and their measured share of
+workload cycles without a load are tabulated in the Kakamega-IFP interface
+description (section Clock gates).
+
+The gates follow these rules:
+
+* Every gate is open while ``scan_en`` is 1, so the scan chains shift through
+  every gated register.
+* The asynchronous reset of a gated register acts whatever its gate does.
+  Every reset value is that of release 1.2. The gates of ``BAND_START``,
+  ``THRESHOLD`` and the fringe timer's instant index, whose reset values are
+  not zero, are also open while the core domain is in reset.
+* Every gate is clocked by ``clk`` itself, never by a gated clock. The groups
+  that release 1.2 clocked from the datapath gate (twiddle words, divider
+  units and result FIFO) now have gates of their own, whose enables are only
+  high while the datapath gate is open.
+* Every enable comes from flops, directly or through a few gates, because the
+  gate's clock pin is about 0.4 ns ahead of its flops. The FFT engine loads
+  the band start and the averaging weight for the calibrator in every decision
+  cycle, where release 1.2 loaded them only when a detector was taken. The
+  calibrator samples them only at its start, which always follows the
+  decision that took the detector, so it sees the same values.
+
+An SRAM is enabled only in cycles that read or write it, as in release 1.2.
+
+These registers are not gated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Reason
+   * - the 19 output registers of ``link_tx`` and the ``out_clk`` divider
+     - They load at the edge where ``out_clk`` falls, which the hold
+       multicycle of the output link relies on, and they sit beside their
+       pads.
+   * - the ``now`` counter, the timestamp capture and the crossing queue of
+       ``fringe_timer``
+     - The timestamp flops stay on the ungated tree, so that no gate adds to
+       the arrival uncertainty of the timestamps (section Floorplan and
+       clocking as built). The queue's entry writes are among the latest
+       paths of the core.
+   * - the reset synchronizers, and the synchronizers of ``fringe``,
+       ``sweep`` and the link FIFO pointers
+     - A synchronizer must sample at every edge.
+   * - the FIFO pointers, and the ring's write count in ``sample_ring``
+     - Each pointer has fewer than 8 flops. The write count takes its enable
+       from the ring port's late write decision.
+   * - the ``link_rx`` storage
+     - Its write enable comes from the ``in_valid`` pad.
+   * - the register stages at the SRAM inputs and outputs: the flops that
+       drive SRAM address, data and enable pins (the resampler's lane results
+       and write address among them) and the flops that capture SRAM read
+       data
+     - They stay on the clock of the SRAMs, whose ``A_CLK`` and
+       ``A_BIST_CLK`` are never gated.
+   * - groups under 8 flops, the resampler's window address (9 flops, 76% of
+       cycles load), and the calibrator's count of sent bins and the fringe
+       timer's sweep index (8 and 9 flops)
+     - The window address would save under 10 uW. The other two would save
+       under 50 uW each, and their enables come late (``tx_ready`` from the
+       output link, and the fringe timer's match decision).
+
 Input link
 ----------
 

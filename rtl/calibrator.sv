@@ -2,6 +2,7 @@
 module calibrator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        datapath_clk,
   input  logic        start,
   input  logic [1:0]  detector,
@@ -55,8 +56,16 @@ module calibrator (
   logic [8:0] band_q;
   logic [2:0] shift_q;
   logic       average_valid;
+  logic       start_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       scene         <= 1'b0;
       update_hot    <= 1'b0;
@@ -65,7 +74,7 @@ module calibrator (
       band_q        <= 9'd0;
       shift_q       <= 3'd0;
       average_valid <= 1'b0;
-    end else if (start) begin
+    end else begin
       scene         <= !(view == 2'd1 || view == 2'd2);
       update_hot    <= view == 2'd1;
       detector_q    <= detector;
@@ -94,17 +103,14 @@ module calibrator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running     <= 1'b0;
-      bin         <= 8'd0;
       slot        <= 2'd0;
       outstanding <= 4'd0;
     end else begin
       if (start) begin
         running <= 1'b1;
-        bin     <= 8'd0;
         slot    <= 2'd0;
       end else if (issue) begin
         running <= bin != 8'd127;
-        bin     <= bin + 8'd1;
         slot    <= 2'd1;
       end else if (slot != 2'd0) begin
         slot <= slot == 2'd2 ? 2'd0 : slot + 2'd1;
@@ -115,6 +121,23 @@ module calibrator (
       else if (bin_sent && !(issue && scene))
         outstanding <= outstanding - 4'd1;
     end
+  end
+
+  // Count the bins issued
+  logic bin_clk;
+
+  clock_gate u_bin_gate (
+    .clk         (clk),
+    .enable      (start || issue),
+    .test_enable (scan_en),
+    .gated_clk   (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n)
+      bin <= 8'd0;
+    else
+      bin <= start ? 8'd0 : bin + 8'd1;
   end
 
   // Track each bin to its read data
@@ -228,18 +251,28 @@ module calibrator (
   assign cold_wdata = average_wdata;
 
   // Mark the view valid with the write of the last bin
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       valid_clk;
+  logic [3:0] detector_bit;
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (invalidate || (update_valid && update_bin == 7'd127)),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  assign detector_bit = 4'd1 << detector_q;
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       hot_valid  <= 4'd0;
       cold_valid <= 4'd0;
     end else if (invalidate) begin
       hot_valid  <= 4'd0;
       cold_valid <= 4'd0;
-    end else if (update_valid && update_bin == 7'd127) begin
-      if (update_hot)
-        hot_valid[detector_q] <= 1'b1;
-      else
-        cold_valid[detector_q] <= 1'b1;
+    end else begin
+      hot_valid  <= hot_valid | (update_hot ? detector_bit : 4'd0);
+      cold_valid <= cold_valid | (update_hot ? 4'd0 : detector_bit);
     end
   end
 
@@ -325,44 +358,81 @@ module calibrator (
     end
   end
 
+  // The units' enables imply the datapath enable, so their gates run from the core clock
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     logic        load;
     logic [48:0] trial;
+    logic        divisor_clk;
+    logic        remainder_clk;
+    logic [4:0]  steps_q;
+    logic [47:0] remainder_q;
+    logic [15:0] quotient_q;
+    logic [47:0] divisor_q;
+    logic        negative_q;
+    logic        zero_q;
 
     // The trial difference stays within 49 bits because the remainder is below the divisor
     assign load  = magnitude_valid && load_unit == 3'(u);
     assign trial = {remainder[u], quotient[u][15]} - {1'b0, unit_divisor[u]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        steps[u] <= 5'd0;
-        done[u]  <= 1'b0;
-      end else if (load) begin
-        steps[u] <= 5'd16;
-        done[u]  <= 1'b0;
-      end else if (steps[u] != 5'd0) begin
-        steps[u] <= steps[u] - 5'd1;
-        done[u]  <= steps[u] == 5'd1;
-      end else if (take && take_unit == 3'(u)) begin
-        done[u] <= 1'b0;
+    clock_gate u_divisor_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (divisor_clk)
+    );
+
+    clock_gate u_remainder_gate (
+      .clk         (clk),
+      .enable      (load || steps[u] != 5'd0),
+      .test_enable (scan_en),
+      .gated_clk   (remainder_clk)
+    );
+
+    always_ff @(posedge divisor_clk) begin
+      divisor_q  <= divisor;
+      negative_q <= negative;
+      zero_q     <= divisor_zero;
+    end
+
+    always_ff @(posedge remainder_clk or negedge rst_n) begin
+      if (!rst_n)
+        steps_q <= 5'd0;
+      else
+        steps_q <= load ? 5'd16 : steps_q - 5'd1;
+    end
+
+    always_ff @(posedge remainder_clk) begin
+      if (load) begin
+        remainder_q <= {3'b000, magnitude[47:3]};
+        quotient_q  <= {magnitude[2:0], 13'd0};
+      end else begin
+        if (!trial[48])
+          remainder_q <= trial[47:0];
+        else
+          remainder_q <= {remainder_q[46:0], quotient_q[15]};
+        quotient_q <= {quotient_q[14:0], !trial[48]};
       end
     end
 
-    always_ff @(posedge datapath_clk) begin
-      if (load) begin
-        remainder[u]     <= {3'b000, magnitude[47:3]};
-        quotient[u]      <= {magnitude[2:0], 13'd0};
-        unit_divisor[u]  <= divisor;
-        unit_negative[u] <= negative;
-        unit_zero[u]     <= divisor_zero;
-      end else if (steps[u] != 5'd0) begin
-        if (!trial[48])
-          remainder[u] <= trial[47:0];
-        else
-          remainder[u] <= {remainder[u][46:0], quotient[u][15]};
-        quotient[u] <= {quotient[u][14:0], !trial[48]};
-      end
+    // Flag the result until it is taken
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        done[u] <= 1'b0;
+      else if (load)
+        done[u] <= 1'b0;
+      else if (steps[u] != 5'd0)
+        done[u] <= steps[u] == 5'd1;
+      else if (take && take_unit == 3'(u))
+        done[u] <= 1'b0;
     end
+
+    assign steps[u]         = steps_q;
+    assign remainder[u]     = remainder_q;
+    assign quotient[u]      = quotient_q;
+    assign unit_divisor[u]  = divisor_q;
+    assign unit_negative[u] = negative_q;
+    assign unit_zero[u]     = zero_q;
   end
 
   // Round off the quotient to the output format
@@ -405,20 +475,39 @@ module calibrator (
     end
   end
 
-  always_ff @(posedge datapath_clk)
-    if (take)
-      fifo_data[fifo_write] <= result;
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo_entry
+    logic        entry_clk;
+    logic [15:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take && fifo_write == 3'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      word <= result;
+
+    assign fifo_data[e] = word;
+  end
 
   // Count the bins where hot equals cold
   logic [7:0] zero_count;
+  logic       zero_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (start || (take && unit_zero[take_unit])),
+    .test_enable (scan_en),
+    .gated_clk   (zero_clk)
+  );
+
+  always_ff @(posedge zero_clk or negedge rst_n) begin
     if (!rst_n)
       zero_count <= 8'd0;
-    else if (start)
-      zero_count <= 8'd0;
-    else if (take && unit_zero[take_unit])
-      zero_count <= zero_count + 8'd1;
+    else
+      zero_count <= start ? 8'd0 : zero_count + 8'd1;
   end
 
   // Send header, bins and trailer

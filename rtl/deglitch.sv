@@ -2,6 +2,7 @@
 module deglitch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        deglitch_en,
   input  logic [63:0] threshold,
@@ -52,15 +53,23 @@ module deglitch (
 
   assign accept = in_valid & ~flush_q;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      input_held     <= in_data[63:16];
-      threshold_held <= threshold[63:16];
-      enable_held    <= deglitch_en;
-      out_time       <= time_older;
-      time_older     <= time_old;
-      time_old       <= in_time;
-    end
+  // Hold the instant for the issue of detectors 1 to 3
+  logic accept_clk;
+
+  clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    input_held     <= in_data[63:16];
+    threshold_held <= threshold[63:16];
+    enable_held    <= deglitch_en;
+    out_time       <= time_older;
+    time_older     <= time_old;
+    time_old       <= in_time;
   end
 
   // Issue detector 0 in the arrival cycle and detectors 1 to 3 after it
@@ -145,13 +154,31 @@ module deglitch (
   end
 
   // Shift the history of the selected detector; its next issue is at least four cycles away
-  always_ff @(posedge clk) begin
-    if (select_valid) begin
-      sample_oldest[select_lane] <= sample_older[select_lane];
-      sample_older[select_lane]  <= sample_old[select_lane];
-      sample_old[select_lane]    <= select_new;
-      curve_old[select_lane]     <= select_curve_mid;
+  for (genvar detector = 0; detector < 4; detector++) begin : g_history
+    logic        history_clk;
+    logic [15:0] oldest_q;
+    logic [15:0] older_q;
+    logic [15:0] old_q;
+    logic [16:0] curve_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (select_valid && select_lane == 2'(detector)),
+      .test_enable (scan_en),
+      .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      oldest_q <= older_q;
+      older_q  <= old_q;
+      old_q    <= select_new;
+      curve_q  <= select_curve_mid;
     end
+
+    assign sample_oldest[detector] = oldest_q;
+    assign sample_older[detector]  = older_q;
+    assign sample_old[detector]    = old_q;
+    assign curve_old[detector]     = curve_q;
   end
 
   // Stage 1: second difference d[m-1], neighbour mean and the tests on d[m-2]
@@ -229,16 +256,29 @@ module deglitch (
   logic [2:0] spike_lanes;
 
   always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      curve_mid[stage_lane]         <= curve_magnitude;
-      case (stage_lane)
-        2'd0:    out_data[15:0]  <= spike ? stage_patch : stage_pass;
-        2'd1:    out_data[31:16] <= spike ? stage_patch : stage_pass;
-        2'd2:    out_data[47:32] <= spike ? stage_patch : stage_pass;
-        default: out_data[63:48] <= spike ? stage_patch : stage_pass;
-      endcase
-      spike_lanes                   <= {spike, spike_lanes[2:1]};
+    if (stage_valid)
+      spike_lanes <= {spike, spike_lanes[2:1]};
+  end
+
+  for (genvar detector = 0; detector < 4; detector++) begin : g_result
+    logic        result_clk;
+    logic [16:0] curve_q;
+    logic [15:0] sample_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid && stage_lane == 2'(detector)),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      curve_q  <= curve_magnitude;
+      sample_q <= spike ? stage_patch : stage_pass;
     end
+
+    assign curve_mid[detector]         = curve_q;
+    assign out_data[16*detector +: 16] = sample_q;
   end
 
   // Release instant m-2 with its patch count

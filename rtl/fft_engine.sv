@@ -113,24 +113,88 @@ module fft_engine (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pending_valid <= 1'b0;
+    else if (flush)
+      pending_valid <= 1'b0;
+    else if (sweep_valid && sweep_ready)
+      pending_valid <= 1'b1;
+    else if (promote)
+      pending_valid <= 1'b0;
+  end
+
+  // Take the pending sweep
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (sweep_valid && sweep_ready),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_valid   <= 1'b0;
       pending_buffer  <= 1'b0;
       pending_count   <= 10'd0;
       pending_view    <= 2'd0;
       pending_coef_ok <= 1'b0;
       pending_seq     <= 8'd0;
-    end else if (flush) begin
-      pending_valid <= 1'b0;
-    end else if (sweep_valid && sweep_ready) begin
-      pending_valid   <= 1'b1;
+    end else begin
       pending_buffer  <= sweep_buffer;
       pending_count   <= sweep_count;
       pending_view    <= sweep_view;
       pending_coef_ok <= sweep_coef_ok;
       pending_seq     <= sweep_seq;
-    end else if (promote) begin
-      pending_valid <= 1'b0;
+    end
+  end
+
+  // Promote the pending sweep to the current one
+  logic current_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (promote),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_buffer  <= 1'b0;
+      current_count   <= 10'd0;
+      current_view    <= 2'd0;
+      current_coef_ok <= 1'b0;
+      current_seq     <= 8'd0;
+    end else begin
+      current_buffer  <= pending_buffer;
+      current_count   <= pending_count;
+      current_view    <= pending_view;
+      current_coef_ok <= pending_coef_ok;
+      current_seq     <= pending_seq;
+    end
+  end
+
+  // Sample the band and the averaging weight in every decision cycle
+  // The calibrator takes them only at its start, which always follows a decision that loads the
+  // detector, so the cycles that decide against a detector may load them too. The enable then comes
+  // straight from the state flops and not from the late hot and cold flags behind needed.
+  logic decide_clk;
+
+  clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (state == DECIDE),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_q  <= 9'd0;
+      shift_q <= 3'd0;
+    end else begin
+      band_q  <= band_start;
+      shift_q <= avg_shift;
     end
   end
 
@@ -139,14 +203,7 @@ module fft_engine (
     if (!rst_n) begin
       state              <= IDLE;
       current_valid      <= 1'b0;
-      current_buffer     <= 1'b0;
-      current_count      <= 10'd0;
-      current_view       <= 2'd0;
-      current_coef_ok    <= 1'b0;
-      current_seq        <= 8'd0;
       detector           <= 2'd0;
-      band_q             <= 9'd0;
-      shift_q            <= 3'd0;
       calibrator_started <= 1'b0;
       buf_release_valid  <= 1'b0;
       buf_release_id     <= 1'b0;
@@ -159,12 +216,7 @@ module fft_engine (
             state    <= DECIDE;
             detector <= 2'd0;
           end else if (promote) begin
-            current_valid   <= 1'b1;
-            current_buffer  <= pending_buffer;
-            current_count   <= pending_count;
-            current_view    <= pending_view;
-            current_coef_ok <= pending_coef_ok;
-            current_seq     <= pending_seq;
+            current_valid <= 1'b1;
           end
 
         DECIDE:
@@ -172,9 +224,7 @@ module fft_engine (
             current_valid <= 1'b0;
             state         <= IDLE;
           end else if (needed) begin
-            band_q  <= band_start;
-            shift_q <= avg_shift;
-            state   <= LOAD;
+            state <= LOAD;
           end else begin
             if (detector == 2'd3) begin
               buf_release_valid <= 1'b1;
@@ -459,19 +509,42 @@ module fft_engine (
     end
   end
 
-  always_ff @(posedge datapath_clk)
-    if (fetch_return[3])
-      twiddle_word[twiddle_write] <= twiddle_rd_data;
+  // Gate each entry on the core clock: a returning fetch and an issue both fall in the engine's
+  // busy states, so their enables imply the datapath enable.
+  for (genvar e = 0; e < TWIDDLE_DEPTH; e++) begin : g_twiddle_entry
+    logic        entry_clk;
+    logic [63:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch_return[3] && twiddle_write == 3'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      word <= twiddle_rd_data;
+
+    assign twiddle_word[e] = word;
+  end
 
   // Hold the twiddle of the read until its data arrives
   logic [31:0] twiddle;
   logic [31:0] twiddle_q;
+  logic        twiddle_clk;
 
-  always_ff @(posedge datapath_clk) begin
-    if (issue)
-      twiddle <= twiddle_high ? twiddle_word[twiddle_read][63:32] : twiddle_word[twiddle_read][31:0];
+  clock_gate u_twiddle_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (twiddle_clk)
+  );
+
+  always_ff @(posedge twiddle_clk)
+    twiddle <= twiddle_high ? twiddle_word[twiddle_read][63:32] : twiddle_word[twiddle_read][31:0];
+
+  always_ff @(posedge datapath_clk)
     twiddle_q <= twiddle;
-  end
 
   // Butterfly and calibrator
   logic        calibrate;
@@ -516,6 +589,7 @@ module fft_engine (
   calibrator u_calibrator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .datapath_clk  (datapath_clk),
     .start         (calibrator_start),
     .detector      (detector),

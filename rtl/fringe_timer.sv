@@ -2,6 +2,7 @@
 module fringe_timer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fringe,
   input  logic        sweep,
   output logic [15:0] now,
@@ -214,7 +215,6 @@ module fringe_timer (
     if (!rst_n) begin
       busy             <= 2'b00;
       open_accepted    <= 1'b0;
-      sequence_number  <= 8'd0;
       sweep_accepted   <= 1'b0;
       sweep_dropped    <= 1'b0;
       crossing_dropped <= 1'b0;
@@ -230,20 +230,52 @@ module fringe_timer (
         if (marker_stamped)
           open_accepted <= sweep_take;
       end
-      sequence_number  <= sequence_number + 8'(sweep_counted);
       sweep_accepted   <= sweep_counted;
       sweep_dropped    <= marker_stamped & ~flush & ~sweep_take;
       crossing_dropped <= crossing_stamped & ~flush & ~crossing_fits;
     end
   end
 
+  // Number the accepted sweeps
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sweep_counted),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n)
+      sequence_number <= 8'd0;
+    else
+      sequence_number <= sequence_number + 8'd1;
+  end
+
   // A buffer holds one sweep from its edge until the release, so the sweep's attributes can live with the buffer
-  always_ff @(posedge clk) begin
-    if (sweep_take) begin
-      buffer_view[take_buffer]    <= view;
-      buffer_coef_ok[take_buffer] <= coef_ok;
-      buffer_seq[take_buffer]     <= sequence_number;
+  for (genvar id = 0; id < 2; id++) begin : g_buffer
+    logic       buffer_clk;
+    logic [1:0] view_q;
+    logic       coef_ok_q;
+    logic [7:0] seq_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sweep_take && take_buffer == 1'(id)),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      view_q    <= view;
+      coef_ok_q <= coef_ok;
+      seq_q     <= sequence_number;
     end
+
+    assign buffer_view[id]    = view_q;
+    assign buffer_coef_ok[id] = coef_ok_q;
+    assign buffer_seq[id]     = seq_q;
   end
 
   // Collect instant times until a crossing needs them
@@ -280,9 +312,21 @@ module fringe_timer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (instant_accept)
-      instant_time[instant_tail] <= inst_time;
+  for (genvar slot = 0; slot < INSTANT_DEPTH; slot++) begin : g_instant
+    logic        slot_clk;
+    logic [15:0] time_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (instant_accept && instant_tail == 3'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      time_q <= inst_time;
+
+    assign instant_time[slot] = time_q;
   end
 
   // Instant pair around the crossing being matched: prev_index is the base candidate
@@ -292,7 +336,26 @@ module fringe_timer (
   logic [15:0] prev_index;
   logic        base_ok;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pair_clk;
+  logic pair_index_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (instant_take),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  // Open the index gate in reset as well. The reset value is not zero, and a reset held low from
+  // power-up gives the flops no reset edge in simulation, only clock edges.
+  clock_gate u_pair_index_gate (
+    .clk         (clk),
+    .enable      (!rst_n || flush_q || instant_take),
+    .test_enable (scan_en),
+    .gated_clk   (pair_index_clk)
+  );
+
+  always_ff @(posedge pair_index_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;
       prev_index <= 16'hFFFE;
@@ -301,19 +364,16 @@ module fringe_timer (
       last_valid <= 1'b0;
       prev_index <= 16'hFFFE;
       base_ok    <= 1'b0;
-    end else if (instant_take) begin
+    end else begin
       last_valid <= 1'b1;
       prev_index <= prev_index + 16'd1;
-      if (prev_index == 16'd22)
-        base_ok <= 1'b1;
+      base_ok    <= base_ok || prev_index == 16'd22;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (instant_take) begin
-      prev_time <= last_time;
-      last_time <= instant_time[instant_head];
-    end
+  always_ff @(posedge pair_clk) begin
+    prev_time <= last_time;
+    last_time <= instant_time[instant_head];
   end
 
   // Match entries in queue order
@@ -380,23 +440,48 @@ module fringe_timer (
   assign divide_fits       = divide_shifted >= {1'b0, divide_span};
   assign match_finish      = (match_state == MATCH_DIVIDE) & (divide_step == 2'd3);
 
-  always_ff @(posedge clk) begin
-    if (match_start) begin
-      divide_remainder <= since_prev;
-      divide_span      <= span;
-    end else if (match_state == MATCH_DIVIDE) begin
-      divide_remainder <= divide_fits ? divide_difference : divide_shifted[14:0];
-      divide_quotient  <= {divide_quotient[1:0], divide_fits};
-    end
-  end
+  logic span_clk;
+  logic remainder_clk;
+  logic work_clk;
+
+  clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (match_start),
+    .test_enable (scan_en),
+    .gated_clk   (span_clk)
+  );
+
+  clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (match_start || match_state == MATCH_DIVIDE),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  always_ff @(posedge span_clk)
+    divide_span <= span;
+
+  always_ff @(posedge remainder_clk)
+    divide_remainder <= match_start ? since_prev : divide_fits ? divide_difference : divide_shifted[14:0];
 
   always_ff @(posedge clk) begin
-    if (match_state == MATCH_LOAD) begin
-      work_marker  <= queue_marker[match_ptr[3:0]];
-      work_outside <= queue_discard[match_ptr[3:0]];
-      work_buffer <= queue_buffer[match_ptr[3:0]];
-      work_data   <= queue_data[match_ptr[3:0]][15:0];
-    end
+    if (!match_start && match_state == MATCH_DIVIDE)
+      divide_quotient <= {divide_quotient[1:0], divide_fits};
+  end
+
+  // Load the entry under the match pointer
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (match_state == MATCH_LOAD),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work_marker  <= queue_marker[match_ptr[3:0]];
+    work_outside <= queue_discard[match_ptr[3:0]];
+    work_buffer  <= queue_buffer[match_ptr[3:0]];
+    work_data    <= queue_data[match_ptr[3:0]][15:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -70,6 +70,7 @@ module ifp_core #(
     .in_tag     (in_tag),
     .in_valid   (in_valid),
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (core_rst_n),
     .word_valid (word_valid),
     .word_tag   (word_tag),
@@ -96,6 +97,7 @@ module ifp_core #(
   packet_parser u_packet_parser (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_tag        (word_tag),
     .word_data       (word_data),
@@ -137,6 +139,7 @@ module ifp_core #(
   cfg_regs u_cfg_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
     .reg_data         (reg_data),
@@ -167,6 +170,7 @@ module ifp_core #(
   deglitch u_deglitch (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .flush       (bist_busy),
     .deglitch_en (deglitch_en),
     .threshold   (threshold),
@@ -196,6 +200,7 @@ module ifp_core #(
   sample_ring u_sample_ring (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .flush         (bist_busy),
     .in_valid      (clean_valid),
     .in_data       (clean_data),
@@ -232,6 +237,7 @@ module ifp_core #(
   fringe_timer u_fringe_timer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .fringe            (fringe),
     .sweep             (sweep),
     .now               (now),
@@ -436,6 +442,7 @@ module ifp_core #(
   link_tx u_link_tx (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .tx_valid       (tx_valid),
     .tx_data        (tx_data),
     .tx_last        (tx_last),

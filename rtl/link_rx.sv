@@ -6,6 +6,7 @@ module link_rx (
   input  logic [2:0]  in_tag,
   input  logic        in_valid,
   input  logic        clk,
+  input  logic        scan_en,
   // The core reset is also data here, synchronized into the link domain
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
@@ -98,10 +99,16 @@ module link_rx (
   end
 
   // Register the word leaving the FIFO
-  always_ff @(posedge clk) begin
-    if (!fifo_empty) begin
-      {word_tag, word_data} <= storage[read_binary[2:0]];
-    end
-  end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (!fifo_empty),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk)
+    {word_tag, word_data} <= storage[read_binary[2:0]];
 
 endmodule

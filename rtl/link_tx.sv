@@ -2,6 +2,7 @@
 module link_tx (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          tx_valid,
   input  logic [15:0]   tx_data,
   input  logic          tx_last,
@@ -87,10 +88,21 @@ module link_tx (
       fifo_count_next = fifo_count - 5'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo[fifo_write_ptr] <= input_word;
-    end
+  for (genvar entry = 0; entry < 16; entry++) begin : g_fifo
+    logic        entry_clk;
+    logic [16:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_push && fifo_write_ptr == 4'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      word <= input_word;
+
+    assign fifo[entry] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,10 +142,21 @@ module link_tx (
   assign status_fields[12] = status_head[174:159];
   assign status_fields[13] = status_head[190:175];
 
-  always_ff @(posedge clk) begin
-    if (status_push) begin
-      status_entry[status_write_sel] <= status_words;
-    end
+  for (genvar entry = 0; entry < 2; entry++) begin : g_status
+    logic         entry_clk;
+    logic [190:0] snapshot;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (status_push && status_write_sel == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      snapshot <= status_words;
+
+    assign status_entry[entry] = snapshot;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,18 +208,33 @@ module link_tx (
     end
   end
 
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_data  <= 16'd0;
+      stage_last  <= 1'b0;
+    end else begin
+      stage_valid <= next_valid;
+      stage_data  <= next_data;
+      stage_last  <= next_last;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_spectrum <= 1'b0;
       in_status   <= 1'b0;
       status_word <= 4'd0;
-      stage_valid <= 1'b0;
-      stage_data  <= 16'd0;
-      stage_last  <= 1'b0;
     end else if (slot) begin
-      stage_valid <= next_valid;
-      stage_data  <= next_data;
-      stage_last  <= next_last;
       if (in_status) begin
         status_word <= status_word + 4'd1;
         in_status   <= (status_word != 4'd13);

@@ -2,6 +2,7 @@
 module packet_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [2:0]  word_tag,
   input  logic [15:0] word_data,
@@ -80,18 +81,42 @@ module packet_parser (
   end
 
   // Capture samples, and the time stamp with the tag 0 word
-  always_ff @(posedge clk) begin
-    if (is_sample && !bist_busy) begin
-      if (word_tag[1:0] == 2'd0) begin
-        sample[0] <= word_data;
-        sample[1] <= 16'd0;
-        sample[2] <= 16'd0;
-        sample[3] <= 16'd0;
-        inst_time <= now - StampDelay;
-      end else if (instant_open) begin
-        sample[word_tag[1:0]] <= word_data;
-      end
-    end
+  logic sample_taken;
+  logic instant_start;
+
+  assign sample_taken  = is_sample && !bist_busy;
+  assign instant_start = sample_taken && word_tag[1:0] == 2'd0;
+
+  logic instant_clk;
+
+  clock_gate u_instant_gate (
+    .clk         (clk),
+    .enable      (instant_start),
+    .test_enable (scan_en),
+    .gated_clk   (instant_clk)
+  );
+
+  always_ff @(posedge instant_clk) begin
+    sample[0] <= word_data;
+    inst_time <= now - StampDelay;
+  end
+
+  // Clear detectors 1 to 3 with the tag 0 word
+  for (genvar detector = 1; detector < 4; detector++) begin : g_sample
+    logic        sample_clk;
+    logic [15:0] sample_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (instant_start || (sample_taken && instant_open && word_tag[1:0] == 2'(detector))),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk)
+      sample_q <= word_tag[1:0] == 2'd0 ? 16'd0 : word_data;
+
+    assign sample[detector] = sample_q;
   end
 
   assign inst_data = {sample[3], sample[2], sample[1], sample[0]};
@@ -101,7 +126,6 @@ module packet_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       payload_mode   <= PayloadNone;
-      packet_addr    <= 9'd0;
       group_word     <= 2'd0;
       reg_write      <= 1'b0;
       bist_start     <= 1'b0;
@@ -137,11 +161,9 @@ module packet_parser (
           case (opcode)
             OpWriteReg: begin
               payload_mode <= PayloadRegister;
-              packet_addr  <= {1'b0, word_data[7:0]};
             end
             OpLoadCoef: begin
               payload_mode <= PayloadCoef;
-              packet_addr  <= word_data[8:0];
             end
             OpBistStart: begin
               bist_start  <= 1'b1;
@@ -176,9 +198,6 @@ module packet_parser (
             end
             PayloadCoef: begin
               group_word <= group_word + 2'd1;
-              if (group_complete) begin
-                packet_addr <= packet_addr + 9'd1;
-              end
             end
             default: begin
             end
@@ -190,20 +209,47 @@ module packet_parser (
 
   // Coefficient group assembly. A register payload word lands in the low
   // word of the group, which then serves as reg_data.
-  always_ff @(posedge clk) begin
-    if (is_payload && !bist_busy) begin
-      if (payload_mode == PayloadRegister) begin
-        group_data[15:0] <= word_data;
-      end else if (payload_mode == PayloadCoef) begin
-        case (group_word)
-          2'd0: group_data[15:0]  <= word_data;
-          2'd1: group_data[31:16] <= word_data;
-          2'd2: group_data[47:32] <= word_data;
-          default: begin
-          end
-        endcase
-      end
-    end
+  logic payload_taken;
+
+  assign payload_taken = is_payload && !bist_busy;
+
+  for (genvar part = 0; part < 3; part++) begin : g_group
+    logic        part_clk;
+    logic [15:0] part_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (payload_taken && ((part == 0 && payload_mode == PayloadRegister) ||
+                                      (payload_mode == PayloadCoef && group_word == 2'(part)))),
+      .test_enable (scan_en),
+      .gated_clk   (part_clk)
+    );
+
+    always_ff @(posedge part_clk)
+      part_q <= word_data;
+
+    assign group_data[16*part +: 16] = part_q;
+  end
+
+  // Take the address from the header and step it with each coefficient group
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      ((is_header && !bist_busy && (opcode == OpWriteReg || opcode == OpLoadCoef)) || group_complete),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n)
+      packet_addr <= 9'd0;
+    else if (!is_header)
+      packet_addr <= packet_addr + 9'd1;
+    else if (opcode == OpWriteReg)
+      packet_addr <= {1'b0, word_data[7:0]};
+    else
+      packet_addr <= word_data[8:0];
   end
 
   assign reg_addr = packet_addr[7:0];
@@ -220,11 +266,18 @@ module packet_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (group_complete) begin
-      coef_write_data <= {word_data, group_data};
-      coef_write_addr <= packet_addr;
-    end
+  logic complete_clk;
+
+  clock_gate u_complete_gate (
+    .clk         (clk),
+    .enable      (group_complete),
+    .test_enable (scan_en),
+    .gated_clk   (complete_clk)
+  );
+
+  always_ff @(posedge complete_clk) begin
+    coef_write_data <= {word_data, group_data};
+    coef_write_addr <= packet_addr;
   end
 
   // The next group needs four link words, far longer than the grant takes

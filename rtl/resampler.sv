@@ -150,20 +150,45 @@ module resampler #(
       gap <= gap - 2'd1;
   end
 
+  // Take the crossing's base and point
+  logic crossing_clk;
+
+  clock_gate u_crossing_gate (
+    .clk         (clk),
+    .enable      (pop_crossing),
+    .test_enable (scan_en),
+    .gated_clk   (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk) begin
+    previous_base <= entry_base;
+    reuse_low     <= 6'd44 - base_step[5:0];
+    point_buffer  <= entry_buffer;
+    point_index   <= entry_index;
+  end
+
   // Window and kernel row addresses
   always_ff @(posedge clk) begin
-    if (pop_crossing) begin
-      previous_base <= entry_base;
-      reuse_low     <= 6'd44 - base_step[5:0];
-      window_addr   <= entry_base[8:0] - 9'd23;
-      kernel_addr   <= {1'b0, entry_phase, 3'b000} + {2'b00, entry_phase, 2'b00};
-      point_buffer  <= entry_buffer;
-      point_index   <= entry_index;
-    end else if (active && pass_last) begin
+    if (pop_crossing)
+      window_addr <= entry_base[8:0] - 9'd23;
+    else if (active && pass_last)
       window_addr <= window_addr + 9'd1;
-      if (word[1:0] == 2'd3)
-        kernel_addr <= kernel_addr + 9'd1;
-    end
+  end
+
+  logic kernel_clk;
+
+  clock_gate u_kernel_gate (
+    .clk         (clk),
+    .enable      (pop_crossing || (active && pass_last && word[1:0] == 2'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (kernel_clk)
+  );
+
+  always_ff @(posedge kernel_clk) begin
+    if (pop_crossing)
+      kernel_addr <= {1'b0, entry_phase, 3'b000} + {2'b00, entry_phase, 2'b00};
+    else
+      kernel_addr <= kernel_addr + 9'd1;
   end
 
   // Issue the reads. A crossing taken in the first cycle of a flush issues none.
@@ -223,13 +248,36 @@ module resampler #(
   assign arrive      = steps[3];
   assign arrive_word = arrive.reuse ? recent[arrive.slot] : ring_rd_data;
 
-  always_ff @(posedge clk) begin
-    if (arrive.valid && arrive.load) begin
-      window_word <= arrive_word;
-      taps        <= arrive.kernel ? kernel_rd_data : taps >> 16;
-    end
-    if (arrive.valid && arrive.keep)
-      recent[arrive.slot] <= arrive_word;
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (arrive.valid && arrive.load),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_word <= arrive_word;
+    taps        <= arrive.kernel ? kernel_rd_data : taps >> 16;
+  end
+
+  // Keep the newest four window words, one gate for each
+  for (genvar slot = 0; slot < 4; slot++) begin : g_recent
+    logic        recent_clk;
+    logic [63:0] word_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive.valid && arrive.keep && arrive.slot == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (recent_clk)
+    );
+
+    always_ff @(posedge recent_clk)
+      word_q <= arrive_word;
+
+    assign recent[slot] = word_q;
   end
 
   // Feed the lanes
@@ -342,14 +390,21 @@ module resampler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_marker) begin
-      sweep_buffer  <= entry_buffer;
-      sweep_count   <= entry_count;
-      sweep_view    <= entry_view;
-      sweep_coef_ok <= entry_coef_ok;
-      sweep_seq     <= entry_seq;
-    end
+  logic marker_clk;
+
+  clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (pop_marker),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    sweep_buffer  <= entry_buffer;
+    sweep_count   <= entry_count;
+    sweep_view    <= entry_view;
+    sweep_coef_ok <= entry_coef_ok;
+    sweep_seq     <= entry_seq;
   end
 
   assign sweep_valid = marker_held && marker_wait == 2'd0 && !flush_q;

@@ -2,6 +2,7 @@
 module sample_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -74,11 +75,18 @@ module sample_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      inst_index <= accept_count;
-      inst_time  <= in_time;
-    end
+  logic accept_clk;
+
+  clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    inst_index <= accept_count;
+    inst_time  <= in_time;
   end
 
   // Hold instants that find the port busy
@@ -100,9 +108,21 @@ module sample_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      buffer[buffer_tail] <= in_data;
+  for (genvar slot = 0; slot < BUFFER_DEPTH; slot++) begin : g_buffer
+    logic        slot_clk;
+    logic [63:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && buffer_tail == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      word <= in_data;
+
+    assign buffer[slot] = word;
   end
 
   // Drive the SRAM port from flops, with the count's increment formed ahead of the late write decision
