@@ -228,7 +228,9 @@ module packet_parser (
     always_ff @(posedge part_clk)
       part_q <= word_data;
 
-    assign group_data[16*part +: 16] = part_q;
+    // Icarus takes a genvar in a part-select base only through a parameter
+    localparam int Base = 16 * part;
+    assign group_data[Base +: 16] = part_q;
   end
 
   // Take the address from the header and step it with each coefficient group
