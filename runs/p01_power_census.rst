@@ -296,6 +296,31 @@ No group of 8 or more flops saves 0 uW or less. All 373 groups together save
 * A leaf share is only saved where the gate stops the whole leaf, as the
   flow's gate copies at the taps do.
 
+Plan for release 2.0
+--------------------
+
+The census gives two causes, and release 2.0 takes both:
+
+* The clock tree is sized for its loads in the flow: leaves on
+  ``sg13g2_buf_4``, branches on ``sg13g2_buf_8``, dummy loads from the same
+  list, and ``sg13g2_buf_16`` only on the trunk, the H-tree and the taps. On
+  release 1.1's placement the clock network falls from 45.849 mW to
+  22.912 mW at the typical corner (run c01).
+* Load-enable groups of 8 or more flops with a clearly positive saving get a
+  clock gate each in the RTL, except the registers that the specification
+  keeps on the ungated tree (section Clock gating). The RTL has 111 new gates
+  over 3,882 flops, 1,228 of them already behind the FFT engine's datapath
+  gate. By this census's estimate of 6.0 uW a flop their groups save
+  21.9 mW. With the flops' measured idle power and the smaller leaf share of
+  a ``sg13g2_buf_4`` leaf (about 1.5 uW a flop instead of 3.0 uW), and the
+  datapath gate's 31% of closed cycles taken off the flops behind it, the
+  saving is about 15 to 19 mW.
+
+Together they give an expected total of about 80 mW against the goal of
+100 mW, before any change of the combinational logic that the removed hold
+multiplexers bring. The expected figures are estimates from this census and
+run c01, and only the sign-off power run of the release decides.
+
 Not checked
 -----------
 
