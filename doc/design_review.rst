@@ -467,3 +467,71 @@ run that covers it. A row whose test or run does not exist yet says so.
        fault after its last round.
      - Run e11: 4 diodes and the 2 fault nets in round 1, nothing left in
        round 2; ``antenna``, ``routing`` and ``drc`` pass.
+
+Release 2.0: power recovery
+---------------------------
+
+Release 2.0 recovers clock power on a new base-layer release of the whole
+chip from its RTL, with release 1.2's function (Kakamega-IFP specification,
+section Clock gating). Rows G1 to G4 give the failing cases worked through
+the plan, the fix, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - A budget that counts 3,000 gated flops at 6 uW each as if they
+       stopped in every cycle overstates the saving. At a 50% share of
+       stopped cycles they save 9.0 mW less 0.8 mW for the gates, and the
+       FFT engine, resampler and sample ring (2,274 enable flops) are busy
+       in 95 to 100% of workload cycles, so gating alone reaches a goal of
+       108 mW with no margin at best.
+     - Each group's saving is counted from a census of release 1.2's
+       workload: flops times the share of cycles without a load times the
+       per-flop figure, less its gate. The larger cause, 1,870 clock
+       buffers and dummy loads of size 16 (about 33 mW), is removed by
+       sizing the tree for its loads. The goal is 100 mW.
+     - The census with each group's share and saving, run p01; the tree
+       trials, run c01; sign-off ``power`` and ``goals`` (``power_mw``) on
+       the release run.
+   * - G2
+     - medium
+     - ``sg13g2_slgcp_1`` exists only in size 1. Driving 8 flop clock pins
+       (23.5 fF) and 10 to 15 fF of wire, it gives 0.148 to 0.167 ns of edge
+       at the typical corner against 150 ps, and 0.23 to 0.26 ns at the slow
+       corner against the flow's 0.1 ns leaf target.
+     - A gate drives leaf buffers of the tree, never flops: the tree builder
+       clusters a gate's registers behind buffers, and a gate left driving
+       registers gets a ``clk_gate_leaf_N`` buffer after the tree. Enable
+       paths are timed with the gate's clock about 0.35 to 0.4 ns ahead of
+       its flops.
+     - Run g01 (no gate drove registers after the tree; slowest clock pin
+       edge 84.8 ps at the typical corner); sign-off ``clocks`` and
+       ``slack`` and the own insertion and skew check on the release run.
+   * - G3
+     - medium
+     - Mutants stand at 26 of 30 and 16 of 20 against bars of 85% and 70%.
+       Rewriting every gated register changes the draw, and with the whole
+       bench locked one more survivor could not be answered.
+     - The locked bench, cases and model are a minimum: runs may be added
+       as new case files from a generator of the project's own and new
+       entries in the bench's run list.
+     - Sign-off ``mutants`` on the gated RTL. The first draw caught 25 of
+       30 (83.3%) and 15 of 20 control; added runs answer the survivors
+       (``doc/verification.rst``).
+   * - G4
+     - low
+     - The ``link_rx`` storage loads from the pads with ``in_valid`` in its
+       enable. Registering that enable delays every word by one ``in_clk``
+       period and moves every instant by 4 of the 16 kernel phases against
+       the locked model, for about 0.2 mW.
+     - The ``link_rx`` storage is not gated.
+     - The locked bench runs on the gated RTL (``make test``) and the final
+       netlist (sign-off ``gatesim``) on the release run.

@@ -41,3 +41,6 @@ e09_eco1_run,49c6b33 to 50c5e76 (run f20's final database; not a clean checkout)
 e10_eco1_partial,111b94b (run f20's final database; repository checkout),ECO 1 steps from placement and a partial release 1.2 sign-off (frozen gatesim equiv routing antenna parasitics slack electrical power goals),-0.397411 (sign-off slow; 10 endpoints),-1.971,0.040499 (sign-off),,0 (router); no short; drc and lvs not run,8111088,gatesim equiv power routing parasitics electrical frozen pass their items; antenna 200.60 on clk_node_1_o; cells added 1585 moved 0; nets rerouted 3611; power 120.10 mW
 e11_eco1_run,8394218 to 6453018 (run f20's final database; repository checkout; not a clean checkout),ECO 1 steps from placement and the whole release 1.2 sign-off with own checks,0.065134 (sign-off slow; met),0 (sign-off),0.017728 (sign-off; met),,0 (router); drc and lvs clean,8111088,SIGNOFF FAIL 29 passed; failed frozen only (2 moved resized start cells unlisted; passes with the table of d4adf6e); views check failed on hold19225 (passes with 156c12a); cells added 1588 removed 568 moved 2 resized 7; nets rerouted 3633; power 120.11 mW; IR 0.975%
 f21_clean_signoff,f1e0284 pulled to 156c12a during the run (fresh clone; empty home folder),make signoff of release 1.1 and release 1.2,0.059313 / 0.065134 (sign-off slow; met),0 (sign-off),0.044635 / 0.017728 (sign-off; met),,0 (router); drc and lvs clean for both,8111088,SIGNOFF PASS kakamega_ifp 29 passed and SIGNOFF PASS kakamega_ifp_eco1 30 passed; record 17 of 17 for each; every stage database equal to runs f20 and e11; own checks pass; make signoff exited 2 on the release 1.2 IR map step (fixed in 2d88525; own checks run again in the clone and pass); 5 h 10 min
+c01_clock_tree_sizing,6ac8be6 (release 1.1's placed database of run f20),clock tree trials (cts_trial.tcl; no repair),,,,,,8111088,clock network 45.849 to 22.912 mW at the typical corner with buf_4 leaves and buf_8 branches; insertion 3.163 to 3.266 ns and skew 0.431 to 0.510 ns (placement estimate)
+p01_power_census,54723c6 (run f21's release 1.2 sign-off tables),power census (no build),,,,,,8111088,120.106 mW: clock network 43.964 flops 39.676 SRAMs 14.969 pads 12.331 logic 9.166; 163 enable groups of 8 or more flops (4627 flops) with 25.7 mW of estimated saving
+g01_gated_clock_tree,820210a RTL with the flow of 6c8cd52 (worktree; not a clean checkout),cts,-0.314 (placement estimate slow; 138 endpoints),-12.181,0.170 (placement estimate slow),,not routed,8111088,117 clock gates; insertion 3.606 ns and skew 0.524 ns on the placement estimate; clock network 22.389 mW (default activity); utilization projected 51.8%
