@@ -12,10 +12,12 @@ include flow/own_checks.mk
 # Regenerate the testbench cases from the reference model
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) tests/gen_extra_cases.py
 
 # Hold the committed cases to their generator
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) tests/gen_extra_cases.py --check
 
 model-test:
 	$(PYTHON) -m pytest -q model

@@ -19,8 +19,8 @@ Running the tests
 
 ``make mutants`` runs mutants and coverage, ``make model-test`` the model's
 own tests, and ``make cases-check`` holds the committed cases to their
-generator. Regenerate the cases with ``make cases`` after a change to the
-model.
+generators, ``model/gen_cases.py`` and ``tests/gen_extra_cases.py``.
+Regenerate the cases with ``make cases`` after a change to the model.
 
 Case files
 ----------
@@ -258,6 +258,86 @@ Each survivor is listed with the reason no run catches it yet.
        division has written its phase. A marker's phase field is never read,
        so no run can show it. ``test=sweeps`` writes a marker into entry 8,
        so the mutant is active there.
+   * - ``calibrator``: ``!running`` stuck at 1 in ``idle``
+     - The calibrator runs only in the FFT engine's calibrate state, after
+       the engine has marked it started, and stops at the edge that ends that
+       state. While it runs, the engine's three uses of ``idle`` (the
+       calibrator start, the datapath enable and the engine's own idle for
+       the BIST drain) are settled by the engine's state alone. The term
+       changes no output, and no run can show it.
+   * - ``packet_parser``: the tag test in the load enable of detector 3's
+       sample stuck at 1
+     - Detector 3's sample then also loads on tag 1 and tag 2 words, but an
+       instant is released only by its tag 3 word, which rewrites the sample
+       in the same cycle. No run can show it.
+
+Extra cases
+-----------
+
+The design check allows the bench twelve runs, and the release cases take
+all twelve. Cases beyond them come from ``tests/gen_extra_cases.py``, which
+builds each case with the release generator's case builder and the reference
+model and writes it to ``tests/cases/`` under a name of its own. The sign-off
+configuration runs them as an extra bench of the same testbench
+(``[[extra_bench]]`` with ``+test=NAME``), so they count for coverage and
+mutants in every ``signoff run``, ``make signoff`` among them. A run with
+``--release`` counts only the twelve bench runs, and there the mutants stand
+at 25 of 30 (83.3%), under the bar of 85%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=missing_words``
+     - Hot, cold and scene views of 128 crossings in which 159 instants are
+       released without their detector 1 word, 90 without their detector 2
+       word and 93 without both, and 45 instants lose their tag 3 word and
+       are discarded by the next tag 0 word. Each missing sample must read
+       as 0, which every word of the four scene spectra checks. Then all
+       detectors are held at 0 with ``THRESHOLD[1]`` and ``THRESHOLD[2]`` at 0,
+       and six instants without detector 1 and six without detector 2 must
+       leave ``SPIKES`` at 0 in the closing status packet.
+
+``test=missing_words`` answers the ``packet_parser`` mutant that inverts bit
+4 of the value detector 1 is cleared to, which no release case reaches. With
+that change made by hand in a scratch copy of the RTL, the twelve release
+runs pass and ``test=missing_words`` fails at word 1 of the detector 1
+spectrum packet (0x138D, expected 0x138F). With ``SPIKES`` expected as 6 in a
+scratch copy of the case, the run fails at word 5 of the status packet. The
+model with the same change gives six spikes, so the flat stretch catches the
+mutant on its own too.
+
+Mutant figures on the gated RTL from ``signoff run
+signoff/kakamega_ifp.toml -j 4 --only mutants,coverage``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Twelve bench runs
+     - With ``test=missing_words``
+     - Required
+   * - Mutants, all modules
+     - 25 of 30 caught, 83.3%
+     - 26 of 30 caught, 86.7%
+     - 85%
+   * - Mutants, control logic
+     - 15 of 20 caught, 75%
+     - 15 of 20 caught, 75%
+     - 70%
+   * - Line coverage
+     - 99.5% (1,595 of 1,603 lines)
+     - 99.5% (1,595 of 1,603 lines)
+     - 90%
+   * - Branch coverage
+     - 98.6% (631 of 640 branches)
+     - 98.6% (631 of 640 branches)
+     - 90%
+
+The two release 2.0 survivors that remain, the calibrator's ``idle`` and the
+load enable of detector 3's sample, change no output and are listed under
+Surviving mutants.
 
 Review cases
 ------------
