@@ -26,11 +26,31 @@ integrator need, with the hand-off views, is in `doc/integration.rst`.
 **Release 2.0 (power recovery): in progress, not signed off.** It is a new
 base-layer release of the whole chip from its RTL, with release 1.2's
 function, that brings the sustained workload's power from release 1.2's
-120.11 mW (run f21) to at most 100 mW (the goal `power_mw`) by a clock tree
-sized for its loads and clock gating by measured saving. ECO 1's change is
-now in the sources (`rtl/`, and release 1.2's bench, cases and model in
-`tb/`, `tests/cases/` and `model/`); the items still open are in
-`signoff/pending`.
+120.11 mW (run f21) to at most 100 mW (the goal `power_mw`). What has landed:
+
+- ECO 1's change is in the sources (`rtl/`), with release 1.2's bench, cases
+  and model in `tb/`, `tests/cases/` and `model/`.
+- The power census of release 1.2 (`runs/p01_power_census.rst`): the clock
+  network took 43.96 mW of 120.11 mW, 38.5 mW of it in `sg13g2_buf_16`
+  leaves, branches and dummy loads, and 163 load-enable groups of 8 or more
+  flops were found with their share of idle cycles.
+- The clock tree sized for its loads (`flow/cts.mk`): the tree builder had
+  inferred `sg13g2_buf_16` for every level; with `sg13g2_buf_4` leaves and
+  `sg13g2_buf_8` branches the clock network falls from 45.85 to 22.91 mW at
+  the typical corner on release 1.1's placement (`runs/c01_clock_tree_sizing.rst`).
+- Clock gating in the RTL: 111 new gates over 3,882 flops, 117 in all
+  (specification, section Clock gating; interface guide, section Clock
+  gates). The bench passes 16 of 16, coverage is 99.5% / 98.6%, and
+  mutants are 26 of 30 and 15 of 20 with the added run `test=missing_words`
+  (`make mutants`; 25 of 30 without it, which is what `signoff run
+  --release` counts). `make reset-x` passes on the gated RTL.
+- The flow through the tree on the gated RTL (`runs/g01_gated_clock_tree.rst`):
+  insertion 3.606 ns and skew 0.524 ns on the placement estimate, setup at
+  the tree as release 1.1's.
+
+Open: the release run (routing, sign-off and the own checks of the gated
+design, the power figure among them), the release record and pictures. The
+open sign-off items are in `signoff/pending`.
 
 **RTL freeze: commit `88db3ef`.** From there on CI runs coverage and mutants
 on every landing, and an RTL change needs a reason from a report, a review or
