@@ -31,7 +31,7 @@ function, that brings the sustained workload's power from release 1.2's
 - ECO 1's change is in the sources (`rtl/`), with release 1.2's bench, cases
   and model in `tb/`, `tests/cases/` and `model/`.
 - The power census of release 1.2 (`runs/p01_power_census.rst`): the clock
-  network took 43.96 mW of 120.11 mW, 38.5 mW of it in `sg13g2_buf_16`
+  network took 43.96 mW of 120.11 mW, 40.87 mW of it in `sg13g2_buf_16`
   leaves, branches and dummy loads, and 163 load-enable groups of 8 or more
   flops were found with their share of idle cycles.
 - The clock tree sized for its loads (`flow/cts.mk`): the tree builder had
