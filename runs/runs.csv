@@ -44,3 +44,4 @@ f21_clean_signoff,f1e0284 pulled to 156c12a during the run (fresh clone; empty h
 c01_clock_tree_sizing,6ac8be6 (release 1.1's placed database of run f20),clock tree trials (cts_trial.tcl; no repair),,,,,,8111088,clock network 45.849 to 22.912 mW at the typical corner with buf_4 leaves and buf_8 branches; insertion 3.163 to 3.266 ns and skew 0.431 to 0.510 ns (placement estimate)
 p01_power_census,54723c6 (run f21's release 1.2 sign-off tables),power census (no build),,,,,,8111088,120.106 mW: clock network 43.964 flops 39.676 SRAMs 14.969 pads 12.331 logic 9.166; 163 enable groups of 8 or more flops (4627 flops) with 25.7 mW of estimated saving
 g01_gated_clock_tree,820210a RTL with the flow of 6c8cd52 (worktree; not a clean checkout),cts,-0.314 (placement estimate slow; 138 endpoints),-12.181,0.170 (placement estimate slow),,not routed,8111088,117 clock gates; insertion 3.606 ns and skew 0.524 ns on the placement estimate; clock network 22.389 mW (default activity); utilization projected 51.8%
+f22_clean_signoff,7c0027d pulled to 7a084af during the final stage (fresh clone; empty home folder),make signoff RECORD=1 of release 2.0,0.053348 (sign-off slow; met),0 (sign-off),0.033789 (sign-off fast; met),0 (global route),0 (router); drc and lvs clean,8111088,SIGNOFF PASS 28 passed; power 77.168 mW (goal 100); own clock tree check failed on skew 0.648 ns against 0.6 (insertion 3.217 ns); other own checks pass; utilization 51.02%; make exited 2; 3 h 28 min
