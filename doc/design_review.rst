@@ -499,8 +499,8 @@ the plan, the fix, and the test or run that covers it.
        buffers and dummy loads of size 16 (about 33 mW), is removed by
        sizing the tree for its loads. The goal is 100 mW.
      - The census with each group's share and saving, run p01; the tree
-       trials, run c01; sign-off ``power`` and ``goals`` (``power_mw``) on
-       the release run.
+       trials, run c01; sign-off ``power`` and ``goals`` on run f22:
+       77.168 mW against 100 mW.
    * - G2
      - medium
      - ``sg13g2_slgcp_1`` exists only in size 1. Driving 8 flop clock pins
@@ -512,9 +512,10 @@ the plan, the fix, and the test or run that covers it.
        registers gets a ``clk_gate_leaf_N`` buffer after the tree. Enable
        paths are timed with the gate's clock about 0.35 to 0.4 ns ahead of
        its flops.
-     - Run g01 (no gate drove registers after the tree; slowest clock pin
-       edge 84.8 ps at the typical corner); sign-off ``clocks`` and
-       ``slack`` and the own insertion and skew check on the release run.
+     - Run g01 (no gate drove registers after the tree); sign-off
+       ``clocks`` and ``slack`` pass on run f22 (setup +0.053 ns). The own
+       check gives 3.217 ns of insertion, but 0.648 ns of skew against
+       0.6 ns, which is open.
    * - G3
      - medium
      - Mutants stand at 26 of 30 and 16 of 20 against bars of 85% and 70%.
@@ -523,9 +524,9 @@ the plan, the fix, and the test or run that covers it.
      - The locked bench, cases and model are a minimum: runs may be added
        as new case files from a generator of the project's own and new
        entries in the bench's run list.
-     - Sign-off ``mutants`` on the gated RTL. The first draw caught 25 of
-       30 (83.3%) and 15 of 20 control; added runs answer the survivors
-       (``doc/verification.rst``).
+     - Sign-off ``mutants`` on run f22: 26 of 30 and 15 of 20 with the
+       added run ``test=missing_words`` (25 of 30 without it, and with
+       ``--release``, which counts only the bench's twelve runs).
    * - G4
      - low
      - The ``link_rx`` storage loads from the pads with ``in_valid`` in its
@@ -533,5 +534,5 @@ the plan, the fix, and the test or run that covers it.
        period and moves every instant by 4 of the 16 kernel phases against
        the locked model, for about 0.2 mW.
      - The ``link_rx`` storage is not gated.
-     - The locked bench runs on the gated RTL (``make test``) and the final
-       netlist (sign-off ``gatesim``) on the release run.
+     - The locked bench runs on the gated RTL and the final netlist, run
+       f22 (``bench`` 16 of 16, ``gatesim`` 24 of 24).

@@ -11,9 +11,10 @@ memory BIST.
 
 ![Routed chip](runs/kakamega_ifp_layout.png)
 
-The routed chip of run f18, 2844 x 2852 um. The clock trunk, H-tree and taps
-of the same database are drawn in `runs/f18_clock_tree.png`, and its IR drop
-maps in `runs/ir_VDD.png` and `runs/ir_VSS.png`.
+The routed chip of release 2.0 (run f22), 2844 x 2852 um. The clock trunk,
+H-tree and taps of the same database are drawn in `runs/f22_clock_tree.png`,
+and its IR drop maps in `runs/ir_VDD.png` and `runs/ir_VSS.png`. Release
+1.1's clock tree (run f18) is in `runs/f18_clock_tree.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the floorplan and flow in `doc/floorplan.rst`, the
@@ -23,10 +24,19 @@ integrator need, with the hand-off views, is in `doc/integration.rst`.
 
 ## Status
 
-**Release 2.0 (power recovery): in progress, not signed off.** It is a new
-base-layer release of the whole chip from its RTL, with release 1.2's
+**Release 2.0 (power recovery): built on run f22, not signed off.** It is
+a new base-layer release of the whole chip from its RTL, with release 1.2's
 function, that brings the sustained workload's power from release 1.2's
-120.11 mW (run f21) to at most 100 mW (the goal `power_mw`). What has landed:
+120.11 mW (run f21) to 77.17 mW against the goal of at most 100 mW. Run f22
+(`runs/f22_clean_signoff.rst`) is `make signoff RECORD=1` in a fresh clone
+with an empty home folder, made at 7c0027d and pulled to 7a084af before
+sign-off read its configuration (no flow input differs). It gives **`SIGNOFF
+PASS kakamega_ifp: 28 passed`**, but the own clock tree check misses the skew
+limit: 0.648 ns against 0.6 ns at the slow corner (insertion 3.217 ns against
+3.5 ns). Every other own check passes. The miss is listed in
+`signoff/pending`, so release 2.0 is not signed off until a run closes it.
+
+What release 2.0 changes:
 
 - ECO 1's change is in the sources (`rtl/`), with release 1.2's bench, cases
   and model in `tb/`, `tests/cases/` and `model/`.
@@ -35,22 +45,26 @@ function, that brings the sustained workload's power from release 1.2's
   leaves, branches and dummy loads, and 163 load-enable groups of 8 or more
   flops were found with their share of idle cycles.
 - The clock tree sized for its loads (`flow/cts.mk`): the tree builder had
-  inferred `sg13g2_buf_16` for every level; with `sg13g2_buf_4` leaves and
-  `sg13g2_buf_8` branches the clock network falls from 45.85 to 22.91 mW at
-  the typical corner on release 1.1's placement (`runs/c01_clock_tree_sizing.rst`).
+  inferred `sg13g2_buf_16` for every level. With `sg13g2_buf_4` leaves and
+  `sg13g2_buf_8` branches the clock network fell from 45.85 to 22.91 mW on
+  release 1.1's placement (`runs/c01_clock_tree_sizing.rst`).
 - Clock gating in the RTL: 111 new gates over 3,882 flops, 117 in all
   (specification, section Clock gating; interface guide, section Clock
-  gates). The bench passes 16 of 16, coverage is 99.5% / 98.6%, and
-  mutants are 26 of 30 and 15 of 20 with the added run `test=missing_words`
-  (`make mutants`; 25 of 30 without it, which is what `signoff run
-  --release` counts). `make reset-x` passes on the gated RTL.
-- The flow through the tree on the gated RTL (`runs/g01_gated_clock_tree.rst`):
-  insertion 3.606 ns and skew 0.524 ns on the placement estimate, setup at
-  the tree as release 1.1's.
+  gates). Gates of fewer than 40 registers hang on one branch a quarter of
+  the core (`runs/g01_gated_clock_tree.rst`).
+- The added run `test=missing_words` (`tests/gen_extra_cases.py`), an extra
+  bench, since the design check allows the bench twelve runs: mutants are 26
+  of 30 with it and 25 of 30 without it, which is what `signoff run
+  --release` counts.
 
-Open: the release run (routing, sign-off and the own checks of the gated
-design, the power figure among them), the release record and pictures. The
-open sign-off items are in `signoff/pending`.
+Open in release 2.0:
+- the own clock tree check's skew, 0.648 ns against 0.6 ns (run f22): the
+  large branches' own spread, which the balancing script leaves to the tree
+  builder, grew with the sized leaves and the gated branches
+  (`runs/f22_clean_signoff.rst`, section Clock skew);
+- the power census's enable-group search does not run on a gated database
+  (run f22); its group and clock tables do;
+- the kit's extra DRC rules were not run on release 2.0's GDS.
 
 **RTL freeze: commit `88db3ef`.** From there on CI runs coverage and mutants
 on every landing, and an RTL change needs a reason from a report, a review or
@@ -105,7 +119,7 @@ picture in `runs/f16_clock_tree.png`; the layout and IR pictures in `runs/`
 are now run f18's. The kit's extra DRC
 rules pass on its GDS (run d01, `runs/d01_extra_rules_release.rst`).
 
-Closed, with the run that shows it:
+Closed for release 1.1, with the run that shows it:
 - the specification, interface, design review (with rows R4, R5 and the
   review of the changed plan, P1 to P5), verification, floorplan, constraints
   and integration guides in `doc/`;
@@ -148,7 +162,7 @@ Closed, with the run that shows it:
   f18's GDS (`make drc-extra`'s commands in f18's clone, 2 h 40 min on 3 threads):
   863 rules, no marker counted.
 
-Open:
+Open in releases 1.1 and 1.2:
 - Known weakness of the ECO stage: a diode that cannot be legalized near its
   pin protects nothing, and the stage makes no room for one (run f17); run
   f18's diodes found room.
@@ -162,7 +176,30 @@ Open:
 
 ## Targets and results
 
-Each figure names the run that gave it; runs are recorded in `runs/` and
+Release 2.0, run f22 (clean checkout of 7c0027d, pulled to 7a084af):
+
+| Target | Goal | Result | Run |
+| --- | --- | --- | --- |
+| Workload power | at most 100 mW | 77.168 mW (clock network 16.294, flops 26.133, logic 8.680, SRAMs 14.968, pads 11.094 mW) | f22 sign-off (`power`, `goals`) |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0 | f22 sign-off (`bench`) |
+| Bench | every item passes | 16 of 16 on RTL; 24 of 24 on the netlists | f22 sign-off (`bench`, `gatesim`) |
+| Line / branch coverage | 90% / 90% | 99.50% / 98.59% | f22 sign-off |
+| Mutants all / control | 85% / 70% | 86.7% / 75% with the extra bench (83.3% all without it) | f22 sign-off |
+| Die outline | at most 8.12 mm2, release 1.2's kept | 2844 x 2852 um, 8.11 mm2 | f22 |
+| Core utilization | 53% within 2 points | 51.02% final | f22 (`make utilization`) |
+| Setup / hold after routing | met | +0.053 ns (slow) / +0.034 ns (fast) | f22 sign-off |
+| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 3.217 ns / **0.648 ns, missed** | f22 (`make clock-tree`) |
+| Clock-pin slew | 150 ps at typical | met (`clocks` passes) | f22 sign-off |
+| Clock gates | about 100 to 300 | 117, with 3 copies by the flow | f22 |
+| Static IR drop per rail, workload power | at most 1.6% (sign-off limit) | 0.605% (VDD), 0.524% (VSS) | f22 sign-off (`ir`) |
+| IR at clock cells, gates included, and timestamp flops, 1.25 times | 1.5% | 0.744% worst | f22 (`make ir-clock`) |
+| Scan | four chains within one flop, every gate open while `scan_en` is high | 2,228, 2,228, 2,228, 2,227 flops shift | f22 (`make scan-shift`) |
+| Control outputs after reset | known | known in all 407 cycles | f22 (`make reset-x`) |
+| Equivalence, RTL check, crossings | pass | pass | f22 sign-off |
+| LVS / DRC / antennas / router violations | clean | clean / clean / 0 / 0 | f22 sign-off |
+| Views read back | 12 of 12 | 12 of 12 | f22 (`make signoff`) |
+
+Release 1.1 and release 1.2 follow. Each figure names the run that gave it; runs are recorded in `runs/` and
 listed in `runs/runs.csv`. Run f18 is the run of release 1.1 (commit 2b5e71c).
 
 | Target | Goal | Result | Run |
