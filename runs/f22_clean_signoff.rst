@@ -157,8 +157,18 @@ estimate of this database (``scripts/clock_branches.tcl``) the FFT datapath
 gate's branch of 931 pins spreads 0.456 ns and tap 1's branch of 764 pins
 0.381 ns, against a whole-chip figure of 0.523 ns on that estimate. The miss
 is listed in ``signoff/pending``, and release 2.0 is not signed off on this
-run. The power goal leaves room for the fix: leaves on ``sg13g2_buf_8`` were
-planned at about 12 mW more than ``sg13g2_buf_4`` and would still meet it.
+run.
+
+One trial after the run rebuilt the tree on run g01's placement with
+``sg13g2_buf_8`` leaves (``flow/cts_trial.tcl``, ``-sink_clustering_buffer
+sg13g2_buf_8``): skew 0.502 ns and insertion 3.595 ns on the placement
+estimate, against 0.515 ns and 3.595 ns with ``sg13g2_buf_4`` leaves, for
+about 3 mW more clock network at the default activity (55 leaf splits
+instead of 63). The leaf size alone barely moves the skew, and the
+placement estimate read 0.515 ns for a tree that the extraction put at
+0.648 ns, so the next attempt starts from the per-branch arrivals on the
+extracted database (``scripts/clock_branches.tcl`` estimates from placement
+and does not read a SPEF yet) rather than from the leaf size.
 
 Pictures of this run's final database: ``runs/kakamega_ifp_layout.png``,
 ``runs/f22_clock_tree.png`` (trunk, H-tree and taps) and the IR maps
