@@ -265,10 +265,11 @@ only while the other domain's clock is stopped, or during the release:
 * ``in_clk`` domain alone in reset (``in_clk`` stopped across the pulse):
   the core reads an empty link FIFO and sees no word.
 * Release with both clocks running: the ``clk`` domain leaves reset at the
-  second rising edge of ``clk`` after ``rst_n`` rises and the ``in_clk``
-  domain at the second rising edge of ``in_clk``. The first word accepted is
-  the one captured at the third rising edge of ``in_clk`` after both
-  domains have left reset.
+  second rising edge of ``clk`` after ``rst_n`` rises, and its registers,
+  ``out_clk`` among them, first load at the third. The ``in_clk`` domain
+  leaves reset at the second rising edge of ``in_clk``. The first word
+  accepted is the one captured at the third rising edge of ``in_clk`` after
+  both domains have left reset.
 
 With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` drives
 every domain reset directly.
@@ -466,8 +467,9 @@ To run the test:
    first with solid words and then with column stripes
    (0xAAAA_AAAA_AAAA_AAAA for 0, 0x5555_5555_5555_5555 for 1), so that a
    short between two adjacent bit lines fails. The 256-word FFT banks take
-   part at addresses 0 to 255 only. The run takes 2 x 10 x 512 = 10,240
-   operation cycles plus a few cycles of pipeline, 86.8 us at 118 MHz.
+   part at addresses 0 to 255 only. The run has 2 x 10 x 512 = 10,240
+   operation cycles and takes 10,250 cycles from the pins going low to the
+   result, 86.9 us at 118 MHz.
 5. Wait for ``bist_pass`` or ``bist_fail`` to rise. It keeps its level
    until the next run or reset.
 6. Load the kernel and twiddles again and take new hot and cold views,
@@ -475,8 +477,9 @@ To run the test:
    and closes the open sweep.
 
 During the run the status packet shows ``BIST busy`` (bit 10 of word 6),
-``READ_STATUS`` is still served, other configuration packets are ignored
-and counted in ``CONFIG_IGNORED``, and sample words are dropped. The full
+``READ_STATUS`` is still served, and other configuration packets are
+ignored. Every header but ``READ_STATUS`` and every payload word count once
+in ``CONFIG_IGNORED``, and sample words are dropped without a count. The full
 procedure is in the Kakamega-IFP specification (section Memory BIST).
 
 The release netlist (run f18) runs both passes, 10,250 cycles from the start

@@ -47,12 +47,13 @@ All signal pads are 3.3 V I/O cells of the kit. Outputs drive the board's
    * - ``fringe``
      - in
      - asynchronous
-     - laser fringe reference; every edge is a zero crossing
+     - laser fringe reference; every edge is a zero crossing, and edges are
+       at least two ``clk`` cycles (17 ns) apart
    * - ``sweep``
      - in
      - asynchronous
-     - every edge starts a new sweep; changes at least 25 ns from any
-       ``fringe`` edge
+     - every edge starts a new sweep; edges are at least two ``clk`` cycles
+       (17 ns) apart and at least 25 ns from any ``fringe`` edge
    * - ``out_clk``
      - out
      - ``clk`` / 2
@@ -164,16 +165,17 @@ Counters are 16 bits, saturate at 0xFFFF and clear only at reset.
    * - Name
      - Counts
    * - ``SWEEPS_DROPPED``
-     - sweeps that found both interferogram buffers in use, or whose marker
-       found the queue full
+     - sweeps that found both interferogram buffers in use, or that were
+       started by a sweep edge whose marker found the queue full
    * - ``CROSSINGS_DROPPED``
      - crossings that found 14 or more queue entries in use
    * - ``CONFIG_IGNORED``
-     - configuration headers and payload words received while BIST is busy,
-       other than ``READ_STATUS``
+     - headers other than ``READ_STATUS`` (unknown opcodes and
+       ``BIST_START`` included) and payload words received while BIST is busy
    * - ``LINK_ERRORS``
-     - words with tags 6 and 7, stray payload words, stray tag 1 to 3 words,
-       unknown opcodes and writes to unknown addresses
+     - words with tags 6 and 7 at any time, and outside a BIST run stray
+       payload words, stray tag 1 to 3 words, unknown opcodes and writes to
+       unknown addresses
    * - ``SPIKES``
      - patched samples
    * - ``SWEEPS_ACCEPTED``

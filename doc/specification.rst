@@ -78,8 +78,9 @@ outcome is defined for both cases:
 * While the ``in_clk`` domain is in reset, the core reads an empty FIFO and
   sees no words.
 * The ``clk`` domain leaves reset at the second rising edge of ``clk``
-  after ``rst_n`` rises, and the ``in_clk`` domain at the second rising edge
-  of ``in_clk``. The first word accepted is the one captured at the third
+  after ``rst_n`` rises, and its registers, ``out_clk`` among them, first
+  load at the third. The ``in_clk`` domain leaves reset at the second rising
+  edge of ``in_clk``. The first word accepted is the one captured at the third
   rising edge of ``in_clk`` after both domains have left reset.
 
 A reset clears every register of its domain except the SRAM contents. After
@@ -167,7 +168,8 @@ Input link
 ----------
 
 A word is captured on each rising edge of ``in_clk`` at which ``in_valid`` is
-1. The tag says what the word is.
+1. The tag says what the word is. ``in_clk`` may stop and start again
+without a reset, and every word captured before it stops is delivered once.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +190,9 @@ A word is captured on each rising edge of ``in_clk`` at which ``in_valid`` is
 Samples are 16-bit two's complement. A tag 0 word opens an instant and sets
 its detector 0 sample. Tags 1 to 3 set the other samples of the open
 instant. The tag 3 word closes the instant and sends it on. A detector
-whose word did not arrive since the tag 0 word reads as 0. A tag 1 to 3
-word with no open instant is dropped and counted in ``LINK_ERRORS``. A tag 0
+whose word did not arrive since the tag 0 word reads as 0. Outside a BIST
+run, a tag 1 to 3 word with no open instant is dropped and counted in
+``LINK_ERRORS`` (section Memory BIST gives the counts during a run). A tag 0
 word while an instant is open discards the open instant without a count.
 Configuration words may be interleaved with the samples of an instant; they
 do not disturb it.
@@ -218,8 +221,10 @@ FIFO, before any later stage can stall it, so configuration words and the
 deglitcher delay never move an instant's time. A fringe edge reaches its
 timestamp register within 5 cycles of the pad.
 
-Times are kept modulo 2^16. Every difference used below is smaller than
-2^15.
+Times are kept modulo 2^16. Instants must follow each other within 2^15
+cycles (277 us) while crossings arrive, so that every difference used below
+is smaller than 2^15. A crossing between two instants further apart gives an
+undefined point.
 
 Configuration packets
 ---------------------
@@ -236,7 +241,7 @@ Bits 15:12 of the header are the opcode.
      - Payload
    * - 0x1
      - ``WRITE_REG``
-     - 7:0 register address
+     - 7:0 register address, 11:8 ignored
      - one word, the register value
    * - 0x2
      - ``LOAD_COEF``
@@ -251,11 +256,14 @@ Bits 15:12 of the header are the opcode.
      - ignored
      - none
 
-Any other opcode is counted in ``LINK_ERRORS`` and its payload is dropped.
-A payload word with no packet that wants it (after ``WRITE_REG`` has taken
-its one word, after ``BIST_START`` or ``READ_STATUS``, or before any header)
-is dropped and counted in ``LINK_ERRORS``. A write to an address that holds
-no register is counted in ``LINK_ERRORS``.
+The counts below hold outside a BIST run, and section Memory BIST gives
+those during a run. Any other opcode is counted in ``LINK_ERRORS``, and
+its payload words are dropped without a count. A payload word with no packet
+that wants it (after ``WRITE_REG`` has taken its one word, after
+``BIST_START`` or ``READ_STATUS``, or before any header) is dropped and
+counted in ``LINK_ERRORS``. A write to an address that holds no register is
+counted in ``LINK_ERRORS``. A ``WRITE_REG`` whose payload word has not come
+by the next header writes nothing and is not counted.
 
 ``LOAD_COEF`` takes the payload in groups of four. The first word of a group
 is bits 15:0 of the 64-bit word, the fourth is bits 63:48. Each complete
@@ -362,8 +370,9 @@ Crossings and sweeps
 Every edge of ``fringe``, rising or falling, is a crossing. Every edge of
 ``sweep``, rising or falling, ends the open sweep and starts a new one.
 ``sweep`` must change at least 3 cycles (25 ns) away from any ``fringe``
-edge. A crossing belongs to the new sweep if its time is at or after the
-time of the sweep edge.
+edge. Edges of ``fringe`` must be at least two ``clk`` cycles (17 ns) apart,
+and so must edges of ``sweep``. A crossing belongs to the new sweep if its
+time is at or after the time of the sweep edge.
 
 Phase
 ~~~~~
@@ -375,38 +384,46 @@ phase is
     p = floor(16 (t_c - t_n) / (t_(n+1) - t_n))     (0 to 15)
 
 A crossing whose base instant is below 23 (too close to reset or a BIST run
-for a full window) is discarded without a count.
+for a full window) is discarded without a count when it leaves the crossing
+queue.
 
 Crossing queue
 ~~~~~~~~~~~~~~
 
 Crossings and sweep markers wait in one queue of 16 entries, in time order.
-A crossing that finds 14 or more entries in use is dropped and counted in
-``CROSSINGS_DROPPED``; it takes no index. A sweep marker is accepted while any
-entry is free. At the full rate a crossing waits about 490 cycles for
+Every crossing takes an entry, whatever its sweep or base instant, and is
+discarded only when it leaves the queue, so any crossing that finds 14 or
+more entries in use is counted in ``CROSSINGS_DROPPED``. Such a crossing is
+dropped and takes no index. A sweep marker is accepted while any entry is
+free. At the full rate a crossing waits about 490 cycles for
 instant n+24 to reach the ring (24 instants of 18.88 cycles and the
 deglitcher's two instants), so 10 to 11 crossings are queued in steady state;
 the limit of 14 leaves three crossings of margin and two entries for
 markers. A marker is lost only if three or more sweep edges fall within the
-time the queue needs to drain; such a sweep is then counted as dropped.
+time the queue needs to drain. The lost marker's edge still ends the open
+sweep, which is handed to the FFT engine with the next marker that enters
+the queue. The sweep that the edge starts is counted as dropped, and its
+crossings are discarded.
 
 Sweep numbering and buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A crossing that leaves the queue with a base instant of 23 or more gets the
 next index of its sweep, from 0. Crossings with index 512 or more are
-discarded without a count. A sweep's crossing count is the number of indices
-it gave, at most 512.
+discarded without a count as they leave the queue. A sweep's crossing count
+is the number of indices it gave, at most 512.
 
 A new sweep takes ``u_ifg0`` if that buffer is free, else ``u_ifg1`` if that is
 free, else it is dropped: it is counted in ``SWEEPS_DROPPED``, and its
-crossings are discarded. A buffer is in use from the start of the sweep that
-takes it until the FFT engine has loaded detector 3 from it, or has decided
-to skip the sweep. Each accepted sweep gets a sequence number, counting from
-0 after reset modulo 256, and the value of ``VIEW`` at the time of its edge.
+crossings are discarded without a count when they leave the queue. A buffer
+is in use from the start of the sweep that takes it until the FFT engine
+has loaded detector 3 from it, or has decided to skip the sweep. Each
+accepted sweep gets a sequence number, counting from 0 after reset modulo
+256, and the value of ``VIEW`` at the time of its edge.
 It also records whether the kernel and twiddles were both valid at that
 time. Crossings before the first sweep edge after reset or a BIST run
-belong to no sweep and are discarded without a count.
+belong to no sweep and are discarded without a count when they leave the
+queue.
 
 Resampling
 ----------
@@ -657,8 +674,9 @@ bits its inverse, so a 0 is written as 0xAAAA_AAAA_AAAA_AAAA (the low 48 bits
 of it on a 48-bit SRAM) and a 1 as 0x5555_5555_5555_5555. Every pair of
 neighbouring bits then holds opposite values, and a short between two
 adjacent bit lines of an SRAM reads back as an error. The 256-word FFT banks
-take part only at addresses 0 to 255. The run takes 2 x 10 x 512 = 10,240
-operation cycles plus a few cycles of pipeline.
+take part only at addresses 0 to 255. The run has 2 x 10 x 512 = 10,240
+operation cycles and takes 10,250 cycles from the pins going low to the
+result.
 
 When the packet is executed the datapath stops taking new work:
 
@@ -680,10 +698,14 @@ When the packet is executed the datapath stops taking new work:
    ring numbering restarts at instant 0, the deglitcher history is zero, and
    no sweep is open. Samples are accepted again from the next tag 0 word.
 
-From the execution of the packet to the end of the run, ``BIST busy`` is 1,
-configuration packets other than ``READ_STATUS`` are ignored and counted in
-``CONFIG_IGNORED``, ``READ_STATUS`` is served as at any other time, and
-sample words are dropped without a count. The parser
+From the execution of the packet to the end of the run, ``BIST busy`` is 1
+and ``READ_STATUS`` is served as at any other time. Every other
+configuration packet is ignored. Every header other than ``READ_STATUS``,
+unknown opcodes and ``BIST_START`` included, and every payload word count
+once in ``CONFIG_IGNORED`` and in no other counter. Words with tags 6 and 7
+still count in ``LINK_ERRORS``. Sample words, stray tag 1 to 3 words
+included, are dropped without a count. Edges of ``fringe`` and ``sweep`` are
+ignored and counted nowhere. The parser
 never stops reading the link, so a start can never wait on traffic behind
 it.
 
