@@ -190,7 +190,10 @@ release 2.0 are listed below by unit, with instances under ``u_core``. The
 not-load share is the share of the bench's workload cycles in which the gate
 is closed. The saving is estimated as the flops times the not-load share times
 6 uW (3.3 uW of flop clock power and about 3 uW of leaf clock network), less
-2.6 uW for the gate while closed and 4.3 uW while open.
+2.6 uW for the gate while closed and 4.3 uW while open. The shares of the
+sample ring's buffer slots are derived, not measured: the eight slots take
+turns, so each is closed in 1 - 0.0378 / 8 of the cycles, with 0.0378 pushes
+a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +307,11 @@ is closed. The saving is estimated as the flops times the not-load share times
      - 0.8101
      - 40.8
    * - ``u_sample_ring``
-     - ``g_buffer[n].u_gate`` (n = 0 to 2)
+     - ``g_buffer[n].u_gate`` (n = 0 to 7)
      - instant pushed into buffer slot n
      - 64 each
-     - 0.9874
-     - 376.5 each
+     - 0.9953
+     - 379.6 each
    * -
      - ``u_accept_gate``
      - instant accepted
@@ -462,10 +465,10 @@ is closed. The saving is estimated as the flops times the not-load share times
      - 0.7887
      - 87.0
 
-The 111 gates clock 3,882 flops and save about 21.9 mW by this estimate. Of
+The 116 gates clock 4,202 flops and save about 23.8 mW by this estimate. Of
 these flops, 1,228 (the twiddle words, the divider units and the result FIFO)
 were behind the datapath gate, which is closed in 31% of the workload's
-cycles. Counted from that share, they save about 2.4 mW less, about 19.5 mW in
+cycles. Counted from that share, they save about 2.4 mW less, about 21.4 mW in
 all.
 
 The gates of release 1.2 stay as they were:
@@ -508,8 +511,9 @@ follows.
      - Outcome
    * - ``u_ring`` port
      - resampler window read and instant write
-     - the read goes first; the instant waits in the three-word write buffer,
-       which always drains between crossings at the full link rate
+     - the read goes first; the instant waits in the eight-word write
+       buffer, and a crossing starts only while at most two instants wait,
+       so the buffer cannot overflow at any link traffic
    * - ``u_ring`` address
      - window read of instant i and write of instant i + 512
      - cannot happen: a crossing is resampled within about 40 instants of its

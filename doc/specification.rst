@@ -98,9 +98,9 @@ hold multiplexer. A gated register loads in the same cycles and takes the same
 values as in release 1.2, and the behaviour at the pins is unchanged.
 
 Release 1.2 gates the FFT engine's datapath, the four multiply-accumulate
-lanes of the resampler and the memory BIST. Release 2.0 adds 111 gates over
-3,882 flops in nine units, 1,228 of which were behind the datapath gate, so
-that 117 gates clock 6,426 flops. Registers that share an enable in one unit share one gate, and every gate
+lanes of the resampler and the memory BIST. Release 2.0 adds 116 gates over
+4,202 flops in nine units, 1,228 of which were behind the datapath gate, so
+that 122 gates clock 6,746 flops. Registers that share an enable in one unit share one gate, and every gate
 clocks at least 8 flops. The gates, their enables and their measured share of
 workload cycles without a load are tabulated in the Kakamega-IFP interface
 description (section Clock gates).
@@ -355,14 +355,26 @@ Sample ring
 ``sample_ring`` numbers the deglitched instants from 0 after reset or a BIST
 run and writes instant i at address i mod 512 of ``u_ring`` (detector d in
 bits 16d+15 to 16d). The resampler's reads have priority on the ring's one
-port, and instants wait in a write buffer of three words for free cycles.
-Instant i is readable once it has been written. The resampler never reads
-for more than 48 cycles in a row: after a crossing that ends with more than
-four reads in a row (its window shares no words with the one before, or its
-base moved by more than four instants) it leaves four cycles free. At most
-three instants arrive in 48 cycles, so the buffer never overflows. At the
-full crossing rate the base moves by two or three instants a crossing, and
-the pause never occurs.
+port, and instants wait in a write buffer of eight words for free cycles,
+where they are written one a cycle. Instant i is readable once it has been
+written.
+
+The resampler starts a crossing only while at most two instants wait. The
+crossing's reads span at most 50 cycles, and instants leave the link FIFO at
+least 9 cycles apart (a two-word instant every 9.44 cycles at the full link
+rate), so at most six more arrive before the port is free again and the
+buffer never overflows. A crossing that finds more than two instants waiting
+stays in the queue until they are written.
+
+With four-word instants at the full link rate, the words that a crossing
+reuses from the one before (section Resampling) leave four free cycles a
+crossing for the 2.54 instants that arrive, and crossings 48 cycles apart
+never wait for the buffer. Three-word instants (3.39 a crossing) keep that
+rate too. Two-word instants bring 5.08 instants a crossing, more than the
+free cycles, so crossings 48 cycles apart back up in the queue and the
+excess is dropped and counted in ``CROSSINGS_DROPPED`` (section Crossing
+queue). No instant is lost at any link traffic. With two lanes a window word
+is read every other cycle, so an instant never waits more than one cycle.
 
 Crossings and sweeps
 --------------------
@@ -448,8 +460,8 @@ With four lanes, lane d accumulates detector d, one window word and one tap
 per cycle, so a crossing takes 48 cycles, one point every 12 cycles. The
 resampler keeps the newest four window words of each crossing in registers
 and reuses them for the next crossing, so it reads at most 44 ring words per
-crossing, leaving room for the ring writes (2.54 per crossing at full link
-rate). With two lanes, each lane takes two detectors and a crossing takes 96
+crossing, leaving room for the ring writes (2.54 per crossing with four-word
+instants at the full link rate). With two lanes, each lane takes two detectors and a crossing takes 96
 cycles. ``LANES`` must divide the four detectors, so 3 is not offered; above
 four lanes the ring's one port and the FFT budget both bind.
 

@@ -189,6 +189,7 @@ module ifp_core #(
   logic [15:0] inst_time;
   logic [15:0] ring_count;
   logic        ring_rd_req;
+  logic        ring_backlog;
   logic [8:0]  ring_rd_addr;
   logic [63:0] ring_rd_data;
   logic        ring_mem_en;
@@ -209,6 +210,7 @@ module ifp_core #(
     .inst_index    (inst_index),
     .inst_time     (inst_time),
     .ring_count    (ring_count),
+    .backlog       (ring_backlog),
     .rd_req        (ring_rd_req),
     .rd_addr       (ring_rd_addr),
     .rd_data       (ring_rd_data),
@@ -300,6 +302,7 @@ module ifp_core #(
     .entry_view       (entry_view),
     .entry_coef_ok    (entry_coef_ok),
     .entry_seq        (entry_seq),
+    .ring_backlog     (ring_backlog),
     .ring_rd_req      (ring_rd_req),
     .ring_rd_addr     (ring_rd_addr),
     .ring_rd_data     (ring_rd_data),

@@ -17,6 +17,7 @@ module resampler #(
   input  logic [1:0]  entry_view,
   input  logic        entry_coef_ok,
   input  logic [7:0]  entry_seq,
+  input  logic        ring_backlog,
   output logic        ring_rd_req,
   output logic [8:0]  ring_rd_addr,
   input  logic [63:0] ring_rd_data,
@@ -79,10 +80,6 @@ module resampler #(
   logic pop_crossing;
   logic pop_marker;
 
-  // Free ring cycles after a long run of reads
-  logic       tail_long;
-  logic [1:0] gap;
-
   // Register the flush once for the unit, because its source drives every unit of the chip.
   // The cycle of delay is harmless, as the flush lasts the whole BIST run.
   logic flush_q;
@@ -100,11 +97,9 @@ module resampler #(
   assign reuse_hit = reuse_on && word >= reuse_low && word <= reuse_low + 6'd3;
 
   // Take a crossing on the last step of the one before, a marker whenever its register is free.
-  // A crossing that ends with more than four reads in a row (no reuse, or a base step above four)
-  // is followed by four cycles without reads, so that the ring's write buffer of three words drains:
-  // no run of reads is then longer than 48 cycles, in which at most three instants arrive. With two
-  // lanes a window word is read every other cycle, so the port is never held and no pause is needed.
-  assign pop_crossing = entry_valid && !entry_marker && gap == 2'd0 && (!active || (last_step && !tail_long)) && !flush_q;
+  // A crossing waits while more than two instants wait for the ring port, so that the instants
+  // that arrive during its reads fit in the ring's write buffer.
+  assign pop_crossing = entry_valid && !entry_marker && !ring_backlog && (!active || last_step) && !flush_q;
   assign pop_marker   = entry_valid && entry_marker && !marker_held && !flush_q;
   assign entry_pop    = pop_crossing || pop_marker;
 
@@ -119,7 +114,6 @@ module resampler #(
       pass           <= 1'b0;
       previous_valid <= 1'b0;
       reuse_on       <= 1'b0;
-      tail_long      <= 1'b0;
     end else if (flush_q) begin
       active         <= 1'b0;
       previous_valid <= 1'b0;
@@ -129,7 +123,6 @@ module resampler #(
       pass           <= 1'b0;
       previous_valid <= 1'b1;
       reuse_on       <= previous_valid && base_step <= 16'd44;
-      tail_long      <= (DETECTORS == 1) && !(previous_valid && base_step <= 16'd4);
     end else if (active) begin
       if (last_step)
         active <= 1'b0;
@@ -137,17 +130,6 @@ module resampler #(
       if (pass_last)
         word <= word + 6'd1;
     end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      gap <= 2'd0;
-    else if (flush_q)
-      gap <= 2'd0;
-    else if (last_step && tail_long)
-      gap <= 2'd3;
-    else if (gap != 2'd0)
-      gap <= gap - 2'd1;
   end
 
   // Take the crossing's base and point

@@ -11,6 +11,7 @@ module sample_ring (
   output logic [15:0] inst_index,
   output logic [15:0] inst_time,
   output logic [15:0] ring_count,
+  output logic        backlog,
   input  logic        rd_req,
   input  logic [8:0]  rd_addr,
   output logic [63:0] rd_data,
@@ -21,12 +22,16 @@ module sample_ring (
   input  logic [63:0] ring_rdata
 );
 
-  localparam int BUFFER_DEPTH = 3;
+  // A crossing starts only with at most BACKLOG_LIMIT instants waiting, and its 48 reads span
+  // 50 cycles in which at most six instants of two words (9.44 cycles apart) arrive
+  localparam int BUFFER_DEPTH  = 8;
+  localparam int BACKLOG_LIMIT = 2;
 
   logic [63:0] buffer [BUFFER_DEPTH];
-  logic [1:0]  buffer_head;
-  logic [1:0]  buffer_tail;
-  logic [1:0]  buffer_count;
+  logic [2:0]  buffer_head;
+  logic [2:0]  buffer_tail;
+  logic [3:0]  buffer_count;
+  logic [3:0]  buffer_count_next;
   logic [15:0] accept_count;
 
   logic        accept;
@@ -50,15 +55,11 @@ module sample_ring (
 
   // Reads take the port first; an instant goes straight to the port when nothing waits
   assign accept       = in_valid & ~flush_q;
-  assign buffer_empty = (buffer_count == 2'd0);
+  assign buffer_empty = (buffer_count == 4'd0);
   assign write_now    = ~rd_req & ~flush_q & (~buffer_empty | accept);
   assign pop          = write_now & ~buffer_empty;
   assign push         = accept & ~(write_now & buffer_empty);
   assign write_data   = buffer_empty ? in_data : buffer[buffer_head];
-
-  function automatic logic [1:0] next_slot(input logic [1:0] slot);
-    return (slot == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : slot + 2'd1;
-  endfunction
 
   // Number and announce accepted instants
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,21 +91,26 @@ module sample_ring (
   end
 
   // Hold instants that find the port busy
+  assign buffer_count_next = buffer_count + 4'(push) - 4'(pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_head  <= 2'd0;
-      buffer_tail  <= 2'd0;
-      buffer_count <= 2'd0;
+      buffer_head  <= 3'd0;
+      buffer_tail  <= 3'd0;
+      buffer_count <= 4'd0;
+      backlog      <= 1'b0;
     end else if (flush_q) begin
-      buffer_head  <= 2'd0;
-      buffer_tail  <= 2'd0;
-      buffer_count <= 2'd0;
+      buffer_head  <= 3'd0;
+      buffer_tail  <= 3'd0;
+      buffer_count <= 4'd0;
+      backlog      <= 1'b0;
     end else begin
       if (push)
-        buffer_tail <= next_slot(buffer_tail);
+        buffer_tail <= buffer_tail + 3'd1;
       if (pop)
-        buffer_head <= next_slot(buffer_head);
-      buffer_count <= buffer_count + 2'(push) - 2'(pop);
+        buffer_head <= buffer_head + 3'd1;
+      buffer_count <= buffer_count_next;
+      backlog      <= buffer_count_next > 4'(BACKLOG_LIMIT);
     end
   end
 
@@ -114,7 +120,7 @@ module sample_ring (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && buffer_tail == 2'(slot)),
+      .enable      (push && buffer_tail == 3'(slot)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -152,10 +158,12 @@ module sample_ring (
 
   assign rd_data = ring_rdata;
 
-  // The resampler leaves enough free cycles that the buffer never overflows
+  // Check the write buffer and its backlog flag
   always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(push && !pop && buffer_count == 2'(BUFFER_DEPTH))) else $error("sample_ring: write buffer overflow");
+    if (rst_n) begin
+      assert (!(push && !pop && buffer_count == 4'(BUFFER_DEPTH))) else $error("sample_ring: write buffer overflow");
+      assert (backlog == (buffer_count > 4'(BACKLOG_LIMIT))) else $error("sample_ring: backlog flag out of step");
+    end
   end
 
 endmodule
