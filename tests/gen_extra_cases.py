@@ -24,6 +24,56 @@ class PartialCase(cases.Case):
         super().word(tag, data)
 
 
+# An override that leaves the word of its detector out of its instant, with no idle edge in its place
+SHORT = object()
+
+# Instant shapes by the tags they carry
+TWO_WORDS = (0, 3)
+THREE_WORDS = (0, 1, 3)
+
+# Cycles between crossing groups, more than 44 instants of three words, so windows share no words
+GROUP_GAP = 800
+
+
+class ShortCase(PartialCase):
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.shape = (0, 1, 2, 3)
+        self.shapes = {}
+
+    def word(self, tag, data):
+        # Leave the word out, so the next word takes its edge
+        if data is SHORT:
+            return
+        super().word(tag, data)
+
+    def sample_instant(self):
+        # Mark the detectors that the present shape leaves out
+        for detector in (1, 2):
+            if detector not in self.shape:
+                self.overrides[detector].setdefault(self.instant, SHORT)
+        self.shapes[self.shape] = self.shapes.get(self.shape, 0) + 1
+        super().sample_instant()
+
+
+def run_stretches(case, sources, edge, next_view, stretches):
+    # open a sweep at the given edge, then run each (shape, groups, count, spacing, jitter) stretch in it
+    case.samples_until(edge - 200)
+    case.sources = sources
+    case.samples_until(edge + 100)
+    case.sweep_edge(edge)
+    case.write_reg(1, next_view)
+    cycle = edge + 20
+    for shape, groups, count, spacing, jitter in stretches:
+        # Reshape the instants well before the first window of the stretch
+        case.shape = shape
+        cycle = max(cycle, case.now() + 500)
+        for _ in range(groups):
+            cycle = case.crossings(cycle, count, spacing, jitter) - spacing + GROUP_GAP
+        case.samples_until(case.crossing_cycles[-1] + 700)
+    return case.crossing_cycles[-1] + 700
+
+
 def missing_words():
     case = PartialCase("missing_words", 1313)
     cases.start_link(case, cases.kernel_taps(), cases.twiddle_table())
@@ -75,8 +125,49 @@ def missing_words():
     return cases.finish(case, notes)
 
 
+def short_instants():
+    case = ShortCase("short_instants", 1414)
+    cases.start_link(case, cases.kernel_taps(), cases.twiddle_table())
+    hot, cold, scene = cases.smooth_views(case, [[6000, 9000, 7000, 5000], [1500, 2500, 2000, 1200],
+                                                 [4000, 6000, 4500, 3000]])
+    case.sources = hot
+    # Give each stretch three groups; two-word crossings must be at least about 64 cycles apart to keep the queue short
+    two = (TWO_WORDS, 3, 12, 64, 8)
+    three = (THREE_WORDS, 3, 16, 48, 0)
+    plan = [(cases.HOT, hot, [two, three]), (cases.COLD, cold, [three, two]), (cases.SCENE, scene, [two, three])]
+
+    # Run hot, cold and scene views, each with a stretch of each shape
+    case.write_reg(1, plan[0][0])
+    edge = case.now() + 700
+    for i, (view, sources, stretches) in enumerate(plan):
+        next_view = plan[i + 1][0] if i + 1 < len(plan) else cases.SCENE
+        if i:
+            edge = cases.next_edge(case, end + 10)
+        print(f"short_instants: sweep {i} at cycle {edge}", flush=True)
+        end = run_stretches(case, sources, edge, next_view, stretches)
+    close = cases.next_edge(case, end + 10)
+    case.sweep_edge(close)
+    case.samples_until(close + 300)
+
+    # Check that every crossing of the three views is resampled
+    chip = case.probe()
+    per_view = sum(groups * count for _, groups, count, _, _ in plan[0][2])
+    taken = [sweep["count"] for sweep in chip.sweeps[:3]]
+    assert taken == [per_view] * 3, taken
+    crossings = sum(taken)
+    notes = [f"hot, cold and scene views of {per_view} crossings at the full link rate, each with a stretch of instants "
+             "of two words (tags 0 and 3) and a stretch of three words (tags 0, 1 and 3), sent back to back; "
+             "two-word crossings 64 to 72 cycles apart and three-word crossings 48 cycles apart, in groups "
+             f"{GROUP_GAP} cycles apart, so the first window of each group shares no words with the one before",
+             "instants of four words: %d, of two words: %d, of three words: %d; crossings resampled: %d" % (
+                 case.shapes.get((0, 1, 2, 3), 0), case.shapes.get(TWO_WORDS, 0), case.shapes.get(THREE_WORDS, 0),
+                 crossings)]
+    return cases.finish(case, notes)
+
+
 CASE_LIST = {
     "missing_words": missing_words,
+    "short_instants": short_instants,
 }
 
 
