@@ -23,10 +23,13 @@ whose test or run does not exist yet says so.
        one write per instant on the one-port ring give 50.7 cycles a
        crossing, 12.67 cycles a point against 12.
      - The newest four window words of each crossing are kept in registers
-       for the next one (at most 44 reads), and instants wait in a
-       three-word write buffer for free cycles. Goal 12.0.
+       for the next one (at most 44 reads), and instants wait in an
+       eight-word write buffer for free cycles. A crossing starts only while
+       at most two instants wait, so instants of two or three words do not
+       overflow it. Goal 12.0.
      - Bench run ``test=workload``: ``FIGURE cycles_per_point`` against the
-       goal, with ``CROSSINGS_DROPPED`` = 0 in its final status packet.
+       goal, with ``CROSSINGS_DROPPED`` = 0 in its final status packet. Run
+       ``test=short_instants`` for two- and three-word instants.
    * - 2
      - high
      - Full sweeps back to back: the last crossings of a sweep are written

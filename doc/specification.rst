@@ -197,8 +197,9 @@ word while an instant is open discards the open instant without a count.
 Configuration words may be interleaved with the samples of an instant; they
 do not disturb it.
 
-At the full rate the link carries 25 Mword/s, so one instant arrives every
-4 x 118/25 = 18.88 ``clk`` cycles.
+At the full rate the link carries 25 Mword/s, so an instant of four words
+arrives every 4 x 118/25 = 18.88 ``clk`` cycles, and one of two words every
+9.44 cycles.
 
 Time base
 ~~~~~~~~~

@@ -75,11 +75,12 @@ Bench runs
    * - Run
      - What it covers
    * - ``test=workload``
-     - The sustained workload and power virus: all four detectors at the
-       full link rate, crossings 48 cycles apart over full 512-crossing
-       sweeps, hot, cold and two scene sweeps back to back, every output word
-       checked; prints ``FIGURE cycles_per_point`` and ends with a status
-       packet showing no dropped crossing or sweep.
+     - The sustained workload: all four detectors at the full link rate,
+       crossings 48 cycles apart over full 512-crossing sweeps, hot, cold and
+       two scene sweeps back to back, every output word checked; prints
+       ``FIGURE cycles_per_point`` and ends with a status packet showing no
+       dropped crossing or sweep. Its window from 690 to 876 us is the power
+       virus (see below).
    * - ``test=calibration``
      - Hot, cold and scene views word for word, a second hot view (running
        average), two ``AVG_SHIFT`` values, a band that wraps past bin 511, and
@@ -221,11 +222,14 @@ Each survivor is listed with the reason no run catches it yet.
 
    * - Mutant
      - Why it survives
-   * - ``fft_engine``: the idle test in the promotion of a pending sweep
-       stuck at 1
-     - The engine clears its current sweep only in the edge at which it
-       returns to idle, so outside idle a current sweep is always held and
-       the term is redundant.
+   * - ``fft_engine``: ``phase`` loaded with 1 in place of 0 outside the
+       transform state
+     - The first butterfly of each transform then issues one cycle later,
+       and the transform takes 4,672 cycles for 4,671. No word or counter
+       changes, only the time of the packets. The bench checks no packet's
+       time, and the reference model bounds a transform to 4,671 to 4,720
+       cycles and rejects a case whose outcome turns on a cycle inside that
+       range, so no case can show it.
    * - ``deglitch``: ``stage_valid`` without reset
      - The flop is loaded from reset-cleared logic on every edge, so it is
        cleared one cycle into any reset with a running clock. No run can
@@ -239,12 +243,6 @@ Each survivor is listed with the reason no run catches it yet.
    * - ``resampler``: the step pipeline without reset
      - The pipeline is cleared within four cycles of any reset with a
        running clock.
-   * - ``mbist``: the controller's clock gate enable stuck at 1
-     - The gate closes only in the idle state with no start, after the edge
-       that left the done state has cleared ``done`` and the operation
-       outputs. In those cycles every flop of the controller would be loaded
-       with the value it holds, so the extra edges change no output and no
-       run can show them.
    * - ``link_tx``: ``input_ready`` without reset
      - The flop is loaded on every edge, and with the FIFO empty in reset it
        is set one cycle into any reset with a running clock. With ``clk``
@@ -270,6 +268,20 @@ Each survivor is listed with the reason no run catches it yet.
      - Detector 3's sample then also loads on tag 1 and tag 2 words, but an
        instant is released only by its tag 3 word, which rewrites the sample
        in the same cycle. No run can show it.
+
+Power virus
+-----------
+
+Sign-off's power check, its IR check and maps, and the own check of the
+clock cells and timestamp flops take their switching activity from
+``test=workload`` on the final netlist, counted only from 690 to 876 us
+(``[power]`` ``from_ns`` and ``to_ns`` in the sign-off configuration). In
+that window the second scene sweep's crossings arrive at the full rate
+(682.3 to 890.5 us) while the first scene sweep's four detectors are loaded,
+transformed and calibrated back to back, and their spectrum packets leave
+(the FFT starts at about 686 us, and the last packet ends at 876.2 us). The
+rest of the run is not the power virus: it holds reset, the coefficient
+load, the hot view without a transform, and the end with no crossings.
 
 Extra cases
 -----------
@@ -298,6 +310,15 @@ at 25 of 30 (83.3%), under the bar of 85%.
        detectors are held at 0 with ``THRESHOLD[1]`` and ``THRESHOLD[2]`` at 0,
        and six instants without detector 1 and six without detector 2 must
        leave ``SPIKES`` at 0 in the closing status packet.
+   * - ``test=short_instants``
+     - Hot, cold and scene views of 84 crossings each, with 2,992 instants of
+       two words (tags 0 and 3) and 2,001 of three words (tags 0, 1 and 3)
+       sent back to back at the full link rate. Two-word crossings are 64 to
+       72 cycles apart and three-word crossings 48 cycles apart, in groups 800
+       cycles apart, so the first window of each group reuses no word and the
+       resampler reads 48 words in a row. Every word of the four scene
+       spectra is checked, and the closing status packet shows no dropped
+       crossing or sweep. Detector 2 is never sent, so its spectrum is flat.
 
 ``test=missing_words`` answers the ``packet_parser`` mutant that inverts bit
 4 of the value detector 1 is cleared to, which no release case reaches. With
@@ -308,15 +329,23 @@ scratch copy of the case, the run fails at word 5 of the status packet. The
 model with the same change gives six spikes, so the flat stretch catches the
 mutant on its own too.
 
-Mutant figures on the gated RTL from ``signoff run
-signoff/kakamega_ifp.toml -j 4 --only mutants,coverage``:
+``test=short_instants`` holds the sample ring to its bound (specification,
+section Sample ring). On the RTL with a write buffer of three words and four
+free cycles after a long read run in place of the backlog rule, the run stops
+at the assertion ``sample_ring: write buffer overflow``. With the assertion
+left to continue, it fires 77 times and the run fails at word 1 of the first
+spectrum packet (0x0E5B, expected 0x8000).
+
+Mutant figures on the RTL of this release from ``signoff run
+signoff/kakamega_ifp.toml -j 4 --only mutants,coverage`` (commit
+``304db5a``):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Twelve bench runs
-     - With ``test=missing_words``
+     - With the extra cases
      - Required
    * - Mutants, all modules
      - 25 of 30 caught, 83.3%
@@ -327,17 +356,18 @@ signoff/kakamega_ifp.toml -j 4 --only mutants,coverage``:
      - 15 of 20 caught, 75%
      - 70%
    * - Line coverage
-     - 99.5% (1,595 of 1,603 lines)
-     - 99.5% (1,595 of 1,603 lines)
+     - 99.5% (1,585 of 1,593 lines)
+     - 99.5% (1,585 of 1,593 lines)
      - 90%
    * - Branch coverage
-     - 98.6% (631 of 640 branches)
-     - 98.6% (631 of 640 branches)
+     - 98.6% (624 of 633 branches)
+     - 98.6% (624 of 633 branches)
      - 90%
 
-The two release 2.0 survivors that remain, the calibrator's ``idle`` and the
-load enable of detector 3's sample, change no output and are listed under
-Surviving mutants.
+``test=missing_words`` catches the one mutant that separates the two
+columns. The survivors (the calibrator's ``idle``, the load enable of
+detector 3's sample and the transform's ``phase`` among them) change no
+output word and are listed under Surviving mutants.
 
 Review cases
 ------------
