@@ -329,6 +329,14 @@ scratch copy of the case, the run fails at word 5 of the status packet. The
 model with the same change gives six spikes, so the flat stretch catches the
 mutant on its own too.
 
+Sign-off runs the extra cases on the RTL only. ``make netlist-cases``
+(``scripts/netlist_cases.py``, one of ``make own-checks``) builds the same
+testbench around the final database's netlist, with cells modelled from the
+kit's Liberty, and runs every extra case from random flop values. It fails
+unless each run prints ``BENCH PASS``. With one word of
+``short_instants.exp`` changed in a scratch copy, it failed at word 2 of the
+first spectrum packet.
+
 ``test=short_instants`` holds the sample ring to its bound (specification,
 section Sample ring). On the RTL with a write buffer of three words and four
 free cycles after a long read run in place of the backlog rule, the run stops

@@ -16,14 +16,21 @@ SIGNOFF_OUT ?= $(OWN_ROOT)/build/signoff/full
 # The sign-off extraction belongs to the final database, so an earlier one gets estimated parasitics
 CLOCK_SPEF  ?= $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 
-.PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock link-capture
+.PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases
 
-own-checks: scan-shift reset-x clock-tree utilization ir-clock link-capture
+own-checks: scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases
 
 # Shift through the four chains of the final netlist
 scan-shift:
 	openroad -python -exit $(OWN_ROOT)/scripts/scan_shift.py --odb $(FINAL_ODB) \
 	  --out $(OWN_OUT)/scan_shift --threads $(OWN_THREADS)
+
+# The extra bench cases, which sign-off runs on the RTL alone, on the final netlist
+NETLIST_CASES ?= $(shell sed -n 's/^plusargs = \["+test=\([a-z_]*\)"\]$$/\1/p' $(OWN_ROOT)/signoff/kakamega_ifp.toml)
+
+netlist-cases:
+	openroad -python -exit $(OWN_ROOT)/scripts/netlist_cases.py --odb $(FINAL_ODB) \
+	  --out $(OWN_OUT)/netlist_cases --threads $(OWN_THREADS) --tests $(NETLIST_CASES)
 
 # Control outputs known after reset, RTL in four states
 reset-x:
