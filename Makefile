@@ -7,7 +7,7 @@ PYTHON        ?= python3
 include flow/flow.mk
 include flow/own_checks.mk
 
-.PHONY: cases cases-check model-test test mutants guard early ci signoff signoff-release drc-extra
+.PHONY: cases cases-check model-test test mutants guard early ci signoff signoff-release drc-extra power-whole-run
 
 # Regenerate the testbench cases from the reference model
 cases:
@@ -61,3 +61,13 @@ drc-extra: $(STAMPS)/gds.done
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_CONFIG)
 	grep -qx 'extra_rules = true' $(EXTRA_CONFIG)
 	signoff run $(EXTRA_CONFIG) -j $(JOBS) --only drc --out build/signoff/extra_rules
+
+# Power over the whole workload run, beside sign-off's power-virus window. The configuration beside
+# the release one is generated from it without the window, and the run stops if the edit did not take.
+WHOLE_CONFIG = build/signoff_whole/kakamega_ifp.toml
+power-whole-run: $(STAMPS)/gds.done
+	mkdir -p $(dir $(WHOLE_CONFIG))
+	sed '/^from_ns = /d; /^to_ns = /d' $(SIGNOFF_CONFIG) > $(WHOLE_CONFIG)
+	! grep -q '_ns = ' $(WHOLE_CONFIG)
+	grep -q '^from_ns = ' $(SIGNOFF_CONFIG)
+	signoff run $(WHOLE_CONFIG) -j $(JOBS) --only power --out build/signoff/power_whole_run
