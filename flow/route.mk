@@ -19,6 +19,10 @@ export GRT_SETUP_MARGIN             = 0.3
 export GRT_HOLD_MARGIN              = 0.12
 
 # Detailed route
+# The router's antenna rounds are left to the ECO stage, which routes every signal net again and
+# repairs antennas after its own route. Here they only cost time, and in run f23 the route after the
+# first round of diodes kept 44 faults on TopMetal1 through two iterations of 25 minutes each.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Fill cells
