@@ -1,0 +1,82 @@
+Run f23: release 2.0 again, with the sample ring's backlog rule and the power-virus window
+==========================================================================================
+
+Run f23 is ``make gds views`` and then ``make signoff RECORD=1`` on 8 threads
+in a fresh clone of main with an empty home folder. It is a new layout of
+release 2.0 from the RTL, for two faults that change what the layout is built
+and signed off from.
+
+Sample ring
+-----------
+
+The sample ring's write buffer held three instants, and the resampler left
+four free cycles after a crossing that ended with more than four reads in a
+row. Both rested on at most three instants arriving in a crossing's 48 cycles
+of reads, which holds only for instants of four words. An instant may be
+sent as its tag 0 and tag 3 words alone (one every 9.44 cycles at the full
+link rate) or with three words (one every 14.2 cycles), and then five
+instants arrive in 48 reads. The push of the fourth found the buffer full,
+the 2-bit count wrapped, instants were lost and later ones were written at
+wrong ring addresses.
+
+The fix (commit f7cd342): the buffer holds eight instants, and the resampler
+starts a crossing only while at most two wait (``backlog``, a flop in
+``sample_ring`` set from the count's next value). Instants leave the link
+FIFO at least 9 cycles apart, so at most six arrive in the 50 cycles that a
+crossing's reads span, and the count stays at eight or below. The four free
+cycles after a long read run are gone. With four-word instants the reuse of
+the last four window words leaves four free cycles a crossing, so the
+sustained workload still reads 12.000 cycles a point.
+
+The added run ``test=short_instants`` (commit 304db5a) sends hot, cold and
+scene views with 2,992 two-word and 2,001 three-word instants back to back.
+On the RTL before the fix:
+
+.. code-block:: text
+
+   [65068000] %Error: sample_ring.sv:158: Assertion failed in kakamega_ifp_tb.dut.u_core.u_sample_ring: sample_ring: write buffer overflow
+   ERROR t=579888531 ps, clk edge 68432 (68425 after reset): word 1 of packet 0: out_data 0e5b out_last 0, expected word 1 (8000 last 0) of 534
+   BENCH FAIL
+
+On the fixed RTL it passes, with 534 words in 5 packets matched. Sign-off
+runs extra cases on the RTL only, so ``make netlist-cases``
+(``scripts/netlist_cases.py``) runs them on the final netlist.
+
+Power virus
+-----------
+
+Sign-off's ``[power]`` named ``test=workload`` with no window, so the power,
+the IR check and maps and the own check of the clock cells and timestamp
+flops took the activity of the whole 1,096.6 us run, of which the chip spends
+the first 265.8 us in reset, the coefficient load and the hot view with no
+transform, and the last 206 us with no crossing. The window is now 690 to
+876 us: the second scene sweep's crossings at the full rate (682.3 to
+890.5 us) while the first scene sweep's four detectors are transformed,
+calibrated and sent (its last packet ends at 876.2 us in the bench log).
+``make power-whole-run`` gives the whole-run figure beside it.
+
+Route
+-----
+
+The first route of this run ended with no fault after 25 minutes, and its
+antenna check found 23 violations. After the first round of diodes the
+router kept faults on TopMetal1 and did not converge:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 481.
+   [INFO DRT-0199]   Number of violations = 102.
+   [INFO DRT-0199]   Number of violations = 84.
+   [INFO DRT-0199]   Number of violations = 45.
+   [INFO DRT-0267] cpu time = 00:22:47, elapsed time = 00:22:20
+   [INFO DRT-0199]   Number of violations = 44.
+   Metal Spacing        0      1     19
+   Short                2      0     22
+   [INFO DRT-0267] cpu time = 00:24:51, elapsed time = 00:24:51
+
+The run was stopped in the fifth iteration. The ECO stage destroys every
+signal wire and routes the chip again, with its own antenna rounds after
+that route, so the route stage's rounds only cost time: the route stage now
+skips them (``SKIP_ANTENNA_REPAIR_POST_DRT``, commit f159999), and make went
+on from the route stage in the same clone. Where the TopMetal1 faults lay was
+not found, since the stopped router wrote no report.
