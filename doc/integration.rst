@@ -179,38 +179,39 @@ Connect every supply pad. The five ``VDD`` and five ``VSS`` pads feed the
 core's supply ring, and they are the only feed of the grid. The south side,
 where the clock enters, has no core supply pad.
 
-The chip draws 118.63 mW on the sustained workload (run f18, sign-off's
-power on the release netlist with its parasitics), the bench run that also
-serves as the power virus. The static drop is held
-to 2% of the supply on each rail, and to 1.5% at every clock cell and
-every fringe timestamp flop, at 1.25 times that power. The tighter limit
-keeps the drop at the clock cells from turning into clock arrival
-uncertainty, which the fringe timestamps would inherit.
+The power virus is the window from 690 to 876 us of the sustained workload
+(``test=workload``): the second scene sweep's crossings arrive at the full
+rate while the first scene sweep is transformed, calibrated and sent
+(Kakamega-IFP verification guide, section Power virus). Sign-off's power
+analysis of that window on the final netlist of run f23, with its
+parasitics, gives 100.31 mW. Over the whole workload run of 1,096.6 us,
+which also holds reset, the coefficient load and stretches without a
+transform, the chip draws 80.39 mW (``make power-whole-run``). The static
+drop is held to 2% of the supply on each rail, and to 1.5% at every clock
+cell and every fringe timestamp flop, at 1.25 times the power-virus power.
+The tighter limit keeps the drop at the clock cells from turning into clock
+arrival uncertainty, which the fringe timestamps would inherit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Drop at 1.25 times the power
+   * - Drop at 1.25 times the power-virus power
      - Limit
-     - Run f18
+     - Run f23
    * - ``VDD`` rail, worst
      - 2%
-     - 1.199%, at a clock leaf buffer in the middle of the core
+     - 0.935% (0.748% at the power-virus power), at a resampler lane's clock leaf buffer
    * - ``VSS`` rail, worst
      - 2%
-     - 1.011%, at a clock leaf buffer in the middle of the core
-   * - clock cells, worst
+     - 0.822% (0.658%)
+   * - clock cells and timestamp flops, worst
      - 1.5%
-     - 1.199%
-   * - fringe timestamp flops, worst
-     - 1.5%
-     - 1.195%
+     - 0.935% at a clock cell, 0.911% at a timestamp flop
 
 The maps of both rails are ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``. The
-IR run takes its currents from sign-off's power analysis of the sustained
-workload (``test=workload``, switching activity from that bench run), 106 mW
-on the core rails as the maps' titles give it, and the own check scales the
-drop by 1.25.
+IR run, the maps and the own check of the clock cells and timestamp flops
+(``make ir-clock``) take their currents from sign-off's power analysis of
+the power-virus window, and the own check scales the drop by 1.25.
 
 The drop is counted from the supply pads. The slow corner times the cells
 at 1.08 V, so the on-chip drop of up to 24 mV (2% of 1.2 V) is part of that

@@ -11,9 +11,10 @@ memory BIST.
 
 ![Routed chip](runs/kakamega_ifp_layout.png)
 
-The routed chip of release 2.0 (run f22), 2844 x 2852 um. The clock trunk,
-H-tree and taps of the same database are drawn in `runs/f22_clock_tree.png`,
-and its IR drop maps in `runs/ir_VDD.png` and `runs/ir_VSS.png`. Release
+The routed chip of release 2.0 (run f23), 2844 x 2852 um. Its IR drop maps
+in the power-virus window are `runs/ir_VDD.png` and `runs/ir_VSS.png`. The
+clock trunk, H-tree and taps of run f22's database are drawn in
+`runs/f22_clock_tree.png`; run f23's tree was not drawn. Release
 1.1's clock tree (run f18) is in `runs/f18_clock_tree.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
@@ -24,17 +25,17 @@ integrator need, with the hand-off views, is in `doc/integration.rst`.
 
 ## Status
 
-**Release 2.0 (power recovery): built on run f22, not signed off.** It is
+**Release 2.0 (power recovery): built on run f23, not signed off.** It is
 a new base-layer release of the whole chip from its RTL, with release 1.2's
-function, that brings the sustained workload's power from release 1.2's
-120.11 mW (run f21) to 77.17 mW against the goal of at most 100 mW. Run f22
-(`runs/f22_clean_signoff.rst`) is `make signoff RECORD=1` in a fresh clone
-with an empty home folder, made at 7c0027d and pulled to 7a084af before
-sign-off read its configuration (no flow input differs). It gives **`SIGNOFF
-PASS kakamega_ifp: 28 passed`**, but the own clock tree check misses the skew
-limit: 0.648 ns against 0.6 ns at the slow corner (insertion 3.217 ns against
-3.5 ns). Every other own check passes. The miss is listed in
-`signoff/pending`, so release 2.0 is not signed off until a run closes it.
+function, clock gating and a clock tree sized for its loads, and with the
+sample ring's backlog rule, so that instants of two or three words lose
+nothing. Run f23 (`runs/f23_clean_signoff.rst`) is `make gds views` and then
+`make signoff RECORD=1` in a fresh clone with an empty home folder, made at
+f7cd342 and pulled forward before each step that reads a changed file, as
+its record lists. Power is judged in the power-virus window of the
+workload (690 to 876 us): **100.31 mW against the goal of at most 100 mW,
+a miss listed in `signoff/pending`**. Over the whole workload run the chip
+draws 80.39 mW (`make power-whole-run`). SIGNOFF_RESULT_F23
 
 What release 2.0 changes:
 
@@ -48,7 +49,7 @@ What release 2.0 changes:
   inferred `sg13g2_buf_16` for every level. With `sg13g2_buf_4` leaves and
   `sg13g2_buf_8` branches the clock network fell from 45.85 to 22.91 mW on
   release 1.1's placement (`runs/c01_clock_tree_sizing.rst`).
-- Clock gating in the RTL: 111 new gates over 3,882 flops, 117 in all
+- Clock gating in the RTL: 116 new gates over 4,202 flops, 122 in all
   (specification, section Clock gating; interface guide, section Clock
   gates). Gates of fewer than 40 registers hang on one branch a quarter of
   the core (`runs/g01_gated_clock_tree.rst`).
@@ -56,12 +57,28 @@ What release 2.0 changes:
   bench, since the design check allows the bench twelve runs: mutants are 26
   of 30 with it and 25 of 30 without it, which is what `signoff run
   --release` counts.
+- The sample ring's write buffer holds eight instants, and the resampler
+  starts a crossing only while at most two wait, so instants of two or three
+  words at the full link rate lose nothing (specification, section Sample
+  ring). The added run `test=short_instants` sends such instants and checks
+  the scene spectra word for word; it fails on the earlier buffer of three.
+  `make netlist-cases` runs the extra cases on the final netlist, which
+  sign-off does not.
+- Power, IR drop, the IR maps and the own check of the clock cells and
+  timestamp flops take the activity of the power-virus window of
+  `test=workload`, 690 to 876 us (verification guide, section Power virus);
+  `make power-whole-run` gives the whole run's power beside it.
 
-Open in release 2.0:
-- the own clock tree check's skew, 0.648 ns against 0.6 ns (run f22): the
-  large branches' own spread, which the balancing script leaves to the tree
-  builder, grew with the sized leaves and the gated branches
-  (`runs/f22_clean_signoff.rst`, section Clock skew);
+Open in release 2.0 (run f23):
+- setup at the slow corner, -0.256 ns on 2 of 19,737 endpoints, from the
+  FFT bank 0 read register to the calibrator's `offset_real`: an
+  `sg13g2_o21ai_1` on the path drives 123 fF with a 1.85 ns slew, and the
+  ECO stage's repair left it (listed in `signoff/pending`);
+- power in the power-virus window, 100.31 mW against at most 100 mW
+  (listed in `signoff/pending`); the whole run draws 80.39 mW;
+- the route stage's antenna rounds did not converge on TopMetal1 and were
+  left to the ECO stage, which routed clean; where the faults lay was not
+  found (`runs/f23_clean_signoff.rst`, section Route);
 - the power census's enable-group search does not run on a gated database
   (run f22); its group and clock tables do;
 - the kit's extra DRC rules were not run on release 2.0's GDS.
@@ -176,28 +193,35 @@ Open in releases 1.1 and 1.2:
 
 ## Targets and results
 
-Release 2.0, run f22 (clean checkout of 7c0027d, pulled to 7a084af):
+Release 2.0, run f23 (clean checkout of f7cd342, pulled forward as its record lists):
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
-| Workload power | at most 100 mW | 77.168 mW (clock network 16.294, flops 26.133, logic 8.680, SRAMs 14.968, pads 11.094 mW) | f22 sign-off (`power`, `goals`) |
-| Throughput (sustained workload) | 12.0 cycles a point | 12.0 | f22 sign-off (`bench`) |
-| Bench | every item passes | 16 of 16 on RTL; 24 of 24 on the netlists | f22 sign-off (`bench`, `gatesim`) |
-| Line / branch coverage | 90% / 90% | 99.50% / 98.59% | f22 sign-off |
-| Mutants all / control | 85% / 70% | 86.7% / 75% with the extra bench (83.3% all without it) | f22 sign-off |
-| Die outline | at most 8.12 mm2, release 1.2's kept | 2844 x 2852 um, 8.11 mm2 | f22 |
-| Core utilization | 53% within 2 points | 51.02% final | f22 (`make utilization`) |
-| Setup / hold after routing | met | +0.053 ns (slow) / +0.034 ns (fast) | f22 sign-off |
-| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 3.217 ns / **0.648 ns, missed** | f22 (`make clock-tree`) |
-| Clock-pin slew | 150 ps at typical | met (`clocks` passes) | f22 sign-off |
-| Clock gates | about 100 to 300 | 117, with 3 copies by the flow | f22 |
-| Static IR drop per rail, workload power | at most 1.6% (sign-off limit) | 0.605% (VDD), 0.524% (VSS) | f22 sign-off (`ir`) |
-| IR at clock cells, gates included, and timestamp flops, 1.25 times | 1.5% | 0.744% worst | f22 (`make ir-clock`) |
-| Scan | four chains within one flop, every gate open while `scan_en` is high | 2,228, 2,228, 2,228, 2,227 flops shift | f22 (`make scan-shift`) |
-| Control outputs after reset | known | known in all 407 cycles | f22 (`make reset-x`) |
-| Equivalence, RTL check, crossings | pass | pass | f22 sign-off |
-| LVS / DRC / antennas / router violations | clean | clean / clean / 0 / 0 | f22 sign-off |
-| Views read back | 12 of 12 | 12 of 12 | f22 (`make signoff`) |
+| Power, power-virus window of `test=workload` (690 to 876 us) | at most 100 mW | **100.31 mW, missed** (clock network 19.04, flops 31.86, logic 12.36, SRAMs 20.36, pads 16.69 mW) | f23 sign-off (`power`, `goals`) |
+| Power over the whole `test=workload` run (0 to 1,096.6 us) | | 80.39 mW (clock network 16.82, flops 26.14, logic 8.87, SRAMs 14.96, pads 13.61 mW) | f23 `make power-whole-run` |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0 | f23 sign-off (`bench`) |
+| Bench | every item passes | 16 of 16 on RTL; 24 of 24 on the netlists | f23 sign-off (`bench`, `gatesim`) |
+| Extra cases on the final netlist | pass | `missing_words` and `short_instants` pass | f23 (`make netlist-cases`) |
+| Line / branch coverage | 90% / 90% | 99.50% / 98.58% | f23 sign-off |
+| Mutants all / control | 85% / 70% | MUTANTS_F23 | f23 sign-off |
+| Die outline | at most 8.12 mm2, release 1.2's kept | 2844 x 2852 um, 8.11 mm2 | f23 |
+| Core utilization | 53% within 2 points | 51.83% final | f23 (`make utilization`) |
+| Setup / hold after routing | met | **-0.256 ns (slow), missed on 2 endpoints** / HOLD_F23 | f23 sign-off |
+| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 3.136 ns / 0.503 ns | f23 (`make clock-tree`) |
+| Clock-pin slew | 150 ps at typical | met (`clocks` passes) | f23 sign-off |
+| Clock gates | about 100 to 300 | 122 | f23 |
+| Static IR drop per rail, power-virus window | at most 1.6% (sign-off limit) | 0.748% (VDD), 0.658% (VSS); 0.935% and 0.822% at 1.25 times; maps `runs/ir_VDD.png`, `runs/ir_VSS.png` | f23 sign-off (`ir`) |
+| IR at clock cells, gates included, and timestamp flops, 1.25 times | 1.5% | 0.935% worst (clock cell; timestamp flops 0.911%) | f23 (`make ir-clock`) |
+| Scan | four chains within one flop, every gate open while `scan_en` is high | 2,309, 2,308, 2,308, 2,308 flops shift | f23 (`make scan-shift`) |
+| Control outputs after reset | known | known in all 407 cycles | f23 (`make reset-x`) |
+| Equivalence, RTL check, crossings | pass | pass | f23 sign-off |
+| LVS / DRC / antennas / router violations | clean | LVS_DRC_F23 | f23 sign-off |
+| Views read back | 12 of 12 | VIEWS_F23 | f23 (`make signoff`) |
+
+Run f22 (commit 7a084af) built release 2.0 before the sample ring's backlog
+rule and with power taken over the whole workload run: 77.168 mW, setup
++0.053 ns, hold +0.034 ns, clock skew 0.648 ns (missed), IR 0.605% on
+`VDD` (`runs/f22_clean_signoff.rst`).
 
 Release 1.1 and release 1.2 follow. Each figure names the run that gave it; runs are recorded in `runs/` and
 listed in `runs/runs.csv`. Run f18 is the run of release 1.1 (commit 2b5e71c).
