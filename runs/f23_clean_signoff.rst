@@ -80,3 +80,86 @@ that route, so the route stage's rounds only cost time: the route stage now
 skips them (``SKIP_ANTENNA_REPAIR_POST_DRT``, commit f159999), and make went
 on from the route stage in the same clone. Where the TopMetal1 faults lay was
 not found, since the stopped router wrote no report.
+
+Clone and steps
+---------------
+
+The clone was made at f7cd342 (00:29) and ran ``make gds views``. It was
+pulled to f159999 when the route stage was stopped, and make went on from
+the route stage (02:58). Before sign-off it was pulled to f303323, which adds
+the power miss to ``signoff/pending``; no flow input differs from f159999.
+``make gds views`` ended at 05:14 and ``make signoff RECORD=1`` began then.
+While sign-off ran, ``signoff run --only power,goals`` (a probe, before the
+pending row was written), ``make power-whole-run``'s commands (the target
+needs the GDS stamp, which the running make held) and the own checks into a
+folder of their own gave the figures below early. The two setup misses were
+added to ``signoff/pending`` after sign-off had read it (commit 4948bc2), so
+this run's verdict counts them as failures, and the own clock tree row was
+removed once the skew read within its limit (98a5761).
+
+Results
+-------
+
+.. code-block:: text
+
+   FAIL  slack        58 of 60 items passed, 383 s
+           fail setup/func/slow_1p08V_125C: -0.256 ns (at least 0), u_core.u_fftbank0.rdata[1]$_DFF_P_/Q to u_core.u_fft_engine.u_calibrator.offset_real[23]$_DFF_P_/D; 2 of 19737 endpoints miss
+   PASS  power        4 of 4 items passed, 1206 s
+           note: activity is counted from 690000 to 876000 ns of the run's 1.09662e+06
+   PASS  ir           2 of 2 items passed, 1531 s
+   fail power_mw: 100.31 (at most 100)                                (probe)
+   figures: power_mw=80.389                                            (whole run)
+   clock_tree: PASS, insertion delay 3.136 ns, skew 0.503 ns over 9078 pins
+   ir_clock: PASS, worst drop at a clock cell or timestamp flop 0.748% (0.935% at 1.25 times, limit 1.5%), 0 cells over
+   netlist_cases: PASS, 2 cases on the netlist of .../6_final.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run f22
+     - Run f23
+   * - Power, whole workload run
+     - 77.168 mW
+     - 80.389 mW
+   * - Power, power-virus window 690 to 876 us
+     - not measured
+     - 100.311 mW (goal at most 100 mW, missed)
+   * - Window: clock network, flops, logic, SRAMs, pads
+     -
+     - 19.04, 31.86, 12.36, 20.36, 16.69 mW
+   * - Setup, worst at slow
+     - +0.053 ns
+     - -0.256 ns (2 of 19,737 endpoints)
+   * - Clock insertion / skew from the pad, slow
+     - 3.217 / 0.648 ns
+     - 3.136 / 0.503 ns
+   * - IR drop, VDD / VSS (power-virus window in f23)
+     - 0.605% / 0.524%
+     - 0.748% / 0.658%
+   * - IR at clock cells and timestamp flops, 1.25 times
+     - 0.744%
+     - 0.935%
+   * - Utilization, final
+     - 51.02%
+     - 51.83%
+   * - Scan chains
+     - 2,228, 2,228, 2,228, 2,227
+     - 2,309, 2,308, 2,308, 2,308
+   * - Clock gates
+     - 117
+     - 122
+   * - Mutants all / control, with the extra cases
+     - 26 of 30 / 15 of 20
+     - 26 of 30 / 15 of 20
+
+The setup miss is a sizing miss: on the worst path an ``sg13g2_o21ai_1``
+(``_114407_``) drives 123 fF with a 1.85 ns slew and takes 1.48 ns, and the
+ECO stage's repair left it, reporting ``eco: after 2 setup and 0 hold
+misses`` and -0.256 ns on its own extraction. No ECO round on this database
+was run. The power miss is 0.31 mW, 0.3% of the goal. Both are listed in
+``signoff/pending``.
+
+The skew is within its limit on this database. The tree script is that of
+run f22, and its branches differ here in their registers (the five added
+write buffer slots hang on tap 0); no change to the tree was made.

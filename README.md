@@ -35,7 +35,15 @@ f7cd342 and pulled forward before each step that reads a changed file, as
 its record lists. Power is judged in the power-virus window of the
 workload (690 to 876 us): **100.31 mW against the goal of at most 100 mW,
 a miss listed in `signoff/pending`**. Over the whole workload run the chip
-draws 80.39 mW (`make power-whole-run`). SIGNOFF_RESULT_F23
+draws 80.39 mW (`make power-whole-run`). Sign-off fails on setup at the slow corner, -0.256 ns on 2 of 19,737
+endpoints, a miss listed in `signoff/pending` after sign-off had read it.
+Every other check that had ended passed, among them bench (16 of 16),
+gatesim (24 of 24), equivalence, crossings, routing, antennas, power, IR
+(0.748% on `VDD` in the window) and mutants. DRC and LVS had not ended when
+this was written. The own checks pass: clock tree (insertion 3.136 ns, skew
+0.503 ns), scan shift, reset X, utilization (51.83%), IR at the clock cells
+and timestamp flops (0.935% at 1.25 times) and the extra cases on the final
+netlist. Release 2.0 is not signed off.
 
 What release 2.0 changes:
 
@@ -203,10 +211,10 @@ Release 2.0, run f23 (clean checkout of f7cd342, pulled forward as its record li
 | Bench | every item passes | 16 of 16 on RTL; 24 of 24 on the netlists | f23 sign-off (`bench`, `gatesim`) |
 | Extra cases on the final netlist | pass | `missing_words` and `short_instants` pass | f23 (`make netlist-cases`) |
 | Line / branch coverage | 90% / 90% | 99.50% / 98.58% | f23 sign-off |
-| Mutants all / control | 85% / 70% | MUTANTS_F23 | f23 sign-off |
+| Mutants all / control | 85% / 70% | 86.7% / 75% with the extra cases (83.3% all without them) | f23 sign-off |
 | Die outline | at most 8.12 mm2, release 1.2's kept | 2844 x 2852 um, 8.11 mm2 | f23 |
 | Core utilization | 53% within 2 points | 51.83% final | f23 (`make utilization`) |
-| Setup / hold after routing | met | **-0.256 ns (slow), missed on 2 endpoints** / HOLD_F23 | f23 sign-off |
+| Setup / hold after routing | met | **-0.256 ns (slow), missed on 2 endpoints** / +0.066 ns (fast), from the worst paths of sign-off's reports | f23 sign-off |
 | Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 3.136 ns / 0.503 ns | f23 (`make clock-tree`) |
 | Clock-pin slew | 150 ps at typical | met (`clocks` passes) | f23 sign-off |
 | Clock gates | about 100 to 300 | 122 | f23 |
@@ -215,8 +223,8 @@ Release 2.0, run f23 (clean checkout of f7cd342, pulled forward as its record li
 | Scan | four chains within one flop, every gate open while `scan_en` is high | 2,309, 2,308, 2,308, 2,308 flops shift | f23 (`make scan-shift`) |
 | Control outputs after reset | known | known in all 407 cycles | f23 (`make reset-x`) |
 | Equivalence, RTL check, crossings | pass | pass | f23 sign-off |
-| LVS / DRC / antennas / router violations | clean | LVS_DRC_F23 | f23 sign-off |
-| Views read back | 12 of 12 | VIEWS_F23 | f23 (`make signoff`) |
+| LVS / DRC / antennas / router violations | clean | DRC and LVS: see Status / antennas pass / 0 (`routing` passes) | f23 sign-off |
+| Views read back | 12 of 12 | see Status | f23 (`make signoff`) |
 
 Run f22 (commit 7a084af) built release 2.0 before the sample ring's backlog
 rule and with power taken over the whole workload run: 77.168 mW, setup
