@@ -100,6 +100,21 @@ removed once the skew read within its limit (98a5761).
 Results
 -------
 
+Sign-off ended at 06:18:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_point=12 synth_cells=99463 die_area_um2=8.1111e+06 core_area_um2=4.3556e+06
+     cell_area_um2=1.2151e+06 wire_length_um=3.6747e+06 power_mw=100.31 period_ns=8.474
+     setup_slack_ns=-0.256 hold_slack_ns=0.066073 ...
+   SIGNOFF FAIL kakamega_ifp (not signed off): 26 passed; failed: slack; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+DRC (3 of 3) and LVS (25 of 25) pass. ``record`` did not apply, so
+``runs/signoff.csv`` keeps run f22's figures. The own checks in the figures
+below ran beside sign-off into a folder of their own, on the same database;
+the own checks and the views read-back that ``make signoff`` starts after
+sign-off had not ended when this record was written.
+
 .. code-block:: text
 
    FAIL  slack        58 of 60 items passed, 383 s

@@ -35,12 +35,12 @@ f7cd342 and pulled forward before each step that reads a changed file, as
 its record lists. Power is judged in the power-virus window of the
 workload (690 to 876 us): **100.31 mW against the goal of at most 100 mW,
 a miss listed in `signoff/pending`**. Over the whole workload run the chip
-draws 80.39 mW (`make power-whole-run`). Sign-off fails on setup at the slow corner, -0.256 ns on 2 of 19,737
+draws 80.39 mW (`make power-whole-run`). It gives **`SIGNOFF FAIL kakamega_ifp: 26 passed; failed: slack; open:
+goals`**: setup at the slow corner misses by 0.256 ns on 2 of 19,737
 endpoints, a miss listed in `signoff/pending` after sign-off had read it.
-Every other check that had ended passed, among them bench (16 of 16),
-gatesim (24 of 24), equivalence, crossings, routing, antennas, power, IR
-(0.748% on `VDD` in the window) and mutants. DRC and LVS had not ended when
-this was written. The own checks pass: clock tree (insertion 3.136 ns, skew
+Every other check passed, DRC and LVS among them. `record` did not apply to
+a failing run, so `runs/signoff.csv` still holds run f22's figures. The own
+checks, run on the same database beside sign-off, pass: clock tree (insertion 3.136 ns, skew
 0.503 ns), scan shift, reset X, utilization (51.83%), IR at the clock cells
 and timestamp flops (0.935% at 1.25 times) and the extra cases on the final
 netlist. Release 2.0 is not signed off.
@@ -223,8 +223,8 @@ Release 2.0, run f23 (clean checkout of f7cd342, pulled forward as its record li
 | Scan | four chains within one flop, every gate open while `scan_en` is high | 2,309, 2,308, 2,308, 2,308 flops shift | f23 (`make scan-shift`) |
 | Control outputs after reset | known | known in all 407 cycles | f23 (`make reset-x`) |
 | Equivalence, RTL check, crossings | pass | pass | f23 sign-off |
-| LVS / DRC / antennas / router violations | clean | DRC and LVS: see Status / antennas pass / 0 (`routing` passes) | f23 sign-off |
-| Views read back | 12 of 12 | see Status | f23 (`make signoff`) |
+| LVS / DRC / antennas / router violations | clean | clean / clean / pass / 0 | f23 sign-off |
+| Views read back | 12 of 12 | not read back for run f23 when this was written | f23 (`make signoff`) |
 
 Run f22 (commit 7a084af) built release 2.0 before the sample ring's backlog
 rule and with power taken over the whole workload run: 77.168 mW, setup
