@@ -25,6 +25,15 @@ ECO_OUTPUT_REGISTER ?= sg13g2_sdfrbpq_2
 # run f16 the reroute took one net from 84% to 109% of its limit
 ECO_ISOLATE_SLEW ?= 0.8
 
+# Buffer also every signal net whose slew at the slow corner is over ECO_WEAK_SLEW ns, a driver too
+# weak for its load (flow/eco_isolate.tcl), with ECO_WEAK_BUFFER beside the driver. The own check
+# weak-drivers holds the final database to a tenth of the clock period (0.85 ns); the stage buffers
+# from 0.7 ns, since its reroute moves the slew of a long net. On run f23's routes that buffers 645
+# nets, most of them from 1x drivers: a sg13g2_buf_4 there is four times the drive, with half the
+# input capacitance and power of a sg13g2_buf_8
+ECO_WEAK_SLEW   ?= 0.7
+ECO_WEAK_BUFFER ?= sg13g2_buf_4
+
 # Jumpers on the global routes before the stage's detailed route, for wires over the antenna ratios
 # less this margin in percent
 ECO_ANTENNA_MARGIN ?= 30

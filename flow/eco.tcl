@@ -90,7 +90,8 @@ global_route -start_incremental
 # no length from then on: in a trial that ran it after the setup repair, the repair's resizing and
 # pin swaps hid all but one of the paths.
 source [file join [file dirname [info script]] eco_isolate.tcl]
-set slew_buffers [isolate_slew $::env(ECO_ISOLATE_BUFFER) $::env(ECO_ISOLATE_SLEW)]
+set slew_buffers [isolate_slew $::env(ECO_ISOLATE_BUFFER) $::env(ECO_ISOLATE_SLEW) $::env(ECO_WEAK_BUFFER) \
+  $::env(ECO_WEAK_SLEW)]
 puts "eco: $slew_buffers slew buffers inserted"
 set isolated [isolate_loads $::env(ECO_SETUP_MARGIN) $::env(ECO_ISOLATE_STAGE) $::env(ECO_ISOLATE_ENDPOINTS) \
   $::env(ECO_ISOLATE_BUFFER) $::env(ECO_ISOLATE_OFFPATH_BUFFER) $::env(ECO_ISOLATE_OFFPATH_SLACK)]
@@ -220,8 +221,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Write the result, then report it on a fresh extraction, which rewrites the wires of this session
-write_db $::env(RESULTS_DIR)/5_route.odb
+# Write the result, then report it on a fresh extraction, which rewrites the wires of this session.
+# The database becomes 5_route.odb, which the final stage reads, only if that report has no setup or
+# hold miss: in run f23 the stage ended with two setup misses in its own report (-0.256 ns) and the
+# flow went on to the GDS and sign-off. With a miss the stage stops and leaves 5_4_eco_missed.odb.
+set written $::env(RESULTS_DIR)/5_4_eco_unchecked.odb
+write_db $written
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
@@ -231,3 +236,12 @@ foreach { corner scale } $::env(ECO_WIRE_CAP_SCALE) {
 }
 read_corners 5_4_eco
 report_eco after
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses [sta::endpoint_violation_count min]
+if { $setup_misses > 0 || $hold_misses > 0 } {
+  file rename -force $written $::env(RESULTS_DIR)/5_4_eco_missed.odb
+  error "eco: $setup_misses setup and $hold_misses hold misses remain, see the report after the route;\
+    the database is 5_4_eco_missed.odb"
+}
+file rename -force $written $::env(RESULTS_DIR)/5_route.odb
+puts "eco: no setup or hold miss, 5_route.odb written"

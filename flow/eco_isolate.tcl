@@ -63,12 +63,12 @@ proc isolate_loads { slack_limit threshold max_endpoints buffer_cell offpath_cel
     set driver [eco_pin_name $pin]
     set critical [eco_pin_name $load]
     set net_name [get_full_name [get_nets -of_objects $pin]]
-    set net [$block findNet $net_name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
       puts "eco: skip $driver, not a signal net between cells"
       continue
     }
-    set inst [$block findInst [string range $driver 0 [expr { [string last / $driver] - 1 }]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set others {}
     set kept 0
     foreach other [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
@@ -105,19 +105,28 @@ proc isolate_loads { slack_limit threshold max_endpoints buffer_cell offpath_cel
   return $inserted
 }
 
-# Buffer the nets whose slew comes near a limit
+# Buffer the nets whose slew comes near a limit, and the nets whose driver is too weak for its load
 #
 # On the extracted parasitics repair_design left two pins of run e03 over their limit: a
 # sg13g2_nand3_1 drives 580 um of wire to the link's input word mux with 2.53 ns of slew, against
 # the cell's 2.507 ns. The repair can resize here but not buffer (RSZ-0075), and the stage's reroute
 # moves a long net's slew: in run f16 another sg13g2_nand3_1 net of that mux read 2.097 ns (84% of
 # its limit) before the stage and 2.738 ns (109%) after its reroute. So every signal net with a
-# pin over `fraction` of its slew limit gets a buffer beside its driver that takes all its loads.
+# pin over `fraction` of its slew limit gets a buffer (buffer_cell) beside its driver that takes all
+# its loads, and so does every other net with a pin over `max_slew` ns (weak_cell).
+#
+# The second bound is for drivers too weak for their load. Run f23's final database had 86 nets with
+# a slew over 0.9 ns at the slow corner, far under the 2.507 ns limit, and 645 over 0.7 ns; one, a
+# sg13g2_o21ai_1 that drives 123 fF with 1.85 ns of slew in 1.48 ns, carried both of its setup
+# misses (-0.256 ns). That cell has no larger size, so the repair could only swap its pins, and the
+# load isolation below kept it on its wire, because one of its other loads was near the limit too.
+#
 # The checker lists up to 20,000 pins by slack, and the stage stops if the list was cut off at a pin
-# whose slack is under (1 - fraction) of the largest limit seen, where later pins could still be over.
+# whose slew could still be over either bound (its slack under the largest limit seen less the
+# lower bound).
 # Pads' pins are left out (sign-off judges them against the board load), and so are nets that
-# reach a port or are driven by a pad or a macro.
-proc isolate_slew { buffer_cell fraction } {
+# reach a port or are driven by a pad or a macro, and hold delay cells under the first bound.
+proc isolate_slew { buffer_cell fraction weak_cell max_slew } {
   set block [ord::get_db_block]
   set max_count 20000
   sta::redirect_string_begin
@@ -135,7 +144,7 @@ proc isolate_slew { buffer_cell fraction } {
     incr rows
     set max_limit [expr { max($max_limit, $limit) }]
     set last_slack $slack
-    if { $slew <= $fraction * $limit } {
+    if { $slew <= $fraction * $limit && $slew <= $max_slew } {
       continue
     }
     set pin [get_pins -quiet $name]
@@ -149,20 +158,26 @@ proc isolate_slew { buffer_cell fraction } {
     if { [llength $net] != 1 } {
       continue
     }
-    dict set nets [get_full_name $net] $net
+    set net_name [get_full_name $net]
+    dict set nets $net_name $net
+    if { ![info exists slew_of($net_name)] || $slew > $slew_of($net_name) } {
+      set slew_of($net_name) $slew
+      set limit_of($net_name) $limit
+    }
   }
   if { $rows == 0 } {
     error "eco: the slew check listed no pin"
   }
-  if { $rows >= $max_count && $last_slack <= (1.0 - $fraction) * $max_limit } {
+  set bound [expr { min($fraction * $max_limit, $max_slew) }]
+  if { $rows >= $max_count && $last_slack <= $max_limit - $bound } {
     error "eco: $max_count slew checks read and the last one ($last_slack ns of slack) may still be over\
-      [expr { $fraction * 100 }]% of its limit"
+      [expr { $fraction * 100 }]% of its limit or $max_slew ns"
   }
-  puts "eco: [dict size $nets] nets with a pin over [expr { $fraction * 100 }]% of its slew limit\
-    ($rows pins read)"
+  puts "eco: [dict size $nets] nets with a pin over [expr { $fraction * 100 }]% of its slew limit or\
+    $max_slew ns ($rows pins read)"
   set inserted 0
   dict for { net_name net } $nets {
-    set db_net [$block findNet $net_name]
+    set db_net [sta::sta_to_db_net $net]
     if { $db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0 } {
       continue
     }
@@ -171,18 +186,25 @@ proc isolate_slew { buffer_cell fraction } {
       continue
     }
     set driver [get_full_name $drivers]
-    set inst [$block findInst [string range $driver 0 [expr { [string last / $driver] - 1 }]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
     set master [[$inst getMaster] getName]
     if { [string match sg13g2_IOPad* $master] || [[$inst getMaster] isBlock] } {
       continue
     }
+    # A hold delay cell is slow by design and sits on a path for its delay: a buffer after it would
+    # take that delay away again
+    if { [string match sg13g2_dlygate* $master] && $slew_of($net_name) <= $fraction * $limit_of($net_name) } {
+      continue
+    }
+    set cell [expr { $slew_of($net_name) > $fraction * $limit_of($net_name) ? $buffer_cell : $weak_cell }]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     lassign [$inst getLocation] x y
     set dbu [[$block getTech] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads \
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
       -buffer_name eco_slew_$inserted -net_name eco_slew_${inserted}_net
-    puts "eco: buffer eco_slew_$inserted takes the [llength $loads] loads of $driver ($master)"
+    puts "eco: buffer eco_slew_$inserted ($cell) takes the [llength $loads] loads of $driver ($master,\
+      [format %.3f $slew_of($net_name)] ns)"
     incr inserted
   }
   return $inserted

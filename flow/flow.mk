@@ -103,7 +103,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 # on its global routes (ECO_REROUTE). The stage reads the router's 5_3_fillcell.odb and writes
 # 5_route.odb, which the final stage reads, so the GDS, the views and sign-off all come from it; it
 # can run again on the same input. It fails, and leaves no 5_route.odb, when the router ends with a
-# fault.
+# fault or its own timing report after the route has a setup or hold miss.
 include $(PROJECT_DIR)/flow/eco.mk
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(RESULTS)/5_route.odb
@@ -117,7 +117,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	  ECO_OUTPUT_REGISTER=$(ECO_OUTPUT_REGISTER) ECO_ISOLATE_STAGE=$(ECO_ISOLATE_STAGE) \
 	  ECO_ISOLATE_ENDPOINTS=$(ECO_ISOLATE_ENDPOINTS) ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER) \
 	  ECO_ISOLATE_OFFPATH_BUFFER=$(ECO_ISOLATE_OFFPATH_BUFFER) ECO_ISOLATE_OFFPATH_SLACK=$(ECO_ISOLATE_OFFPATH_SLACK) \
-	  ECO_ISOLATE_SLEW=$(ECO_ISOLATE_SLEW) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN)
+	  ECO_ISOLATE_SLEW=$(ECO_ISOLATE_SLEW) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) ECO_WEAK_BUFFER=$(ECO_WEAK_BUFFER) \
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN)
 	test -f $(RESULTS)/5_route.odb
 	cp $< $@
 
