@@ -380,7 +380,12 @@ valid and last output registers a stronger cell (``ECO_OUTPUT_REGISTER``,
 ``sg13g2_buf_8`` beside the driver of each signal net with a pin over 80% of
 its slew limit (``ECO_ISOLATE_SLEW``), to take all its loads: the stage's
 reroute moves long nets, and in run f16 it took one from 84% to 109% of its
-limit. Where a stage (cell and wire) takes over 0.3 ns on the worst path
+limit. A ``sg13g2_buf_4`` (``ECO_WEAK_BUFFER``) likewise takes all the loads
+of each other signal net with a slew over 0.7 ns at the slow corner
+(``ECO_WEAK_SLEW``), a driver too weak for its load; hold delay cells under
+the 80% rule are left alone, since their delay is their purpose. The own
+check ``make weak-drivers`` holds the final database to 0.85 ns, a tenth of
+the clock period, on sign-off's extraction. Where a stage (cell and wire) takes over 0.3 ns on the worst path
 of an endpoint under the 0.05 ns setup margin (``ECO_ISOLATE_STAGE``), a
 ``sg13g2_buf_4`` beside the driver takes the loads off the path that have at
 least 0.4 ns of slack above the margin (``ECO_ISOLATE_OFFPATH_BUFFER``,
@@ -393,7 +398,9 @@ to 0.03 ns, and legalizes the new and resized cells with every other cell
 locked. Every signal net then loses its
 wires and keeps its global-route guide, and the router routes the chip again
 (``ECO_REROUTE`` = all). The stage fails, and writes no ``5_route.odb``, when
-the router leaves a fault. Before the detailed route, the antenna repair
+the router leaves a fault, or when its own timing report on a fresh
+extraction after the route has a setup or hold miss; it then leaves its
+database as ``5_4_eco_missed.odb``. Before the detailed route, the antenna repair
 puts jumpers on the global routes where a wire is over the antenna ratios
 less 30% (``ECO_ANTENNA_MARGIN``); after it, the router's own rounds of
 diodes follow, as in the route stage.
@@ -427,6 +434,21 @@ no jumper on them; one round of diodes cleared the 7 violations that the
 detailed route left. A diode that cannot be legalized near its pin protects
 nothing (run f17: five diodes 57 um from a flop's D pin in the full rows
 above an SRAM), and the stage makes no room for one.
+
+In run f23 the stage ended with two setup misses in its own report
+(-0.256 ns), and the flow went on to the GDS and sign-off, which read the
+same figure. Both endpoints lay behind one ``sg13g2_o21ai_1`` that drove
+123 fF with 1.85 ns of slew in 1.48 ns, from FFT bank 0's read register to
+the calibrator. That cell has no larger size, the repair could not buffer
+it (RSZ-0075), and the load isolation buffered only one of its other loads,
+since the third was near the margin too, so the weak driver kept its wire.
+The slew rule at 80% of the limit did not reach it (74%). That rule also
+found each driver by its name in the database, which the timer gives with
+escaped brackets: in a trial of the new bound on run f23's database the
+first register output over it stopped the stage. On
+that database 388 signal nets had a slew over 0.85 ns on sign-off's
+extraction. The weak-driver rule, the lookup through the timer and the
+stop on a miss are the stage's answer (run f24).
 
 ECO tools
 ---------

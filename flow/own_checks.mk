@@ -16,9 +16,9 @@ SIGNOFF_OUT ?= $(OWN_ROOT)/build/signoff/full
 # The sign-off extraction belongs to the final database, so an earlier one gets estimated parasitics
 CLOCK_SPEF  ?= $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 
-.PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases
+.PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases weak-drivers
 
-own-checks: scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases
+own-checks: scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases weak-drivers
 
 # Shift through the four chains of the final netlist
 scan-shift:
@@ -62,3 +62,9 @@ link-capture:
 	    openroad -exit -no_init -threads $(OWN_THREADS) $(OWN_ROOT)/scripts/link_capture.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Every signal net's slew at the slow corner on the sign-off extraction, held to a tenth of the clock
+# period: drivers too weak for their load
+weak-drivers:
+	WEAK_ODB=$(FINAL_ODB) WEAK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  openroad -exit -no_init -threads $(OWN_THREADS) $(OWN_ROOT)/scripts/weak_drivers.tcl
