@@ -313,7 +313,8 @@ ECO can use are in `eco/` (`doc/floorplan.rst`, section ECO tools).
 | `make cts route final gds views` | the rest of the flow, the GDS and the hand-off views (`doc/integration.rst`) |
 | `make views-check` | reads every hand-off view back and times the Liberty models against the port budgets |
 | `make eco` | the ECO stage on the routed database, which `make final` runs first (`doc/floorplan.rst`) |
-| `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells |
+| `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells, link capture, the extra cases on the final netlist, weak drivers |
+| `make weak-drivers` | every signal net's slew at the slow corner on sign-off's extraction against 0.85 ns, a tenth of the clock period: drivers too weak for their load |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run, the own checks and the views read back (log on the terminal); `RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, which `make signoff` leaves out (a configuration generated from the release one) |
 | `make ci` | what CI runs (`.ci/run`) |
