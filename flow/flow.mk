@@ -29,11 +29,13 @@ CTS_INPUTS       = $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/flow/post_cts.tcl $
 ROUTE_INPUTS     = $(PROJECT_DIR)/flow/route.mk $(PROJECT_DIR)/flow/grt_repair.tcl
 ECO_INPUTS       = $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_isolate.tcl \
                    $(PROJECT_DIR)/flow/eco.mk
+TOUCHUP_INPUTS   = $(PROJECT_DIR)/flow/touchup.tcl $(PROJECT_DIR)/flow/touchup.mk $(PROJECT_DIR)/eco/route_changed.py \
+                   $(PROJECT_DIR)/eco/route_changed.tcl
 FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
 GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk $(PROJECT_DIR)/flow/fill.py
 VIEWS_DIR        = $(PD_DIR)/views
 
-.PHONY: synth floorplan place cts route eco final gds views views-check image timing check FORCE
+.PHONY: synth floorplan place cts route eco touchup final gds views views-check image timing check FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -41,6 +43,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+touchup: $(STAMPS)/touchup.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/gds.done
 
@@ -70,8 +73,11 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call content_hash,$(STAMPS)/route.done $(ECO_INPUTS))
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
-	$(call content_hash,$(STAMPS)/eco.done $(FINAL_INPUTS))
+$(STAMPS)/touchup.hash: $(STAMPS)/eco.done FORCE
+	$(call content_hash,$(STAMPS)/eco.done $(TOUCHUP_INPUTS))
+
+$(STAMPS)/final.hash: $(STAMPS)/touchup.done FORCE
+	$(call content_hash,$(STAMPS)/touchup.done $(FINAL_INPUTS))
 
 $(STAMPS)/gds.hash: $(STAMPS)/final.done FORCE
 	$(call content_hash,$(STAMPS)/final.done $(GDS_INPUTS))
@@ -120,6 +126,30 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	  ECO_ISOLATE_SLEW=$(ECO_ISOLATE_SLEW) ECO_WEAK_SLEW=$(ECO_WEAK_SLEW) ECO_WEAK_BUFFER=$(ECO_WEAK_BUFFER) \
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN)
 	test -f $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_result.odb
+	cp $< $@
+
+# Buffer the drivers that the ECO stage's route left too weak for their load (flow/touchup.tcl), route
+# those nets alone with every other net's wiring held (eco/route_changed.py), and check the result on
+# a fresh extraction. The stage reads the ECO stage's 5_4_eco_result.odb and writes 5_route.odb, so
+# it can run again on the same input; with no net over the bound 5_route.odb is that database.
+include $(PROJECT_DIR)/flow/touchup.mk
+$(STAMPS)/touchup.done: $(STAMPS)/touchup.hash
+	test -f $(RESULTS)/5_4_eco_result.odb
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_touchup_nets.txt
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_buffer \
+	  TOUCHUP_STEP=buffer TOUCHUP_SLEW=$(TOUCHUP_SLEW) TOUCHUP_BUFFER=$(TOUCHUP_BUFFER) \
+	  ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)"
+	if [ -s $(RESULTS)/5_5_touchup_nets.txt ]; then \
+	  python3 $(PROJECT_DIR)/eco/route_changed.py $(RESULTS)/5_5_touchup_placed.odb $(RESULTS)/5_5_touchup_nets.txt \
+	    $(RESULTS)/5_route.odb --threads $(NUM_CORES) --work $(PD_DIR)/touchup_route/$(FLOW_VARIANT) \
+	    --fail-on-antenna; \
+	else \
+	  cp $(RESULTS)/5_4_eco_result.odb $(RESULTS)/5_route.odb; \
+	fi
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_check \
+	  TOUCHUP_STEP=check TOUCHUP_SLEW=$(TOUCHUP_SLEW) ECO_RCX_RULES=$(ECO_RCX_RULES) \
+	  ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)"
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
