@@ -116,12 +116,14 @@ if { $step eq "buffer" } {
     insert_buffer -buffer_cell $::env(TOUCHUP_BUFFER) -net $net -load_pins $loads \
       -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
       -buffer_name $name -net_name ${name}_net
-    set new_inst [$block findInst $name]
-    if { $new_inst eq "NULL" } {
-      error "touchup: buffer $name not found after its insertion"
+    # With one load the buffer may not take the given names (RSZ-0069), so find it from its load
+    set out_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    set out_driver [$out_net getFirstOutput]
+    if { $out_driver eq "NULL" || [[[$out_driver getInst] getMaster] getName] ne $::env(TOUCHUP_BUFFER) } {
+      error "touchup: no $::env(TOUCHUP_BUFFER) drives [get_full_name [lindex $loads 0]] after the insertion"
     }
+    set name [[$out_driver getInst] getName]
     dict set new_cells $name 1
-    set out_net [[$new_inst findITerm X] getNet]
     lappend route_names [$out_net getName]
     puts "touchup: $name ($::env(TOUCHUP_BUFFER)) takes the [llength $loads] loads of\
       [get_full_name $driver] ([[$inst getMaster] getName], [format %.3f $slew] ns)"
