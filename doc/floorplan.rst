@@ -448,7 +448,26 @@ escaped brackets: in a trial of the new bound on run f23's database the
 first register output over it stopped the stage. On
 that database 388 signal nets had a slew over 0.85 ns on sign-off's
 extraction. The weak-driver rule, the lookup through the timer and the
-stop on a miss are the stage's answer (run f24).
+stop on a miss are the stage's answer. In run f24 the stage met setup
+(+0.102 ns) and hold (+0.0006 ns at the fast corner) in its own report and at
+sign-off, and left 4 of those 388 nets over 0.85 ns, moved there by its
+route.
+
+Touch-up
+--------
+
+The touch-up stage (``flow/touchup.tcl``, settings in ``flow/touchup.mk``)
+follows the ECO stage. On the ECO stage's extraction after its route, it puts
+a ``sg13g2_buf_4`` (``TOUCHUP_BUFFER``) beside the driver of every signal net
+still over 0.8 ns at the slow corner (``TOUCHUP_SLEW``), with the exceptions
+of the weak-driver rule, and legalizes the new cells alone with every other
+cell locked. ``eco/route_changed.py`` then routes those nets alone, with
+every other net's wiring held (section ECO tools), and the stage extracts the
+result with the kit's rules and fails on any setup or hold miss at either
+corner or any net still over the bound. With no net over the bound the
+result is the ECO stage's database. It reads ``5_4_eco_result.odb``, which
+the ECO stage writes beside ``5_route.odb``, and writes ``5_route.odb``, which
+the final stage reads.
 
 ECO tools
 ---------

@@ -109,8 +109,8 @@ dict for {net_name entry} $nets {
     continue
   }
   set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
-  puts [format "weak_drivers: %s (%s) %.3f ns over %.2f ns, %d loads, setup slack %s" \
-    [get_full_name $drivers] $cell $slew $max_slew $loads [get_property $drivers slack_max]]
+  puts [format "weak_drivers: %s (%s) %.3f ns over %.2f ns, %d loads" \
+    [get_full_name $drivers] $cell $slew $max_slew $loads]
   incr weak
 }
 puts "weak_drivers: left out [dict get $skipped port] nets at a port or pad, [dict get $skipped clock]\
