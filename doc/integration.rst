@@ -183,10 +183,10 @@ The power virus is the window from 690 to 876 us of the sustained workload
 (``test=workload``): the second scene sweep's crossings arrive at the full
 rate while the first scene sweep is transformed, calibrated and sent
 (Kakamega-IFP verification guide, section Power virus). Sign-off's power
-analysis of that window on the final netlist of run f23, with its
-parasitics, gives 100.31 mW. Over the whole workload run of 1,096.6 us,
+analysis of that window on the final netlist of run f25, with its
+parasitics, gives 100.51 mW. Over the whole workload run of 1,096.6 us,
 which also holds reset, the coefficient load and stretches without a
-transform, the chip draws 80.39 mW (``make power-whole-run``). The static
+transform, the chip draws 80.53 mW (``make power-whole-run``). The static
 drop is held to 2% of the supply on each rail, and to 1.5% at every clock
 cell and every fringe timestamp flop, at 1.25 times the power-virus power.
 The tighter limit keeps the drop at the clock cells from turning into clock
@@ -197,7 +197,7 @@ arrival uncertainty, which the fringe timestamps would inherit.
 
    * - Drop at 1.25 times the power-virus power
      - Limit
-     - Run f23
+     - Run f25
    * - ``VDD`` rail, worst
      - 2%
      - 0.935% (0.748% at the power-virus power), at a resampler lane's clock leaf buffer

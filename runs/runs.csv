@@ -46,3 +46,5 @@ p01_power_census,54723c6 (run f21's release 1.2 sign-off tables),power census (n
 g01_gated_clock_tree,820210a RTL with the flow of 6c8cd52 (worktree; not a clean checkout),cts,-0.314 (placement estimate slow; 138 endpoints),-12.181,0.170 (placement estimate slow),,not routed,8111088,117 clock gates; insertion 3.606 ns and skew 0.524 ns on the placement estimate; clock network 22.389 mW (default activity); utilization projected 51.8%
 f22_clean_signoff,7c0027d pulled to 7a084af during the final stage (fresh clone; empty home folder),make signoff RECORD=1 of release 2.0,0.053348 (sign-off slow; met),0 (sign-off),0.033789 (sign-off fast; met),0 (global route),0 (router); drc and lvs clean,8111088,SIGNOFF PASS 28 passed; power 77.168 mW (goal 100); own clock tree check failed on skew 0.648 ns against 0.6 (insertion 3.217 ns); other own checks pass; utilization 51.02%; make exited 2; 3 h 28 min
 f23_clean_signoff,f7cd342 pulled to f159999 (route stage) and f303323 (before sign-off) (fresh clone; empty home folder),make gds views then make signoff RECORD=1 of release 2.0,-0.256 (sign-off slow; 2 endpoints missed),-0.408 (ECO stage estimate),0.0661 (sign-off fast; met),0 (global route),0 (router after the ECO stage); drc and lvs clean; the route stage antenna round stopped at 44 faults,8111088,SIGNOFF FAIL 26 passed (slack failed; goals open); power 100.31 mW in the power-virus window (goal 100; missed) and 80.389 mW over the whole run; clock tree 3.136 ns / 0.503 ns; IR 0.748% VDD in the window; utilization 51.83%; own checks pass
+f24_eco_weak_drivers,42ec790 in run f23's clone (ECO stage run again on run f23's routes; pulled to 2286ec2 before sign-off),ECO stage then make signoff RECORD=1 of release 2.0,0.10226 (sign-off slow; met),0 (sign-off),0.000627 (sign-off fast; met),0 (global route),0 (router after the ECO stage); drc and lvs clean,8111088,SIGNOFF OPEN 27 passed (goals open: power 100.51 mW); own check weak-drivers failed on 4 nets; other own checks pass; views 12 of 12
+f25_touchup,dab2ed2 in a copy of run f24's clone (touch-up stage on run f24's ECO result),touch-up stage then make signoff RECORD=1 of release 2.0,0.10226 (sign-off slow; met),0 (sign-off),0.0006 (sign-off fast; met),0 (global route),0 (router; 23 nets routed again); drc and lvs clean,8111088,SIGNOFF OPEN 27 passed (goals open: power 100.51 mW in the power-virus window; 80.534 mW whole run); every own check passes; views 12 of 12; utilization 52.06%; clock tree 3.161 / 0.519 ns

@@ -1,19 +1,19 @@
 name,figure,value
 kakamega_ifp,bench_cycles_per_point,12
-kakamega_ifp,cell_area_um2,1.17982e+06
+kakamega_ifp,cell_area_um2,1.22509e+06
 kakamega_ifp,core_area_um2,4.3556e+06
 kakamega_ifp,die_area_um2,8.11109e+06
-kakamega_ifp,excepted_endpoints,2682
+kakamega_ifp,excepted_endpoints,2678
 kakamega_ifp,exceptions,18
-kakamega_ifp,hold_slack_ns,0.033789
+kakamega_ifp,hold_slack_ns,0.0006
 kakamega_ifp,max_delays_ns,8.474
 kakamega_ifp,multicycles,1
 kakamega_ifp,period_ns,8.474
-kakamega_ifp,power_mw,77.1682
-kakamega_ifp,setup_slack_ns,0.053348
-kakamega_ifp,synth_cells,97837
-kakamega_ifp,timed_endpoints,69420
-kakamega_ifp,wire_length_um,3.60244e+06
+kakamega_ifp,power_mw,100.508
+kakamega_ifp,setup_slack_ns,0.102263
+kakamega_ifp,synth_cells,99463
+kakamega_ifp,timed_endpoints,71692
+kakamega_ifp,wire_length_um,3.69329e+06
 kakamega_ifp_eco1,bench_cycles_per_point,12
 kakamega_ifp_eco1,cell_area_um2,1.2817e+06
 kakamega_ifp_eco1,core_area_um2,4.3556e+06

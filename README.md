@@ -11,7 +11,7 @@ memory BIST.
 
 ![Routed chip](runs/kakamega_ifp_layout.png)
 
-The routed chip of release 2.0 (run f23), 2844 x 2852 um. Its IR drop maps
+The routed chip of release 2.0 (run f25), 2844 x 2852 um. Its IR drop maps
 in the power-virus window are `runs/ir_VDD.png` and `runs/ir_VSS.png`. The
 clock trunk, H-tree and taps of run f22's database are drawn in
 `runs/f22_clock_tree.png`; run f23's tree was not drawn. Release
@@ -25,25 +25,23 @@ integrator need, with the hand-off views, is in `doc/integration.rst`.
 
 ## Status
 
-**Release 2.0 (power recovery): built on run f23, not signed off.** It is
-a new base-layer release of the whole chip from its RTL, with release 1.2's
-function, clock gating and a clock tree sized for its loads, and with the
-sample ring's backlog rule, so that instants of two or three words lose
-nothing. Run f23 (`runs/f23_clean_signoff.rst`) is `make gds views` and then
-`make signoff RECORD=1` in a fresh clone with an empty home folder, made at
-f7cd342 and pulled forward before each step that reads a changed file, as
-its record lists. Power is judged in the power-virus window of the
-workload (690 to 876 us): **100.31 mW against the goal of at most 100 mW,
-a miss listed in `signoff/pending`**. Over the whole workload run the chip
-draws 80.39 mW (`make power-whole-run`). It gives **`SIGNOFF FAIL kakamega_ifp: 26 passed; failed: slack; open:
-goals`**: setup at the slow corner misses by 0.256 ns on 2 of 19,737
-endpoints, a miss listed in `signoff/pending` after sign-off had read it.
-Every other check passed, DRC and LVS among them. `record` did not apply to
-a failing run, so `runs/signoff.csv` still holds run f22's figures. The own
-checks, run on the same database beside sign-off, pass: clock tree (insertion 3.136 ns, skew
-0.503 ns), scan shift, reset X, utilization (51.83%), IR at the clock cells
-and timestamp flops (0.935% at 1.25 times) and the extra cases on the final
-netlist. Release 2.0 is not signed off.
+**Release 2.0 (power recovery): run f25, not signed off: `SIGNOFF OPEN
+kakamega_ifp: 27 passed; open: goals`.** The only open item is power in the
+power-virus window of the workload (690 to 876 us): **100.51 mW against the
+goal of at most 100 mW, listed in `signoff/pending`**; the whole workload run
+draws 80.53 mW (`make power-whole-run`). Setup is met at every corner and
+mode (+0.102 ns, slow) and hold too (+0.0006 ns, fast: met with no margin to
+spare). DRC, LVS, antennas and every other check pass, `record` wrote the
+figures to `runs/signoff.csv`, every own check passes (weak drivers among
+them) and the twelve views read back. Run f25 (`runs/f25_setup_repair.rst`)
+is the ECO stage with its weak-driver rule (run f24, on run f23's routes)
+and the touch-up stage after it, each followed by `make signoff RECORD=1`
+with an empty home folder, in copies of run f23's clean clone; the stages
+before the ECO stage are run f23's. The flow at commit dab2ed2 holds both
+stages, so `make signoff` from a clean clone builds the same flow; that
+whole rebuild was not run. No separate ECO script or patch was needed: the
+repair is in the ECO stage (`flow/eco.tcl`, `flow/eco_isolate.tcl`) and the
+touch-up stage (`flow/touchup.tcl`, with `eco/route_changed.py`).
 
 What release 2.0 changes:
 
@@ -77,19 +75,16 @@ What release 2.0 changes:
   `test=workload`, 690 to 876 us (verification guide, section Power virus);
   `make power-whole-run` gives the whole run's power beside it.
 
-Open in release 2.0 (run f23):
-- setup at the slow corner, -0.256 ns on 2 of 19,737 endpoints, from the
-  FFT bank 0 read register to the calibrator's `offset_real`: an
-  `sg13g2_o21ai_1` on the path drives 123 fF with a 1.85 ns slew, and the
-  ECO stage's repair left it (listed in `signoff/pending`);
-- power in the power-virus window, 100.31 mW against at most 100 mW
-  (listed in `signoff/pending`); the whole run draws 80.39 mW;
-- the route stage's antenna rounds did not converge on TopMetal1 and were
-  left to the ECO stage, which routed clean; where the faults lay was not
-  found (`runs/f23_clean_signoff.rst`, section Route);
-- the power census's enable-group search does not run on a gated database
-  (run f22); its group and clock tables do;
-- the kit's extra DRC rules were not run on release 2.0's GDS.
+Open in release 2.0 (run f25):
+- power in the power-virus window, 100.51 mW against at most 100 mW
+  (listed in `signoff/pending`);
+- hold at the fast corner is met by 0.6 ps at an SRAM enable pin;
+- the route stage's antenna rounds did not converge on TopMetal1 in run f23
+  and are left to the ECO stage; where the faults lay was not found;
+- the power census's enable-group search does not run on a gated database;
+- the kit's extra DRC rules were not run on release 2.0's GDS;
+- a whole `make signoff` of release 2.0 from a fresh clone at the current
+  commit was not run.
 
 **RTL freeze: commit `88db3ef`.** From there on CI runs coverage and mutants
 on every landing, and an RTL change needs a reason from a report, a review or
@@ -201,30 +196,29 @@ Open in releases 1.1 and 1.2:
 
 ## Targets and results
 
-Release 2.0, run f23 (clean checkout of f7cd342, pulled forward as its record lists):
+Release 2.0, run f25 (commit dab2ed2; `runs/f25_setup_repair.rst`):
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
-| Power, power-virus window of `test=workload` (690 to 876 us) | at most 100 mW | **100.31 mW, missed** (clock network 19.04, flops 31.86, logic 12.36, SRAMs 20.36, pads 16.69 mW) | f23 sign-off (`power`, `goals`) |
-| Power over the whole `test=workload` run (0 to 1,096.6 us) | | 80.39 mW (clock network 16.82, flops 26.14, logic 8.87, SRAMs 14.96, pads 13.61 mW) | f23 `make power-whole-run` |
-| Throughput (sustained workload) | 12.0 cycles a point | 12.0 | f23 sign-off (`bench`) |
-| Bench | every item passes | 16 of 16 on RTL; 24 of 24 on the netlists | f23 sign-off (`bench`, `gatesim`) |
-| Extra cases on the final netlist | pass | `missing_words` and `short_instants` pass | f23 (`make netlist-cases`) |
-| Line / branch coverage | 90% / 90% | 99.50% / 98.58% | f23 sign-off |
-| Mutants all / control | 85% / 70% | 86.7% / 75% with the extra cases (83.3% all without them) | f23 sign-off |
-| Die outline | at most 8.12 mm2, release 1.2's kept | 2844 x 2852 um, 8.11 mm2 | f23 |
-| Core utilization | 53% within 2 points | 51.83% final | f23 (`make utilization`) |
-| Setup / hold after routing | met | **-0.256 ns (slow), missed on 2 endpoints** / +0.066 ns (fast), from the worst paths of sign-off's reports | f23 sign-off |
-| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 3.136 ns / 0.503 ns | f23 (`make clock-tree`) |
-| Clock-pin slew | 150 ps at typical | met (`clocks` passes) | f23 sign-off |
-| Clock gates | about 100 to 300 | 122 | f23 |
-| Static IR drop per rail, power-virus window | at most 1.6% (sign-off limit) | 0.748% (VDD), 0.658% (VSS); 0.935% and 0.822% at 1.25 times; maps `runs/ir_VDD.png`, `runs/ir_VSS.png` | f23 sign-off (`ir`) |
-| IR at clock cells, gates included, and timestamp flops, 1.25 times | 1.5% | 0.935% worst (clock cell; timestamp flops 0.911%) | f23 (`make ir-clock`) |
-| Scan | four chains within one flop, every gate open while `scan_en` is high | 2,309, 2,308, 2,308, 2,308 flops shift | f23 (`make scan-shift`) |
-| Control outputs after reset | known | known in all 407 cycles | f23 (`make reset-x`) |
-| Equivalence, RTL check, crossings | pass | pass | f23 sign-off |
-| LVS / DRC / antennas / router violations | clean | clean / clean / pass / 0 | f23 sign-off |
-| Views read back | 12 of 12 | not read back for run f23 when this was written | f23 (`make signoff`) |
+| Power, power-virus window of `test=workload` (690 to 876 us) | at most 100 mW | **100.51 mW, missed** (clock network 19.08, flops 31.73, logic 12.64, SRAMs 20.36, pads 16.69 mW) | f25 sign-off (`power`, `goals`) |
+| Power over the whole `test=workload` run | | 80.53 mW | f25 `make power-whole-run` |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0 | f25 sign-off (`bench`) |
+| Line / branch coverage | 90% / 90% | 99.50% / 98.58% | f25 sign-off |
+| Mutants all / control | 85% / 70% | 86.7% / 75% | f25 sign-off |
+| Die outline | at most 8.12 mm2 | 2844 x 2852 um, 8.11 mm2 | f25 |
+| Core utilization | 53% within 2 points | 52.06% final | f25 (`make utilization`) |
+| Setup / hold after routing, every mode | met | +0.102 ns (slow) / +0.0006 ns (fast) | f25 sign-off (`slack`) |
+| Drivers too weak for their load | no signal net over 0.85 ns at the slow corner | none (388 in run f23) | f25 (`make weak-drivers`) |
+| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 3.161 ns / 0.519 ns | f25 (`make clock-tree`) |
+| Static IR drop per rail, power-virus window | at most 1.6% (sign-off limit) | 0.75% (VDD), 0.66% (VSS); maps `runs/ir_VDD.png`, `runs/ir_VSS.png` | f25 sign-off (`ir`) |
+| IR at clock cells and timestamp flops, 1.25 times | 1.5% | 0.937% worst (clock cell; timestamp flops 0.914%) | f25 (`make ir-clock`) |
+| Scan | four chains within one flop | 2,309, 2,308, 2,308, 2,308 flops shift | f25 (`make scan-shift`) |
+| Extra cases on the final netlist | pass | `missing_words` and `short_instants` pass | f25 (`make netlist-cases`) |
+| LVS / DRC / antennas / router violations | clean | clean / clean / pass / 0 | f25 sign-off |
+| Views read back | 12 of 12 | 12 of 12 | f25 (`make views-check`) |
+
+Run f23 (f7cd342) missed setup by 0.256 ns on 2 endpoints, power 100.31 mW
+(`runs/f23_clean_signoff.rst`).
 
 Run f22 (commit 7a084af) built release 2.0 before the sample ring's backlog
 rule and with power taken over the whole workload run: 77.168 mW, setup
