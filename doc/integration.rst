@@ -200,13 +200,13 @@ arrival uncertainty, which the fringe timestamps would inherit.
      - Run f25
    * - ``VDD`` rail, worst
      - 2%
-     - 0.935% (0.748% at the power-virus power), at a resampler lane's clock leaf buffer
+     - 0.937% (0.750% at the power-virus power), at a clock buffer
    * - ``VSS`` rail, worst
      - 2%
-     - 0.822% (0.658%)
+     - 0.823% (0.658%)
    * - clock cells and timestamp flops, worst
      - 1.5%
-     - 0.935% at a clock cell, 0.911% at a timestamp flop
+     - 0.937% at a clock cell, 0.914% at a timestamp flop
 
 The maps of both rails are ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``. The
 IR run, the maps and the own check of the clock cells and timestamp flops
