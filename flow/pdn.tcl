@@ -77,15 +77,21 @@ if { $east_miss > 2.0 } {
 
 # Core grid
 define_pdn_grid -name {core} -voltage_domains {CORE}
-# Run the ring just inside the pads, so that every supply pad faces it (pad_straps.tcl joins them)
-add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {3.0} \
+# Run the ring just inside the pads, so that every supply pad faces it (pad_straps.tcl joins them).
+# The VDD and VSS rings on TopMetal2 are 10 um wide and run in parallel for the whole side, so they
+# keep the kit's 5.0 um space beside a line wider than 5.0 um over a run of more than 50 um (TM2.bR,
+# a recommended rule) with a margin; TopMetal1 has no such rule, and its ring takes the same space so
+# that the two layers' rings meet at the corners.
+set wide_space 5.5
+add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings $wide_space \
   -pad_offsets {12.0}
 add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins
 add_pdn_stripe -grid {core} -layer {TopMetal1} -width $strap_width -spacing $strap_spacing \
   -pitch $pitch -offset $offset -extend_to_core_ring
 # TopMetal2 carries power only, so its straps are wide: they bring the west and east pads' current
-# to the middle of the core, where the drop is largest, and cost no signal track
-add_pdn_stripe -grid {core} -layer {TopMetal2} -width {10.0} -spacing {4.0} \
+# to the middle of the core, where the drop is largest, and cost no signal track. The VDD and VSS
+# straps of a pair keep TM2.bR's 5.0 um space like the ring.
+add_pdn_stripe -grid {core} -layer {TopMetal2} -width {10.0} -spacing $wide_space \
   -pitch {75.6} -offset {20.0} -extend_to_core_ring
 add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
