@@ -101,6 +101,11 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# Diodes beside the SRAM inputs and the gates that SRAM outputs drive, where the floorplan's diodes,
+# a tie cell or an earlier diode do not already lie within reach (flow/macro_diodes.tcl)
+source [file join [file dirname [info script]] macro_diodes.tcl]
+set macro_diodes_added [macro_diodes_complete eco_diode]
+
 # Find the new and resized cells
 set changed_names [dict create]
 foreach inst [$block getInsts] {
@@ -124,6 +129,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+puts "eco: [llength $macro_diodes_added] diodes added at the SRAMs, [macro_diodes_missing] SRAM pins or\
+  SRAM-driven gates without one within reach after legalization"
 
 # Find the wires that end in an extension point. The router writes them at SRAM and pad pins, with
 # an extension of 0, but reads the point back as the start of a non-orthogonal wire (DRT-1010) and

@@ -21,14 +21,14 @@ SYNTH_INPUTS     = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(VERILOG_FILES)) 
 FLOORPLAN_INPUTS = $(wildcard $(PROJECT_DIR)/flow/floorplan/*.py) $(PROJECT_DIR)/flow/make_tracks.tcl \
   $(PROJECT_DIR)/flow/fastroute.tcl $(PROJECT_DIR)/flow/tapcell.tcl $(PROJECT_DIR)/flow/pdn.tcl \
   $(PROJECT_DIR)/flow/scan_replace.tcl $(PROJECT_DIR)/flow/pad_straps.tcl $(PROJECT_DIR)/flow/pad_ports.tcl \
-  $(PROJECT_DIR)/flow/post_pdn.tcl $(PROJECT_DIR)/flow/layer_rc.tcl
+  $(PROJECT_DIR)/flow/post_pdn.tcl $(PROJECT_DIR)/flow/layer_rc.tcl $(PROJECT_DIR)/flow/macro_diodes.tcl
 PLACE_INPUTS     = $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/output_column.tcl $(PROJECT_DIR)/flow/report_timing.tcl \
   $(PROJECT_DIR)/flow/place_repair.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl
 CTS_INPUTS       = $(PROJECT_DIR)/flow/cts.mk $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/rebuffer_chains.tcl \
                    $(PROJECT_DIR)/flow/clock_trunk.tcl $(PROJECT_DIR)/flow/clock_balance.tcl
 ROUTE_INPUTS     = $(PROJECT_DIR)/flow/route.mk $(PROJECT_DIR)/flow/grt_repair.tcl
 ECO_INPUTS       = $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_isolate.tcl \
-                   $(PROJECT_DIR)/flow/eco.mk
+                   $(PROJECT_DIR)/flow/eco.mk $(PROJECT_DIR)/flow/macro_diodes.tcl
 TOUCHUP_INPUTS   = $(PROJECT_DIR)/flow/touchup.tcl $(PROJECT_DIR)/flow/touchup.mk $(PROJECT_DIR)/eco/route_changed.py \
                    $(PROJECT_DIR)/eco/route_changed.tcl
 FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
