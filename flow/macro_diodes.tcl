@@ -17,8 +17,8 @@
 # gate driven by an SRAM output with no diode within DIODE_RADIUS. It returns the new instances, which
 # the caller legalizes.
 
-set macro_diode_cell sg13g2_antennanp
-set macro_diode_radius 25.0
+set ::macro_diode_cell sg13g2_antennanp
+set ::macro_diode_radius 25.0
 
 proc macro_diode_master {} {
   set master [[ord::get_db] findMaster $::macro_diode_cell]
@@ -138,7 +138,7 @@ proc macro_diode_add { iterm prefix index } {
 }
 
 # Halo kept free of cells around each SRAM, in um (MACRO_PLACE_HALO)
-set macro_diode_halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set ::macro_diode_halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
 # Free sites at the floorplan, where only the fixed cells (tap cells and diodes) hold rows. Each row is
 # {ylo yhi xlo xhi site_width orient} with its taken spans; rows under a macro or its halo take none.
