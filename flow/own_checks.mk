@@ -10,15 +10,18 @@ OWN_MAPS    ?= $(OWN_ROOT)/runs
 
 # The final database by default; CLOCK_ODB may name 4_cts.odb or 5_route.odb before it exists
 FINAL_ODB   ?= $(OWN_RESULTS)/6_final.odb
+FINAL_GDS   ?= $(OWN_RESULTS)/6_final.gds
 CLOCK_ODB   ?= $(FINAL_ODB)
 SIGNOFF_OUT ?= $(OWN_ROOT)/build/signoff/full
 
 # The sign-off extraction belongs to the final database, so an earlier one gets estimated parasitics
 CLOCK_SPEF  ?= $(if $(filter $(FINAL_ODB),$(CLOCK_ODB)),$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 
-.PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases weak-drivers
+.PHONY: own-checks scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases weak-drivers \
+  antenna-strict tm2-wide-space layout-check-samples
 
-own-checks: scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases weak-drivers
+own-checks: scan-shift reset-x clock-tree utilization ir-clock link-capture netlist-cases weak-drivers \
+  antenna-strict tm2-wide-space
 
 # Shift through the four chains of the final netlist
 scan-shift:
@@ -68,3 +71,29 @@ link-capture:
 weak-drivers:
 	WEAK_ODB=$(FINAL_ODB) WEAK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  openroad -exit -no_init -threads $(OWN_THREADS) $(OWN_ROOT)/scripts/weak_drivers.tcl
+
+# Antenna ratios on the final GDS with the metal and gates inside the SRAMs, a driver or diode counted
+# only from the metal that joins it (about half an hour or more)
+antenna-strict:
+	python3 $(OWN_ROOT)/scripts/antenna_strict.py --gds $(FINAL_GDS) --odb $(FINAL_ODB) \
+	  --out $(OWN_OUT)/antenna_strict --threads $(OWN_THREADS)
+
+# TopMetal2 space beside a line wider than 5 um (the kit's recommended TM2.bR) on the final GDS
+tm2-wide-space:
+	python3 $(OWN_ROOT)/scripts/tm2_wide_space.py --gds $(FINAL_GDS) --out $(OWN_OUT)/tm2_wide_space \
+	  --threads $(OWN_THREADS)
+
+# The two layout checks above on small layouts made to fail and to pass (tests/drc_samples.py)
+SAMPLES = $(OWN_OUT)/samples
+layout-check-samples:
+	python3 $(OWN_ROOT)/tests/drc_samples.py --out $(SAMPLES)/gds
+	python3 $(OWN_ROOT)/scripts/antenna_strict.py --gds $(SAMPLES)/gds/antenna_bad.gds --out $(SAMPLES)/antenna_bad \
+	  --threads 1 > $(SAMPLES)/antenna_bad.out; test $$? -eq 1
+	grep -qx "antenna-strict: Ant.b_Metal2 at (1.00, 0.50): ratio 503.0" $(SAMPLES)/antenna_bad.out
+	python3 $(OWN_ROOT)/scripts/antenna_strict.py --gds $(SAMPLES)/gds/antenna_good.gds --out $(SAMPLES)/antenna_good --threads 1
+	python3 $(OWN_ROOT)/scripts/antenna_strict.py --gds $(SAMPLES)/gds/antenna_diode.gds --out $(SAMPLES)/antenna_diode --threads 1
+	python3 $(OWN_ROOT)/scripts/tm2_wide_space.py --gds $(SAMPLES)/gds/tm2_bad.gds --out $(SAMPLES)/tm2_bad \
+	  --threads 1 > $(SAMPLES)/tm2_bad.out; test $$? -eq 1
+	grep -qx "tm2-wide-space: TM2.bR at (50.00, 12.00)" $(SAMPLES)/tm2_bad.out
+	python3 $(OWN_ROOT)/scripts/tm2_wide_space.py --gds $(SAMPLES)/gds/tm2_good.gds --out $(SAMPLES)/tm2_good --threads 1
+	@echo "layout-check-samples: both checks fail on their bad layouts and pass on the good ones"
