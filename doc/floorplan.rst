@@ -112,6 +112,17 @@ and a strap that would end closer than the TopMetal2 space to a stripe of its
 own net is stretched to meet it (TM2.b). Run f11, built before these two
 rules, had 31 such markers at four straps.
 
+VDD and VSS keep 5.5 um apart on TopMetal2, in the ring and in each pair of
+straps: the kit's recommended rule TM2.bR asks for 5.0 um between TopMetal2
+lines where one is wider than 5.0 um and they run side by side for more than
+50 um, and the 10 um lines run side by side along the whole core. Sign-off's
+deck leaves recommended rules out, and the kit's own deck for this rule marks
+nothing with the KLayout here (it takes the separation of TopMetal2 from its
+own wide parts, which KLayout 0.30 does not report between two 10 um lines 4 um
+apart), so the own check ``make tm2-wide-space`` (``scripts/tm2_wide_space.drc``)
+holds the final GDS to it. At 3.0 um (ring) and 4.0 um (straps) every pair and
+both ring sides broke it.
+
 The static drop is held to 2% per rail at 1.25 times the power-virus power,
 and to 1.5% at every clock buffer and every fringe timestamp flop. The tighter
 limit comes from the timing: a supply drop at a clock buffer slows it and
@@ -143,7 +154,7 @@ pads.
      - 2.2 um
      - about 75.6 um
    * - TopMetal2
-     - horizontal straps, power only
+     - horizontal straps, power only, VDD and VSS 5.5 um apart
      - 10.0 um
      - 75.6 um
 
@@ -283,6 +294,36 @@ mixes them. You should judge the link ports with ``flow/report_links.tcl``,
 which loads one corner alone and also prints the clock arrival at the divider
 and at each output register.
 
+SRAM antenna diodes
+-------------------
+
+A gate inside an SRAM carries the macro's own Metal1 and Metal2 wire (its
+pins' partial metal area: up to 41% of the kit's ratio of 200 on some
+inputs), and during manufacture its driver protects it only from the layer on
+which the route first joins the driver. ``check_antennas`` in the flow sees
+neither the wire nor the gates inside the macros, and the kit's antenna deck
+counts a driver that only a higher metal joins, so both pass a route that
+climbs above Metal2 between an SRAM input and its driver even when the gate
+is then over the ratio. ``flow/macro_diodes.tcl`` therefore puts a
+``sg13g2_antennanp`` beside each SRAM input and beside each gate that an SRAM
+output drives:
+
+- at the end of the floorplan (``flow/post_pdn.tcl``) a diode is fixed in the
+  free site nearest the front of each SRAM input that a logic cell drives,
+  outside the 10 um halo, so that placement keeps the room: 1,156 diodes,
+  a median 14.9 um and at most 20.5 um from their pin on run f26's
+  floorplan. Clock inputs are left to the ECO stage, since the clock tree
+  moves their loads to new nets; a tied input has its own tie cell, whose
+  driver is a diffusion like the diode's;
+- the ECO stage, after its repairs, adds a diode wherever an SRAM input has no
+  diode and no tie cell within 25 um, or a gate driven by an SRAM output has
+  no diode within 25 um, legalizes the new diodes with the other cells, and
+  reports the pins still without one.
+
+The own check ``make antenna-strict`` measures the final GDS, SRAM contents
+included, counting a driver or diode only from the metal that joins it
+(``scripts/antenna_strict.py``).
+
 Routing and GDS
 ---------------
 
@@ -394,7 +435,8 @@ there is only one (``ECO_ISOLATE_BUFFER``). Run f16 had a 0.4 ns threshold and
 ``sg13g2_buf_8`` for every isolation; runs e05 and the commits after it give
 the reasons for the change. The stage then repairs slew
 and capacitance, setup at the slow corner to 0.05 ns and hold at both corners
-to 0.03 ns, and legalizes the new and resized cells with every other cell
+to 0.03 ns, adds the missing SRAM diodes (section SRAM antenna diodes), and
+legalizes the new and resized cells with every other cell
 locked. Every signal net then loses its
 wires and keeps its global-route guide, and the router routes the chip again
 (``ECO_REROUTE`` = all). The stage fails, and writes no ``5_route.odb``, when
@@ -461,11 +503,18 @@ follows the ECO stage. On the ECO stage's extraction after its route, it puts
 a ``sg13g2_buf_4`` (``TOUCHUP_BUFFER``) beside the driver of every signal net
 still over 0.8 ns at the slow corner (``TOUCHUP_SLEW``), with the exceptions
 of the weak-driver rule, and legalizes the new cells alone with every other
-cell locked. ``eco/route_changed.py`` then routes those nets alone, with
+cell locked. It then joins each SRAM input (with no tie cell near) and each
+SRAM-driven gate that has no diode within 25 um to the nearest SRAM diode
+within 25 um that protects nothing where it stands: a buffer put before an
+SRAM pin by placement or the clock tree leaves the floorplan's diode in front
+of the pin on the buffer's input net, and the ECO stage's own diode for that
+pin can be legalized farther away. The router's antenna diodes are left
+alone. ``eco/route_changed.py`` then routes the changed nets alone, with
 every other net's wiring held (section ECO tools), and the stage extracts the
 result with the kit's rules and fails on any setup or hold miss at either
-corner or any net still over the bound. With no net over the bound the
-result is the ECO stage's database. It reads ``5_4_eco_result.odb``, which
+corner or any net still over the bound; it reports the SRAM pins and
+SRAM-driven gates still without a diode within 25 um. With no net to route
+again the result is the ECO stage's database. It reads ``5_4_eco_result.odb``, which
 the ECO stage writes beside ``5_route.odb``, and writes ``5_route.odb``, which
 the final stage reads.
 
