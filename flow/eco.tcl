@@ -104,6 +104,8 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # Diodes beside the SRAM inputs and the gates that SRAM outputs drive, where the floorplan's diodes,
 # a tie cell or an earlier diode do not already lie within reach (flow/macro_diodes.tcl)
 source [file join [file dirname [info script]] macro_diodes.tcl]
+source [file join [file dirname [info script]] diode_rehome.tcl]
+diode_rehome eco
 set macro_diodes_added [macro_diodes_complete eco_diode]
 
 # Find the new and resized cells
