@@ -315,10 +315,16 @@ output drives:
   floorplan. Clock inputs are left to the ECO stage, since the clock tree
   moves their loads to new nets; a tied input has its own tie cell, whose
   driver is a diffusion like the diode's;
-- the ECO stage, after its repairs, adds a diode wherever an SRAM input has no
-  diode and no tie cell within 25 um, or a gate driven by an SRAM output has
-  no diode within 25 um, legalizes the new diodes with the other cells, and
-  reports the pins still without one.
+- the ECO stage, after its repairs, first joins each SRAM input with no
+  diode and no tie cell within 25 um, and each gate driven by an SRAM output
+  with no diode within 25 um, to the nearest SRAM diode within 25 um that
+  protects nothing where it stands (``flow/diode_rehome.tcl``): a buffer put
+  before an SRAM pin by placement or the clock tree leaves the floorplan's
+  diode in front of the pin on the buffer's input net. The router's antenna
+  diodes are left alone. It then adds a diode wherever one is still missing,
+  legalizes the new diodes with the other new cells, and reports the pins
+  still without one within 25 um; a diode that the locked rows push farther
+  away protects nothing (run f26's first ECO stage left 271 so).
 
 The own check ``make antenna-strict`` measures the final GDS, SRAM contents
 included, counting a driver or diode only from the metal that joins it
@@ -503,17 +509,11 @@ follows the ECO stage. On the ECO stage's extraction after its route, it puts
 a ``sg13g2_buf_4`` (``TOUCHUP_BUFFER``) beside the driver of every signal net
 still over 0.8 ns at the slow corner (``TOUCHUP_SLEW``), with the exceptions
 of the weak-driver rule, and legalizes the new cells alone with every other
-cell locked. It then joins each SRAM input (with no tie cell near) and each
-SRAM-driven gate that has no diode within 25 um to the nearest SRAM diode
-within 25 um that protects nothing where it stands: a buffer put before an
-SRAM pin by placement or the clock tree leaves the floorplan's diode in front
-of the pin on the buffer's input net, and the ECO stage's own diode for that
-pin can be legalized farther away. The router's antenna diodes are left
-alone. ``eco/route_changed.py`` then routes the changed nets alone, with
+cell locked. ``eco/route_changed.py`` then routes those nets alone, with
 every other net's wiring held (section ECO tools), and the stage extracts the
 result with the kit's rules and fails on any setup or hold miss at either
 corner or any net still over the bound; it reports the SRAM pins and
-SRAM-driven gates still without a diode within 25 um. With no net to route
+SRAM-driven gates without a diode within 25 um. With no net to route
 again the result is the ECO stage's database. It reads ``5_4_eco_result.odb``, which
 the ECO stage writes beside ``5_route.odb``, and writes ``5_route.odb``, which
 the final stage reads.

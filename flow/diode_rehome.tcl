@@ -6,8 +6,7 @@
 # ECO stage adds for the pin is legalized wherever the locked rows have room, which near the SRAMs can
 # be over 25 um away (271 in run f26's first ECO stage). diode_rehome joins each SRAM input (with no
 # tie cell near) and each SRAM-driven gate that has no diode within reach to the nearest SRAM diode
-# within reach that protects nothing where it stands. The ECO stage runs it before it adds diodes, the
-# touch-up stage again before its route.
+# within reach that protects nothing where it stands. The ECO stage runs it before it adds diodes.
 
 # Join each unprotected SRAM pin or SRAM-driven gate to the nearest diode within reach that protects
 # nothing where it stands; returns the names of the nets that changed

@@ -30,8 +30,7 @@ ROUTE_INPUTS     = $(PROJECT_DIR)/flow/route.mk $(PROJECT_DIR)/flow/grt_repair.t
 ECO_INPUTS       = $(PROJECT_DIR)/flow/eco_extract.tcl $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/eco_isolate.tcl \
                    $(PROJECT_DIR)/flow/eco.mk $(PROJECT_DIR)/flow/macro_diodes.tcl $(PROJECT_DIR)/flow/diode_rehome.tcl
 TOUCHUP_INPUTS   = $(PROJECT_DIR)/flow/touchup.tcl $(PROJECT_DIR)/flow/touchup.mk $(PROJECT_DIR)/eco/route_changed.py \
-                   $(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/flow/macro_diodes.tcl \
-                   $(PROJECT_DIR)/flow/diode_rehome.tcl
+                   $(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/flow/macro_diodes.tcl
 FINAL_INPUTS     = $(PROJECT_DIR)/flow/route.mk
 GDS_INPUTS       = $(PROJECT_DIR)/flow/flow.mk $(PROJECT_DIR)/flow/fill.py
 VIEWS_DIR        = $(PD_DIR)/views

@@ -18,9 +18,10 @@
 # Left out as in the own check: nets at a port or driven by a pad or a macro, clock nets, and nets of
 # hold delay cells (sg13g2_dlygate*), which are slow by design.
 #
-# The buffer step also joins each SRAM pin or SRAM-driven gate with no diode within reach to an SRAM
-# diode in front of it that protects nothing there (flow/diode_rehome.tcl), as the ECO stage does
-# before its route, and both nets are then routed again with the others.
+# The check step also reports the SRAM pins and SRAM-driven gates with no diode within reach
+# (flow/macro_diodes.tcl). The stage does not join them to diodes itself: tried on the stopped
+# database of run f26's first ECO stage, joining 189 of them changed 370 nets, and
+# eco/route_changed.py kept two shorts at an SRAM pin through 64 router iterations.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -150,13 +151,6 @@ if { $step eq "buffer" } {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
-  }
-  source [file join [file dirname [info script]] macro_diodes.tcl]
-  source [file join [file dirname [info script]] diode_rehome.tcl]
-  foreach name [diode_rehome touchup] {
-    if { $name ni $route_names } {
-      lappend route_names $name
-    }
   }
   write_db $results/5_5_touchup_placed.odb
   set f [open $nets_file w]
