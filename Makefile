@@ -37,7 +37,7 @@ guard: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-ci: model-test cases-check test mutants place guard check early
+ci: model-test cases-check test mutants layout-check-samples place guard check early
 
 # The whole release: GDS, views, sign-off, own checks and the views read back
 signoff: signoff-release

@@ -19,6 +19,7 @@ instance whose outline holds it.
 """
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -83,23 +84,23 @@ def marker_ratio(category, values):
     return "not given"
 
 
-def name_markers(odb_path, points):
-    import odb  # noqa: E402, only under openroad -python
-
-    db = odb.dbDatabase.create()
-    odb.read_db(db, odb_path)
-    block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-    insts = [(i.getBBox(), i.getName(), i.getMaster().getName()) for i in block.getInsts()]
-    names = []
-    for point in points:
-        if point is None:
-            names.append("no location")
-            continue
-        x, y = point[0] * dbu, point[1] * dbu
-        hits = [f"{name} ({master})" for box, name, master in insts
-                if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()]
-        names.append(", ".join(hits) if hits else "no instance")
+def name_markers(odb_path, points, out_dir):
+    """Name each point by the instances that hold it, in an OpenROAD session (scripts/name_points.py)."""
+    here = os.path.dirname(os.path.abspath(__file__))
+    points_file = os.path.join(out_dir, "marker_points.json")
+    names_file = os.path.join(out_dir, "marker_names.json")
+    with open(points_file, "w") as f:
+        json.dump(points, f)
+    if os.path.exists(names_file):
+        os.remove(names_file)
+    result = subprocess.run(["openroad", "-python", "-exit", os.path.join(here, "name_points.py"), "--odb", odb_path,
+                             "--points", points_file, "--out", names_file], capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.isfile(names_file):
+        fail(f"naming the markers from {odb_path} failed: {result.stdout[-500:]} {result.stderr[-500:]}")
+    with open(names_file) as f:
+        names = json.load(f)
+    if len(names) != len(points):
+        fail(f"{names_file} names {len(names)} of {len(points)} markers")
     return names
 
 
@@ -110,6 +111,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--odb", help="database whose instances name the markers")
+    parser.add_argument("--report-only", action="store_true",
+                        help="read the report that an earlier run left in --out instead of running again")
     args = parser.parse_args()
 
     if not os.path.isfile(args.gds):
@@ -118,6 +121,18 @@ def main():
     deck = write_deck(args.out)
     report = os.path.join(args.out, "antenna_strict.lyrdb")
     log = os.path.join(args.out, "antenna_strict.log")
+    if not args.report_only:
+        run_deck(args, deck, report, log)
+    elif not os.path.isfile(log):
+        fail(f"no log {log} of an earlier run")
+    with open(log) as f:
+        text = f.read()
+    if re.search(r"^(ERROR|Error)\b", text, flags=re.MULTILINE):
+        fail(f"the run logged an error, see {log}")
+    report_markers(args, report)
+
+
+def run_deck(args, deck, report, log):
     if os.path.exists(report):
         os.remove(report)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}",
@@ -128,10 +143,9 @@ def main():
         result = subprocess.run(command, stdout=f, stderr=subprocess.STDOUT, cwd=args.out)
     if result.returncode != 0:
         fail(f"klayout ended with {result.returncode}, see {log}")
-    with open(log) as f:
-        text = f.read()
-    if re.search(r"^(ERROR|Error)\b", text, flags=re.MULTILINE):
-        fail(f"the run logged an error, see {log}")
+
+
+def report_markers(args, report):
     try:
         names, markers = read_markers(report)
     except ReportError as error:
@@ -141,7 +155,7 @@ def main():
         fail(f"{report} lists no antenna rule")
     print(f"antenna-strict: {len(rules)} antenna rules run on {args.gds} ({args.topcell})")
     points = [marker_centre(values) for _, values in markers]
-    owners = name_markers(args.odb, points) if args.odb else [""] * len(markers)
+    owners = name_markers(args.odb, points, args.out) if args.odb and markers else [""] * len(markers)
     counts = {}
     for (category, values), point, owner in zip(markers, points, owners):
         counts[category] = counts.get(category, 0) + 1

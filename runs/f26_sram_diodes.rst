@@ -1,0 +1,136 @@
+Run f26: TopMetal2 space and antenna diodes at the SRAMs
+=========================================================
+
+Release 2.0's layout (commit 776b626, run f25) had two kinds of fault that
+sign-off does not show:
+
+- antenna ratios measured on the GDS with the metal and gates inside the
+  SRAMs, counting a driver only from the metal that joins it: three SRAM
+  address inputs over the ratio of 200, ``u_core.u_calcold.u_macro/A_ADDR[6]``
+  (242 on Metal2), ``u_core.u_ring.u_macro/A_ADDR[4]`` (231 on Metal4) and
+  ``u_core.u_calhot.u_macro/A_ADDR[7]`` (229 on Metal2);
+- 30 markers of the kit's recommended rule TM2.bR (5.0 um between TopMetal2
+  lines where one is wider than 5.0 um over a run of more than 50 um), at
+  the 10 um VDD and VSS straps, 4.0 um apart, and the core ring, 3.0 um
+  apart.
+
+These figures are from a measurement of commit 776b626's GDS that was not
+run here: run f25's build is gone from this machine, and the own checks
+that now measure both (``make antenna-strict``, ``make tm2-wide-space``)
+came after it.
+
+The TopMetal2 fault was reproduced: run f26's floorplan with commit
+776b626's grid (``flow/pdn.tcl`` of that commit on the tap-cell database,
+streamed with the flow's GDS step in a scratch folder) gives
+``make tm2-wide-space``'s script 30 markers, among them the three
+positions named above, and the new grid none:
+
+.. code-block:: text
+
+   tm2-wide-space: 3905 TopMetal2 shapes, 214 wide parts in .../oldpdn/.../6_final.gds
+   tm2-wide-space: TM2.bR at (1422.00, 343.50)
+   tm2-wide-space: TM2.bR at (1422.00, 405.00)
+   tm2-wide-space: TM2.bR at (1422.00, 480.60)
+   ...
+   tm2-wide-space: FAIL: 30 markers, see .../oldpdn/tm2/tm2_wide_space.lyrdb
+
+The kit's own deck for the rule (``run_drc.py --table=topmetal2``, with its
+recommended rules on) marks nothing even on two 10 um lines 4 um apart over
+100 um (``tests/drc_samples.py``, ``tm2_bad.gds``), in deep and in flat mode.
+
+Run f26 is a new layout of release 2.0 from the RTL in a fresh clone of
+main (``/var/cache`` on this machine) with an empty home folder, made at
+776b626 and pulled forward before each stage whose inputs changed:
+synthesis at 776b626, floorplan to the route stage at fd250df, the first
+ECO stage at fd250df, the ECO stage again at 03b307c (stopped by hand) and at
+040809a.
+
+Changes
+-------
+
+- ``flow/pdn.tcl`` (fcb3356): VDD and VSS 5.5 um apart on TopMetal2 in the
+  ring and in each strap pair. On run f26's floorplan no pair of TopMetal2
+  supply shapes of the two nets is under 5.0 um apart over more than 50 um,
+  and ``scripts/power_sources.py --check`` still finds sign-off's IR feed
+  points.
+- ``flow/macro_diodes.tcl`` (b937e42, fd250df): at the end of the
+  floorplan a ``sg13g2_antennanp`` is fixed in the free site nearest the
+  front of each SRAM input that a logic cell drives; the ECO stage adds one
+  where an SRAM input (with no tie cell near) or an SRAM-driven gate has
+  none within 25 um.
+- ``flow/diode_rehome.tcl`` (1cb39fe, 040809a): the ECO stage, before it
+  adds diodes, and the touch-up stage, before its route, join such pins to
+  an SRAM diode within 25 um that protects nothing where it stands.
+- ``flow/eco.mk`` (03b307c): the ECO stage repairs setup to 0.2 ns and hold
+  to 0.12 ns of margin.
+- Own checks ``antenna-strict`` and ``tm2-wide-space`` (6758c6b), with
+  ``make -f flow/own_checks.mk layout-check-samples`` in CI.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   macro_diodes: 1156 diodes fixed in front of 2140 SRAM inputs; 968 tied and 16 clock inputs left to the ECO stage; 0 without a site, 0 beyond 25.0 um of their pin
+
+The diodes lie a median 14.9 um and at most 20.5 um from their pin (the
+halo is 10 um).
+
+On the route stage's database 1,357 SRAM pins and SRAM-driven gates had no
+diode (or, for a tied input, tie cell) within 25 um: buffers put before SRAM
+pins by placement and the clock tree left the floorplan's diodes on the
+buffers' input nets (515 diodes protected no pin where they stood), and tie
+cells are placed with the logic. 483 of those pins lie within 25 um of such
+a diode (``flow/diode_rehome.tcl`` on ``5_3_fillcell.odb``).
+
+First ECO stage (fd250df)
+-------------------------
+
+The stage added 869 diodes at SRAM inputs and 480 beside SRAM-driven gates;
+legalized with every other cell locked, 271 of them landed over 25 um from
+their pin. The router's antenna rounds went from 27 nets to 0 in five
+rounds. Its own report after the route stopped the stage:
+
+.. code-block:: text
+
+   u_core.u_fft_engine.u_calibrator.g_unit[3].remainder_q[16]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.890   11.047   -0.157 (VIOLATED)
+   u_core.u_ifg1.u_macro/A_ADDR[3] (RM_IHPSG13_1P_512x64_c2_bm_bist)    1.625    1.560   -0.066 (VIOLATED)
+   eco: after 17 setup and 5 hold misses, 25 slew and 25 capacitance misses
+   Error: eco.tcl, 252 eco: 17 setup and 5 hold misses remain, see the report after the route; the database is 5_4_eco_missed.odb
+
+Its setup repair had ended at +0.059 ns on that calibrator path and its hold
+repair at +0.066 ns (``u_core.u_calcold.u_macro/A_MEN``) on the route
+stage's extraction with estimates for the new nets; its route moved them by
+0.22 and at least 0.13 ns. Hence the margins of 0.2 and 0.12 ns (03b307c).
+The hold path at ``u_ifg1`` is the resampler's write address through a
+weak-driver buffer and a wire buffer to the SRAM, against a library hold
+time of 0.324 ns (fast corner).
+
+A diode step in the touch-up stage (commit 1cb39fe), tried on that stopped
+database in a scratch folder, joined 189 of the 271 pins to a diode and
+left 76; ``eco/route_changed.py`` then routed the 370 changed nets and
+ended with two shorts at ``u_core.u_fftbank0.u_macro`` on Metal3 after 64
+router iterations, so no database. The step left the touch-up stage
+(313ad6f) and the join went into the ECO stage before its own diodes
+(040809a), where the whole chip is routed with the antenna rounds after it.
+On the same stopped database, streamed in a scratch folder, ``make
+tm2-wide-space``'s script passes (3,905 TopMetal2 shapes, no marker).
+
+``make antenna-strict``'s script on the same scratch GDS (the stopped
+database of the first ECO stage, 271 pins without a diode within 25 um,
+25 minutes on 3 threads) finds one gate over the ratio, an input of a flop
+that an SRAM output drives, and no SRAM input:
+
+.. code-block:: text
+
+   antenna-strict: 31 antenna rules run on .../tu_test/.../6_final.gds (kakamega_ifp)
+   antenna-strict: Ant.b_Metal3 at (1934.33, 1616.88) in u_core.u_fftbank1.rdata\[30\]$_DFF_P_ (sg13g2_sdfrbpq_1): ratio 201.3
+   antenna-strict: Ant.b_Metal3 at (1935.21, 1615.28) in u_core.u_fftbank1.rdata\[30\]$_DFF_P_ (sg13g2_sdfrbpq_1): ratio 201.3
+   ...
+   antenna-strict: FAIL: 10 antenna markers, see .../tu_test/antenna_strict/antenna_strict.lyrdb
+
+(the same two gate shapes, from Metal3 up to TopMetal2). The first run of
+the script stopped after the deck when it named the markers, since it
+imported OpenROAD's database module under Python; the names now come from
+an OpenROAD session (``scripts/name_points.py``), and the figures above are
+the same run's report read again with ``--report-only``.

@@ -307,8 +307,11 @@ ECO can use are in `eco/` (`doc/floorplan.rst`, section ECO tools).
 | `make cts route final gds views` | the rest of the flow, the GDS and the hand-off views (`doc/integration.rst`) |
 | `make views-check` | reads every hand-off view back and times the Liberty models against the port budgets |
 | `make eco` | the ECO stage on the routed database, which `make final` runs first (`doc/floorplan.rst`) |
-| `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells, link capture, the extra cases on the final netlist, weak drivers |
+| `make own-checks` | the project's own sign-off scripts: scan shift, reset X, clock insertion and skew, utilization, IR at clock cells, link capture, the extra cases on the final netlist, weak drivers, strict antenna ratios, TopMetal2 wide-line space |
 | `make weak-drivers` | every signal net's slew at the slow corner on sign-off's extraction against 0.85 ns, a tenth of the clock period: drivers too weak for their load |
+| `make antenna-strict` | antenna ratios on the final GDS with the SRAMs' own metal and gates, a driver or diode counted only from the metal that joins it (half an hour or more) |
+| `make tm2-wide-space` | TopMetal2 space beside a line wider than 5 um on the final GDS (the kit's recommended TM2.bR) |
+| `make layout-check-samples` | the two layout checks above on small layouts made to fail and to pass |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run, the own checks and the views read back (log on the terminal); `RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make drc-extra` | the kit's extra DRC rules on the final GDS, which `make signoff` leaves out (a configuration generated from the release one) |
 | `make ci` | what CI runs (`.ci/run`) |
