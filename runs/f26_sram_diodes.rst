@@ -42,8 +42,10 @@ Run f26 is a new layout of release 2.0 from the RTL in a fresh clone of
 main (``/var/cache`` on this machine) with an empty home folder, made at
 776b626 and pulled forward before each stage whose inputs changed:
 synthesis at 776b626, floorplan to the route stage at fd250df, the first
-ECO stage at fd250df, the ECO stage again at 03b307c (stopped by hand) and at
-040809a.
+ECO stage at fd250df, the ECO stage again at 03b307c (stopped by hand
+during its route, once the diode join was ready) and at 040809a. Both ECO
+stages that ended stopped on their own timing report, so run f26 has no
+final database, no GDS from the flow and no sign-off run.
 
 Changes
 -------
@@ -134,3 +136,74 @@ the script stopped after the deck when it named the markers, since it
 imported OpenROAD's database module under Python; the names now come from
 an OpenROAD session (``scripts/name_points.py``), and the figures above are
 the same run's report read again with ``--report-only``.
+
+ECO stage at 040809a
+--------------------
+
+With the diode join before its own diodes and the margins of 0.2 and 0.12
+ns:
+
+.. code-block:: text
+
+   eco: 483 diodes joined to unprotected SRAM pins or SRAM-driven gates, 871 left without one
+   macro_diodes: 388 diodes added at 2140 SRAM inputs and 480 beside 480 gates driven by SRAM outputs
+   eco: 868 diodes added at the SRAMs, 94 SRAM pins or SRAM-driven gates without one within reach after legalization
+
+91 of the 94 are tied mask inputs (``A_BM``, ``A_BIST_BM``) of ``u_coef``,
+``u_ring`` and the FFT banks, whose tie cells placement put over 25 um away.
+The router's antenna rounds went from 23 nets to 0 in two rounds. The
+setup repair ended at +0.067 ns with 28 endpoints under the 0.2 ns margin
+(worst ``u_calibrator.g_unit[3].remainder_q[2]``), the hold repair at
++0.120 ns. The report after the route stopped the stage again:
+
+.. code-block:: text
+
+   u_core.u_fft_engine.u_calibrator.g_unit[3].remainder_q[16]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.905   11.081   -0.176 (VIOLATED)
+   u_core.u_ifg1.u_macro/A_ADDR[3] (RM_IHPSG13_1P_512x64_c2_bm_bist)    1.627    1.556   -0.072 (VIOLATED)
+   worst slack max -0.176
+   worst slack min -0.074
+   eco: after 21 setup and 5 hold misses, 25 slew and 25 capacitance misses
+
+The larger margins moved neither miss. Before the stage, the data path to
+the ``u_ifg1`` address pins ran through an ``sg13g2_o21ai_1`` at 1.886 ns of
+slew (``_135918_``), which the weak-driver rule buffers; the repairs read
+such new nets with estimated parasitics until the route, and after the
+route the path is faster than they read it. That is the likely cause, not
+a checked one: the stage writes no database between its repair and its
+route. The calibrator divider path (7.5 ns of logic ending in a
+five-load ``sg13g2_nand2_2`` and two fanout buffers) lost 0.24 ns the same
+way. Both misses are open; a fix is a repair on the extraction after the
+stage's route, with the changed nets routed again.
+
+On that stopped database, streamed in a scratch folder with the flow's GDS
+step (no seal ring, no metal fill): ``make tm2-wide-space``'s script finds
+no marker (3,905 TopMetal2 shapes) and ``make antenna-strict``'s script
+(25 minutes on 8 threads) finds no SRAM input and no SRAM-driven gate over
+the ratio, and two inputs of hold delay cells just over it:
+
+.. code-block:: text
+
+   antenna-strict: Ant.b_Metal2 at (1398.92, 2026.88) in hold18839 (sg13g2_dlygate4sd3_1): ratio 201.3
+   antenna-strict: Ant.b_Metal3 at (1688.37, 2261.24) in hold17327 (sg13g2_dlygate4sd3_1): ratio 202.7
+   ...
+   antenna-strict: FAIL: 22 antenna markers, see .../eco3_gds/antenna_strict/antenna_strict.lyrdb
+
+(each gate as two shapes, on each layer from the first one over). The
+flow's ``check_antennas`` after the ECO stage's antenna rounds found no
+violation on that database.
+
+The touch-up stage's check step, run on the same database in a scratch
+folder, fails as it should (``touchup: after the touch-up 21 setup and 5
+hold misses, 14 nets over 0.8 ns, 94 SRAM pins or SRAM-driven gates
+without a diode within reach``).
+
+Open
+----
+
+- The ECO stage's misses after its own route; until they are closed the
+  flow stops there, and run f26 has no final database, GDS or sign-off.
+- 94 pins without a diode or tie cell within 25 um (91 tied mask inputs).
+- The two hold delay cells over the ratio under ``make antenna-strict``'s
+  counting; the flow's repair does not count that way.
+- Both layout checks on a GDS with seal ring and metal fill, and ``make
+  signoff`` with them among the own checks.

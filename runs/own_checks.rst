@@ -2,7 +2,7 @@ Own checks beside sign-off
 ==========================
 
 Sign-off judges the chip's timing, layout and power, but some targets of the
-specification lie outside what it measures. Five short scripts cover them. Each
+specification lie outside what it measures. Short scripts cover them. Each
 prints its progress and ends with a ``PASS`` or ``FAIL`` line that carries the
 figure, and exits with 1 on a miss or on any input that it cannot read. You run
 them all with ``make -k own-checks`` once the final database and the sign-off
@@ -42,6 +42,24 @@ run exist (``make own-checks`` stops at the first miss).
      - ``ir-clock``
      - ``6_final.odb``, ``build/signoff/full/ir``
      - 1.5% of the supply at 1.25 times the workload's power
+   * - Antenna ratios with the SRAMs' own metal and gates, a driver or diode
+       counted only from the metal that joins it
+     - ``scripts/antenna_strict.py`` (a copy of the kit's antenna deck with
+       three edits, written at run time; markers named by
+       ``scripts/name_points.py``)
+     - ``antenna-strict``
+     - ``6_final.gds``, ``6_final.odb``
+     - the kit's ratio without a diode (200 for metal) on every gate
+   * - TopMetal2 space beside a wide line (the kit's recommended TM2.bR)
+     - ``scripts/tm2_wide_space.py`` with ``scripts/tm2_wide_space.drc``
+     - ``tm2-wide-space``
+     - ``6_final.gds``
+     - 5.0 um beside a line wider than 5.0 um over a run of more than 50 um
+
+``make layout-check-samples`` (in CI) runs the last two on small layouts
+made by ``tests/drc_samples.py``: each fails on its bad layout (a gate at a
+Metal2 ratio of 503; two 10 um TopMetal2 lines 4 um apart) and passes on the
+good ones, one of them the bad gate with a diode joined on Metal1.
 
 The memory BIST on the final netlist needs no script of its own. Sign-off's
 ``gatesim`` runs every testbench run, ``test=bist_pass``, ``test=bist_fail``

@@ -48,3 +48,5 @@ f22_clean_signoff,7c0027d pulled to 7a084af during the final stage (fresh clone;
 f23_clean_signoff,f7cd342 pulled to f159999 (route stage) and f303323 (before sign-off) (fresh clone; empty home folder),make gds views then make signoff RECORD=1 of release 2.0,-0.256 (sign-off slow; 2 endpoints missed),-0.408 (ECO stage estimate),0.0661 (sign-off fast; met),0 (global route),0 (router after the ECO stage); drc and lvs clean; the route stage antenna round stopped at 44 faults,8111088,SIGNOFF FAIL 26 passed (slack failed; goals open); power 100.31 mW in the power-virus window (goal 100; missed) and 80.389 mW over the whole run; clock tree 3.136 ns / 0.503 ns; IR 0.748% VDD in the window; utilization 51.83%; own checks pass
 f24_eco_weak_drivers,42ec790 in run f23's clone (ECO stage run again on run f23's routes; pulled to 2286ec2 before sign-off),ECO stage then make signoff RECORD=1 of release 2.0,0.10226 (sign-off slow; met),0 (sign-off),0.000627 (sign-off fast; met),0 (global route),0 (router after the ECO stage); drc and lvs clean,8111088,SIGNOFF OPEN 27 passed (goals open: power 100.51 mW); own check weak-drivers failed on 4 nets; other own checks pass; views 12 of 12
 f25_touchup,dab2ed2 in a copy of run f24's clone (touch-up stage on run f24's ECO result),touch-up stage then make signoff RECORD=1 of release 2.0,0.10226 (sign-off slow; met),0 (sign-off),0.0006 (sign-off fast; met),0 (global route),0 (router; 23 nets routed again); drc and lvs clean,8111088,SIGNOFF OPEN 27 passed (goals open: power 100.51 mW in the power-virus window; 80.534 mW whole run); every own check passes; views 12 of 12; utilization 52.06%; clock tree 3.161 / 0.519 ns
+f26_first_eco,776b626 pulled to fd250df before the floorplan (fresh clone; empty home folder),ECO stage (stopped by its own report after the route),-0.157 (ECO stage report; slow),-1.619 (ECO stage report),-0.066 (ECO stage report; fast),0 (global route),0 (router after five antenna rounds),8111088,new layout of release 2.0 with TopMetal2 VDD and VSS 5.5 um apart and 1156 SRAM diodes fixed at the floorplan; 17 setup misses (u_calibrator remainder) and 5 hold misses (u_ifg1 A_ADDR); 271 SRAM pins or SRAM-driven gates without a diode within 25 um; on a scratch GDS of the stopped database antenna-strict found one flop input at 201.3 and no SRAM input
+f26_eco_margins,040809a in run f26's clone (ECO stage on the same routes with the diode join and margins 0.2 / 0.12 ns),ECO stage (stopped by its own report after the route),-0.176 (ECO stage report; slow),-2.055 (ECO stage report),-0.074 (ECO stage report; slow and fast),0 (global route),0 (router after two antenna rounds),8111088,483 diodes joined and 868 added; 94 pins without a diode within 25 um (91 tied mask inputs); 21 setup and 5 hold misses at the same endpoints; no final database; tm2-wide-space passes on a scratch GDS of the stopped database

@@ -25,6 +25,56 @@ integrator need, with the hand-off views, is in `doc/integration.rst`.
 
 ## Status
 
+**Release 2.0 is being laid out again (run f26) for two kinds of layout
+fault in run f25's GDS that sign-off does not show** (known issues below;
+`runs/f26_sram_diodes.rst`). The flow now keeps VDD and VSS 5.5 um apart on
+TopMetal2 (`flow/pdn.tcl`) and puts antenna diodes at the SRAMs
+(`flow/macro_diodes.tcl`, `flow/diode_rehome.tcl`), and two own checks
+measure the GDS for both faults (`make antenna-strict`, `make
+tm2-wide-space`). Run f26, a new layout with these changes from the RTL in
+a fresh clone with an empty home folder, **stopped at the ECO stage**: the
+stage's own timing report after its route has 21 setup misses (-0.176 ns at
+the slow corner, the FFT calibrator's divider remainder) and 5 hold misses
+(-0.074 ns, address pins of `u_ifg1`'s SRAM). Raising the stage's repair
+margins from 0.05 and 0.03 ns to 0.2 and 0.12 ns (03b307c) moved neither
+miss, since the repair reads the nets it creates with estimated parasitics
+until the route. Run f26 therefore has no final database, no GDS from the
+flow and no sign-off run, and release 2.0 stays run f25's layout, with the
+faults listed below. The stopped ECO database, streamed in a scratch
+folder, passes `make tm2-wide-space`'s script; `make antenna-strict`'s
+script finds no SRAM input and no SRAM-driven gate over the ratio, and two
+hold delay cells at 201.3 and 202.7 against 200 (listed below).
+
+### Known issues
+
+Faults that the sign-off command does not show, by their sign-off names:
+
+- `kakamega_ifp:drc:rule/TM2.bR` (the kit's recommended rule: 5.0 um beside
+  a TopMetal2 line wider than 5.0 um over a run of more than 50 um): 30
+  markers on run f25's GDS (commit 776b626), at every pair of 10 um supply
+  straps and both core ring sides. Fixed in the flow at fcb3356; `make
+  tm2-wide-space`'s script finds the 30 markers on run f26's floorplan with
+  776b626's grid and none with the new one, nor on the stopped ECO
+  database of run f26 (without the seal ring and metal fill, which the
+  flow's GDS stage adds; not measured on a filled GDS).
+- antenna ratios with the SRAMs' own metal and gates, a driver or diode
+  counted only from the metal that joins it: on run f25's GDS three SRAM
+  address inputs, `u_core.u_calcold.u_macro/A_ADDR[6]` (242 on Metal2),
+  `u_core.u_ring.u_macro/A_ADDR[4]` (231 on Metal4) and
+  `u_core.u_calhot.u_macro/A_ADDR[7]` (229 on Metal2), against 200. These
+  three figures come from a measurement of 776b626's GDS that was not run
+  here. On the stopped database of run f26's first ECO stage `make
+  antenna-strict`'s script finds no SRAM input over the ratio and one flop
+  input driven by an SRAM at 201.3 (`u_core.u_fftbank1.rdata[30]`). On
+  the stopped database of run f26's last ECO stage (040809a) it finds no
+  SRAM input and no SRAM-driven gate, and two gates over the ratio, inputs
+  of hold delay cells: `hold18839` (`sg13g2_dlygate4sd3_1`, 201.3 from
+  Metal2 up) and `hold17327` (`sg13g2_dlygate4sd3_1`, 202.7 from Metal3 up);
+  the flow's `check_antennas` passes both. Neither stopped database is a
+  release layout.
+
+Release 2.0 of run f25 below was declared before these faults were known.
+
 **Release 2.0 (power recovery): run f25, not signed off: `SIGNOFF OPEN
 kakamega_ifp: 27 passed; open: goals`.** The only open item is power in the
 power-virus window of the workload (690 to 876 us): **100.51 mW against the
@@ -38,8 +88,9 @@ is the ECO stage with its weak-driver rule (run f24, on run f23's routes)
 and the touch-up stage after it, each followed by `make signoff RECORD=1`
 with an empty home folder, in copies of run f23's clean clone; the stages
 before the ECO stage are run f23's. The flow at commit dab2ed2 holds both
-stages, so `make signoff` from a clean clone builds the same flow; that
-whole rebuild was not run. No separate ECO script or patch was needed: the
+stages, so `make signoff` from a clean clone of that commit builds the same
+flow; that whole rebuild was not run. From commit fcb3356 on the flow
+builds run f26's layout instead, which stops at the ECO stage. No separate ECO script or patch was needed: the
 repair is in the ECO stage (`flow/eco.tcl`, `flow/eco_isolate.tcl`) and the
 touch-up stage (`flow/touchup.tcl`, with `eco/route_changed.py`).
 
@@ -74,6 +125,20 @@ What release 2.0 changes:
   timestamp flops take the activity of the power-virus window of
   `test=workload`, 690 to 876 us (verification guide, section Power virus);
   `make power-whole-run` gives the whole run's power beside it.
+
+Open after run f26:
+- the ECO stage's timing after its own route (21 setup misses at -0.176 ns,
+  5 hold misses at -0.074 ns in run f26), which stops the flow before the
+  final stage: a repair on the extraction after that route, with the changed
+  nets routed again, is not written;
+- 94 SRAM pins, 91 of them tied mask inputs, have no diode or tie cell
+  within 25 um on run f26's ECO database: their tie cells are placed with the
+  logic, and the ECO stage's diodes for them were legalized farther away;
+- a diode join in the touch-up stage was tried and taken out: routing the
+  370 changed nets with `eco/route_changed.py` kept two shorts at an SRAM pin;
+- `make tm2-wide-space` and `make antenna-strict` have not run on a GDS from
+  the flow's GDS stage (with seal ring and metal fill), and `make signoff`
+  with the two new own checks has not run.
 
 Open in release 2.0 (run f25):
 - power in the power-virus window, 100.51 mW against at most 100 mW
