@@ -3,13 +3,13 @@
 # Repair slew and capacitance to these margins in percent, setup at the slow corner and hold at both
 # corners to these margins in ns. The repair reads the route stage's extraction, with estimates for the
 # nets that it creates, and the stage's own route then moves the slack: in run f26 a calibrator path
-# repaired to +0.059 ns ended at -0.157 ns and an SRAM address pin repaired to at least +0.066 ns of
-# hold ended at -0.066 ns (run f25: +0.0006 ns at an SRAM enable pin). The margins cover that drift;
-# the hold margin is the route stage's (GRT_HOLD_MARGIN).
+# repaired to about +0.06 ns ended at -0.16 to -0.18 ns, and SRAM address pins of u_ifg1 repaired to
+# at least +0.07 ns of hold ended at -0.07 ns, with these margins and with 0.2 and 0.12 ns alike
+# (run f25: +0.0006 ns of hold at an SRAM enable pin). Larger margins do not cover that drift.
 ECO_SLEW_MARGIN  ?= 10
 ECO_CAP_MARGIN   ?= 10
-ECO_SETUP_MARGIN ?= 0.2
-ECO_HOLD_MARGIN  ?= 0.12
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.03
 
 # Extract with the kit's rules, as sign-off does
 ECO_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -64,7 +64,8 @@ Changes
   adds diodes, and the touch-up stage, before its route, join such pins to
   an SRAM diode within 25 um that protects nothing where it stands.
 - ``flow/eco.mk`` (03b307c): the ECO stage repairs setup to 0.2 ns and hold
-  to 0.12 ns of margin.
+  to 0.12 ns of margin; taken back to 0.05 and 0.03 ns after the last ECO
+  stage, which missed at the same endpoints with them.
 - Own checks ``antenna-strict`` and ``tm2-wide-space`` (6758c6b), with
   ``make -f flow/own_checks.mk layout-check-samples`` in CI.
 

@@ -37,8 +37,8 @@ stage's own timing report after its route has 21 setup misses (-0.176 ns at
 the slow corner, the FFT calibrator's divider remainder) and 5 hold misses
 (-0.074 ns, address pins of `u_ifg1`'s SRAM). Raising the stage's repair
 margins from 0.05 and 0.03 ns to 0.2 and 0.12 ns (03b307c) moved neither
-miss, since the repair reads the nets it creates with estimated parasitics
-until the route. Run f26 therefore has no final database, no GDS from the
+miss, likely since the repair reads the nets it creates with estimated
+parasitics until the route, and the margins are back at 0.05 and 0.03 ns. Run f26 therefore has no final database, no GDS from the
 flow and no sign-off run, and release 2.0 stays run f25's layout, with the
 faults listed below. The stopped ECO database, streamed in a scratch
 folder, passes `make tm2-wide-space`'s script; `make antenna-strict`'s
