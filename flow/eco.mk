@@ -5,7 +5,8 @@
 # nets that it creates, and the stage's own route then moves the slack: in run f26 a calibrator path
 # repaired to about +0.06 ns ended at -0.16 to -0.18 ns, and SRAM address pins of u_ifg1 repaired to
 # at least +0.07 ns of hold ended at -0.07 ns, with these margins and with 0.2 and 0.12 ns alike
-# (run f25: +0.0006 ns of hold at an SRAM enable pin). Larger margins do not cover that drift.
+# (run f25: +0.0006 ns of hold at an SRAM enable pin). Larger margins do not cover that drift, which
+# the touch-up stage repairs on the extraction after the route (flow/touchup.tcl).
 ECO_SLEW_MARGIN  ?= 10
 ECO_CAP_MARGIN   ?= 10
 ECO_SETUP_MARGIN ?= 0.05

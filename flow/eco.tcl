@@ -230,12 +230,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Write the result, then report it on a fresh extraction, which rewrites the wires of this session.
-# The database becomes 5_route.odb, which the final stage reads, only if that report has no setup or
-# hold miss: in run f23 the stage ended with two setup misses in its own report (-0.256 ns) and the
-# flow went on to the GDS and sign-off. With a miss the stage stops and leaves 5_4_eco_missed.odb.
-set written $::env(RESULTS_DIR)/5_4_eco_unchecked.odb
-write_db $written
+# Write the result, then report it on a fresh extraction, which rewrites the wires of this session,
+# and write that extraction for the touch-up stage. A setup or hold miss in this report does not stop
+# the stage: the touch-up stage repairs it on this extraction, routes the nets that it changes alone
+# and fails on any miss that its own extraction still shows (flow/touchup.tcl).
+write_db $::env(RESULTS_DIR)/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
@@ -245,12 +244,5 @@ foreach { corner scale } $::env(ECO_WIRE_CAP_SCALE) {
 }
 read_corners 5_4_eco
 report_eco after
-set setup_misses [sta::endpoint_violation_count max]
-set hold_misses [sta::endpoint_violation_count min]
-if { $setup_misses > 0 || $hold_misses > 0 } {
-  file rename -force $written $::env(RESULTS_DIR)/5_4_eco_missed.odb
-  error "eco: $setup_misses setup and $hold_misses hold misses remain, see the report after the route;\
-    the database is 5_4_eco_missed.odb"
-}
-file rename -force $written $::env(RESULTS_DIR)/5_route.odb
-puts "eco: no setup or hold miss, 5_route.odb written"
+puts "eco: 5_route.odb written with [sta::endpoint_violation_count max] setup and\
+  [sta::endpoint_violation_count min] hold misses, which the touch-up stage repairs"

@@ -107,9 +107,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 
 # Extract the routes, then repair slew, capacitance, setup and hold on them and route the chip again
 # on its global routes (ECO_REROUTE). The stage reads the router's 5_3_fillcell.odb and writes
-# 5_route.odb, which the final stage reads, so the GDS, the views and sign-off all come from it; it
+# 5_route.odb and 5_4_eco_result.odb, with its extraction after the route (5_4_eco_<corner>.spef); it
 # can run again on the same input. It fails, and leaves no 5_route.odb, when the router ends with a
-# fault or its own timing report after the route has a setup or hold miss.
+# fault. Setup and hold misses in its own report after the route go to the touch-up stage.
 include $(PROJECT_DIR)/flow/eco.mk
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(RESULTS)/5_route.odb
