@@ -129,16 +129,19 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_result.odb
 	cp $< $@
 
-# Buffer the drivers that the ECO stage's route left too weak for their load (flow/touchup.tcl), route
-# those nets alone with every other net's wiring held (eco/route_changed.py), and check the result on
-# a fresh extraction. The stage reads the ECO stage's 5_4_eco_result.odb and writes 5_route.odb, so
-# it can run again on the same input; with no net over the bound 5_route.odb is that database.
+# Repair the setup and hold misses and the drivers too weak for their load that the ECO stage's route
+# left, on its extraction (flow/touchup.tcl), route the changed nets alone with every other net's
+# wiring held (eco/route_changed.py), and check the result on a fresh extraction. The stage reads the
+# ECO stage's 5_4_eco_result.odb and writes 5_route.odb, so it can run again on the same input; when
+# it changes nothing, 5_route.odb is that database.
 include $(PROJECT_DIR)/flow/touchup.mk
 $(STAMPS)/touchup.done: $(STAMPS)/touchup.hash
 	test -f $(RESULTS)/5_4_eco_result.odb
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_touchup_nets.txt
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_buffer \
-	  TOUCHUP_STEP=buffer TOUCHUP_SLEW=$(TOUCHUP_SLEW) TOUCHUP_BUFFER=$(TOUCHUP_BUFFER) \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_repair \
+	  TOUCHUP_STEP=repair TOUCHUP_SLEW=$(TOUCHUP_SLEW) TOUCHUP_BUFFER=$(TOUCHUP_BUFFER) \
+	  TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) TOUCHUP_HOLD_MARGIN=$(TOUCHUP_HOLD_MARGIN) \
+	  TOUCHUP_DIODE_DISTANCE=$(TOUCHUP_DIODE_DISTANCE) \
 	  ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)"
 	if [ -s $(RESULTS)/5_5_touchup_nets.txt ]; then \
 	  python3 $(PROJECT_DIR)/eco/route_changed.py $(RESULTS)/5_5_touchup_placed.odb $(RESULTS)/5_5_touchup_nets.txt \
