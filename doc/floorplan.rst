@@ -324,7 +324,11 @@ output drives:
   diodes are left alone. It then adds a diode wherever one is still missing,
   legalizes the new diodes with the other new cells, and reports the pins
   still without one within 25 um; a diode that the locked rows push farther
-  away protects nothing (run f26's first ECO stage left 271 so).
+  away protects nothing (run f26's first ECO stage left 271 so);
+- the touch-up stage does the same for the nets that it changes alone
+  (section Touch-up): joining every unprotected pin there changed 370 nets
+  in a trial on run f26's first ECO stage, and ``eco/route_changed.py``
+  kept two shorts at an SRAM pin through 64 router iterations.
 
 The own check ``make antenna-strict`` measures the final GDS, SRAM contents
 included, counting a driver or diode only from the metal that joins it
@@ -446,9 +450,14 @@ legalizes the new and resized cells with every other cell
 locked. Every signal net then loses its
 wires and keeps its global-route guide, and the router routes the chip again
 (``ECO_REROUTE`` = all). The stage fails, and writes no ``5_route.odb``, when
-the router leaves a fault, or when its own timing report on a fresh
-extraction after the route has a setup or hold miss; it then leaves its
-database as ``5_4_eco_missed.odb``. Before the detailed route, the antenna repair
+the router leaves a fault. It then extracts its result with the kit's rules
+and reports its timing; a setup or hold miss there goes to the touch-up
+stage, which repairs it on that extraction (section Touch-up): the route
+moves the slack of paths that the repair changed, since the repair reads
+its new nets without wires, and in run f26 the stage's own report after the
+route had 21 to 23 setup misses (-0.176 to -0.193 ns) and 5 hold misses
+(-0.054 to -0.074 ns) with repair margins of 0.05 and 0.03 ns and of 0.2
+and 0.12 ns alike. Before the detailed route, the antenna repair
 puts jumpers on the global routes where a wire is over the antenna ratios
 less 30% (``ECO_ANTENNA_MARGIN``); after it, the router's own rounds of
 diodes follow, as in the route stage.
@@ -505,18 +514,40 @@ Touch-up
 --------
 
 The touch-up stage (``flow/touchup.tcl``, settings in ``flow/touchup.mk``)
-follows the ECO stage. On the ECO stage's extraction after its route, it puts
-a ``sg13g2_buf_4`` (``TOUCHUP_BUFFER``) beside the driver of every signal net
-still over 0.8 ns at the slow corner (``TOUCHUP_SLEW``), with the exceptions
-of the weak-driver rule, and legalizes the new cells alone with every other
-cell locked. ``eco/route_changed.py`` then routes those nets alone, with
-every other net's wiring held (section ECO tools), and the stage extracts the
-result with the kit's rules and fails on any setup or hold miss at either
-corner or any net still over the bound; it reports the SRAM pins and
-SRAM-driven gates without a diode within 25 um. With no net to route
-again the result is the ECO stage's database. It reads ``5_4_eco_result.odb``, which
-the ECO stage writes beside ``5_route.odb``, and writes ``5_route.odb``, which
-the final stage reads.
+follows the ECO stage and repairs what the ECO stage's route left, on the
+ECO stage's extraction after that route. The repairs read every net they do
+not change from that extraction and every net they change from its
+placement: the stage estimates all nets from placement first and reads the
+extraction over them, so a changed net keeps the estimate. The stage
+
+- puts a ``sg13g2_buf_4`` (``TOUCHUP_BUFFER``) beside the driver of every
+  signal net still over 0.8 ns at the slow corner (``TOUCHUP_SLEW``), with
+  the exceptions of the weak-driver rule;
+- repairs setup at the slow corner to 0.05 ns (``TOUCHUP_SETUP_MARGIN``) and
+  hold at both corners to 0.03 ns (``TOUCHUP_HOLD_MARGIN``);
+- joins each SRAM pin or SRAM-driven gate on a changed net that has no diode
+  within 25 um to a free SRAM diode within 25 um, or adds one;
+- adds a ``sg13g2_antennanp`` beside each gate on a changed net that lies
+  over 90 um (Manhattan, ``TOUCHUP_DIODE_DISTANCE``) from its driver with no
+  diode within 25 um. ``eco/route_changed.py`` routes without the flow's
+  antenna rounds, which would add cells; the shortest one-layer wire of
+  0.2 um over the ratio of 200 at the library's smallest input (0.0975 um2
+  of gate) is 97.5 um. In a trial on run f26's ECO database without this
+  step, the weak-driver buffer ``touchup_13`` drove a flop input 254 um
+  away at a ratio of 203.3 after the route. Jumpers on the global routes of
+  the changed nets found nothing there, even at a 30% margin;
+- legalizes the new and resized cells alone with every other cell locked
+  and fills the rows again.
+
+``eco/route_changed.py`` then routes the changed nets alone, with every
+other net's wiring held (section ECO tools), and fails on a router fault or
+a net over an antenna ratio. The stage then extracts the result with the
+kit's rules and fails on any setup or hold miss at either corner or any net
+still over the bound; it reports the SRAM pins and SRAM-driven gates without
+a diode within 25 um. When it changes nothing, the result is the ECO
+stage's database. It reads ``5_4_eco_result.odb``, which the ECO stage
+writes beside ``5_route.odb``, and writes ``5_route.odb``, which the final
+stage reads. Run f26's record gives the figures.
 
 ECO tools
 ---------

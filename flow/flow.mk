@@ -146,7 +146,16 @@ $(STAMPS)/touchup.done: $(STAMPS)/touchup.hash
 	if [ -s $(RESULTS)/5_5_touchup_nets.txt ]; then \
 	  python3 $(PROJECT_DIR)/eco/route_changed.py $(RESULTS)/5_5_touchup_placed.odb $(RESULTS)/5_5_touchup_nets.txt \
 	    $(RESULTS)/5_route.odb --threads $(NUM_CORES) --work $(PD_DIR)/touchup_route/$(FLOW_VARIANT) \
-	    --fail-on-antenna; \
+	    --fail-on-antenna; status=$$?; round=0; \
+	  while [ $$status -eq 3 ] && [ -f $(RESULTS)/5_route.odb ] && [ $$round -lt $(TOUCHUP_ANTENNA_ROUNDS) ]; do \
+	    round=$$((round + 1)); echo "touch-up: antenna round $$round"; \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_antenna_$$round \
+	      TOUCHUP_STEP=antenna TOUCHUP_SLEW=$(TOUCHUP_SLEW) || exit 1; \
+	    python3 $(PROJECT_DIR)/eco/route_changed.py $(RESULTS)/5_5_touchup_antenna.odb \
+	      $(RESULTS)/5_5_touchup_antenna_nets.txt $(RESULTS)/5_route.odb --threads $(NUM_CORES) \
+	      --work $(PD_DIR)/touchup_route/$(FLOW_VARIANT)_antenna_$$round --fail-on-antenna; status=$$?; \
+	  done; \
+	  if [ $$status -ne 0 ]; then rm -f $(RESULTS)/5_route.odb; exit $$status; fi; \
 	else \
 	  cp $(RESULTS)/5_4_eco_result.odb $(RESULTS)/5_route.odb; \
 	fi

@@ -15,3 +15,7 @@ TOUCHUP_HOLD_MARGIN  ?= 0.03
 # (Manhattan) from its driver: the shortest wire of one layer at 0.2 um width over the ratio of 200 at
 # the library's smallest input (0.0975 um2 of gate) is 97.5 um long
 TOUCHUP_DIODE_DISTANCE ?= 90
+
+# Rounds of diodes at the gates that eco/route_changed.py leaves over an antenna ratio, each followed
+# by a route of their nets (flow/touchup.tcl, step antenna)
+TOUCHUP_ANTENNA_ROUNDS ?= 2

@@ -6,17 +6,22 @@
 # the stage's own extraction, and in run f24 four nets came out between 0.889 and 0.949 ns of slew,
 # over the 0.85 ns that the own check weak-drivers holds the final database to. This stage repairs
 # those on the extraction after the ECO stage's route and routes only the nets that it changes. It
-# runs in two sessions (TOUCHUP_STEP):
+# runs in sessions of three kinds (TOUCHUP_STEP):
 #
 #   repair  reads 5_4_eco_result.odb with the ECO stage's extraction after its route
 #           (5_4_eco_<corner>.spef); puts TOUCHUP_BUFFER beside the driver of every signal net with
 #           a pin over TOUCHUP_SLEW ns at the slow corner, to take all its loads; repairs setup at
 #           the slow corner to TOUCHUP_SETUP_MARGIN and hold at both corners to TOUCHUP_HOLD_MARGIN;
 #           joins each SRAM pin or SRAM-driven gate on a changed net that lost its diode to a free
-#           diode within reach, or adds one; legalizes the new and resized cells alone with every
+#           diode within reach, or adds one; adds a diode beside each gate on a changed net that
+#           lies over TOUCHUP_DIODE_DISTANCE um from its driver with none within reach; legalizes
+#           the new and resized cells alone with every
 #           other cell locked, fills the rows again and writes 5_5_touchup_placed.odb and the nets
 #           to route again (5_5_touchup_nets.txt; empty when nothing changed). eco/route_changed.py
 #           then routes those nets alone, with every other net's wiring held.
+#   antenna runs only when eco/route_changed.py leaves a net over an antenna ratio: puts a diode
+#           beside each gate over a ratio in its result, legalizes the diodes alone and lists their
+#           nets, which eco/route_changed.py routes again (TOUCHUP_ANTENNA_ROUNDS rounds at most).
 #   check   reads the result, 5_route.odb, extracts it with the kit's rules as the ECO stage does,
 #           and fails on any setup or hold miss at either corner or any buffered net still over
 #           TOUCHUP_SLEW.
@@ -385,6 +390,75 @@ if { $step eq "repair" } {
   }
   close $f
   puts "touchup: [llength $route_names] nets to route again in $nets_file"
+} elseif { $step eq "antenna" } {
+  # eco/route_changed.py left a net over an antenna ratio: it may route again a held net that its
+  # router met in a fault, which the repair step's diodes do not cover (run f26: an ECO stage net to
+  # a sg13g2_nor4_1 input at 204.4 against 200). Put a diode beside each gate over the ratio, legalize
+  # the diodes alone, and list their nets for eco/route_changed.py to route again.
+  load_design 5_route.odb 5_route.sdc
+  source [file join [file dirname [info script]] macro_diodes.tcl]
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/5_5_touchup_antennas.rpt
+  file delete $report
+  check_antennas -report_file $report
+  if { ![file exists $report] } {
+    error "touchup: check_antennas wrote no report"
+  }
+  set f [open $report r]
+  set pin ""
+  set gates {}
+  while { [gets $f line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line -> name] } {
+      set pin $name
+    } elseif { [string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $gates } {
+      lappend gates $pin
+    }
+  }
+  close $f
+  if { [llength $gates] == 0 } {
+    error "touchup: eco/route_changed.py failed, but check_antennas finds no gate over a ratio"
+  }
+  set added {}
+  set route_names {}
+  foreach pin $gates {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "touchup: no instance for the antenna report's pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "touchup: no connected pin for the antenna report's pin $pin"
+    }
+    set diode [macro_diode_add $iterm touchup_antenna_diode [llength $added]]
+    lappend added $diode
+    lappend route_names [[$iterm getNet] getName]
+    puts "touchup: [$diode getName] added beside $pin"
+  }
+  global_connect
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $added } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $results/5_5_touchup_antenna.odb
+  set f [open $results/5_5_touchup_antenna_nets.txt w]
+  foreach name [lsort -unique $route_names] {
+    puts $f $name
+  }
+  close $f
+  puts "touchup: [llength $added] diodes at gates over an antenna ratio, [llength [lsort -unique $route_names]]\
+    nets to route again"
 } elseif { $step eq "check" } {
   load_design 5_route.odb 5_route.sdc
   set_propagated_clock [all_clocks]
