@@ -541,7 +541,12 @@ extraction over them, so a changed net keeps the estimate. The stage
 
 ``eco/route_changed.py`` then routes the changed nets alone, with every
 other net's wiring held (section ECO tools), and fails on a router fault or
-a net over an antenna ratio. The stage then extracts the result with the
+a net over an antenna ratio. Its router may route again a held net that it
+met in a fault, which the diodes above do not cover: in run f26 such a net
+of the ECO stage came out at 204.4 against 200 at a flop input. For a
+result over an antenna ratio the stage puts a diode beside each gate over
+it, legalizes the diodes alone and routes their nets again, for at most
+two rounds (``TOUCHUP_ANTENNA_ROUNDS``). The stage then extracts the result with the
 kit's rules and fails on any setup or hold miss at either corner or any net
 still over the bound; it reports the SRAM pins and SRAM-driven gates without
 a diode within 25 um. When it changes nothing, the result is the ECO

@@ -133,35 +133,44 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 # left, on its extraction (flow/touchup.tcl), route the changed nets alone with every other net's
 # wiring held (eco/route_changed.py), and check the result on a fresh extraction. The stage reads the
 # ECO stage's 5_4_eco_result.odb and writes 5_route.odb, so it can run again on the same input; when
-# it changes nothing, 5_route.odb is that database.
+# it changes nothing, 5_route.odb is that database. When the check after a pass misses, the next pass
+# repairs the result on the check's extraction (TOUCHUP_PASSES passes at most).
 include $(PROJECT_DIR)/flow/touchup.mk
 $(STAMPS)/touchup.done: $(STAMPS)/touchup.hash
 	test -f $(RESULTS)/5_4_eco_result.odb
-	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_touchup_nets.txt
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_repair \
-	  TOUCHUP_STEP=repair TOUCHUP_SLEW=$(TOUCHUP_SLEW) TOUCHUP_BUFFER=$(TOUCHUP_BUFFER) \
-	  TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) TOUCHUP_HOLD_MARGIN=$(TOUCHUP_HOLD_MARGIN) \
-	  TOUCHUP_DIODE_DISTANCE=$(TOUCHUP_DIODE_DISTANCE) \
-	  ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)"
-	if [ -s $(RESULTS)/5_5_touchup_nets.txt ]; then \
-	  python3 $(PROJECT_DIR)/eco/route_changed.py $(RESULTS)/5_5_touchup_placed.odb $(RESULTS)/5_5_touchup_nets.txt \
-	    $(RESULTS)/5_route.odb --threads $(NUM_CORES) --work $(PD_DIR)/touchup_route/$(FLOW_VARIANT) \
-	    --fail-on-antenna; status=$$?; round=0; \
-	  while [ $$status -eq 3 ] && [ -f $(RESULTS)/5_route.odb ] && [ $$round -lt $(TOUCHUP_ANTENNA_ROUNDS) ]; do \
-	    round=$$((round + 1)); echo "touch-up: antenna round $$round"; \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_antenna_$$round \
-	      TOUCHUP_STEP=antenna TOUCHUP_SLEW=$(TOUCHUP_SLEW) || exit 1; \
-	    python3 $(PROJECT_DIR)/eco/route_changed.py $(RESULTS)/5_5_touchup_antenna.odb \
-	      $(RESULTS)/5_5_touchup_antenna_nets.txt $(RESULTS)/5_route.odb --threads $(NUM_CORES) \
-	      --work $(PD_DIR)/touchup_route/$(FLOW_VARIANT)_antenna_$$round --fail-on-antenna; status=$$?; \
-	  done; \
-	  if [ $$status -ne 0 ]; then rm -f $(RESULTS)/5_route.odb; exit $$status; fi; \
-	else \
-	  cp $(RESULTS)/5_4_eco_result.odb $(RESULTS)/5_route.odb; \
-	fi
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_check \
-	  TOUCHUP_STEP=check TOUCHUP_SLEW=$(TOUCHUP_SLEW) ECO_RCX_RULES=$(ECO_RCX_RULES) \
-	  ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)"
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_5_touchup_nets.txt $(RESULTS)/5_5_touchup_in.odb
+	input=5_4_eco_result.odb; spef=5_4_eco; pass=1; \
+	while true; do \
+	  echo "touch-up: pass $$pass on $$input"; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_repair_$$pass \
+	    TOUCHUP_STEP=repair TOUCHUP_INPUT=$$input TOUCHUP_SPEF=$$spef \
+	    TOUCHUP_SLEW=$(TOUCHUP_SLEW) TOUCHUP_BUFFER=$(TOUCHUP_BUFFER) \
+	    TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) TOUCHUP_HOLD_MARGIN=$(TOUCHUP_HOLD_MARGIN) \
+	    TOUCHUP_DIODE_DISTANCE=$(TOUCHUP_DIODE_DISTANCE) \
+	    ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)" || exit 1; \
+	  if [ -s $(RESULTS)/5_5_touchup_nets.txt ]; then \
+	    python3 $(PROJECT_DIR)/eco/route_changed.py $(RESULTS)/5_5_touchup_placed.odb $(RESULTS)/5_5_touchup_nets.txt \
+	      $(RESULTS)/5_route.odb --threads $(NUM_CORES) --work $(PD_DIR)/touchup_route/$(FLOW_VARIANT)_$$pass \
+	      --fail-on-antenna; status=$$?; round=0; \
+	    while [ $$status -eq 3 ] && [ -f $(RESULTS)/5_route.odb ] && [ $$round -lt $(TOUCHUP_ANTENNA_ROUNDS) ]; do \
+	      round=$$((round + 1)); echo "touch-up: pass $$pass, antenna round $$round"; \
+	      $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_antenna_$${pass}_$$round \
+	        TOUCHUP_STEP=antenna TOUCHUP_SLEW=$(TOUCHUP_SLEW) || exit 1; \
+	      python3 $(PROJECT_DIR)/eco/route_changed.py $(RESULTS)/5_5_touchup_antenna.odb \
+	        $(RESULTS)/5_5_touchup_antenna_nets.txt $(RESULTS)/5_route.odb --threads $(NUM_CORES) \
+	        --work $(PD_DIR)/touchup_route/$(FLOW_VARIANT)_$${pass}_antenna_$$round --fail-on-antenna; status=$$?; \
+	    done; \
+	    if [ $$status -ne 0 ]; then rm -f $(RESULTS)/5_route.odb; exit $$status; fi; \
+	  else \
+	    cp $(RESULTS)/$$input $(RESULTS)/5_route.odb; \
+	  fi; \
+	  if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup_check_$$pass \
+	       TOUCHUP_STEP=check TOUCHUP_SLEW=$(TOUCHUP_SLEW) ECO_RCX_RULES=$(ECO_RCX_RULES) \
+	       ECO_WIRE_CAP_SCALE="$(ECO_WIRE_CAP_SCALE)"; then break; fi; \
+	  if [ $$pass -ge $(TOUCHUP_PASSES) ]; then rm -f $(RESULTS)/5_route.odb; exit 1; fi; \
+	  mv $(RESULTS)/5_route.odb $(RESULTS)/5_5_touchup_in.odb; \
+	  input=5_5_touchup_in.odb; spef=5_5_touchup; pass=$$((pass + 1)); \
+	done
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash

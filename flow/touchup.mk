@@ -19,3 +19,7 @@ TOUCHUP_DIODE_DISTANCE ?= 90
 # Rounds of diodes at the gates that eco/route_changed.py leaves over an antenna ratio, each followed
 # by a route of their nets (flow/touchup.tcl, step antenna)
 TOUCHUP_ANTENNA_ROUNDS ?= 2
+
+# Passes of repair, route and check: a pass whose check misses (a net that the route moved over the
+# slew bound, in run f26) is followed by another on the check's extraction
+TOUCHUP_PASSES ?= 3

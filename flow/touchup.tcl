@@ -8,8 +8,9 @@
 # those on the extraction after the ECO stage's route and routes only the nets that it changes. It
 # runs in sessions of three kinds (TOUCHUP_STEP):
 #
-#   repair  reads 5_4_eco_result.odb with the ECO stage's extraction after its route
-#           (5_4_eco_<corner>.spef); puts TOUCHUP_BUFFER beside the driver of every signal net with
+#   repair  reads TOUCHUP_INPUT with its extraction TOUCHUP_SPEF_<corner>.spef: in the first pass
+#           5_4_eco_result.odb with the ECO stage's extraction after its route (5_4_eco), in a later
+#           one the result of the pass before with its check's extraction (5_5_touchup); puts TOUCHUP_BUFFER beside the driver of every signal net with
 #           a pin over TOUCHUP_SLEW ns at the slow corner, to take all its loads; repairs setup at
 #           the slow corner to TOUCHUP_SETUP_MARGIN and hold at both corners to TOUCHUP_HOLD_MARGIN;
 #           joins each SRAM pin or SRAM-driven gate on a changed net that lost its diode to a free
@@ -23,8 +24,8 @@
 #           beside each gate over a ratio in its result, legalizes the diodes alone and lists their
 #           nets, which eco/route_changed.py routes again (TOUCHUP_ANTENNA_ROUNDS rounds at most).
 #   check   reads the result, 5_route.odb, extracts it with the kit's rules as the ECO stage does,
-#           and fails on any setup or hold miss at either corner or any buffered net still over
-#           TOUCHUP_SLEW.
+#           and fails on any setup or hold miss at either corner or any net over TOUCHUP_SLEW; the
+#           stage then runs another pass, up to TOUCHUP_PASSES.
 #
 # The repairs read the extraction for every net they leave alone. A net that they change loses its
 # extracted parasitics, and the repairs read it from its placement (estimate_parasitics -placement
@@ -254,13 +255,13 @@ proc touchup_far_diodes { net_names distance start } {
 }
 
 if { $step eq "repair" } {
-  load_design 5_4_eco_result.odb 5_route.sdc
+  load_design $::env(TOUCHUP_INPUT) 5_route.sdc
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
   # Placement estimates first, for the nets that the repairs change; the extraction then stands for
   # every other net
   estimate_parasitics -placement
-  touchup_read_corners 5_4_eco
+  touchup_read_corners $::env(TOUCHUP_SPEF)
   # As in the ECO stage: with both corners in one session the forwarded out_clk takes the fast
   # corner's latency against the slow data, a miss that sign-off, one corner at a time, does not see
   set_false_path -setup -to [get_ports {out_data* out_valid out_last}]
