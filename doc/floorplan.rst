@@ -543,7 +543,7 @@ extraction over them, so a changed net keeps the estimate. The stage
 other net's wiring held (section ECO tools), and fails on a router fault or
 a net over an antenna ratio. Its router may route again a held net that it
 met in a fault, which the diodes above do not cover: in run f26 such a net
-of the ECO stage came out at 204.4 against 200 at a flop input. For a
+of the ECO stage came out at 204.8 against 200 at a flop input. For a
 result over an antenna ratio the stage puts a diode beside each gate over
 it, legalizes the diodes alone and routes their nets again, for at most
 two rounds (``TOUCHUP_ANTENNA_ROUNDS``). The stage then extracts the result with the

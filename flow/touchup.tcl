@@ -394,7 +394,7 @@ if { $step eq "repair" } {
 } elseif { $step eq "antenna" } {
   # eco/route_changed.py left a net over an antenna ratio: it may route again a held net that its
   # router met in a fault, which the repair step's diodes do not cover (run f26: an ECO stage net to
-  # a sg13g2_nor4_1 input at 204.4 against 200). Put a diode beside each gate over the ratio, legalize
+  # a flop input at 204.8 against 200). Put a diode beside each gate over the ratio, legalize
   # the diodes alone, and list their nets for eco/route_changed.py to route again.
   load_design 5_route.odb 5_route.sdc
   source [file join [file dirname [info script]] macro_diodes.tcl]

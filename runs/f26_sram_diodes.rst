@@ -61,8 +61,9 @@ Changes
   where an SRAM input (with no tie cell near) or an SRAM-driven gate has
   none within 25 um.
 - ``flow/diode_rehome.tcl`` (1cb39fe, 040809a): the ECO stage, before it
-  adds diodes, and the touch-up stage, before its route, join such pins to
-  an SRAM diode within 25 um that protects nothing where it stands.
+  adds diodes, joins such pins to an SRAM diode within 25 um that protects
+  nothing where it stands. The touch-up stage does the same for the nets
+  it changes alone (ea2d650).
 - ``flow/eco.mk`` (03b307c): the ECO stage repairs setup to 0.2 ns and hold
   to 0.12 ns of margin; taken back to 0.05 and 0.03 ns after the last ECO
   stage, which missed at the same endpoints with them.
@@ -197,6 +198,69 @@ The touch-up stage's check step, run on the same database in a scratch
 folder, fails as it should (``touchup: after the touch-up 21 setup and 5
 hold misses, 14 nets over 0.8 ns, 94 SRAM pins or SRAM-driven gates
 without a diode within reach``).
+
+ECO stage at d593d6f and touch-up stage at f140019
+--------------------------------------------------
+
+The ECO stage now hands the misses of its report after the route to the
+touch-up stage instead of stopping (d593d6f). Run again in run f26's clone
+on the same routes, on 8 threads (the earlier ECO stages ran on other
+thread counts, and its result differs from theirs in detail), it reported:
+
+.. code-block:: text
+
+   eco: 868 diodes added at the SRAMs, 94 SRAM pins or SRAM-driven gates without one within reach after legalization
+   worst slack max -0.193
+   worst slack min -0.054
+   eco: after 23 setup and 5 hold misses, 25 slew and 25 capacitance misses
+   eco: 5_route.odb written with 23 setup and 5 hold misses, which the touch-up stage repairs
+
+The touch-up stage (ea2d650, 68fbea4, f140019) repairs on that extraction:
+the nets it leaves alone keep their extracted parasitics, and the nets it
+changes are read from their placement (``estimate_parasitics -placement``
+before ``read_spef``; in a scratch session the worst slacks with and without
+the estimate underneath were the same, -0.176 and -0.074 ns on the earlier
+ECO database). Its two passes:
+
+.. code-block:: text
+
+   touch-up: pass 1 on 5_4_eco_result.odb
+   touchup: before the repairs 23 setup and 5 hold misses
+   touchup: 15 weak-driver buffers inserted
+   [INFO RSZ-0040] Inserted 3 buffers.
+   [INFO RSZ-0043] Swapped pins on 1 instances.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   touchup: after the repairs, on their estimates, 0 setup and 0 hold misses
+   touchup: no SRAM pin or SRAM-driven gate on a changed net without a diode
+   touchup: 49 cells added or resized, 25 of them diodes
+   touchup: 48 nets to route again
+   route_changed: nets routed again 56 (listed 48, added 8, ...; rounds 2); faults 0; held nets changed 0; cells changed 0; open nets 0; antenna nets 1
+   touch-up: pass 1, antenna round 1
+   touchup: touchup_antenna_diode_0 added beside u_core.u_packet_parser.coef_write_data\[63\]$_DFF_P_/D
+   route_changed: nets routed again 1 (...); faults 0; held nets changed 0; cells changed 0; open nets 0; antenna nets 0
+   worst slack max 0.087
+   worst slack min 0.056
+   touchup: _066438_ still at 0.861 ns
+   touchup: after the touch-up 0 setup and 0 hold misses, 1 nets over 0.8 ns, 94 SRAM pins or SRAM-driven gates without a diode within reach
+   touch-up: pass 2 on 5_5_touchup_in.odb
+   touchup: 1 weak-driver buffers inserted
+   touchup: touchup_diode_25 added for _151940_/B1, 374.1 um from its driver
+   route_changed: nets routed again 2 (...); faults 0; held nets changed 0; cells changed 0; open nets 0; antenna nets 0
+   worst slack max 0.087
+   worst slack min 0.056
+   touchup: after the touch-up 0 setup and 0 hold misses, 0 nets over 0.8 ns, 94 SRAM pins or SRAM-driven gates without a diode within reach
+
+The 25 diodes of the first pass sit beside gates on the rerouted nets that
+lie 97 to 1,150 um from their driver (``TOUCHUP_DIODE_DISTANCE``, 90 um).
+In a trial without them on the earlier ECO database (ea2d650 less that
+step) ``eco/route_changed.py`` left the weak-driver buffer's net to
+``u_core.u_fft_engine.u_butterfly.a_q1[43]`` at 203.3 against 200, and
+jumpers on the changed nets' global routes found nothing to break at a
+30% margin. The antenna round covers a held net that the incremental
+router reroutes after a fault, as here (an ECO stage net, 204.8 against 200
+at a flop input). The setup repair's estimates held after the route: on
+the earlier ECO database the same repair read +0.150 ns of setup and
++0.058 ns of hold before the route and the check read the same after it.
 
 Open
 ----
