@@ -183,10 +183,10 @@ The power virus is the window from 690 to 876 us of the sustained workload
 (``test=workload``): the second scene sweep's crossings arrive at the full
 rate while the first scene sweep is transformed, calibrated and sent
 (Kakamega-IFP verification guide, section Power virus). Sign-off's power
-analysis of that window on the final netlist of run f25, with its
-parasitics, gives 100.51 mW. Over the whole workload run of 1,096.6 us,
+analysis of that window on the final netlist of run f26, with its
+parasitics, gives 100.35 mW. Over the whole workload run of 1,096.6 us,
 which also holds reset, the coefficient load and stretches without a
-transform, the chip draws 80.53 mW (``make power-whole-run``). The static
+transform, the chip draws 80.40 mW (``make power-whole-run``). The static
 drop is held to 2% of the supply on each rail, and to 1.5% at every clock
 cell and every fringe timestamp flop, at 1.25 times the power-virus power.
 The tighter limit keeps the drop at the clock cells from turning into clock
@@ -197,16 +197,16 @@ arrival uncertainty, which the fringe timestamps would inherit.
 
    * - Drop at 1.25 times the power-virus power
      - Limit
-     - Run f25
+     - Run f26
    * - ``VDD`` rail, worst
      - 2%
-     - 0.937% (0.750% at the power-virus power), at a clock buffer
+     - 0.933% (0.746% at the power-virus power), at a clock buffer
    * - ``VSS`` rail, worst
      - 2%
-     - 0.823% (0.658%)
+     - 0.798% (0.638%)
    * - clock cells and timestamp flops, worst
      - 1.5%
-     - 0.937% at a clock cell, 0.914% at a timestamp flop
+     - 0.933% at a clock cell, 0.909% at a timestamp flop
 
 The maps of both rails are ``runs/ir_VDD.png`` and ``runs/ir_VSS.png``. The
 IR run, the maps and the own check of the clock cells and timestamp flops

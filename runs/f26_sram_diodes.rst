@@ -43,9 +43,14 @@ main (``/var/cache`` on this machine) with an empty home folder, made at
 776b626 and pulled forward before each stage whose inputs changed:
 synthesis at 776b626, floorplan to the route stage at fd250df, the first
 ECO stage at fd250df, the ECO stage again at 03b307c (stopped by hand
-during its route, once the diode join was ready) and at 040809a. Both ECO
-stages that ended stopped on their own timing report, so run f26 has no
-final database, no GDS from the flow and no sign-off run.
+during its route, once the diode join was ready) and at 040809a, both of
+which stopped on their own timing report, then the ECO stage at d593d6f,
+which hands such misses on, the touch-up stage at f140019 and ``make
+signoff RECORD=1`` (final, GDS, views, sign-off, own checks, views read
+back) at f140019. On 8 threads the last ECO stage took 31 minutes and the last
+``make signoff RECORD=1``, from the touch-up stage on, 1 h 42 min; two
+earlier starts of it stopped in the touch-up stage and led to 68fbea4 and
+f140019.
 
 Changes
 -------
@@ -262,13 +267,58 @@ at a flop input). The setup repair's estimates held after the route: on
 the earlier ECO database the same repair read +0.150 ns of setup and
 +0.058 ns of hold before the route and the check read the same after it.
 
+Sign-off (f140019)
+------------------
+
+``make signoff RECORD=1`` in the clone after the touch-up stage; it ended
+with status 0:
+
+.. code-block:: text
+
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail power_mw: 100.35 (at most 100) [open: ...]
+   figures: ... power_mw=100.35 period_ns=8.474 setup_slack_ns=0.087431 hold_slack_ns=0.055994 ...
+   SIGNOFF OPEN kakamega_ifp (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other check passed, DRC (2,024 s) and LVS among them; ``antenna``
+found 0 nets over a rule, and ``routing`` 0 violations and 0 shorts. The
+``lock`` check was not applicable in the clone, which has no lock folder
+beside it; ``signoff lock`` passes in the repository. The own checks:
+
+.. code-block:: text
+
+   scan_shift: PASS, 4 chains of 2309, 2308, 2308, 2308 flops shift zeros, ones and random data
+   reset_x: PASS, 9 control outputs known in all 407 cycles from reset
+   clock_tree: PASS, insertion delay 3.121 ns, skew 0.498 ns over 9078 pins
+   utilization: PASS, 52.22% against 53% +- 2 points
+   ir_clock: PASS, worst drop at a clock cell or timestamp flop 0.746% (0.933% at 1.25 times, limit 1.5%), 0 cells over
+   netlist_cases: PASS, 2 cases on the netlist of .../6_final.odb
+   weak_drivers: PASS, no signal net with a slew over 0.85 ns at the slow corner
+   antenna-strict: 31 antenna rules run on .../6_final.gds (kakamega_ifp)
+   antenna-strict: PASS: no antenna marker
+   tm2-wide-space: 3929 TopMetal2 shapes, 214 wide parts in .../6_final.gds
+   tm2-wide-space: PASS: no marker
+   read_views: PASS, 12 views read back
+
+``link_capture`` passed its four corner and mode rows (hold +0.036 ns at
+the least). Both layout checks read the flow's final GDS, with the seal
+ring and fill that the GDS stage adds. ``make power-whole-run`` gives
+80.403 mW over the whole workload run. ``scripts/power_census.py`` on the
+sign-off power table split the 100.347 mW into clock network 18.981, flops
+31.675, logic 12.627, SRAMs 20.371 and pads 16.692 mW; its enable-group
+search after that stopped with ``power_census: FAIL, 18 holds let Q toggle
+more often than its enable loads``, which was not looked into.
+
 Open
 ----
 
-- The ECO stage's misses after its own route; until they are closed the
-  flow stops there, and run f26 has no final database, GDS or sign-off.
-- 94 pins without a diode or tie cell within 25 um (91 tied mask inputs).
-- The two hold delay cells over the ratio under ``make antenna-strict``'s
-  counting; the flow's repair does not count that way.
-- Both layout checks on a GDS with seal ring and metal fill, and ``make
-  signoff`` with them among the own checks.
+- Power in the power-virus window, 100.35 mW against at most 100 mW
+  (``signoff/pending``).
+- 94 pins without a diode or tie cell within 25 um (91 tied mask inputs);
+  ``make antenna-strict`` finds none of them over the ratio.
+- The ECO stage's repair reads the nets it creates without wires, and its
+  route moved the slack by up to 0.25 ns; the touch-up stage repairs after
+  it.
+- A clean build at the current commit was not run: the commits after
+  f140019 change documents, records and one comment in ``flow/touchup.tcl``, whose
+  hash would make the touch-up stage and what follows run again.

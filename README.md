@@ -11,7 +11,7 @@ memory BIST.
 
 ![Routed chip](runs/kakamega_ifp_layout.png)
 
-The routed chip of release 2.0 (run f25), 2844 x 2852 um. Its IR drop maps
+The routed chip of release 2.0 (run f26), 2844 x 2852 um. Its IR drop maps
 in the power-virus window are `runs/ir_VDD.png` and `runs/ir_VSS.png`. The
 clock trunk, H-tree and taps of run f22's database are drawn in
 `runs/f22_clock_tree.png`; run f23's tree was not drawn. Release
@@ -25,25 +25,35 @@ integrator need, with the hand-off views, is in `doc/integration.rst`.
 
 ## Status
 
-**Release 2.0 is being laid out again (run f26) for two kinds of layout
-fault in run f25's GDS that sign-off does not show** (known issues below;
-`runs/f26_sram_diodes.rst`). The flow now keeps VDD and VSS 5.5 um apart on
-TopMetal2 (`flow/pdn.tcl`) and puts antenna diodes at the SRAMs
-(`flow/macro_diodes.tcl`, `flow/diode_rehome.tcl`), and two own checks
-measure the GDS for both faults (`make antenna-strict`, `make
-tm2-wide-space`). Run f26, a new layout with these changes from the RTL in
-a fresh clone with an empty home folder, **stopped at the ECO stage**: the
-stage's own timing report after its route has 21 setup misses (-0.176 ns at
-the slow corner, the FFT calibrator's divider remainder) and 5 hold misses
-(-0.074 ns, address pins of `u_ifg1`'s SRAM). Raising the stage's repair
-margins from 0.05 and 0.03 ns to 0.2 and 0.12 ns (03b307c) moved neither
-miss, likely since the repair reads the nets it creates with estimated
-parasitics until the route, and the margins are back at 0.05 and 0.03 ns. Run f26 therefore has no final database, no GDS from the
-flow and no sign-off run, and release 2.0 stays run f25's layout, with the
-faults listed below. The stopped ECO database, streamed in a scratch
-folder, passes `make tm2-wide-space`'s script; `make antenna-strict`'s
-script finds no SRAM input and no SRAM-driven gate over the ratio, and two
-hold delay cells at 201.3 and 202.7 against 200 (listed below).
+**Release 2.0 is run f26's layout, not signed off: `SIGNOFF OPEN
+kakamega_ifp: 27 passed; open: goals`.** Run f26 (`runs/f26_sram_diodes.rst`)
+laid release 2.0 out again for two kinds of layout fault in run f25's GDS
+that sign-off does not show (known issues below). The flow keeps VDD and VSS
+5.5 um apart on TopMetal2 (`flow/pdn.tcl`), puts antenna diodes at the SRAMs
+(`flow/macro_diodes.tcl`, `flow/diode_rehome.tcl`), and the touch-up stage
+now repairs the setup and hold misses that the ECO stage's route leaves, on
+the extraction after that route (`flow/touchup.tcl`). Two own checks measure
+the GDS for both faults (`make antenna-strict`, `make tm2-wide-space`).
+
+The only open sign-off item is power in the power-virus window of the
+workload (690 to 876 us): **100.35 mW against the goal of at most 100 mW,
+listed in `signoff/pending`**. Setup is met at every corner and mode
+(+0.087 ns, slow) and hold too (+0.056 ns). DRC, LVS, antennas and every
+other check pass, and `record` wrote the figures to `runs/signoff.csv`.
+Every own check passes, among them the two layout checks on the final GDS
+with seal ring and fill (no antenna marker under the strict count, no
+TopMetal2 space marker) and the weak-driver check, and the twelve views
+read back; `make signoff RECORD=1` ended with status 0.
+
+Run f26 is a fresh clone of main with an empty home folder, made at 776b626
+and pulled forward before each stage whose inputs changed: synthesis at
+776b626, the floorplan to the route stage at fd250df, the ECO stage at
+d593d6f, the touch-up stage at f140019, then `make signoff RECORD=1`
+(final, GDS, views, sign-off, own checks, views read back). The commits
+after f140019 change only documents, records and one comment in
+`flow/touchup.tcl`. That comment is among the touch-up stage's hashed
+inputs, so a build at the current commit runs the touch-up stage and what
+follows again; no build at the current commit was run.
 
 ### Known issues
 
@@ -52,47 +62,32 @@ Faults that the sign-off command does not show, by their sign-off names:
 - `kakamega_ifp:drc:rule/TM2.bR` (the kit's recommended rule: 5.0 um beside
   a TopMetal2 line wider than 5.0 um over a run of more than 50 um): 30
   markers on run f25's GDS (commit 776b626), at every pair of 10 um supply
-  straps and both core ring sides. Fixed in the flow at fcb3356; `make
-  tm2-wide-space`'s script finds the 30 markers on run f26's floorplan with
-  776b626's grid and none with the new one, nor on the stopped ECO
-  database of run f26 (without the seal ring and metal fill, which the
-  flow's GDS stage adds; not measured on a filled GDS).
+  straps and both core ring sides. **Fixed in run f26**: VDD and VSS are
+  5.5 um apart on TopMetal2 (fcb3356). `make tm2-wide-space` finds the 30
+  markers on run f26's floorplan with 776b626's grid, and none on run f26's
+  final GDS (3,929 TopMetal2 shapes, seal ring and fill in). The kit's own
+  deck for the rule marks nothing in this KLayout, even on two 10 um lines
+  4 um apart, so the check uses a deck of its own
+  (`scripts/tm2_wide_space.drc`).
 - antenna ratios with the SRAMs' own metal and gates, a driver or diode
   counted only from the metal that joins it: on run f25's GDS three SRAM
   address inputs, `u_core.u_calcold.u_macro/A_ADDR[6]` (242 on Metal2),
   `u_core.u_ring.u_macro/A_ADDR[4]` (231 on Metal4) and
   `u_core.u_calhot.u_macro/A_ADDR[7]` (229 on Metal2), against 200. These
   three figures come from a measurement of 776b626's GDS that was not run
-  here. On the stopped database of run f26's first ECO stage `make
-  antenna-strict`'s script finds no SRAM input over the ratio and one flop
-  input driven by an SRAM at 201.3 (`u_core.u_fftbank1.rdata[30]`). On
-  the stopped database of run f26's last ECO stage (040809a) it finds no
-  SRAM input and no SRAM-driven gate, and two gates over the ratio, inputs
-  of hold delay cells: `hold18839` (`sg13g2_dlygate4sd3_1`, 201.3 from
-  Metal2 up) and `hold17327` (`sg13g2_dlygate4sd3_1`, 202.7 from Metal3 up);
-  the flow's `check_antennas` passes both. Neither stopped database is a
-  release layout.
+  here. **Fixed in run f26**: `make antenna-strict` (the kit's antenna deck
+  with the strict count, 31 rules) finds no marker over 200 on run f26's
+  final GDS, SRAM inputs, SRAM-driven gates and every other gate included.
+  On the stopped databases of run f26's earlier ECO stages it had found a
+  flop input driven by an SRAM at 201.3, and two hold delay cells at 201.3
+  and 202.7 (`runs/f26_sram_diodes.rst`). 94 SRAM pins, 91 of them tied mask
+  inputs, still have no diode or tie cell within 25 um (open list below);
+  the strict count finds none of them over the ratio.
 
-Release 2.0 of run f25 below was declared before these faults were known.
-
-**Release 2.0 (power recovery): run f25, not signed off: `SIGNOFF OPEN
-kakamega_ifp: 27 passed; open: goals`.** The only open item is power in the
-power-virus window of the workload (690 to 876 us): **100.51 mW against the
-goal of at most 100 mW, listed in `signoff/pending`**; the whole workload run
-draws 80.53 mW (`make power-whole-run`). Setup is met at every corner and
-mode (+0.102 ns, slow) and hold too (+0.0006 ns, fast: met with no margin to
-spare). DRC, LVS, antennas and every other check pass, `record` wrote the
-figures to `runs/signoff.csv`, every own check passes (weak drivers among
-them) and the twelve views read back. Run f25 (`runs/f25_setup_repair.rst`)
-is the ECO stage with its weak-driver rule (run f24, on run f23's routes)
-and the touch-up stage after it, each followed by `make signoff RECORD=1`
-with an empty home folder, in copies of run f23's clean clone; the stages
-before the ECO stage are run f23's. The flow at commit dab2ed2 holds both
-stages, so `make signoff` from a clean clone of that commit builds the same
-flow; that whole rebuild was not run. From commit fcb3356 on the flow
-builds run f26's layout instead, which stops at the ECO stage. No separate ECO script or patch was needed: the
-repair is in the ECO stage (`flow/eco.tcl`, `flow/eco_isolate.tcl`) and the
-touch-up stage (`flow/touchup.tcl`, with `eco/route_changed.py`).
+Release 2.0's earlier layout, run f25 (commit dab2ed2,
+`runs/f25_setup_repair.rst`), was declared before these faults were known:
+`SIGNOFF OPEN kakamega_ifp: 27 passed; open: goals` with power 100.51 mW,
+setup +0.102 ns and hold +0.0006 ns, and both faults above in its GDS.
 
 What release 2.0 changes:
 
@@ -126,30 +121,27 @@ What release 2.0 changes:
   `test=workload`, 690 to 876 us (verification guide, section Power virus);
   `make power-whole-run` gives the whole run's power beside it.
 
-Open after run f26:
-- the ECO stage's timing after its own route (21 setup misses at -0.176 ns,
-  5 hold misses at -0.074 ns in run f26), which stops the flow before the
-  final stage: a repair on the extraction after that route, with the changed
-  nets routed again, is not written;
-- 94 SRAM pins, 91 of them tied mask inputs, have no diode or tie cell
-  within 25 um on run f26's ECO database: their tie cells are placed with the
-  logic, and the ECO stage's diodes for them were legalized farther away;
-- a diode join in the touch-up stage was tried and taken out: routing the
-  370 changed nets with `eco/route_changed.py` kept two shorts at an SRAM pin;
-- `make tm2-wide-space` and `make antenna-strict` have not run on a GDS from
-  the flow's GDS stage (with seal ring and metal fill), and `make signoff`
-  with the two new own checks has not run.
-
-Open in release 2.0 (run f25):
-- power in the power-virus window, 100.51 mW against at most 100 mW
+Open in release 2.0 (run f26):
+- power in the power-virus window, 100.35 mW against at most 100 mW
   (listed in `signoff/pending`);
-- hold at the fast corner is met by 0.6 ps at an SRAM enable pin;
+- 94 SRAM pins, 91 of them tied mask inputs (`A_BM`, `A_BIST_BM`), have no
+  diode or tie cell within 25 um: their tie cells are placed with the
+  logic, and the ECO stage's diodes for them were legalized farther away;
+  `make antenna-strict` is the measure of whether that matters (above);
+- the touch-up stage joins diodes only on the nets that it changes: joining
+  every unprotected pin there (370 changed nets in a trial) left
+  `eco/route_changed.py` with two shorts at an SRAM pin;
+- the ECO stage's repair still reads the nets it creates without wires, so
+  its route moves their slack by up to 0.25 ns, which the touch-up stage
+  then repairs;
 - the route stage's antenna rounds did not converge on TopMetal1 in run f23
   and are left to the ECO stage; where the faults lay was not found;
-- the power census's enable-group search does not run on a gated database;
+- the power census's enable-group search stops with a FAIL on run f26's
+  database (18 holds that let Q toggle more often than its enable loads);
+  its group table is written before that search;
 - the kit's extra DRC rules were not run on release 2.0's GDS;
-- a whole `make signoff` of release 2.0 from a fresh clone at the current
-  commit was not run.
+- a whole `make signoff` from a fresh clone at the current commit was not
+  run.
 
 **RTL freeze: commit `88db3ef`.** From there on CI runs coverage and mutants
 on every landing, and an RTL change needs a reason from a report, a review or
@@ -261,26 +253,32 @@ Open in releases 1.1 and 1.2:
 
 ## Targets and results
 
-Release 2.0, run f25 (commit dab2ed2; `runs/f25_setup_repair.rst`):
+Release 2.0, run f26 (flow at commit f140019; `runs/f26_sram_diodes.rst`):
 
 | Target | Goal | Result | Run |
 | --- | --- | --- | --- |
-| Power, power-virus window of `test=workload` (690 to 876 us) | at most 100 mW | **100.51 mW, missed** (clock network 19.08, flops 31.73, logic 12.64, SRAMs 20.36, pads 16.69 mW) | f25 sign-off (`power`, `goals`) |
-| Power over the whole `test=workload` run | | 80.53 mW | f25 `make power-whole-run` |
-| Throughput (sustained workload) | 12.0 cycles a point | 12.0 | f25 sign-off (`bench`) |
-| Line / branch coverage | 90% / 90% | 99.50% / 98.58% | f25 sign-off |
-| Mutants all / control | 85% / 70% | 86.7% / 75% | f25 sign-off |
-| Die outline | at most 8.12 mm2 | 2844 x 2852 um, 8.11 mm2 | f25 |
-| Core utilization | 53% within 2 points | 52.06% final | f25 (`make utilization`) |
-| Setup / hold after routing, every mode | met | +0.102 ns (slow) / +0.0006 ns (fast) | f25 sign-off (`slack`) |
-| Drivers too weak for their load | no signal net over 0.85 ns at the slow corner | none (388 in run f23) | f25 (`make weak-drivers`) |
-| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 3.161 ns / 0.519 ns | f25 (`make clock-tree`) |
-| Static IR drop per rail, power-virus window | at most 1.6% (sign-off limit) | 0.75% (VDD), 0.66% (VSS); maps `runs/ir_VDD.png`, `runs/ir_VSS.png` | f25 sign-off (`ir`) |
-| IR at clock cells and timestamp flops, 1.25 times | 1.5% | 0.937% worst (clock cell; timestamp flops 0.914%) | f25 (`make ir-clock`) |
-| Scan | four chains within one flop | 2,309, 2,308, 2,308, 2,308 flops shift | f25 (`make scan-shift`) |
-| Extra cases on the final netlist | pass | `missing_words` and `short_instants` pass | f25 (`make netlist-cases`) |
-| LVS / DRC / antennas / router violations | clean | clean / clean / pass / 0 | f25 sign-off |
-| Views read back | 12 of 12 | 12 of 12 | f25 (`make views-check`) |
+| Power, power-virus window of `test=workload` (690 to 876 us) | at most 100 mW | **100.35 mW, missed** (clock network 18.98, flops 31.68, logic 12.63, SRAMs 20.37, pads 16.69 mW) | f26 sign-off (`power`, `goals`); groups by `scripts/power_census.py` |
+| Power over the whole `test=workload` run | | 80.40 mW | f26 `make power-whole-run` |
+| Throughput (sustained workload) | 12.0 cycles a point | 12.0 | f26 sign-off (`bench`) |
+| Line / branch coverage | 90% / 90% | 99.50% / 98.58% | f26 sign-off |
+| Mutants all / control | 85% / 70% | 86.7% / 75% | f26 sign-off |
+| Die outline | at most 8.12 mm2 | 2844 x 2852 um, 8.11 mm2 | f26 |
+| Core utilization | 53% within 2 points | 52.22% final | f26 (`make utilization`) |
+| Setup / hold after routing, every mode | met | +0.087 ns (slow) / +0.056 ns | f26 sign-off (`slack`) |
+| Drivers too weak for their load | no signal net over 0.85 ns at the slow corner | none | f26 (`make weak-drivers`) |
+| Clock insertion / skew from the pad, slow | 3.5 ns / 0.6 ns | 3.121 ns / 0.498 ns | f26 (`make clock-tree`) |
+| Static IR drop per rail, power-virus window | at most 1.6% (sign-off limit) | 0.746% (VDD), 0.638% (VSS); maps `runs/ir_VDD.png`, `runs/ir_VSS.png` | f26 sign-off (`ir`) |
+| IR at clock cells and timestamp flops, 1.25 times | 1.5% | 0.933% worst (clock cell; timestamp flops 0.909%) | f26 (`make ir-clock`) |
+| Scan | four chains within one flop | 2,309, 2,308, 2,308, 2,308 flops shift | f26 (`make scan-shift`) |
+| Extra cases on the final netlist | pass | `missing_words` and `short_instants` pass | f26 (`make netlist-cases`) |
+| LVS / DRC / antennas / router violations | clean | clean / clean / pass / 0 | f26 sign-off |
+| Antenna ratios with the SRAMs' own metal, strict count | at most 200 | no marker on the final GDS (seal ring and fill in) | f26 (`make antenna-strict`) |
+| TopMetal2 space beside wide lines (TM2.bR) | no marker | no marker (3,929 TopMetal2 shapes, 214 wide parts) | f26 (`make tm2-wide-space`) |
+| Views read back | 12 of 12 | 12 of 12 | f26 (`make views-check`) |
+
+Run f25 (dab2ed2) was release 2.0's layout before run f26: power 100.51 mW,
+setup +0.102 ns, hold +0.0006 ns, with the TopMetal2 and SRAM antenna
+faults of the known issues (`runs/f25_setup_repair.rst`).
 
 Run f23 (f7cd342) missed setup by 0.256 ns on 2 endpoints, power 100.31 mW
 (`runs/f23_clean_signoff.rst`).
