@@ -309,6 +309,20 @@ sign-off power table split the 100.347 mW into clock network 18.981, flops
 search after that stopped with ``power_census: FAIL, 18 holds let Q toggle
 more often than its enable loads``, which was not looked into.
 
+Again at bb1be84
+----------------
+
+The clone was pulled to bb1be84, whose flow differs from f140019 only in
+one comment of ``flow/touchup.tcl``, and ``make signoff RECORD=1`` ran
+again on 6 threads (``NUM_CORES=6 JOBS=6``). The comment changed the
+touch-up stage's hash, so that stage and every stage after it ran again.
+The touch-up stage took the same two passes, and ``6_final.odb`` is byte
+for byte the one of the run at f140019. Sign-off gave the same figures and
+verdict (``SIGNOFF OPEN kakamega_ifp (not signed off): 27 passed; open:
+goals``) and left ``runs/signoff.csv`` unchanged. Every own check passed,
+``antenna-strict`` and ``tm2-wide-space`` with no marker, the twelve views
+read back, and make ended with status 0.
+
 Open
 ----
 
@@ -319,6 +333,5 @@ Open
 - The ECO stage's repair reads the nets it creates without wires, and its
   route moved the slack by up to 0.25 ns; the touch-up stage repairs after
   it.
-- A clean build at the current commit was not run: the commits after
-  f140019 change documents, records and one comment in ``flow/touchup.tcl``, whose
-  hash would make the touch-up stage and what follows run again.
+- No build from the RTL at the current commit was run. The stages before
+  the ECO stage ran at fd250df, and none of their inputs has changed since.

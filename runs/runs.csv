@@ -51,3 +51,4 @@ f25_touchup,dab2ed2 in a copy of run f24's clone (touch-up stage on run f24's EC
 f26_first_eco,776b626 pulled to fd250df before the floorplan (fresh clone; empty home folder),ECO stage (stopped by its own report after the route),-0.157 (ECO stage report; slow),-1.619 (ECO stage report),-0.066 (ECO stage report; fast),0 (global route),0 (router after five antenna rounds),8111088,new layout of release 2.0 with TopMetal2 VDD and VSS 5.5 um apart and 1156 SRAM diodes fixed at the floorplan; 17 setup misses (u_calibrator remainder) and 5 hold misses (u_ifg1 A_ADDR); 271 SRAM pins or SRAM-driven gates without a diode within 25 um; on a scratch GDS of the stopped database antenna-strict found one flop input at 201.3 and no SRAM input
 f26_eco_margins,040809a in run f26's clone (ECO stage on the same routes with the diode join and margins 0.2 / 0.12 ns),ECO stage (stopped by its own report after the route),-0.176 (ECO stage report; slow),-2.055 (ECO stage report),-0.074 (ECO stage report; slow and fast),0 (global route),0 (router after two antenna rounds),8111088,483 diodes joined and 868 added; 94 pins without a diode within 25 um (91 tied mask inputs); 21 setup and 5 hold misses at the same endpoints; no final database; tm2-wide-space passes on a scratch GDS of the stopped database
 f26_touchup_signoff,d593d6f (ECO stage) and f140019 (touch-up stage and make signoff RECORD=1) in run f26's clone (fresh clone; empty home folder),ECO stage then make signoff RECORD=1 of release 2.0,0.087431 (sign-off slow; met),0 (sign-off),0.055994 (sign-off; met),0 (global route),0 (router; touch-up 56 + 1 + 2 nets routed again); drc and lvs clean,8111088,SIGNOFF OPEN 27 passed (goals open: power 100.35 mW); ECO stage report after its route -0.193 ns setup (23) and -0.054 ns hold (5) repaired by the touch-up stage in two passes (15 + 1 weak-driver; 3 setup and 6 hold buffers; 26 + 1 diodes); every own check passes incl. antenna-strict and tm2-wide-space on the final GDS with no marker; views 12 of 12; power whole run 80.403 mW
+f26_head_rebuild,bb1be84 in run f26's clone (touch-up stage onward run again on 6 threads),touch-up stage then make signoff RECORD=1 of release 2.0,0.087431 (sign-off slow; met),0 (sign-off),0.055994 (sign-off; met),0 (global route),0 (router); drc and lvs clean,8111088,SIGNOFF OPEN 27 passed (goals open: power 100.35 mW); 6_final.odb byte-equal to run f26's at f140019; every own check passes incl. antenna-strict and tm2-wide-space; views 12 of 12; make exit 0

@@ -51,9 +51,13 @@ and pulled forward before each stage whose inputs changed: synthesis at
 d593d6f, the touch-up stage at f140019, then `make signoff RECORD=1`
 (final, GDS, views, sign-off, own checks, views read back). The commits
 after f140019 change only documents, records and one comment in
-`flow/touchup.tcl`. That comment is among the touch-up stage's hashed
-inputs, so a build at the current commit runs the touch-up stage and what
-follows again; no build at the current commit was run.
+`flow/touchup.tcl`. Pulled to bb1be84, whose flow is the current one, the
+clone ran `make signoff RECORD=1` again on 6 threads: the comment's change
+reran the touch-up stage and everything after it, and the final database
+came out byte for byte the same, with the same sign-off figures, every own
+check passing and make ending with status 0. No build from the RTL at the
+current commit was run. The stages before the ECO stage ran at fd250df, and
+none of their inputs has changed since.
 
 ### Known issues
 
