@@ -138,6 +138,11 @@ Open in release 2.0 (run f26):
 - the ECO stage's repair still reads the nets it creates without wires, so
   its route moves their slack by up to 0.25 ns, which the touch-up stage
   then repairs;
+- `flow/touchup.tcl` repeats code of `flow/diode_rehome.tcl` (the search
+  for free diodes) and of `flow/eco.tcl` (each net's pin list), and its
+  antenna and repair steps share their legalization lines. Merging them
+  would change the ECO stage's hashed inputs, and with them run f26's
+  stages, so it was left out;
 - the route stage's antenna rounds did not converge on TopMetal1 in run f23
   and are left to the ECO stage; where the faults lay was not found;
 - the power census's enable-group search stops with a FAIL on run f26's
